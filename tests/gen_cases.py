@@ -1,0 +1,527 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import random
+import re
+import shutil
+import sys
+import time
+
+REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(REPOSITORY / "model"))
+
+from raja_model import OP_READ, OP_WAIT_FILL, OP_WRITE, Chip, encode_packet  # noqa: E402
+from raja_model.arith import pack_entry  # noqa: E402
+from raja_model.crc import link_crc  # noqa: E402
+from raja_model.geometry import (CHIP_COLUMNS, CORS, LAYERS, MODULE_COLUMNS, MODULES, PASSES,  # noqa: E402
+                                 ROWS, pass_index, pass_row_layer, pixel_index)
+from raja_model.link import beat_header, header_bits  # noqa: E402
+from raja_model.registers import (CAL_FILL, CTRL, ID, LINK_ERRORS, LINK_TIMEOUTS, NOGOOD, READINGS,  # noqa: E402
+                                  STATUS, STROBE_DROPS, TIMEOUT, XT_K, calibration_address, lin_address)
+
+BEATS_PER_READING = PASSES * 33
+BURST_CYCLES = 4230  # 3 us at 1.41 GHz
+SLOW_LINK_CYCLES = 4254
+
+
+class Case:
+    def __init__(self, name, bound=0):
+        self.name = name
+        self.bound = bound
+        self.setup = []  # (op, address, data), data None for a read the model answers
+        self.check = []
+        self.links = [[] for _ in range(MODULES)]  # (gap, tlast, tdata)
+        self.strobes = []  # (after_beats, angle, dropped)
+        self.closures = []  # (reading, link, pass)
+
+    def write(self, address, data, when="setup"):
+        getattr(self, when).append((OP_WRITE, address, data & 0xFFFFFFFF))
+
+    def read(self, address, when="setup"):
+        getattr(self, when).append((OP_READ, address, None))
+
+    def wait_fill(self):
+        self.setup.append((OP_WAIT_FILL, 0, 0))
+
+    def strobe(self, after_beats, angle, dropped=False):
+        self.strobes.append((after_beats, angle, dropped))
+
+    def send(self, link, packets, gap=0):
+        for packet in packets:
+            for beat in packet:
+                tlast, word = beat[0], beat[1]
+                self.links[link].append((beat[2] if len(beat) > 2 else gap, tlast, word))
+
+
+# IMAGES AND PACKETS
+def image(rng):
+    """Integrator samples[layer][row][column] with a slope, noise and a few extremes."""
+    base = rng.randint(60000, 500000)
+    samples = []
+    for layer in range(LAYERS):
+        plane = []
+        for row in range(ROWS):
+            line = []
+            for column in range(CHIP_COLUMNS):
+                value = base + 211 * column + 1733 * row + 25000 * layer + rng.randint(-6000, 6000)
+                roll = rng.random()
+                if roll < 0.004:
+                    value = 0
+                elif roll < 0.008:
+                    value = (1 << 20) - 1
+                elif roll < 0.012:
+                    value = rng.randint(0, 3000)
+                line.append(max(0, min((1 << 20) - 1, value)))
+            plane.append(line)
+        samples.append(plane)
+    return samples
+
+
+def reading_packets(samples, tag):
+    """packets[link][pass] of one reading, each a list of [tlast, tdata]."""
+    packets = []
+    for link in range(MODULES):
+        own = []
+        for index in range(PASSES):
+            row, layer = pass_row_layer(index)
+            columns = samples[layer][row][link * MODULE_COLUMNS:(link + 1) * MODULE_COLUMNS]
+            own.append([list(beat) for beat in encode_packet(row, layer, tag, columns)])
+        packets.append(own)
+    return packets
+
+
+def crc_beat(words):
+    return [1, (words[0] & ~0xFFFFFFFFFF) | link_crc(words)]
+
+
+def shortened(packet, data_beats):
+    words = [word for _, word in packet[:data_beats]]
+    if not words:
+        row, layer, tag = beat_header(packet[0][1])
+        return [[1, header_bits(row, layer, tag)]]
+    return [[0, word] for word in words] + [crc_beat(words)]
+
+
+def lengthened(packet, extra, rng):
+    words = [word for _, word in packet[:-1]]
+    head = words[0] & ~0xFFFFFFFFFF
+    words += [head | rng.getrandbits(40) for _ in range(extra)]
+    return [[0, word] for word in words] + [crc_beat(words)]
+
+
+def flip(packet, beat, bit):
+    packet[beat][1] ^= 1 << bit
+    return packet
+
+
+# SETUP
+def calibration_fill(case, value):
+    case.write(CAL_FILL, value)
+    case.wait_fill()
+
+
+def random_entry(rng, bad_chance):
+    roll = rng.random()
+    gain = rng.randint(13000, 19500)
+    offset = rng.randint(900, 3200)
+    if roll < 0.05:
+        gain = 0
+    elif roll < 0.10:
+        gain = 0x7FFF
+    elif roll < 0.15:
+        offset = 0xFFFF
+    elif roll < 0.20:
+        offset = 0
+    return pack_entry(rng.random() < bad_chance, gain, offset)
+
+
+def calibration_writes(case, rng, count, bad_chance):
+    written = []
+    while len(written) < count:
+        cor = rng.randrange(CORS)
+        pixel = rng.randrange(8192)
+        pixels = range(pixel & ~3, (pixel & ~3) + 4) if rng.random() < 0.2 else [pixel]
+        for p in pixels:
+            case.write(calibration_address(cor, p), random_entry(rng, bad_chance))
+            written.append((cor, p))
+    for cor, p in rng.sample(written, 8):
+        case.read(calibration_address(cor, p))
+
+
+def coefficients(case, rng):
+    for i, value in enumerate((17408, -256, -384, -64)):
+        case.write(XT_K + i, value)
+    for module in range(MODULES):
+        a0 = rng.randint(-40, 40)
+        a1 = rng.randint(15800, 17000)
+        a2 = rng.randint(-200, 200)
+        if module == 2:
+            a1 = 21000  # saturates at the top for large samples
+        if module == 5:
+            a0 = -300  # saturates at zero for dark pixels
+        for i, value in enumerate((a0, a1, a2)):
+            case.write(lin_address(module, i), value)
+
+
+def start(case):
+    case.write(CTRL, 1)
+
+
+def common_checks(case):
+    for address in (STATUS, READINGS, STROBE_DROPS, NOGOOD):
+        case.read(address, "check")
+    for link in range(MODULES):
+        case.read(LINK_ERRORS + link, "check")
+        case.read(LINK_TIMEOUTS + link, "check")
+
+
+def clear_and_read(case, address):
+    case.write(address, 0, "check")
+    case.read(address, "check")
+
+
+NOMINAL = pack_entry(0, 16384, 2048)
+
+
+# CASES
+def workload(lanes):
+    rng = random.Random(101)
+    case = Case("workload", 2 * BURST_CYCLES if lanes == 1 else BURST_CYCLES)
+    calibration_fill(case, NOMINAL)
+    calibration_writes(case, rng, 256, 0.03)
+    coefficients(case, rng)
+    start(case)
+    for k in range(3):
+        case.strobe(k, rng.getrandbits(24))
+        for link, packets in enumerate(reading_packets(image(rng), k)):
+            case.send(link, packets)
+    common_checks(case)
+    return case
+
+
+def slowlinks(lanes):
+    rng = random.Random(102)
+    case = Case("slowlinks", 2 * BURST_CYCLES if lanes == 1 else SLOW_LINK_CYCLES)
+    calibration_fill(case, pack_entry(0, 17000, 1500))
+    calibration_writes(case, rng, 24, 0.1)
+    coefficients(case, rng)
+    start(case)
+    case.strobe(0, rng.getrandbits(24))
+    for link, packets in enumerate(reading_packets(image(rng), 0)):
+        case.send(link, packets, gap=1)
+    common_checks(case)
+    return case
+
+
+def badpackets(lanes):
+    rng = random.Random(103)
+    case = Case("badpackets")
+    calibration_fill(case, NOMINAL)
+    calibration_writes(case, rng, 24, 0.05)
+    coefficients(case, rng)
+    start(case)
+    case.strobe(0, rng.getrandbits(24))
+    case.strobe(1, rng.getrandbits(24))
+
+    # short, long and corrupt packets, link stays in step
+    first = reading_packets(image(rng), 0)
+    first[0][63] = shortened(first[0][63], 19)
+    flip(first[1][5], 9, 3)
+    first[2][40][-1][1] ^= 1
+    first[3][12] = shortened(first[3][12], 19)
+    first[4][1] = shortened(first[4][1], 1)
+    first[6][30] = lengthened(first[6][30], 3, rng)
+    flip(first[7][0], 0, 39)
+
+    # order, missing tlast and tag errors, link waits for the next reading
+    second = reading_packets(image(rng), 1)
+    del second[4][20]
+    second[5][33] = second[5][33][:16]
+    wrong = reading_packets(image(rng), 3)
+    second[2][50] = wrong[2][50]
+    second[6][10] = lengthened(second[6][10], 8, rng)
+
+    for reading in (first, second):
+        for link, packets in enumerate(reading):
+            case.send(link, packets)
+    common_checks(case)
+    clear_and_read(case, LINK_ERRORS + 2)
+    return case
+
+
+def deadlink(lanes):
+    rng = random.Random(104)
+    case = Case("deadlink")
+    calibration_fill(case, NOMINAL)
+    calibration_writes(case, rng, 16, 0.05)
+    coefficients(case, rng)
+    case.write(TIMEOUT, 200)
+    start(case)
+    case.strobe(0, rng.getrandbits(24))
+    case.strobe(1, rng.getrandbits(24))
+
+    # link 5 stops after pass 39, links 2 and 5 stay silent in the second reading
+    first = reading_packets(image(rng), 0)
+    first[5] = first[5][:40]
+    second = reading_packets(image(rng), 1)
+    second[2] = []
+    second[5] = []
+    case.closures = [(0, 5, 40), (1, 2, 0), (1, 5, 0)]
+
+    for reading in (first, second):
+        for link, packets in enumerate(reading):
+            case.send(link, packets)
+    common_checks(case)
+    clear_and_read(case, LINK_TIMEOUTS + 5)
+    return case
+
+
+def strobes(lanes):
+    rng = random.Random(105)
+    case = Case("strobes")
+    calibration_fill(case, NOMINAL)
+    calibration_writes(case, rng, 16, 0.05)
+    coefficients(case, rng)
+    start(case)
+
+    # A opens, B and C queue, D is dropped, E comes after C's data
+    case.strobe(0, rng.getrandbits(24))
+    case.strobe(1, rng.getrandbits(24))
+    case.strobe(2, rng.getrandbits(24))
+    case.strobe(3, rng.getrandbits(24), dropped=True)
+    case.strobe(3 * BEATS_PER_READING, rng.getrandbits(24))
+    for tag in (0, 1, 2, 3, 0):
+        for link, packets in enumerate(reading_packets(image(rng), tag)):
+            case.send(link, packets)
+    common_checks(case)
+    clear_and_read(case, STROBE_DROPS)
+    return case
+
+
+def badpixels(lanes):
+    rng = random.Random(106)
+    case = Case("badpixels")
+    calibration_fill(case, NOMINAL)
+    bad = set()
+
+    def cluster(layer, rows, columns):
+        for row in rows:
+            for column in columns:
+                bad.add((layer, row, column))
+
+    cluster(0, range(10, 13), range(200, 203))
+    cluster(0, range(26, 29), range(127, 130))
+    cluster(0, range(0, 2), range(0, 2))
+    cluster(0, range(0, 2), range(510, 512))
+    cluster(0, range(20, 22), range(383, 385))
+    bad.update({(1, 31, 511), (1, 31, 0), (1, 31, 384), (1, 0, 128), (1, 11, 201)})
+    bad.update({(0, 5, 127), (0, 5, 128), (1, 6, 255), (1, 7, 256)})
+    bad.update({(0, 15, 63), (0, 15, 64), (1, 16, 191), (1, 16, 192)})
+    cluster(1, range(10, 15), range(256, 257))
+
+    # centres with 8 down to 1 good neighbours
+    steps = ((-1, -1), (-1, 0), (-1, 1), (0, -1), (0, 1), (1, -1), (1, 0), (1, 1))
+    for j in range(8):
+        column = 300 + 10 * j
+        bad.add((1, 24, column))
+        for row_step, column_step in steps[:j]:
+            bad.add((1, 24 + row_step, column + column_step))
+
+    for layer, row, column in sorted(bad):
+        cor, pixel = pixel_index(layer, row, column)
+        entry = pack_entry(1, rng.randint(14000, 18000), rng.randint(1000, 3000))
+        case.write(calibration_address(cor, pixel), entry)
+    case.read(calibration_address(0, 0))
+    coefficients(case, rng)
+    start(case)
+    case.strobe(0, rng.getrandbits(24))
+    for link, packets in enumerate(reading_packets(image(rng), 0)):
+        case.send(link, packets)
+    common_checks(case)
+    clear_and_read(case, NOGOOD)
+    return case
+
+
+def latecrc(lanes):
+    rng = random.Random(107)
+    case = Case("latecrc")
+    calibration_fill(case, NOMINAL)
+    calibration_writes(case, rng, 16, 0.05)
+    coefficients(case, rng)
+    start(case)
+    case.strobe(0, rng.getrandbits(24))
+
+    # corrupt rows whose CRC beat comes 200 cycles late, and one late but good
+    packets = reading_packets(image(rng), 0)
+    flip(packets[3][pass_index(8, 0)], 7, 5)
+    packets[3][pass_index(8, 0)][-1].append(200)
+    flip(packets[6][pass_index(31, 1)], 31, 25)
+    packets[6][pass_index(31, 1)][-1].append(200)
+    packets[1][pass_index(15, 0)][-1].append(200)
+    for link, own in enumerate(packets):
+        case.send(link, own)
+    common_checks(case)
+    return case
+
+
+def regs(lanes):
+    rng = random.Random(108)
+    case = Case("regs")
+
+    # control and status
+    case.read(ID)
+    case.write(ID, 0)
+    case.read(ID)
+    case.read(CTRL)
+    case.write(CTRL, 0xFFFFFFFF)
+    case.read(CTRL)
+    case.write(CTRL, 0)
+    case.read(CTRL)
+    case.read(TIMEOUT)
+    case.write(TIMEOUT, 0xABCDEF12)
+    case.read(TIMEOUT)
+    case.write(TIMEOUT, 1)
+    case.read(TIMEOUT)
+    case.write(TIMEOUT, 4096)
+    case.read(STATUS)
+    case.write(STATUS, 0xF)
+    case.read(STATUS)
+
+    # counters
+    for address in (READINGS, STROBE_DROPS, NOGOOD):
+        case.read(address)
+        case.write(address, 0x1234)
+        case.read(address)
+    for link in range(MODULES):
+        for base in (LINK_ERRORS, LINK_TIMEOUTS):
+            case.read(base + link)
+            case.write(base + link, 0xFFFF)
+            case.read(base + link)
+
+    # coefficients
+    for i in range(4):
+        case.read(XT_K + i)
+    for i, value in enumerate((0x12345678, 0xFFFF8000, 0x7FFF, 0xFFFF)):
+        case.write(XT_K + i, value)
+        case.read(XT_K + i)
+    for module in range(MODULES):
+        for i in range(3):
+            case.read(lin_address(module, i))
+            case.write(lin_address(module, i), rng.getrandbits(32))
+            case.read(lin_address(module, i))
+
+    # unmapped
+    for address in (0x8008, 0x800F, 0x8024, 0x802F, 0x8033, 0x804F, 0x8050, 0x9000, 0xFFFF):
+        case.write(address, 0xFFFFFFFF)
+        case.read(address)
+
+    # calibration in every COR, a whole word by read-modify-write
+    fill = pack_entry(0, 16384, 0x0800)
+    calibration_fill(case, fill)
+    case.read(CAL_FILL)
+    for cor in range(CORS):
+        for pixel in (0, 8191, rng.randrange(8192), rng.randrange(8192)):
+            value = rng.getrandbits(32)
+            case.write(calibration_address(cor, pixel), value)
+            case.read(calibration_address(cor, pixel))
+        word = rng.randrange(2048)
+        for q in range(4):
+            case.write(calibration_address(cor, 4 * word + q), rng.getrandbits(32))
+        for q in range(4):
+            case.read(calibration_address(cor, 4 * word + q))
+        case.write(calibration_address(cor, 4 * word + 1), 0xFFFFFFFF)
+        case.write(calibration_address(cor, 4 * word + 2), 0)
+        for q in range(4):
+            case.read(calibration_address(cor, 4 * word + q))
+        case.read(calibration_address(cor, (4 * word + 8) % 8192))
+
+    for link in range(MODULES):
+        case.read(lin_address(link, 1), "check")
+    case.read(CAL_FILL, "check")
+    common_checks(case)
+    return case
+
+
+CASES = (workload, slowlinks, badpackets, deadlink, strobes, badpixels, latecrc, regs)
+
+
+# MODEL RUN
+def evaluate(chip, transfers):
+    resolved = []
+    for op, address, data in transfers:
+        result = chip.transfer(op, address, data if data is not None else 0)
+        resolved.append((op, address, result if op == OP_READ else data))
+    return resolved
+
+
+def run_model(case, lanes):
+    chip = Chip(lanes)
+    setup = evaluate(chip, case.setup)
+    links = [[(tlast, word) for _, tlast, word in beats] for beats in case.links]
+    uplink = chip.run(links, [(angle, dropped) for _, angle, dropped in case.strobes], case.closures)
+    check = evaluate(chip, case.check)
+    return setup, uplink, check
+
+
+# FILES
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def transfer_lines(transfers):
+    return [f"{op:x}{address:04x}{data:08x}" for op, address, data in transfers]
+
+
+def write_case(folder, case, setup, uplink, check):
+    folder.mkdir(parents=True)
+    for link, beats in enumerate(case.links):
+        write_lines(folder / f"link{link}.hex", [f"{gap:02x}{tlast:x}{word:012x}" for gap, tlast, word in beats])
+    write_lines(folder / "strobes.hex", [f"{after:04x}{angle:06x}" for after, angle, _ in case.strobes])
+    write_lines(folder / "uplink.hex", [f"{tlast:x}{word:032x}" for tlast, word in uplink])
+    write_lines(folder / "setup.hex", transfer_lines(setup))
+    write_lines(folder / "check.hex", transfer_lines(check))
+    counts = [len(beats) for beats in case.links]
+    counts += [len(case.strobes), len(uplink), len(setup), len(check), case.bound]
+    write_lines(folder / "counts.hex", [f"{count:08x}" for count in counts])
+
+
+def package_lanes():
+    text = (REPOSITORY / "rtl" / "raja_pkg.sv").read_text()
+    return int(re.search(r"localparam\s+int\s+L\s*=\s*(\d+)", text).group(1))
+
+
+def validate(case):
+    for gap, _, _ in (beat for beats in case.links for beat in beats):
+        assert 0 <= gap < 256
+    previous = -1
+    for after, _, _ in case.strobes:
+        assert previous < after <= len(case.links[0]) and after < 1 << 16, case.name
+        previous = after
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases and their expected outputs.")
+    parser.add_argument("--lanes", type=int, choices=(1, 2, 3), help="L (default: the RTL package's value)")
+    parser.add_argument("--output", type=pathlib.Path, default=REPOSITORY / "tests" / "cases")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    arguments = parser.parse_args()
+    lanes = arguments.lanes or package_lanes()
+
+    for builder in CASES:
+        if arguments.names and builder.__name__ not in arguments.names:
+            continue
+        began = time.monotonic()
+        case = builder(lanes)
+        validate(case)
+        setup, uplink, check = run_model(case, lanes)
+        folder = arguments.output / case.name
+        if folder.exists():
+            shutil.rmtree(folder)
+        write_case(folder, case, setup, uplink, check)
+        size = sum(path.stat().st_size for path in folder.iterdir())
+        print(f"{case.name:12s} link beats {sum(len(b) for b in case.links):6d}  uplink beats {len(uplink):6d}  "
+              f"transfers {len(setup) + len(check):4d}  {size // 1024:5d} KiB  {time.monotonic() - began:5.1f} s")
+
+
+if __name__ == "__main__":
+    main()
