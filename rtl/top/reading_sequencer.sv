@@ -1,0 +1,340 @@
+// Strobe queue, slot admission to the four CORs and the silent-link timeout.
+module reading_sequencer
+  import raja_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // reading strobe pins
+  input  logic                rdg_strobe,
+  input  logic [23:0]         rdg_angle,
+
+  // control registers
+  input  logic                run,
+  input  logic [23:0]         timeout,
+
+  // link FIFO fill and packer slot release
+  input  logic [MODULES-1:0]  push_event,
+  input  logic                release_valid,
+  input  logic [3:0]          release_slot,
+
+  // admitted slot
+  output logic                admit_valid,
+  output logic                admit_half,
+  output logic [5:0]          admit_col,
+  output logic [1:0]          admit_lanes,
+  output logic [4:0]          admit_row,
+  output logic                admit_layer,
+  output logic                admit_flush,
+
+  // readings for ingress and headers
+  output logic [15:0]         open_number,
+  output logic                open_valid,
+  output logic [1:0]          open_tag,
+  output logic [23:0]         open_angle,
+  output logic                next_valid,
+  output logic [1:0]          next_tag,
+  output logic [23:0]         next_angle,
+  output logic [1:0]          last_tag,
+  output logic [23:0]         last_angle,
+
+  // timeout closure
+  output logic                close_valid,
+  output logic [MODULES-1:0]  close_links,
+  output logic [1:0]          close_reading,  // open reading number, modulo 4
+
+  // events and status
+  output logic                strobe_drop,
+  output logic                reading_done,
+  output logic [1:0]          strobes_queued
+);
+
+  localparam int PASSES = 2 * ROWS + 2;
+  localparam int LAST_SLOT = SLOTS_PER_PASS - 1;
+  localparam int LAST_POSITION = SLOTS_PER_HALF - 1;
+  localparam int SLOT_BITS = $clog2(SLOTS_PER_PASS);
+
+  // STROBE CAPTURE
+  logic        strobe_in;
+  logic [23:0] angle_in;
+  logic [1:0]  strobe_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strobe_in <= 1'b0;
+    end else begin
+      strobe_in <= rdg_strobe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    angle_in <= rdg_angle;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strobe_count <= '0;
+    end else if (strobe_in) begin
+      strobe_count <= strobe_count + 2'd1;
+    end
+  end
+
+  // SLOT POSITION
+  logic [6:0]           pass;
+  logic [SLOT_BITS-1:0] slot;
+  logic                 half;
+  logic [5:0]           position;
+  logic                 flush;
+  logic                 last_slot;
+  logic                 last_pass;
+  logic [1:0]           lanes;
+  logic [4:0]           row;
+
+  assign half = slot[0];
+  assign position = 6'(slot >> 1);
+  assign flush = pass[6];
+  assign last_slot = (slot == SLOT_BITS'(LAST_SLOT));
+  assign last_pass = (pass == 7'(PASSES - 1));
+  assign lanes = (L == 3 && position == 6'(LAST_POSITION)) ? 2'd1 : 2'(L);
+  assign row = flush ? 5'd31 : pass[5:1];
+
+  // ADMIT RULE
+  logic [4:0]          credit [MODULES];
+  logic [MODULES-1:0]  short_of_samples;
+  logic [MODULES-1:0]  waiting;
+  logic                links_ready;
+  logic                slot_free;
+  logic                room;
+  logic                held;
+  logic                admit_next;
+  logic                reading_end;
+
+  for (genvar m = 0; m < MODULES; m++) begin : g_short
+    assign short_of_samples[m] = (credit[m] < {3'b000, lanes});
+    assign waiting[m] = !flush && short_of_samples[m] && (m % 2 == 0 ? !half : half);
+  end
+
+  assign links_ready = (waiting == '0);
+  assign room = (slot != '0) || slot_free;
+  assign admit_next = open_valid && room && links_ready;
+  assign held = open_valid && room && !links_ready;
+  assign reading_end = admit_next && last_slot && last_pass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass <= '0;
+      slot <= '0;
+    end else if (admit_next) begin
+      if (last_slot) begin
+        slot <= '0;
+        pass <= last_pass ? 7'd0 : pass + 7'd1;
+      end else begin
+        slot <= slot + SLOT_BITS'(1);
+      end
+    end
+  end
+
+  // LINK CREDITS
+  for (genvar m = 0; m < MODULES; m++) begin : g_credit
+    logic [4:0] filled;
+    logic [4:0] drained;
+
+    assign filled = credit[m] + (push_event[m] ? 5'd2 : 5'd0);
+    assign drained = filled - {3'b000, lanes};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit[m] <= '0;
+      end else if (admit_next && !flush && (m % 2 == 0 ? !half : half)) begin
+        credit[m] <= drained;
+      end else begin
+        credit[m] <= filled;
+      end
+    end
+  end
+
+  // PACKER SLOTS
+  logic [15:0] busy;
+  logic [15:0] busy_cleared;
+  logic [6:0]  following_pass;
+  logic        free_this;
+  logic        free_following;
+  logic        advanced;
+
+  function automatic logic needs_slot(input logic [6:1] p);
+    return p[6] || p[5:1] != 5'd0;
+  endfunction
+
+  // pass bit 6 marks a flush pass, bits 3:0 hold the row's low bits and the layer
+  function automatic logic [3:0] slot_of(input logic [4:0] p);
+    return p[4] ? {3'b111, p[0]} : {p[3:1] - 3'd1, p[0]};
+  endfunction
+
+  assign busy_cleared = busy & ~(release_valid ? (16'd1 << release_slot) : 16'd0);
+  assign following_pass = last_pass ? 7'd0 : pass + 7'd1;
+  assign slot_free = advanced ? free_following : free_this;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+      free_this <= 1'b0;
+      free_following <= 1'b0;
+      advanced <= 1'b0;
+    end else begin
+      busy <= busy_cleared | ((admit_next && slot == '0 && needs_slot(pass[6:1])) ? (16'd1 << slot_of({pass[6], pass[3:0]})) : 16'd0);
+      free_this <= !needs_slot(pass[6:1]) || !busy_cleared[slot_of({pass[6], pass[3:0]})];
+      free_following <= !needs_slot(following_pass[6:1]) || !busy_cleared[slot_of({following_pass[6], following_pass[3:0]})];
+      advanced <= admit_next && last_slot;
+    end
+  end
+
+  // ADMIT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      admit_valid <= 1'b0;
+    end else begin
+      admit_valid <= admit_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (admit_next) begin
+      admit_half <= half;
+      admit_col <= 6'(position * L);
+      admit_lanes <= lanes;
+      admit_row <= row;
+      admit_layer <= pass[0];
+      admit_flush <= flush;
+    end
+  end
+
+  // SILENT-LINK TIMEOUT
+  logic [23:0]        timer;
+  logic               expired;
+  logic [MODULES-1:0] closed;
+  logic [MODULES-1:0] to_close;
+  logic               expire_now;
+
+  assign expire_now = held && expired;
+  assign to_close = waiting & ~closed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timer <= '0;
+      expired <= 1'b0;
+      closed <= '0;
+      close_valid <= 1'b0;
+      close_links <= '0;
+    end else begin
+      if (admit_next || expire_now) begin
+        timer <= '0;
+      end else if (held) begin
+        timer <= timer + 24'd1;
+      end
+      expired <= !(admit_next || expire_now) && timer >= timeout;
+      if (reading_end) begin
+        closed <= '0;
+      end else if (expire_now) begin
+        closed <= closed | to_close;
+      end
+      close_valid <= expire_now && to_close != '0;
+      close_links <= expire_now ? to_close : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (expire_now) begin
+      close_reading <= open_number[1:0];
+    end
+  end
+
+  // STROBE QUEUE
+  logic [2:0]  queue_valid;
+  logic [1:0]  queue_tag [3];
+  logic [23:0] queue_angle [3];
+  logic [1:0]  held_after;
+  logic        enqueue;
+  logic [1:0]  queue_count;
+
+  assign queue_count = 2'(queue_valid[0]) + 2'(queue_valid[1]) + 2'(queue_valid[2]);
+  assign held_after = queue_count - (reading_end ? 2'd1 : 2'd0);
+  assign enqueue = strobe_in && run && held_after != 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+      strobe_drop <= 1'b0;
+    end else begin
+      for (int e = 0; e < 3; e++) begin
+        logic shifted;
+        shifted = reading_end ? (e < 2 ? queue_valid[e+1] : 1'b0) : queue_valid[e];
+        queue_valid[e] <= shifted || (enqueue && held_after == 2'(e));
+      end
+      strobe_drop <= strobe_in && run && held_after == 2'd3;
+    end
+  end
+
+  for (genvar e = 0; e < 3; e++) begin : g_queue
+    logic        load;
+    logic        gated_clk;
+    logic [1:0]  tag_source;
+    logic [23:0] angle_source;
+    logic [1:0]  tag;
+    logic [23:0] angle;
+
+    assign load = (enqueue && held_after == 2'(e)) || (reading_end && e < 2);
+
+    if (e < 2) begin : g_shift
+      assign tag_source = (enqueue && held_after == 2'(e)) ? strobe_count : queue_tag[e+1];
+      assign angle_source = (enqueue && held_after == 2'(e)) ? angle_in : queue_angle[e+1];
+    end else begin : g_last
+      assign tag_source = strobe_count;
+      assign angle_source = angle_in;
+    end
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      tag <= tag_source;
+      angle <= angle_source;
+    end
+
+    assign queue_tag[e] = tag;
+    assign queue_angle[e] = angle;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reading_end) begin
+      last_tag <= queue_tag[0];
+      last_angle <= queue_angle[0];
+    end
+  end
+
+  // READING COUNT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_number <= '0;
+      reading_done <= 1'b0;
+    end else begin
+      if (reading_end) begin
+        open_number <= open_number + 16'd1;
+      end
+      reading_done <= reading_end;
+    end
+  end
+
+  assign open_valid = queue_valid[0];
+  assign open_tag = queue_tag[0];
+  assign open_angle = queue_angle[0];
+  assign next_valid = queue_valid[1];
+  assign next_tag = queue_tag[1];
+  assign next_angle = queue_angle[1];
+  assign strobes_queued = 2'(queue_valid[1]) + 2'(queue_valid[2]);
+
+endmodule

@@ -1,0 +1,47 @@
+// Pipeline of registers for a valid bit and its data word, data clock-gated by valid.
+module valid_pipe #(
+  parameter int WIDTH = 1,
+  parameter int STAGES = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             stage_valid [STAGES+1];
+  logic [WIDTH-1:0] stage_data [STAGES+1];
+
+  assign stage_valid[0] = in_valid;
+  assign stage_data[0] = in_data;
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    logic gated_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_valid[s+1] <= 1'b0;
+      end else begin
+        stage_valid[s+1] <= stage_valid[s];
+      end
+    end
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_valid[s]),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stage_data[s+1] <= stage_data[s];
+    end
+  end
+
+  assign out_valid = stage_valid[STAGES];
+  assign out_data = stage_data[STAGES];
+
+endmodule
