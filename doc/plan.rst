@@ -1,0 +1,1156 @@
+Raja-DAS plan
+=============
+
+Raja-DAS is the detector data concentrator of the CT gantry acquisition chip.
+It takes the readings of eight detector modules over eight 48-bit links,
+corrects every sample for offset, gain, bad pixels, crosstalk and linearity,
+and sends the corrected rows as packets on one 128-bit uplink. We build it in
+ASAP7 at 1.41 GHz as a top level with five hardened partitions, four copies of
+the correction block COR and one packer PKR. A second stepping, rev B, gives a
+west strip of the outline to the gantry's timing block and keeps the RTL and
+the synthesized netlists.
+
+This plan is the specification of the design. What is seen at the ports and
+registers (packet formats, ingress rules, register map, reset behaviour and
+the outcome where requests meet) is specified in *Raja-DAS ports and
+registers*. The requirements are in *Partition hand-off: Raja-DAS*.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Cells (estimate)
+     - Macros
+   * - ``cor``
+     - ``u_cor0`` to ``u_cor3``
+     - 55,000 each at L = 2
+     - 8 ``fakeram_256x128``, 2 ``fakeregfile_128x64``
+   * - ``pkr``
+     - ``u_pkr``
+     - 18,000
+     - 8 ``fakeram_256x64``
+   * - ``raja_das``
+     - top
+     - 30,000 of its own
+     - 4 ``cor``, 1 ``pkr``
+
+Rev B has the configurations ``pkr_b`` and ``raja_das_b`` and reuses the one
+``cor`` layout. The modes are ``func`` and ``shift``.
+
+The sizing parameter ``L`` is the number of samples a COR takes per cycle. It
+is one package parameter (``raja_pkg``), legal at 1, 2 and 3, and everything
+else derives from it. The planned value is 2. After the first synthesis it is
+set to the value whose COR cell count comes nearest 55,000, and the
+throughput figures are restated for that value. Figures marked as estimates
+rest on first cell-count estimates or on the macros' typical-only timing, and
+are replaced once synthesis and layout give real ones.
+
+
+Data flow
+---------
+
+Geometry
+~~~~~~~~
+
+Each of the eight modules has 32 rows and 64 columns in two layers. Module
+``m`` arrives on link ``m`` and covers chip columns ``64m`` to ``64m+63`` of
+the 512 chip columns. COR ``k`` owns chip columns ``128k`` to ``128k+127``,
+fed by link ``2k`` (half 0, COR-local columns 0 to 63) and link ``2k+1``
+(half 1, columns 64 to 127).
+
+A reading starts with a strobe, which carries the angle stamp. Each module
+then sends one packet per pass. A pass is one row of one layer, and the passes
+come in the order (row 0, layer 0), (row 0, layer 1), (row 1, layer 0) and so
+on up to (row 31, layer 1), 64 per reading.
+
+Units
+~~~~~
+
+- **Ingress** (top, one per link) registers the link at the port, frames each
+  packet by ``tlast``, checks its header, length and CRC-32, and writes the
+  samples into an eight-beat FIFO. It reports the final status of each pass
+  (CRC checked, or padding decided) to the sequencer.
+- **Sequencer** (top) opens readings from the strobe queue and admits slots to
+  all four CORs at once. It adds two flush passes at the end of each reading,
+  runs the silent-link timer, and sends PKR one status record per row.
+- **COR** looks up calibration, applies offset and gain, buffers two rows of
+  each layer, forms the 3 x 3 window with the neighbours' edge columns, and
+  computes interpolation, crosstalk and linearity. It sends 16-bit samples
+  with their columns to PKR.
+- **Edge exchange** (top) carries each COR's corrected column 0 and column 127
+  to its neighbours through one or two registers.
+- **PKR** assembles the samples into 64-bit words in eight row banks, and
+  emits each row as an uplink packet with a header and a CRC-32.
+- **Register port** (top) takes the 4-phase requests of the ``cfg_clk``
+  domain, crosses them into the core domain and serves the calibration
+  entries and the control and status registers.
+
+Slots
+~~~~~
+
+The sequencer walks each pass in slots, one slot per admitted cycle. Slot
+``s`` of a pass belongs to half ``s mod 2`` and covers module-local columns
+``iL`` to ``iL+L-1`` with ``i = s div 2``. Lanes past column 63 are invalid.
+Even slots therefore take links 0, 2, 4 and 6 and odd slots links 1, 3, 5 and
+7, so every link is drained at its own pace and the CRC beat fits into the
+cycles its half is idle.
+
+.. list-table:: Slots per pass
+   :header-rows: 1
+
+   * -
+     - L = 1
+     - L = 2
+     - L = 3
+   * - Slots per pass (``2*ceil(64/L)``)
+     - 128
+     - 64
+     - 44
+   * - Valid lanes in the last slot of a half
+     - 1
+     - 2
+     - 1 (column 63)
+   * - Link beats taken per slot of its half
+     - 1/2
+     - 1
+     - 3/2
+   * - Calibration words read per slot
+     - 1
+     - 1
+     - 1 or 2
+
+A slot is admitted only when every link FIFO of its half holds the slot's
+samples (or the link's samples are padding) and the packer's row slot for the
+row being windowed is free. A pass (r+1, l) windows row r of layer l, so the
+first two passes of a reading window nothing and need no row slot. After the
+last pass the sequencer admits two flush passes, layer 0 then layer 1, which
+carry no samples and window row 31 of each layer. Flush slots need no link
+data, only a free row slot. Admission goes to all four CORs in the same cycle
+through two register stages, so the CORs run in lockstep. Below the admit
+nothing stalls. Every slot carries a valid bit and bubbles pass through.
+
+Throughput
+~~~~~~~~~~
+
+A reading takes 64 passes of input plus two flush passes. With links that
+offer a beat every cycle, the sequencer limits the input to one slot a cycle.
+At the modules' own pace of one beat every two cycles (33 beats per 66
+cycles) the links limit it. The uplink needs 66 beats per row, and the 16 row
+slots of PKR absorb the difference while it lasts.
+
+.. list-table:: Cycles per reading (input passes only)
+   :header-rows: 1
+
+   * -
+     - L = 1
+     - L = 2
+     - L = 3
+   * - Links at one beat a cycle
+     - 8,192
+     - 4,096
+     - 4,224 (uplink bound)
+   * - Links at one beat per two cycles
+     - 8,192
+     - 4,224
+     - 4,224
+   * - Time at 1.41 GHz
+     - 5.8 us
+     - 2.9 to 3.0 us
+     - 3.0 us
+
+At L = 3 the sequencer could take a reading in 2,816 cycles, but rows then
+leave PKR slower than they are made and admission waits for the uplink. At
+20,000 readings a second there are 70,500 cycles per reading, so every value
+of L keeps up with the gantry. The bench's workload run measures the span
+from the first to the last link beat accepted in a reading against a target
+of 4,230 cycles at L = 2.
+
+
+Pipelines
+---------
+
+Cycle counts below are planned stage counts at SS. Where the RTL has not yet
+fixed a stage count, the rule and the budget are given instead. Nothing
+outside a unit depends on its latency except where stated.
+
+Ingress
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - Port
+     - ``tdata``, ``tvalid`` and ``tlast`` captured by registers on the early
+       clock branch, next to the pins
+   * - Check
+     - beat count, header compare with the expected pass and tag, CRC-32
+       update (the data term is reduced in the cycle before it meets the
+       state, so the feedback path holds about five XOR levels)
+   * - Write
+     - samples and their pad flags into the FIFO, eight beats deep
+
+``tready`` comes from a register on the early branch. It is computed from the
+registered FIFO occupancy and allows for the three beats that can be in
+flight between the decision and the FIFO write. After the 32nd data beat of a
+packet the ingress keeps ``tready`` high until ``tlast`` whatever the FIFO
+holds, because neither the CRC beat nor the discarded beats of a long packet
+need FIFO space. A pass's final status therefore never waits for the uplink.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer sits in the middle of the ingress strip, next to the clock pin,
+so that both the farthest link FIFO and the farthest COR input are within two
+register hops. It keeps a credit count per link of the beats it has been told
+about and the beats it has consumed, so the latency of the FIFO reports costs
+no throughput. Its state is:
+
+- the open reading (tag, reading number, angle stamp) and a queue of two
+  strobes with their angles,
+- the pass and slot counters and the flush passes,
+- the occupancy of the 16 packer row slots, set at the first slot of the pass
+  that windows the row and cleared by ``release_valid`` from PKR,
+- the silent-link timer,
+- the final status of every link for the passes not yet released, from which
+  it sends one ``hdr_*`` record per row to PKR in row order, as soon as all
+  eight links have reported rows r and r+1 of that layer (row 31 only
+  itself).
+
+COR
+~~~
+
+**Input side.** A slot enters the COR input register in cycle 0. A lane's
+COR-local column is ``c = 64*half + in_col + lane``, its pixel index
+``p = (layer*32 + row)*128 + c`` and its calibration word ``w = p >> 2``. The
+bank ``w mod 8`` is then ``c[4:2]`` and the bank address ``w >> 3`` is
+``{layer, row, half, c[5]}``, so every lane's address comes from the input
+register with no adder beyond the lane offset. Lanes span one word at
+L = 1 and 2 and at most two words at L = 3, so a slot reads at most two of
+the eight banks.
+
+.. list-table:: Offset and gain, every L
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+     - Adder depth
+   * - 0
+     - in
+     - input register, bank enables and addresses
+     -
+   * - 1
+     - cal
+     - SRAM read, 8:1 bank and 4:1 entry select per lane, register
+     -
+   * - 2
+     - og1
+     - ``d = s - offset``, Booth digits of the gain
+     - one CPA
+   * - 3
+     - og2
+     - eight partial products and the rounding row, four 3:2 levels
+     - 4
+   * - 4
+     - og3
+     - CPA, shift, saturation, ``{bad, y}`` registered (R_y)
+     - one CPA
+
+The select lines of cycle 1 are decoded from the input register in cycle 0
+and registered, so only the data path of the read is critical. The corrected
+samples of COR-local columns 0 and 127 leave R_y for the edge registers.
+
+**Window order.** The window of a pass walks the columns of each half in
+order but takes the half's first column last, because the column west of it
+in row r+1 is the neighbour's (or the other half's) last column and exists
+only at the end of the pass. Window slot ``i`` of a half covers module-local
+columns ``iL+1`` to ``iL+L``, where column 64 stands for column 0 and later
+lanes are invalid. At L = 2 the final pairs are COR-local columns 63 and 0, and 127
+and 64. At L = 1 and L = 3 the last window slot of each half holds column 0 (64)
+alone.
+
+**Window lag.** Window slots are counted in pass order from the start of a
+reading, flush passes included. Window slot ``s`` is formed in the cycle in
+which input slot ``s+6`` of the same reading is registered in R_y. After the
+last slot of the second flush pass the window advances by one slot in each of
+the next six cycles, which drains it before the next reading's slot 6 can
+arrive. The lag is counted in slots, not cycles, because a bubble in the
+admission must not let the window run ahead of its inputs. The rule covers
+three needs:
+
+- the east neighbours in row r+1 come from input slot ``s+2`` at L = 2 and 3
+  and from ``s+4`` at L = 1,
+- column 0 of half 0 needs the west COR's column 127 of row r+1, which leaves
+  R_y with the last input slot of the pass and is in this COR's ``nbr_w``
+  register four cycles later (see Edge exchange), while slot ``s+6`` arrives
+  at least five cycles after that slot,
+- a seven-slot queue of row r+1 samples between R_y and the window holds
+  everything the window and the line-buffer writes need.
+
+With input slots back to back the window runs exactly six cycles behind R_y.
+The two passes of row 0 go through the window like the others, for their
+line-buffer writes, and produce no output.
+
+**Line buffers.** The two ``fakeregfile_128x64`` buffers hold rows r-1 and r
+of both layers. Buffer 0 holds even rows and buffer 1 odd rows, so rows r-1
+and r are always in different buffers and row r+1 replaces row r-1 at the
+same address. Each window slot reads one word from each buffer and, in the
+same cycle, writes the row r+1 samples of that word into the buffer that
+holds row r-1. The read returns the old word, so row r-1 is read before it is
+overwritten. The address is ``{layer, half, word}``, and a word holds the
+columns of one input slot (two slots at L = 1, written with the mask).
+
+.. list-table:: Line-buffer words
+   :header-rows: 1
+
+   * -
+     - L = 1
+     - L = 2
+     - L = 3
+   * - Samples per word (21 bits each)
+     - 2
+     - 2
+     - 3
+   * - Words per layer and half
+     - 32
+     - 32
+     - 22
+   * - Words used per buffer
+     - 128
+     - 128
+     - 88
+
+Window slot ``i`` of a half needs columns ``iL`` to ``iL+L+1`` of all three
+rows. It reads the word that holds column ``iL+L+1`` and keeps the columns
+west of it from its earlier reads of that half. The last window slot of a
+half has no word ahead of it, and reads instead the first word of the same
+half for the next pass of that half, writing that pass's row r+1 samples
+there. The half's first column (0 or 64) of rows r-1, r and r+1 is copied
+into a register per half at that read and at the arrival of input slot 0 or
+1, and stays there for the whole pass. The last window slot of half 0 takes
+column 0 and, as the east neighbour of column 63, column 64 from these
+registers. The last window slot of half 1 takes column 64 from them and
+column 63 from half 0's last read.
+
+**Edge samples.** Each COR keeps the west and east neighbours' edge samples
+of rows r-1, r and r+1 of each layer (six 21-bit values a side). They are
+stored by layer, because the east neighbour's sample of the next pass (the
+other layer) arrives before the last window slot of the current pass has
+used the current one. ``outer_w`` and ``outer_e`` mark COR 0's west and
+COR 3's east side, where neighbours are missing.
+
+**Correction stages.** Cycle numbers count from the cycle in which the window
+slot is formed (w0). The stage split follows the multiplier rule of the
+timing budget (at most four 3:2 levels, or one carry-propagate adder, per
+stage). The RTL may place the registers differently where the rule still
+holds.
+
+.. list-table:: Window to output, every L
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - w0
+     - read
+     - line-buffer read, one word per buffer
+   * - w1
+     - lb
+     - line-buffer output register
+   * - w2
+     - win
+     - 3 x 3 window per lane, present and good masks
+   * - w3
+     - i1
+     - count n of present good neighbours, 3:2 trees of their sum, of the
+       three crosstalk groups and of the effective centre coefficient
+   * - w4
+     - i2
+     - carry-propagate adds of those sums
+   * - w5
+     - i3
+     - ``sum * R[n]`` (eight Booth rows, since R[n] < 2^15 for n >= 3, and a
+       shifted sum for n = 1 and 2), group products ``k1*G1 + k2*G2 + k3*G3``
+       reduced to six rows
+   * - w6
+     - i4
+     - v rounded and saturated, group products reduced to two rows
+   * - w7
+     - x1
+     - ``K * v`` (ten Booth rows) with the two group rows, to three rows
+   * - w8
+     - x2
+     - three rows to two
+   * - w9
+     - x3
+     - CPA, rounding, saturation to x
+   * - w10
+     - l1
+     - ``x*x`` and ``a1*x + (a0 << 18)`` reduced to three rows each
+   * - w11
+     - l2
+     - both to two rows
+   * - w12
+     - l3
+     - CPA of the square, q
+   * - w13
+     - l4
+     - ``a2*q`` with the two ``a1*x`` rows, to three rows
+   * - w14
+     - l5
+     - three rows to two
+   * - w15
+     - l6
+     - CPA, rounding, saturation to z
+   * - w16
+     - out
+     - output register to PKR (``out_*``)
+
+For crosstalk the missing or bad neighbours of each group take v, so the
+kernel is computed as ``k1*G1 + k2*G2 + k3*G3 + K*v``, where ``G`` is the sum
+of the present good neighbours of a group and
+``K = k0 + m1*k1 + m2*k2 + m3*k3`` counts the substituted ones (``m1`` and
+``m2`` up to 2, ``m3`` up to 4). This is exactly the sum of the arithmetic
+below, and the three group products do not wait for v.
+
+At back-to-back input a sample leaves the COR about 28 cycles after it
+entered (5 to R_y, 6 of lag, 17 from w0). The bench and PKR rely on the order
+of the outputs, never on this count.
+
+Edge exchange
+~~~~~~~~~~~~~
+
+An edge sample leaves R_y in cycle t, is in the COR's ``edge_*`` output
+register in t+1, passes one or two top registers and is in the neighbour's
+``nbr_*`` input register by t+4. The window needs it at t+5. The path between
+COR 0 and COR 1 runs down the channel east of COR 0, along the middle channel
+and up the channel west of COR 1, about 500 um, so it takes two top
+registers. COR 1 and COR 2, and COR 2 and COR 3, face each other across a
+10 um channel and take one.
+
+PKR
+~~~
+
+PKR receives ``L`` samples per COR per cycle with their COR-local columns.
+Per COR and half it assembles 4-sample words in a register, and holds the
+half's first word until its column 0 (64) arrives with the last window slot.
+Complete words go into a write queue of four entries per COR, and from there
+into the row banks (map under Memories) in a cycle their bank is not read.
+Reads win.
+
+A row is ready when all four CORs have sent ``out_end`` for it and their
+queues hold none of its words. PKR emits rows in order. It emits row r of a
+layer once the row is ready and its status record (``hdr_*``) has arrived.
+The header beat is formed from the record, the 64 data beats are read two
+words a cycle (one SRAM cycle and an output register), and the CRC-32 of
+header and data follows with ``tlast``. The CRC's data term is reduced one
+stage ahead of the state, so the 128-bit feedback path holds the 32-term
+state reduction and one XOR. After the last read of a row PKR sends
+``release_valid`` with the row slot ``{row[2:0], layer}``.
+
+The uplink output registers and the capture register of ``upl_tready`` form
+a two-entry skid buffer at PKR's east edge, clocked from the first branch
+after PKR's clock pin (see Timing budget).
+
+Register port
+~~~~~~~~~~~~~
+
+The front end in the ``cfg_clk`` domain takes a request, copies address,
+write enable and data into holding registers, and raises an internal request
+level ``req_x``. The engine in the core domain sees it through a two-flop
+synchronizer, samples the holding registers, performs the access and raises
+``ack_x``, which the front end sees through its own synchronizer. The front
+end then raises ``cfg_ack`` (with ``cfg_rdata`` for a read), and the two
+levels return to zero in the usual 4-phase order. The engine follows four
+rules that the reset behaviour relies on:
+
+- it raises ``ack_x`` only while it still sees ``req_x``, and an access that
+  is still waiting (behind a calibration fill) is dropped when ``req_x``
+  falls,
+- an access already sent to a COR is completed, so a calibration
+  read-modify-write is never cut in half,
+- after ``ack_x`` it waits for ``req_x`` to fall before it takes another
+  request,
+- after its own reset it takes no request until it has seen ``req_x`` low,
+  so a request that was already acknowledged before the reset is not
+  performed again.
+
+Calibration accesses and the COR registers go over the ``reg_*`` bus of the
+COR, which is 4-phase too (``reg_valid`` held until ``reg_done``,
+``reg_done`` held until ``reg_valid`` falls), so any number of pipeline
+registers can sit on it. A calibration write is a read-modify-write in the
+COR, done in cycles in which the datapath does not read that bank. The
+datapath reads one bank in at most eight consecutive cycles at L = 1 and four
+at L = 2 and 3, so the access finishes within about twenty cycles even during
+a reading.
+
+
+Memories and word formats
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Word
+     - Placement of data
+     - Access
+   * - Calibration
+     - ``fakeram_256x128``
+     - 8 per COR
+     - four entries, pixel ``q = p mod 4`` in bits ``32q+31:32q``, entry
+       ``{bad, gain[14:0], offset[15:0]}``
+     - word ``w = p >> 2``, bank ``w mod 8``, address ``w >> 3``
+     - datapath read of at most two banks a cycle, register read and
+       read-modify-write in free cycles, fill
+   * - Line buffer
+     - ``fakeregfile_128x64``
+     - 2 per COR
+     - two or three samples ``{bad, y[19:0]}``, lane j in bits
+       ``21j+20:21j``, bits above unused
+     - buffer ``row mod 2``, address ``{layer, half, word}``
+     - one read and one write a cycle, old data on a read of the word
+       written
+   * - Row store
+     - ``fakeram_256x64``
+     - 8 in PKR
+     - four samples z, column ``4m+i`` in bits ``16i+15:16i``
+     - bank ``(m[2:0] + 2*m[6:5] + m[4]) mod 8``, address
+       ``{row[2:0], layer, m[6:3]}``
+     - up to two reads and several writes a cycle, all to different banks
+
+Word ``m`` of a row holds chip columns ``4m`` to ``4m+3``, so ``m[6:5]`` is
+the COR and ``m[4]`` the half. The 16 row slots of 128 words fill the 2,048
+words of the row store exactly. The map is one-to-one because, for a given
+``m[6:3]``, the bank gives back ``m[2:0]``.
+
+**Write queue depth.** The four CORs run in lockstep, so in any cycle their
+new words have the same ``m[3:0]`` and the same half. Their banks
+``m[2:0] + m[4] + 2k`` are then four different banks of one parity. The
+uplink reads words ``2j`` and ``2j+1`` in the same cycle, one bank of each
+parity, and moves on by two banks a cycle. So the new words of a cycle meet a
+read at most once in all, and a queued word finds its bank read in at most
+one cycle of four. A COR completes at most two words in four cycles at L = 1
+and 2 and three at L = 3 (three columns complete at most one word), plus the
+held first word at the end of each half, while its queue can write one word
+every cycle. A word therefore waits only for a read or for an older word of
+another COR in the same bank, and we expect no queue to hold more than three
+words. The queue has four entries. The RTL asserts that it never overflows,
+and the bench's workload run checks that assertion at the full input rate.
+
+Every macro sits behind a wrapper in ``rtl/common``. Our own simulation
+models register the read data on the clock edge and return the old word on a
+read of the word being written. The macros' Liberty views are typical only,
+so paths through them carry a 10% derate and every figure that rests on them
+is an estimate.
+
+
+Arithmetic
+----------
+
+The model and the RTL compute the following bit for bit. ``>>>`` is an
+arithmetic shift and ``sat(e, a, b)`` clamps e to the range a to b.
+
+#. **Offset and gain.** With the 20-bit unsigned sample ``s``, the 16-bit
+   unsigned offset and the 15-bit unsigned gain (value gain/2^14):
+   ``d = s - offset`` (21 bits signed), ``prod = d * gain`` (36 bits
+   signed), ``y = sat((prod + 2^13) >>> 14, 0, 2^20-1)``. ``bad`` is the calibration bad
+   flag or the ingress pad flag. The corrected sample is ``{bad, y}``.
+#. **Window.** The window of row r, column c takes rows r-1 and r+1 and
+   columns c-1 and c+1 across the whole chip. A neighbour is missing outside
+   rows 0 to 31 or chip columns 0 to 511.
+#. **Interpolation.** If the centre is good, ``v = y``. If it is bad, ``n``
+   counts the present good neighbours among the eight and ``sum`` adds their
+   y (23 bits). For ``n > 0``,
+   ``v = sat((sum * R[n] + 2^15) >> 16, 0, 2^20-1)`` with
+   ``R[n] = floor((2^17 + n) / (2n))``, the rounded value of 2^16/n
+   (65536, 32768, 21845, 16384, 13107, 10923, 9362, 8192 for n = 1 to 8).
+   Only n = 6 can exceed the range (six samples at full scale give
+   1,048,607). For ``n = 0``, ``v = y`` and the COR's NOGOOD counter counts
+   the sample.
+#. **Crosstalk.** Every missing or bad neighbour takes v, and every other
+   neighbour its own y (not its interpolated value). With the signed 16-bit
+   coefficients ``k0`` to ``k3`` (value k/2^14),
+   ``acc = k0*v + k1*(W + E) + k2*(N + S) + k3*(NW + NE + SW + SE)`` (40 bits
+   signed) and ``x = sat((acc + 2^13) >>> 14, 0, 2^20-1)``.
+#. **Linearity.** With the module's signed 16-bit coefficients ``a0``,
+   ``a1``, ``a2``: ``q = (x*x + 2^19) >> 20`` (20 bits unsigned),
+   ``acc = (a0 << 18) + a1*x + a2*q`` (38 bits signed) and
+   ``z = sat((acc + 2^17) >>> 18, 0, 65535)``. The output sample is z.
+#. **Reset values.** ``k0 = 16384`` and ``k1 = k2 = k3 = 0``, ``a0 = 0``,
+   ``a1 = 16384`` and ``a2 = 0``, so after reset ``z = floor((x + 8) / 16)``.
+
+The module of a sample is the link it came in on, so half 0 of a COR uses
+coefficient set A (even link) and half 1 set B.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Logic
+   * - core
+     - ``clk``
+     - 0.709 ns (1.41 GHz)
+     - 10 ns
+     - everything but the register port front end
+   * - config
+     - ``cfg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - register port front end, one scan chain
+
+Setup uncertainty is 21 ps and hold uncertainty 8 ps in both modes. In
+``shift`` both ``scan_en`` and ``scan_mode`` are 1 in the sign-off
+constraints. The flow's own timing leaves ``scan_en`` free, because a clock
+gate whose test enable is held at 1 passes no edge in the timer and the flow
+must still repair shift hold. The two clocks stay asynchronous in ``shift``,
+and their chains are separate.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge, between the pins of links 3
+and 4. From there three kinds of branch leave:
+
+- an early trunk east and west along the ingress strip to the link port
+  registers (inputs and ``tready``), on M6 with double-width wire and a
+  repeater about every 100 um,
+- an early branch north through the channel between COR 2 and COR 3 to PKR's
+  clock pin at its south-east corner, where PKR's first branch clocks the
+  uplink registers,
+- the balanced tree to the partitions' clock pins and the top's own
+  registers, balanced against each partition's insertion delay from its
+  Liberty view so that the registers on both sides of every partition port
+  see the same arrival.
+
+Paths from a balanced register to an early one lose the skew between them
+from their setup budget. They are all short (FIFO occupancy to ``tready``,
+PKR's row read to its skid buffer), and the clock-tree run reports them.
+``cfg_clk`` enters on the west edge and drives a small tree in the control
+region.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous at the pins. Each passes a
+two-flop synchronizer in its own domain for both assertion and release
+(``reset_sync``), so no register ever sees the pin itself. ASAP7's scan flops
+have no asynchronous reset, and the registers take the synchronized reset as
+data. From the synchronizer the core reset runs through a registered tree
+with the same number of stages to every leaf (at most four, top and
+partition stages together), so every core register enters and leaves reset
+in the same cycle. Only control registers are reset, and every valid bit of
+every pipeline is reset directly. Wide data registers, the FIFO storage and
+the macros are not. The calibration contents survive every reset.
+
+The front end also watches the core reset through a third synchronizer, from
+the ``rst_n`` pin into ``cfg_clk``, which tells it that the core is in reset.
+
+**A core reset alone** clears the ingress, sequencer, CORs, PKR and the
+core-side register engine, and sets every register of the map to its reset
+value. The front end keeps its state. While it sees the core in reset it
+raises no ``cfg_ack`` for a new request. A request whose acknowledge has not
+arrived is withdrawn (``req_x`` falls) and sent again once the front end sees
+the core out of reset and ``ack_x`` low, so it is performed after the reset.
+If the engine had performed it just before the reset, it is performed twice,
+which changes nothing because every access repeats to the same result (a
+write stores the same value, a clearing write clears again, a fill refills).
+A request already acknowledged is not withdrawn, and the engine's last rule
+keeps it from being performed again.
+
+**A cfg reset alone** clears the front end only. ``req_x`` falls, so the
+engine drops a waiting access and finishes one it has sent to a COR. Core
+state, counters, coefficients and calibration are untouched. After the reset
+the front end waits until it sees ``ack_x`` low, which it normally already
+is, and then takes requests.
+
+**Minimum lengths.**
+
+- ``rst_n`` must stay low for at least 32 ``clk`` cycles and at least 3
+  ``cfg_clk`` cycles, whichever is longer. The core needs 2 cycles for the
+  synchronizer, at most 4 for the tree and one edge with every register in
+  reset, 7 in all, so 32 leaves room for the tree depth that layout may add.
+  The 3 ``cfg_clk`` cycles guarantee that the front end's two-flop
+  synchronizer samples the reset low on two edges, so that it withdraws a
+  pending request and keeps ``req_x`` low for at least one ``cfg_clk`` cycle
+  before sending it again. After its reset the engine waits for ``req_x`` to
+  fall, so a shorter reset that the front end missed would leave a pending
+  request waiting for ever.
+- ``cfg_rst_n`` must stay low for at least 4 ``cfg_clk`` cycles: 2 for the
+  synchronizer, 1 for the register stage after it and one edge with the front
+  end in reset. By then the engine has seen ``req_x`` fall (three ``clk``
+  cycles) and any acknowledge of a dropped access has ended, so the front end
+  leaves reset with the crossing idle.
+
+At 1.41 GHz the 3 ``cfg_clk`` cycles (30 ns) are the longer term of
+``rst_n``. In ``shift`` (10 ns ``clk``) the 32 cycles are. The port behaviour
+during and after each reset is given in *Raja-DAS ports and registers*
+(Resets).
+
+Clock-domain crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+Only the register port crosses between the domains. ``req_x`` and ``ack_x``
+and the core-reset view pass ``sync_bit`` synchronizers. The holding
+registers (address, write enable, write data) change only while ``req_x`` and
+``ack_x`` are both low, and the engine samples them at least two ``clk``
+edges after ``req_x`` rose. They are constrained with a maximum delay of one
+``clk`` period to the engine's registers. The engine's read-data register is
+stable from before ``ack_x`` rises until ``req_x`` falls, and is constrained
+with a maximum delay of one ``cfg_clk`` period. These two are the only timing
+exceptions of the crossing, and each carries its reason in the SDC.
+
+
+Scan and clock gating
+---------------------
+
+Every level has its scan ports in the RTL, with outputs tied low. Chains are
+stitched by location after the first global placement, per level and per
+clock domain, at most 1,000 flops each, and no chain ends on the first stage
+of a synchronizer. The package sets the chain counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops they allow
+   * - ``cor``
+     - 16 (``SCAN_COR_CHAINS``)
+     - 16,000
+   * - ``pkr``
+     - 4 (``SCAN_PKR_CHAINS``)
+     - 4,000
+   * - ``raja_das`` own
+     - 12 (11 in ``clk``, 1 in ``cfg_clk``)
+     - 12,000
+
+The top's ``scan_in`` and ``scan_out`` are 80 bits wide, the partitions'
+chains included. ``scan_en`` is buffered as a tree at every level. Macro
+enables are held low while ``scan_en`` is 1, so shifting never writes a
+macro.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``clock_gate``, with the
+test enable on ``scan_en``. We use them on wide register groups that have an
+enable: pipeline data registers behind a valid bit, FIFO entries, the PKR
+assembly and queue entries, the edge-sample registers and the coefficient
+registers. The shift simulation flushes every chain.
+
+
+Power grid and IR drop
+----------------------
+
+The static drop limit of 3% per rail is split into 2.0% inside a partition
+and 1.0% at the top, because the drops of the levels add.
+
+- Partitions have M1 and M2 rails, M5 and M6 straps, M5 straps over the
+  macros' M4 supply pins, and their supply pins on M6 as straps that span the
+  partition.
+- The top adds vertical M7 straps over everything and is fed through them
+  from the chip grid. Over a partition the straps come as VDD and VSS pairs,
+  at most 30 um apart, and the outermost pair sits within half a pitch of
+  each side of the partition. Over the top's own regions the top has rails
+  and M5 and M6 straps of its own up to M7.
+- Over every COR instance the pairs sit at the same offsets from the
+  instance's origin, in both steppings. With the estimated COR width of
+  222 um that is ``6 + 30i`` um for ``i = 0`` to 7. COR instances are placed
+  R0 or MX, which leaves these x offsets unchanged.
+- COR's own IR run is fed only at the points where those straps cross its M6
+  supply pins, at exactly those offsets. Its 2.0% then covers the M6 between
+  crossings for all eight placements (four instances, two steppings). PKR is
+  drawn separately in each stepping, and each PKR run is fed at that
+  stepping's crossings.
+- The top's run takes its sources along the M7 straps where the chip grid
+  will cross them. Until the chip's grid is known we assume a crossing every
+  30 um along each strap.
+- IR runs use 2.5 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram_256x64``
+  and 1.0 mW per ``fakeregfile_128x64``, with the bench's workload activity
+  for the logic.
+
+An end segment fed from one side drops as ``l^2/2`` against ``s^2/8`` for a
+segment of pitch ``s`` fed from both ends, so an end segment is no worse than
+the middle when ``l <= s/2``. That is why the outer pairs must sit within half
+a pitch of the partition's edges.
+
+
+Timing budget
+-------------
+
+A ``clk`` cycle leaves 709 - 21 = 688 ps at SS before 5% OCV. At SS one
+ASAP7 gate level takes about 20 to 25 ps and a full-adder level about 83 ps,
+so a stage holds 14 to 16 gate levels.
+
+.. list-table:: Known risks
+   :header-rows: 1
+
+   * - Path
+     - Budget (estimate)
+     - Rule
+   * - Calibration read
+     - SRAM 218 ps (240 ps with the 10% derate), select about 160 ps (seven
+       levels), wire from the farthest bank about 40 ps, setup 25 ps, OCV
+       25 ps, about 490 of 688 ps
+     - select lines registered a cycle early. If placed timing misses, the
+       read gets a register after a 4:1 bank-group select and addresses leave
+       one cycle earlier, which adds a cycle to the COR
+   * - Window fan-out and multipliers
+     - Booth selection 60 ps, four full-adder levels 332 ps, fan-out wire
+       50 ps, clock to output 50 ps, setup 25 ps, OCV 25 ps, about 540 ps
+     - radix-4 Booth, at most four 3:2 levels or one carry-propagate adder
+       per stage, line-buffer outputs registered before the window. SLVT is
+       kept under 25% of cells at every level against the 35% cap
+   * - Edge exchange
+     - four cycles from R_y to the neighbour's register
+     - at most two top registers per path, each hop under 300 um
+   * - Top wires
+     - about 300 um per cycle with repeaters on M4 to M6
+     - every longer path between partitions, ingress, the control region and
+       PKR gets a top register. Admission and reset trees are registered
+   * - 128-bit CRC-32
+     - data term reduced a stage ahead, feedback about six XOR levels
+       (150 ps)
+     - one cycle per beat
+   * - Register crossing
+     - one ``clk`` period for the holding registers, one ``cfg_clk`` period
+       for the read data
+     - maximum-delay constraints with their reasons
+
+Port registers and clock latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every top output leaves straight from a register. An output register's data
+must be at the pin by the period less the uncertainty and the output delay,
+measured from the clock edge at the ``clk`` port. Its clock latency is what
+is left after clock-to-output (about 50 ps), the output buffer and a wire of
+at most 20 um (about 35 ps), and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Valid after the ``clk`` port edge
+     - Largest latency
+     - Budget we set
+   * - ``upl_tdata``, ``upl_tvalid``, ``upl_tlast``
+     - 709 - 21 - 250 = 438 ps
+     - 332 ps
+     - 300 ps
+   * - ``lnkN_tready``
+     - 709 - 21 - 280 = 408 ps
+     - 303 ps
+     - 270 ps
+   * - ``cfg_ack``, ``cfg_rdata``
+     - 10,000 - 21 - 4,500 = 5,479 ps
+     - no limit
+     - none
+   * - ``scan_out`` in ``shift``
+     - 55% of 10 ns
+     - no limit
+     - none
+
+A balanced tree does not meet these, because it delivers every register at the
+latency of the slowest branch (through a partition's own tree), and the
+uplink and the far links are several hundred micrometres from the pin. We
+therefore clock the output registers from the early branches. With the pin in
+the middle of the south edge, the farthest ``tready`` register (link 0 or 7)
+is about 350 um of trunk away and PKR's clock pin about 320 um. With
+repeaters at about 30 ps per 100 um on M6 and 30 ps for the root, we estimate
+135 ps for the ``tready`` registers and 125 ps to PKR's pin plus 40 ps inside
+PKR for the uplink registers. Both leave over 100 ps of margin. The top
+timing run reports the latency of every port register against these budgets.
+
+The inputs have a minimum input delay of 0 ps, so a capture register adds to
+its hold requirement every picosecond of its clock latency. The link, strobe
+and ``upl_tready`` inputs are captured on the same early branches, which
+keeps the hold padding to the early latency at the fast corner (about 80 ps)
+instead of the balanced one (about 250 ps).
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition input goes straight into a register and every partition
+output leaves from one, and the top register on the other side sees the same
+clock arrival. Each path across a partition boundary then gets 425 ps (60%
+of the period) outside the partition, for the top register's clock to
+output, up to 300 um of wire and repeaters, and setup, and the remaining
+263 ps inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func`` budget
+     - ``shift`` budget
+   * - COR and PKR data ports (``in_*``, ``out_*``, ``edge_*``, ``nbr_*``,
+       ``reg_*``, ``cor*_``, ``hdr_*``, ``release_*``)
+     - 425 ps outside, 263 ps inside
+     - 45% of the period
+   * - ``rst_n`` of a partition
+     - as the data ports
+     - 45% of the period
+   * - PKR ``upl_*`` outputs
+     - 188 ps from PKR's clock pin to the pin (438 ps less the 250 ps
+       latency budget at that pin)
+     - 45% of the period
+   * - PKR ``upl_tready``
+     - arrives about 10 ps after PKR's clock pin edge, hold padded inside
+       PKR
+     - 45% of the period
+   * - ``outer_w``, ``outer_e``
+     - static ties, constant in timing
+     -
+
+.. list-table:: Top pipeline registers (rev B distances, estimate)
+   :header-rows: 1
+
+   * - Path
+     - Length
+     - Top registers
+   * - Admission and samples to COR 0 to COR 3
+     - up to 380 um
+     - 2
+   * - Edge samples COR 0 to and from COR 1
+     - about 500 um
+     - 2
+   * - Edge samples COR 1 to COR 2, COR 2 to COR 3, both ways
+     - under 30 um
+     - 1
+   * - ``out_*`` of COR 0, COR 2, COR 3 to PKR
+     - up to 250 um
+     - 1
+   * - ``out_*`` of COR 1 to PKR
+     - up to 440 um
+     - 2
+   * - Register bus to COR 0 and COR 1
+     - up to 250 um
+     - 1 each way
+   * - Register bus to COR 2 and COR 3
+     - up to 550 um
+     - 2 each way
+   * - Strobe and angle, control region to sequencer
+     - about 400 um
+     - 2
+   * - Row status and release between sequencer and PKR
+     - about 250 um
+     - 1 each way
+
+PKR puts no requirement on the latency from the CORs, since each COR has its
+own queue and rows complete on ``out_end``.
+
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+We size the partitions from the cell counts and the macro areas. Every
+figure below is a first estimate, to be replaced after the first synthesis
+with the counts of the frozen netlists. We take 0.16 um\ :sup:`2` per cell on
+average for every level (ASAP7 flops are 0.29 um\ :sup:`2` and the common
+gates 0.04 to 0.2 um\ :sup:`2`).
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Cells
+     - Cell area
+     - Macro area
+     - Utilization
+     - Area
+     - Outline
+   * - COR
+     - 55,000
+     - 8,800 um\ :sup:`2`
+     - 11,798 um\ :sup:`2` (8 x 16.72 x 84.0, 2 x 8.36 x 33.6)
+     - 62%
+     - 33,222 um\ :sup:`2`
+     - 222 x 150 um
+   * - PKR rev A
+     - 18,000
+     - 2,880 um\ :sup:`2`
+     - 5,618 um\ :sup:`2` (8 x 16.72 x 42.0)
+     - 60%
+     - 14,163 um\ :sup:`2`
+     - 102 x 140 um
+   * - PKR rev B
+     - 18,000
+     - 2,880 um\ :sup:`2`
+     - 5,618 um\ :sup:`2`
+     - 66%
+     - 12,876 um\ :sup:`2`
+     - 92 x 140 um
+   * - Top own cells
+     - 30,000
+     - 4,800 um\ :sup:`2`
+     -
+     -
+     -
+     - in strips and channels
+
+COR's height of 150 um holds the calibration row (84 um) with the logic
+above it, and its width follows from the area. PKR's 140 um holds two rows of
+four row banks (84 um) with logic beside and above them.
+
+Outline
+~~~~~~~
+
+The bounding box is W x H with W = 2H. The north-east corner, 0.35W wide and
+0.5H tall, is cut out for the uplink framer. We derive the outline from rev
+B, whose usable width is 0.96W with channels of at most 10 um, and add
+nothing for rev A, whose channels stay at 10 um too.
+
+- The south band of rev B holds, within 0.96W, a 10 um channel west of COR 1
+  for the edge samples from COR 0, the three CORs with two 10 um channels
+  between them, and a 5 um margin. That is 10 + 3 x 222 + 2 x 10 + 5 =
+  701 um, so W >= 730 um.
+- Under the notch the ingress strip (20 um), a COR (150 um) and the middle
+  channel (10 um) need 180 um of the 0.5H, so H >= 360 um. COR 0 and PKR fit
+  in the 0.5H above.
+- The north-west block of rev B must fit 0.61W, so
+  CTL + 10 + 222 + 10 + 92 <= 0.61W, which leaves CTL 117 um at W = 740 um.
+  The control logic needs about 20 um of that width, and the rest takes the
+  register-port and scan wiring of the west pins.
+
+We take W = 740 um and H = 370 um, which leaves 9 um of slack in the south
+band. The outline is 225,885 um\ :sup:`2` in rev A and 214,933 um\ :sup:`2`
+in rev B.
+
+.. code-block:: text
+
+    y 370 +--------+-----------------+---------+
+          |  CTL   |      COR 0      |   PKR   |   notch (uplink framer,
+          |        |                 |         |   not ours)
+      185 |        |                 |         +-----------------------------+
+      180 +--------+-----------------+---------+                             |
+      170 +-----------------+-----------------+-----------------+            |
+          |      COR 1      |      COR 2      |      COR 3      |            |
+       20 +-----------------+-----------------+-----------------+            |
+          | ingress strip, links 0 to 7 west to east, clk pin in the middle  |
+        0 +------------------------------------------------------------------+
+          x 0                                481                           740
+
+Placement
+~~~~~~~~~
+
+Coordinates are in um from the south-west corner of the rev A bounding box.
+Rev B's west edge is at x = 29.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Rev A x
+     - Rev B x
+     - y
+   * - CTL (control region)
+     - 0 to 137
+     - 29.6 to 147
+     - 180 to 370
+   * - COR 0 (R0)
+     - 147 to 369
+     - 157 to 379
+     - 180 to 330
+   * - PKR
+     - 379 to 481
+     - 389 to 481
+     - 180 to 320
+   * - COR 1 (R0)
+     - 39.6 to 261.6
+     - same
+     - 20 to 170
+   * - COR 2 (R0)
+     - 271.6 to 493.6
+     - same
+     - 20 to 170
+   * - COR 3 (R0)
+     - 503.6 to 725.6
+     - same
+     - 20 to 170
+   * - Ingress strip and sequencer
+     - 29.6 to 735
+     - same
+     - 0 to 20
+
+- COR 2 ends 12.6 um past the notch line (x = 481). This is allowed because
+  the notch starts at y = 185, above the south band.
+- The region north of COR 0 (y 330 to 370) carries COR 0's outputs east to
+  PKR and holds their register. The region between COR 3 and the notch (y 170
+  to 185) is where COR 2, COR 3 and the wires from COR 3 to PKR meet, and no
+  uplink wire passes it, because the uplink leaves PKR straight through the
+  notch's west edge.
+- Links 0 and 1 rise from the ingress strip to COR 0 on M7 over COR 1. A
+  horizontal top wire can only run in a channel or strip, because the
+  partitions own M1 to M6 and M7 is vertical.
+- In rev B only CTL, COR 0 and PKR move. The south band keeps its
+  coordinates, and so does every south and notch pin.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Length
+   * - South
+     - 8 x 51 link pins in link order west to east, ``clk`` between links 3
+       and 4, none in the west 0.04W
+     - 409 pins on 705 um
+   * - Notch west edge
+     - ``upl_*``
+     - 131 pins on 185 um
+   * - West
+     - ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``rdg_*``, ``cfg_*``,
+       ``scan_*`` (80 chains each way)
+     - 273 pins on 370 um
+   * - North, east, notch south edge
+     - none
+     -
+
+COR's pins serve all four placements: ``in_*``, ``clk``, ``rst_n``,
+``scan_*`` and the outer ties on the south edge, ``out_*`` on the north edge,
+``edge_w_*``, ``nbr_w_*`` and ``reg_*`` on the west edge, and ``edge_e_*``
+and ``nbr_e_*`` on the east edge. PKR has ``cor0_*``, ``hdr_*`` and
+``release_*`` on its west edge, ``cor1_*`` to ``cor3_*``, ``rst_n`` and
+``scan_*`` on its south edge, and ``upl_*`` and ``clk`` on its east edge. At
+L = 2 COR has 322 pins and PKR 429, at L = 3 368 and 525.
+
+Inside the partitions
+~~~~~~~~~~~~~~~~~~~~~
+
+The macros' pins are on their west edge (M4). In COR the eight calibration
+banks form a row along the south edge, in four pairs whose pin edges face
+each other across an 8 um gap that holds the select logic of that pair. The
+row is about 172 um wide, and the line buffers stand beside it at the east
+end, next to the window logic. In PKR the eight row banks form two rows of
+two facing pairs (about 81 x 88 um) in the south-west, and the uplink logic
+and skid buffer sit along the east edge. Macros are placed by query in the
+floorplan scripts.
+
+
+Rev B
+-----
+
+The timing block takes a full-height west strip of 0.04W. The west pins move
+with the edge in the same order, and every other pin keeps its position and
+layer. COR keeps its GDS and is only moved (COR 1 to COR 3 not at all). PKR is
+drawn again at 66%, channels are 10 um, and the top is placed again from the
+frozen netlist with the same clock pin, early branches and strap offsets over
+every COR. Both steppings must pass sign-off at every level, the COR GDS must
+be the same file in both, and a pin comparison must show that only west pins
+moved.
