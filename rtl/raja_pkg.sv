@@ -2,7 +2,7 @@
 package raja_pkg;
 
   // SIZING
-  localparam int L = 2;                          // samples per cycle per COR (1, 2 or 3)
+  localparam int L = 3;                          // samples per cycle per COR (1, 2 or 3)
 
   // DETECTOR GEOMETRY
   localparam int MODULES = 8;
