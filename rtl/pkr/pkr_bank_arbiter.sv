@@ -156,7 +156,21 @@ module pkr_bank_arbiter
   end
 
   // CHECKS
-  read_not_written : assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, because every register is random
+  // before it.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  read_not_written : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     (write_next & read_banks) == '0);
 
 endmodule

@@ -168,13 +168,27 @@ module pkr_header_store
   end
 
   // CHECKS
-  row_room : assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, because every register is random
+  // before it.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  row_room : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     record_valid |-> (32'(row_count) < ROW_DEPTH_RECORDS || advance));
 
-  reading_room : assert property (@(posedge clk) disable iff (!rst_n)
+  reading_room : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     reading_start |-> (32'(reading_count) < READING_DEPTH || reading_end));
 
-  reading_present : assert property (@(posedge clk) disable iff (!rst_n)
+  reading_present : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     advance |-> (reading_count != '0));
 
 endmodule

@@ -321,13 +321,27 @@ module pkr_uplink
   assign accept_last = release_valid;
 
   // CHECKS
-  header_in_order : assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, because every register is random
+  // before it.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  header_in_order : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     header_claim |-> (header_slot == issue_slot));
 
-  output_room : assert property (@(posedge clk) disable iff (!rst_n)
+  output_room : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     beat_valid |-> (32'(output_count) < OUTPUT_DEPTH || output_pop));
 
-  skid_room : assert property (@(posedge clk) disable iff (!rst_n)
+  skid_room : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     skid_count != 2'd3);
 
 endmodule

@@ -310,10 +310,24 @@ module pkr_write_queue
   assign odd_data = granted_first_odd ? granted_first_data : granted_second_data;
 
   // CHECKS
-  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, because every register is random
+  // before it.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  queue_room : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     32'(count_next) + 32'(pop_count) <= QUEUE_DEPTH);
 
-  last_with_word : assert property (@(posedge clk) disable iff (!rst_n)
+  last_with_word : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     (in_valid && in_end) |-> (push_count != 2'd0));
 
 endmodule

@@ -109,6 +109,8 @@ module link_ingress
   logic        reported;
   logic        long_packet;
   logic        packet_start;          // the head beat follows a tlast beat
+  logic        abandoned;             // the link left its last reading early
+  logic [1:0]  abandoned_tag;
   logic [31:0] crc;
 
   mode_t       mode_next;
@@ -146,6 +148,12 @@ module link_ingress
   assign crc_good = (head[31:0] == ~crc);
   assign close_now = close_valid && close_reading == reading;
 
+  // Beats of a reading this link left early are dropped at once; any other
+  // beat waits until its reading is open or queued.
+  logic leftover;
+
+  assign leftover = abandoned && (head_tag == abandoned_tag || !packet_start);
+
   always_comb begin
     logic advance;
     logic rest;
@@ -174,7 +182,7 @@ module link_ingress
           beat_next = '0;
           rest = 1'b1;
           reported_next = 1'b0;
-        end else if (head_valid) begin
+        end else if (head_valid && (target_valid || leftover)) begin
           if (!header_first || !packet_start) begin
             take = 1'b1;
           end else if (head_last) begin
@@ -297,6 +305,12 @@ module link_ingress
   end
 
   always_ff @(posedge clk) begin
+    if (close_rest_next && !close_rest) begin
+      abandoned_tag <= target_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode <= SYNC;
       pass <= '0;
@@ -306,6 +320,7 @@ module link_ingress
       reported <= 1'b0;
       long_packet <= 1'b0;
       packet_start <= 1'b1;
+      abandoned <= 1'b0;
       push_event <= 1'b0;
       status_valid <= 1'b0;
       status_error <= 1'b0;
@@ -320,6 +335,11 @@ module link_ingress
       long_packet <= long_next;
       if (take) begin
         packet_start <= head_last;
+      end
+      if (mode == SYNC && mode_next != SYNC) begin
+        abandoned <= 1'b0;
+      end else if (close_rest_next && !close_rest) begin
+        abandoned <= 1'b1;
       end
       push_event <= push;
       status_valid <= status_now;
