@@ -1,0 +1,60 @@
+include = "signoff/pkr.limits.toml"
+design = "designs/pkr.json"
+
+[files]
+synth = "build/pkr/synth.v"
+def = "build/pkr/final.def"
+gds = "build/pkr/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pkr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pkr_shift.sdc"]
+
+# PORT BUDGETS
+# Each partition port leaves 40% of the period inside and 60% to the top's wire and pipeline
+# register, until the top's floorplan gives measured budgets.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after placement; the RTL ties scan_out low"
+
+# REST OF THE CHIP
+# The bench holds the whole chip around this partition, so the COR macros need their models.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
