@@ -180,8 +180,13 @@ module cor_registers
   assign word = bank[0] ? odd_word : even_word;
 
   always_comb begin
-    merged_word = word;
-    merged_word[entry*CAL_ENTRY_BITS +: CAL_ENTRY_BITS] = request_wdata;
+    for (int e = 0; e < CAL_WORD_BITS / CAL_ENTRY_BITS; e++) begin
+      if (entry == 2'(e)) begin
+        merged_word[e*CAL_ENTRY_BITS +: CAL_ENTRY_BITS] = request_wdata;
+      end else begin
+        merged_word[e*CAL_ENTRY_BITS +: CAL_ENTRY_BITS] = word[e*CAL_ENTRY_BITS +: CAL_ENTRY_BITS];
+      end
+    end
   end
 
   // ACCESS SEQUENCE

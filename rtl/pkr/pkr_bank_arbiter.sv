@@ -117,17 +117,19 @@ module pkr_bank_arbiter
       address_next[b*8 +: 8] = read_address;
     end
     for (int k = 0; k < CORS; k++) begin
-      if (first_grant[k]) begin
-        enable_next[first_bank[k*3 +: 3]] = 1'b1;
-        write_next[first_bank[k*3 +: 3]] = 1'b1;
-        cor_next[first_bank[k*3 +: 3]*2 +: 2] = 2'(k);
-        address_next[first_bank[k*3 +: 3]*8 +: 8] = first_address[k*8 +: 8];
-      end
-      if (second_grant[k]) begin
-        enable_next[second_bank[k*3 +: 3]] = 1'b1;
-        write_next[second_bank[k*3 +: 3]] = 1'b1;
-        cor_next[second_bank[k*3 +: 3]*2 +: 2] = 2'(k);
-        address_next[second_bank[k*3 +: 3]*8 +: 8] = second_address[k*8 +: 8];
+      for (int b = 0; b < ROW_BANKS; b++) begin
+        if (first_grant[k] && first_bank[k*3 +: 3] == 3'(b)) begin
+          enable_next[b] = 1'b1;
+          write_next[b] = 1'b1;
+          cor_next[b*2 +: 2] = 2'(k);
+          address_next[b*8 +: 8] = first_address[k*8 +: 8];
+        end
+        if (second_grant[k] && second_bank[k*3 +: 3] == 3'(b)) begin
+          enable_next[b] = 1'b1;
+          write_next[b] = 1'b1;
+          cor_next[b*2 +: 2] = 2'(k);
+          address_next[b*8 +: 8] = second_address[k*8 +: 8];
+        end
       end
     end
   end
