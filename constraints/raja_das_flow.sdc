@@ -37,7 +37,7 @@ set_input_delay {*}$core -min 0 [get_ports {rdg_strobe rdg_angle*}]
 
 # SCAN
 # The last chain runs on cfg_clk, every other chain on clk.
-set config_chain 79
+set config_chain 83
 set core_scan_inputs [delete_from_list [get_ports {scan_en scan_mode scan_in*}] [get_ports "scan_in\[$config_chain\]"]]
 set core_scan_outputs [delete_from_list [get_ports scan_out*] [get_ports "scan_out\[$config_chain\]"]]
 set scan_budget [expr {0.45 * 709}]

@@ -22,7 +22,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # PORTS ON CLK
 # The last scan chain and the register port run on cfg_clk, every other port on clk.
-set config_chain 79
+set config_chain 83
 set config_inputs [get_ports [list cfg_req cfg_we cfg_addr* cfg_wdata* "scan_in\[$config_chain\]"]]
 set config_outputs [get_ports [list cfg_ack cfg_rdata* "scan_out\[$config_chain\]"]]
 set resets [get_ports {rst_n cfg_rst_n}]

@@ -50,7 +50,7 @@ package raja_pkg;
 
   // SCAN
   localparam int SCAN_COR_CHAINS = 16;
-  localparam int SCAN_PKR_CHAINS = 4;
+  localparam int SCAN_PKR_CHAINS = 8;
   localparam int SCAN_OWN_CHAINS = 12;           // top's own chains, the last one in cfg_clk
   localparam int SCAN_TOP_CHAINS = CORS * SCAN_COR_CHAINS + SCAN_PKR_CHAINS + SCAN_OWN_CHAINS;
 
