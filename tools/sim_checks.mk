@@ -1,0 +1,10 @@
+# OWN CHECKS
+# Command templates for scripts/scan_shift.py and scripts/reset_x_check.py, which fill in the
+# fields in braces. Netlists run with the kit's cell models, whose specify blocks stay off.
+SIM_CHECK_THREADS := 4
+SCAN_SHIFT_SIM = $(SIM_CMD) -nospecify --threads $(SIM_CHECK_THREADS) --top scan_shift_tb \
+  -G WIDTH={width} {sources} +chains={table}
+RESET_X_SIM = $(SIM_CMD) -nospecify --threads $(SIM_CHECK_THREADS) --top {top} {sources} {plusargs}
+
+# Netlists of placed layouts come from OpenROAD, which reads the DEF with the kit's LEFs.
+NETLIST_CMD = openroad -no_init -no_splash -threads 4 -exit
