@@ -1,0 +1,50 @@
+include tools/sim_checks.mk
+
+CHECKS := $(BUILD)/checks
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+MACRO_MODELS := $(addprefix tb/macros/,$(addsuffix .sv,$(MACROS)))
+
+.PHONY: xcheck $(foreach level,$(LEVELS),scan-shift-$(level))
+
+# The kit's models are written for every threshold at run time, outside the repository
+$(CELL_MODELS): scripts/asap7_cell_models.py
+	python3 scripts/asap7_cell_models.py --models $(CHECK_PLATFORM)/verilog/stdcell --output $@
+
+# RESET CHECK
+# RTL runs take the behavioural clock gate; netlist runs take the kit's. A netlist that is
+# not there yet is listed as not run.
+RTL_CHECK_MODELS := $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv
+NETLIST_CHECK_MODELS := $(CELL_MODELS) $(MACRO_MODELS) rtl/raja_pkg.sv
+CHIP_NETLISTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+
+xcheck: $(CELL_MODELS)
+	python3 scripts/reset_x_check.py --simulate '$(RESET_X_SIM)' --work $(CHECKS)/xcheck \
+	  --run rtl_top reset_x_top_tb "$(RTL_raja_das) $(RTL_CHECK_MODELS) tb/checks/reset_x_top_tb.sv" "" \
+	  --run rtl_cor reset_x_cor_tb "$(RTL_cor) $(RTL_CHECK_MODELS) tb/checks/reset_x_cor_tb.sv" "" \
+	  --run rtl_pkr reset_x_pkr_tb "$(RTL_pkr) $(RTL_CHECK_MODELS) tb/checks/reset_x_pkr_tb.sv" "" \
+	  --run netlist_cor reset_x_cor_tb "$(NETLIST_CHECK_MODELS) $(BUILD)/cor/synth.v tb/checks/reset_x_cor_tb.sv" "" \
+	  --run netlist_cor_west reset_x_cor_tb "$(NETLIST_CHECK_MODELS) $(BUILD)/cor/synth.v tb/checks/reset_x_cor_tb.sv" "+outer_w" \
+	  --run netlist_cor_east reset_x_cor_tb "$(NETLIST_CHECK_MODELS) $(BUILD)/cor/synth.v tb/checks/reset_x_cor_tb.sv" "+outer_e" \
+	  --run netlist_pkr reset_x_pkr_tb "$(NETLIST_CHECK_MODELS) $(BUILD)/pkr/synth.v tb/checks/reset_x_pkr_tb.sv" "" \
+	  --run netlist_chip reset_x_top_tb "$(NETLIST_CHECK_MODELS) $(CHIP_NETLISTS) tb/checks/reset_x_top_tb.sv" "" \
+	  --run netlist_chip_cfg_lead reset_x_top_tb "$(NETLIST_CHECK_MODELS) $(CHIP_NETLISTS) tb/checks/reset_x_top_tb.sv" "+cfg_lead=2"
+
+# SCAN SHIFT
+# Each level's placed DEF is written out as a netlist. The top reads the partitions' placed
+# netlists and chain lists; a partition not yet placed stands in with its synthesized netlist,
+# and its chains are listed as not checked.
+$(CHECKS)/%/placed.v: $(BUILD)/%/3_place.def scripts/placed_netlist.tcl
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(CHECK_PLATFORM) DEF=$< NETLIST=$@ BLOCK_LEFS="$(call block_views,$*,.lef)" \
+	  $(NETLIST_CMD) scripts/placed_netlist.tcl > $(@D)/placed_netlist.log 2>&1
+
+scan_block = $(if $(wildcard $(BUILD)/$(1)/3_place.def),$(1)=$(CHECKS)/$(1)/placed.v:$(BUILD)/$(1)/scan_chains.txt,$(1)=$(BUILD)/$(1)/synth.v)
+scan_block_files = $(if $(wildcard $(BUILD)/$(1)/3_place.def),$(CHECKS)/$(1)/placed.v)
+
+$(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%: $(CELL_MODELS) $(CHECKS)/%/placed.v \
+  $$(foreach block,$$(BLOCKS_$$*),$$(call scan_block_files,$$(block)))
+	python3 scripts/scan_shift.py --level $* --netlist $(CHECKS)/$*/placed.v --chains $(BUILD)/$*/scan_chains.txt \
+	  $(foreach block,$(BLOCKS_$*),--block $(call scan_block,$(block))) \
+	  --sources "$(CELL_MODELS) $(MACRO_MODELS) tb/checks/scan_shift_tb.sv" \
+	  --work $(CHECKS)/$*/scan_shift --simulate '$(SCAN_SHIFT_SIM)'
