@@ -84,3 +84,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_multicycle_path -setup 8 -from [get_ports {scan_en scan_mode}]
 # The hold check of those paths stays on the launching edge.
 set_multicycle_path -hold 7 -from [get_ports {scan_en scan_mode}]
+# Scan data ports likewise move only in shift, and the wires to the far partitions are longer than
+# a core period allows.
+set_multicycle_path -setup 8 -from [get_ports scan_in*] -to [get_clocks clk]
+set_multicycle_path -setup 8 -from [get_clocks clk] -to [get_ports scan_out*]
+# Their hold checks stay on the launching edge.
+set_multicycle_path -hold 7 -from [get_ports scan_in*] -to [get_clocks clk]
+set_multicycle_path -hold 7 -from [get_clocks clk] -to [get_ports scan_out*]

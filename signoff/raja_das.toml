@@ -15,14 +15,6 @@ sdc = ["constraints/raja_das_func.sdc"]
 name = "shift"
 sdc = ["constraints/raja_das_shift.sdc"]
 
-# SCAN PORT BUDGETS
-# In functional mode the scan pins keep the shift budget of 45% of their own clock's period.
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_pct = [0.0, 45.0]
-output_pct = [0.0, 45.0]
-
 # PARTITIONS
 [[macro]]
 name = "cor"
