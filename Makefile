@@ -92,3 +92,4 @@ ci:
 	for level in $(LEVELS); do $(MAKE) layout LEVEL=$$level || exit 1; done
 	for level in $(LEVELS); do $(MAKE) early-$$level || exit 1; done
 include tb/checks/checks.mk
+include tools/equiv.mk
