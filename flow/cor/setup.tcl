@@ -1,0 +1,7 @@
+set top_module cor
+set top_routing_layer M6
+set place_density 0.70
+
+# SCAN
+set scan_chains_per_clock {clk 16}
+set synchronizer_pattern ""

@@ -1,0 +1,35 @@
+# West pins keep their order when the edge moves in rev B; every other pin
+# stays where it is in both steppings
+set die_box [[ord::get_db_block] getDieArea]
+set width [microns [$die_box xMax]]
+
+# SOUTH EDGE
+# Links 0 to 7 from west to east, none in the strip that rev B gives up
+set strip_b [expr {0.04 * $width}]
+set link_start [expr {$strip_b + 2.0}]
+set link_span [expr {($width - 4.0 - $link_start) / 8}]
+for {set link 0} {$link < 8} {incr link} {
+  set from [expr {$link_start + $link * $link_span + 2.0}]
+  place_pin_row south M5 $from [expr {$from + $link_span - 4.0}] \
+    [ordered_ports lnk${link}_tdata* lnk${link}_tvalid lnk${link}_tlast lnk${link}_tready]
+}
+
+# WEST EDGE
+# Scan to the south, the clock at the middle channel, where the core tree
+# starts, then resets, strobe and register port beside CTL
+place_pin_row west M4 6.0 96.0 [ordered_ports scan_in*]
+place_pin_row west M4 98.0 160.0 [ordered_ports scan_out*]
+place_pin_row west M4 163.0 166.0 [ordered_ports scan_en scan_mode]
+place_pin_row west M4 178.86 178.86 [ordered_ports clk]
+place_pin_row west M4 182.0 182.0 [ordered_ports rst_n]
+place_pin_row west M4 190.0 192.0 [ordered_ports cfg_clk cfg_rst_n]
+place_pin_row west M4 196.0 222.0 [ordered_ports rdg_strobe rdg_angle*]
+place_pin_row west M4 226.0 350.0 [ordered_ports cfg_req cfg_we cfg_addr* cfg_wdata* cfg_ack cfg_rdata*]
+
+# NOTCH WEST EDGE
+# The uplink faces PKR's own uplink pins straight across the gap
+set packer [[ord::get_db_block] findInst [lindex [instances_of pkr] 0]]
+set packer_y [microns [[$packer getBBox] yMin]]
+set notch_x [expr {0.65 * $width}]
+place_pin_row inner_west M4 [expr {$packer_y + 6.0}] [expr {$packer_y + 100.0}] \
+  [ordered_ports upl_tready upl_tvalid upl_tlast upl_tdata*] $notch_x

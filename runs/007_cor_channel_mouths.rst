@@ -1,0 +1,39 @@
+COR: congestion at the bank channel mouths
+==========================================
+
+A trial global route of COR after its clock tree (M2 to M6, every layer's capacity cut by 25%)
+left 368 tracks of overflow on 0.9% of the die. The tightest spot was the bottom of the third bank
+channel, where the wires of two banks leave the channel::
+
+   [INFO GRT-9011] Tightest area (128.8, 61.6) (131.1, 63.8) um: 114% of what detailed routing can fill
+   M6   499974   189658   37.93%   2 / 0 / 202
+
+We tried soft placement blockages at a density of 50% over the mouth of each bank channel, from
+4 um below the bank row to 8 um into the channel. Overflow fell, but the placement lost the
+timing goal, so we took them out again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - WNS after placement (ps)
+     - WNS after tree (ps)
+     - WNS at global route (ps)
+     - Overflow (tracks)
+     - Die above 100%
+   * - open channel mouths
+     - -27.4
+     - +0.8
+     - -4.3
+     - 368
+     - 0.9%
+   * - mouths at 50% density
+     - -56.0
+     - +13.9
+     - -11.0
+     - 311
+     - 0.4%
+
+Each line is one draw of the placer. Most of the overflow is on M6, which also carries the supply
+straps and pins. The global route was a trial in a scratch script, not a stage of the flow, and no
+detailed route ran.
