@@ -4,13 +4,14 @@ Design review
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. A second review added six cases
 (S1 to S6). Further faults were found while writing the specification (N1 to
-N11). Each row gives the failing case, the fix now in *Raja-DAS plan* or
-*Raja-DAS ports and registers*, and the test or run that is to show it fixed.
-Bench runs are named by their run name, model tests are in
-``tests/test_model.py`` and flow runs are recorded in ``runs/``. When this
-table was written none of these tests or runs had been run, so every row is
-open until its test or run passes. Rows N1 to N11 change the plan, and they
-get the same review as the plan did.
+N11), and later in the RTL, the bench and our own checks (R1 to R4).
+Each row gives the failing case, the fix now in *Raja-DAS plan* or
+*Raja-DAS ports and registers* (or in the RTL), and the test or run that is
+to show it fixed. Bench runs are named by their run name, model tests are in
+``tests/test_model.py`` and flow runs are recorded in ``runs/``. When the
+rows up to N11 were written none of these tests or runs had been run, so
+every row is open until its test or run passes. Rows N1 to N11 change the
+plan, and they get the same review as the plan did.
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +242,48 @@ get the same review as the plan did.
        interface requires the system reset that drives ``rst_n`` to reset
        them too
      - ``core_reset`` (bench modules reset their counts with ``rst_n``)
+   * - R1
+     - A module sends the first beats of a reading's row 0, layer 0 packet
+       just before the sequencer has seen the reading's strobe. The ingress
+       took them from the port, matched them to no reading and dropped them,
+       so every link missed the packet's start, was padded and timed out,
+       and every row header carried all eight error flags
+     - serious
+     - the ingress keeps a beat in its two-beat input buffer until the beat's
+       reading is open or queued, and drops at once only what is left of a
+       reading the link abandoned
+     - every case run of the bench
+   * - R2
+     - At L = 3 a queue of four entries per COR writing one word a cycle
+       overflows after 33 cycles under the uplink pattern
+       ``000110111110001111101111100000100``. The plan had expected at most
+       three words in a queue
+     - serious
+     - eight entries per COR queue and two writes a cycle, one to an even and
+       one to an odd bank
+     - exhaustive enumeration of the queues at L = 3, ``queue_room``
+       assertion of the packer in every bench run
+   * - R3
+     - Both resets fall together at power-up and end at their old minimum
+       lengths (32 ``clk`` cycles and 3 ``cfg_clk`` periods for ``rst_n``).
+       The register engine leaves reset while the front end, reset only at
+       the 5th ``cfg_clk`` edge, still drives an unknown request, and an
+       unknown access reaches every COR
+     - serious
+     - ``rst_n`` held for at least 64 ``clk`` cycles and 6 ``cfg_clk``
+       periods, so the front end's request is 0 before the core leaves
+       reset. ``cfg_ack`` is 0 from the 5th ``cfg_clk`` edge of a cfg reset
+     - four-state reset check on the chip netlist (both resets at minimum
+       length), ``both_resets``
+   * - R4
+     - A part-select written at a variable position becomes a shift with a
+       negative base once the RTL is read into a netlist, and the cycle
+       simulator reads that base wrongly. In the mutant runs calibration
+       entries 1 to 3 and some packer bank selects read back zero
+     - serious
+     - every such write is a compare per position, with constant part
+       selects
+     - mutant runs of sign-off, the pass with no mutant on
 
 Cases worked that held: the pin counts against the edges (273 west pins on
 370 um, 409 south pins on 705 um, 131 uplink pins on the 185 um notch edge),
@@ -249,6 +292,6 @@ capacity at every L, PKR's row store (16 slots of 128 words fill the 2,048
 words) and its bank map for two reads and four new writes a cycle, the
 derated calibration read (about 490 of 688 ps), the edge exchange of COR 0
 and COR 1 in four cycles with two registers, the minimum reset lengths
-against the synchronizers and the tree, the uplink backlog of 2 cycles per
-row at L = 2 against 16 row slots, and the rev B fit of both bands with
-10 um channels.
+against the synchronizers and the tree for each reset alone (both together
+failed, see R3), the uplink backlog of 2 cycles per row at L = 2 against 16
+row slots, and the rev B fit of both bands with 10 um channels.

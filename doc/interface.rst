@@ -141,13 +141,13 @@ register.
      - west
      - 45% of the period
    * - ``scan_in``
-     - 80
+     - 84
      - in
      - ``shift``
      - west
      - 45% of the period
    * - ``scan_out``
-     - 80
+     - 84
      - out
      - ``shift``
      - west
@@ -206,11 +206,11 @@ cycle.
   is accepted, dropped or ignored. A core reset sets S to 0, so the first
   strobe after a core reset carries tag 0. A reading's tag is S at its
   strobe.
-- A strobe is ignored while CTRL.RUN is 0. It is not queued and not counted
-  as a drop.
+- A strobe while CTRL.RUN is 0 advances S and nothing else. It is not
+  queued and not counted as a drop.
 - While RUN is 1 a strobe is queued with its angle if fewer than two strobes
   are queued in its cycle. Otherwise it is dropped and STROBE_DROPS counts
-  it. A reading that closes in the same cycle does not make room for it.
+  it. A reading that closes in the same cycle makes room for it.
 - When no reading is open, the sequencer opens the oldest queued one. A
   reading is open from that cycle until the cycle in which the last slot of
   its second flush pass is admitted. The next reading opens one cycle later
@@ -231,18 +231,26 @@ Link ingress
 ------------
 
 Each link collects the packets of one reading at a time, one per pass in pass
-order. A link starts collecting a reading when the reading opens, or when it
-has finished the previous one if that is later, and it has finished when it
-has the final status of all 64 passes. The expected packet is the next pass
-of the reading it collects, with that reading's tag.
+order. A link starts collecting a reading once it has finished the previous
+one and the reading is open or queued as the next to open. It has finished a
+reading when it has the final status of all 64 passes. The expected packet is
+the next pass of the reading it collects, with that reading's tag.
 
-**Flow control.** ``lnkN_tready`` is 0 during a core reset (see Resets) and
-whenever the link collects no reading, that is, while no reading is open or
-after it has finished the open one. Otherwise it is 1 when the link's FIFO
-has room, and from the 33rd beat of a packet until its ``tlast`` it is 1
-whatever the FIFO holds. A link therefore never takes a beat of a reading
-before that reading opens, and the beats of a dropped strobe or of a closed
-reading wait at the port until the next reading opens.
+**Flow control.** Each link has a two-beat input buffer at the port.
+``lnkN_tready`` is 0 during a core reset (see Resets). Otherwise it is 1
+while the buffer holds at most one beat, and it falls in the cycle after the
+buffer fills. The buffer takes beats whether or not a reading is open. The
+ingress moves a beat on from the buffer only once the link collects the
+beat's reading, and a data beat only when the link's eight-beat sample FIFO
+has room. From the 33rd beat of a packet until its ``tlast`` beats move on
+whatever the FIFO holds. Beats left of a reading that the link abandoned
+(after an order or tag error, a missing ``tlast`` or a timeout) are dropped
+from the buffer at once.
+
+A link that collects no reading therefore takes at most two beats, which
+wait in its buffer while ``lnkN_tready`` stays 0. They are checked once the
+link starts on the next reading, and the beats of a dropped strobe are then
+discarded for their tag with no count.
 
 **Checks.** The following cases are exhaustive. "Padded" samples are zero and
 flagged bad, and the sequencer does not wait for them.
@@ -282,15 +290,17 @@ flagged bad, and the sequencer does not wait for them.
      - +1
    * - First beat not the row 0, layer 0 packet with the tag of the reading
        collected, while the link has taken no pass of that reading yet
-     - beats discarded until the first beat of that packet, which is the
-       first beat after a ``tlast`` or the first beat whose header differs
-       from the beat before it. No pass is padded, so the link holds up
-       admission and the timeout applies
-     - +1 for the whole wait
+     - beats discarded until the first beat of that packet, which is a beat
+       that follows a ``tlast`` beat or is the first beat after a core
+       reset. No pass is padded, so the link holds up admission and the
+       timeout applies
+     - none
 
-A packet counts at most one error. Beats discarded while a link waits count
-nothing further. The same rules cover the first reading after a core reset,
-where the stale beats of the interrupted reading are discarded.
+A packet counts at most one error. Errors count only once the reading has
+started on the link, so beats discarded while a link waits for a reading's
+row 0, layer 0 packet count nothing. The same rules cover the first reading
+after a core reset, where the stale beats of the interrupted reading are
+discarded.
 
 **Final status.** A pass's final status is known when its CRC beat has been
 checked, or when padding is decided for its remainder (missing ``tlast``,
@@ -396,10 +406,11 @@ edges.
 Addresses are word addresses. An access to a top register takes about five
 ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``, a calibration access up
 to twenty core cycles more, and an access that must wait for a calibration
-fill up to about 350 core cycles more. ``cfg_ack`` falls three to four cycles
-after ``cfg_req`` falls. Unmapped addresses read 0, and writes to them or to
-read-only registers are acknowledged and ignored. Bits above a register's
-width read 0 and are ignored on a write. Counters saturate at ``0xFFFF``.
+fill up to about 350 core cycles more. ``cfg_ack`` falls on the second
+``cfg_clk`` edge after ``cfg_req`` falls. Unmapped addresses read 0, and
+writes to them or to read-only registers are acknowledged and ignored. Bits
+above a register's width read 0 and are ignored on a write. Counters
+saturate at ``0xFFFF``.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -695,7 +706,7 @@ Other COR addresses read 0 and ignore writes.
      - south
      -
    * - ``scan_in``, ``scan_out``
-     - ``SCAN_PKR_CHAINS`` (4) each
+     - ``SCAN_PKR_CHAINS`` (8) each
      - in, out
      - south
      - ``scan_out`` tied low in the RTL
@@ -729,7 +740,8 @@ Other COR addresses read 0 and ignore writes.
      - 1, 4
      - out
      - west
-     - a row slot ``{row[2:0], layer}`` was emptied
+     - a row slot ``{row[2:0], layer}`` was emptied, one cycle after the
+       row's CRC beat was accepted on the uplink
    * - ``upl_tdata``, ``upl_tvalid``, ``upl_tlast``
      - 128, 1, 1
      - out
@@ -742,16 +754,21 @@ Other COR addresses read 0 and ignore writes.
      - uplink ready, straight from the top port
 
 The top sends a row's record only when all eight links have given the final
-status of rows r and r+1 of its layer (row 31 only itself).
+status of rows r and r+1 of its layer (row 31 only itself). The record of
+row 0, layer 0 comes first in every reading, and PKR takes the reading
+number, angle and tag of all 64 rows of the reading from it.
 
 
 Resets
 ------
 
 ``rst_n`` and ``cfg_rst_n`` may be asserted and released at any time, in any
-order, asynchronously to both clocks. Each must be held low for at least the
-minimum length given in the plan (Clocks, resets and modes, Resets). Edge
-counts below are of the clock named.
+order, asynchronously to both clocks. ``rst_n`` must be held low for at least
+64 ``clk`` cycles and at least 6 ``cfg_clk`` periods, whichever is longer, and
+``cfg_rst_n`` for at least 4 ``cfg_clk`` periods. At power-up both are
+asserted together. The plan derives these lengths (Clocks, resets and modes,
+Resets). Edge counts below are of the clock named, and until the edge given
+an output can be unknown after power-up.
 
 .. list-table:: Port behaviour
    :header-rows: 1
@@ -760,25 +777,24 @@ counts below are of the clock named.
      - Core reset (``rst_n`` low)
      - Config reset (``cfg_rst_n`` low)
    * - ``lnkN_tready``
-     - 0 from the 8th ``clk`` edge after ``rst_n`` falls. After the reset it
-       stays 0 until a reading opens. Beats taken between the fall and that
-       edge are discarded
+     - 0 from the 6th ``clk`` edge after ``rst_n`` falls until the 6th after
+       it rises, where it becomes 1 with the input buffer empty. Beats taken
+       between the fall and the 6th edge are discarded
      - unaffected
    * - ``upl_tvalid``
-     - 0 from the 8th ``clk`` edge after ``rst_n`` falls. A packet in
+     - 0 from the 7th ``clk`` edge after ``rst_n`` falls. A packet in
        progress is cut without ``upl_tlast`` and never finished. The next
        packet after the reset starts with a header beat
      - unaffected
    * - ``cfg_ack``
-     - does not rise for a request while the front end sees the core in
-       reset (from the 3rd ``cfg_clk`` edge after ``rst_n`` falls to the 3rd
-       after it rises). Before the 3rd edge it can still rise for an access
-       the core performed before its reset
-     - 0 from the 3rd ``cfg_clk`` edge after ``cfg_rst_n`` falls, until a new
+     - can still rise up to the 3rd ``cfg_clk`` edge after ``rst_n`` falls,
+       for an access the core performed before its reset. Otherwise it rises
+       only for an access the core performs after it has left reset
+     - 0 from the 5th ``cfg_clk`` edge after ``cfg_rst_n`` falls, until a new
        request after the reset is acknowledged
    * - ``cfg_rdata``
-     - as ``cfg_ack``
-     - 0 while ``cfg_ack`` is 0
+     - keeps its last value. It is valid only while ``cfg_ack`` is 1
+     - as for a core reset
    * - Registers and counters
      - reset values (Register map). Calibration entries are kept
      - unchanged
@@ -786,27 +802,33 @@ counts below are of the clock named.
      - cleared, strobes ignored during the reset
      - unchanged
 
-**Core reset alone.** The register port keeps its state. A transfer whose
-``cfg_ack`` has not risen when the front end sees the core reset is held and
-performed after the core leaves reset. It may also have been performed just
-before the reset, which is harmless because every access repeats to the same
-result. A transfer whose ``cfg_ack`` had risen is not performed again, so a
-write to a register that the reset clears is lost, and the register reads its
-reset value. A fill cut by the reset leaves
-each calibration word with either its old or its new value, and STATUS bit 3
-reads 0 after the reset. After the reset RUN is 0, and each link discards
-beats until the row 0, layer 0 packet of the first reading opened after the
-reset (see Link ingress).
+**Core reset alone.** The register port's front end keeps its state. A
+transfer whose acknowledge the front end has not received keeps its request
+to the core raised, and the core performs it after it leaves reset. If the
+core had performed it just before the reset, it is performed twice, which is
+harmless because every access repeats to the same result. A transfer whose
+``cfg_ack`` had risen is not performed again, so a write to a register that
+the reset clears is lost, and the register reads its reset value. A fill cut
+by the reset leaves each calibration word with either its old or its new
+value, and STATUS bit 3 reads 0 after the reset. After the reset RUN is 0,
+and each link discards beats until the row 0, layer 0 packet of the first
+reading opened after the reset (see Link ingress).
 
 **Config reset alone.** Core state, counters, coefficients, calibration and
-readings in progress are untouched. A transfer in progress is abandoned. It
-is performed once or not at all, never in part, to another address or with
-other data, and the requester must send it again. A request raised in the
-first ``cfg_clk`` cycle after the reset ends is served normally.
+readings in progress are untouched. A transfer in progress is abandoned. An
+access the core has already taken is completed, so the transfer is performed
+once or not at all, never in part, to another address or with other data, and
+the requester must send it again. After the reset the front end passes on no
+request until the core has finished such an access. A request raised in the
+first ``cfg_clk`` cycle after the reset ends is therefore served, at the
+latest, once that access is done.
 
 **Both resets.** Both sets of outcomes apply. A request raised after
-``cfg_rst_n`` rises and before the core is out of reset is acknowledged
-after the front end sees the core out of reset.
+``cfg_rst_n`` rises and before the core has left reset is performed and
+acknowledged after the core leaves reset. The front end's request to the core
+is unknown at power-up until its own reset takes effect, five ``cfg_clk``
+edges after ``cfg_rst_n`` falls, and the minimum length of ``rst_n`` keeps
+the core in reset until then.
 
 
 Where requests meet
@@ -855,17 +877,19 @@ Where requests meet
      - queued with its angle if fewer than two are queued, otherwise dropped
        and counted in STROBE_DROPS. S advances in both cases
    * - A strobe while RUN is 0
-     - ignored and not counted. S advances
+     - S advances. The strobe is not queued and not counted
    * - A TIMEOUT write while the timer runs
      - the new value applies from the next cycle. If the timer is already at
        or above it, the waiting links close in that cycle
    * - Beats of a dropped strobe's reading, or late packets of a reading that
        a timeout closed
-     - held at the port until the next reading opens, then discarded for
-       their tag, one LINK_ERRORS count per link
+     - a dropped strobe's beats wait in the link's input buffer (two at most)
+       until the link starts on its next reading, and are then discarded for
+       their tag. Late beats of a reading the link abandoned are discarded at
+       once. Neither counts in LINK_ERRORS
    * - The uplink held not ready
      - PKR's 16 row slots fill, admission stops, the timer holds, the link
-       FIFOs fill and ``lnkN_tready`` falls. No sample is lost, and strobes
-       are queued or dropped as usual
+       FIFOs and input buffers fill and ``lnkN_tready`` falls. No sample is
+       lost, and strobes are queued or dropped as usual
    * - A reset during a register, link or uplink transfer
      - see Resets, for each reset alone and both together

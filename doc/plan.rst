@@ -20,19 +20,23 @@ registers*. The requirements are in *Partition hand-off: Raja-DAS*.
 
    * - Level
      - Instances
-     - Cells (estimate)
+     - Cells (first estimate)
+     - Cells (first synthesis, L = 3)
      - Macros
    * - ``cor``
      - ``u_cor0`` to ``u_cor3``
      - 55,000 each at L = 2
+     - 43,853 each
      - 8 ``fakeram_256x128``, 2 ``fakeregfile_128x64``
    * - ``pkr``
      - ``u_pkr``
      - 18,000
+     - 22,303
      - 8 ``fakeram_256x64``
    * - ``raja_das``
      - top
      - 30,000 of its own
+     - 26,952 of its own
      - 4 ``cor``, 1 ``pkr``
 
 Rev B has the configurations ``pkr_b`` and ``raja_das_b`` and reuses the one
@@ -40,11 +44,15 @@ Rev B has the configurations ``pkr_b`` and ``raja_das_b`` and reuses the one
 
 The sizing parameter ``L`` is the number of samples a COR takes per cycle. It
 is one package parameter (``raja_pkg``), legal at 1, 2 and 3, and everything
-else derives from it. The planned value is 2. After the first synthesis it is
-set to the value whose COR cell count comes nearest 55,000, and the
-throughput figures are restated for that value. Figures marked as estimates
-rest on first cell-count estimates or on the macros' typical-only timing, and
-are replaced once synthesis and layout give real ones.
+else derives from it. The planned value was 2, to be replaced after the first
+synthesis by the value whose COR cell count comes nearest 55,000. COR gave
+20,006 logic cells at L = 1, 31,499 at L = 2 and 43,853 at L = 3 (*COR sizing
+at L = 1, 2 and 3*), so we set L = 3. A pass then takes 44 slots, and at the
+links' full rate the uplink, not the sequencer, sets the pace of a reading
+(Throughput). Cell counts of the first synthesis are those of *First
+synthesis at L = 3*. Figures marked as estimates rest on first cell-count
+estimates or on the macros' typical-only timing, and are replaced once
+synthesis and layout give real ones.
 
 
 Data flow
@@ -67,10 +75,11 @@ on up to (row 31, layer 1), 64 per reading.
 Units
 ~~~~~
 
-- **Ingress** (top, one per link) registers the link at the port, frames each
-  packet by ``tlast``, checks its header, length and CRC-32, and writes the
-  samples into an eight-beat FIFO. It reports the final status of each pass
-  (CRC checked, or padding decided) to the sequencer.
+- **Ingress** (top, one per link) takes the link into a two-beat input buffer
+  at the port, frames each packet by ``tlast``, checks its header, length and
+  CRC-32, and writes the samples into an eight-beat FIFO. It reports the
+  final status of each pass (CRC checked, or padding decided) to the
+  sequencer.
 - **Sequencer** (top) opens readings from the strobe queue and admits slots to
   all four CORs at once. It adds two flush passes at the end of each reading,
   runs the silent-link timer, and sends PKR one status record per row.
@@ -79,7 +88,7 @@ Units
   computes interpolation, crosstalk and linearity. It sends 16-bit samples
   with their columns to PKR.
 - **Edge exchange** (top) carries each COR's corrected column 0 and column 127
-  to its neighbours through one or two registers.
+  to its neighbours through two registers.
 - **PKR** assembles the samples into 64-bit words in eight row banks, and
   emits each row as an uplink packet with a header and a CRC-32.
 - **Register port** (top) takes the 4-phase requests of the ``cfg_clk``
@@ -159,12 +168,14 @@ slots of PKR absorb the difference while it lasts.
      - 2.9 to 3.0 us
      - 3.0 us
 
-At L = 3 the sequencer could take a reading in 2,816 cycles, but rows then
-leave PKR slower than they are made and admission waits for the uplink. At
-20,000 readings a second there are 70,500 cycles per reading, so every value
-of L keeps up with the gantry. The bench's workload run measures the span
-from the first to the last link beat accepted in a reading against a target
-of 4,230 cycles at L = 2.
+At L = 3, the value we use, the sequencer could take a reading in 2,816
+cycles (64 passes of 44 slots), but rows then leave PKR slower than they are
+made and admission waits for the uplink. The uplink's 64 rows of 66 beats,
+4,224 cycles, therefore set the pace of a reading when the links run at their
+full rate. At 20,000 readings a second there are 70,500 cycles per reading,
+so every value of L keeps up with the gantry. The bench's workload run
+measures the span from the first to the last link beat accepted in a reading
+against a target of 4,230 cycles at L = 2 and 3 (8,460 at L = 1).
 
 
 Pipelines
@@ -182,9 +193,9 @@ Ingress
 
    * - Stage
      - Work
-   * - Port
-     - ``tdata``, ``tvalid`` and ``tlast`` captured by registers on the early
-       clock branch, next to the pins
+   * - Buffer
+     - ``tdata`` and ``tlast`` of each accepted beat held in a two-beat input
+       buffer on the early clock branch, next to the pins
    * - Check
      - beat count, header compare with the expected pass and tag, CRC-32
        update (the data term is reduced in the cycle before it meets the
@@ -192,12 +203,17 @@ Ingress
    * - Write
      - samples and their pad flags into the FIFO, eight beats deep
 
-``tready`` comes from a register on the early branch. It is computed from the
-registered FIFO occupancy and allows for the three beats that can be in
-flight between the decision and the FIFO write. After the 32nd data beat of a
-packet the ingress keeps ``tready`` high until ``tlast`` whatever the FIFO
-holds, because neither the CRC beat nor the discarded beats of a long packet
-need FIFO space. A pass's final status therefore never waits for the uplink.
+``tready`` comes from a register on the early branch and depends only on the
+input buffer. It is 1 while the buffer will hold at most one beat after the
+current cycle, so a beat accepted in the cycle before ``tready`` falls still
+has a place. The buffer may take beats while no reading is open. The framer
+moves a beat on only once the link collects that beat's reading, which is the
+open reading or the one queued to open next, and a data beat only when the
+FIFO has room. Beats left of a reading that the link abandoned are dropped at
+once. After the 32nd data beat of a packet the framer takes beats until
+``tlast`` whatever the FIFO holds, because neither the CRC beat nor the
+discarded beats of a long packet need FIFO space. A pass's final status
+therefore never waits for the uplink.
 
 Sequencer
 ~~~~~~~~~
@@ -424,12 +440,13 @@ Edge exchange
 ~~~~~~~~~~~~~
 
 An edge sample leaves R_y in cycle t, is in the COR's ``edge_*`` output
-register in t+1, passes one or two top registers and is in the neighbour's
-``nbr_*`` input register by t+4. The window needs it at t+5. The path between
+register in t+1, passes two top registers and is in the neighbour's
+``nbr_*`` input register at t+4. The window needs it at t+5. The path between
 COR 0 and COR 1 runs down the channel east of COR 0, along the middle channel
-and up the channel west of COR 1, about 500 um, so it takes two top
+and up the channel west of COR 1, about 500 um, so it needs two top
 registers. COR 1 and COR 2, and COR 2 and COR 3, face each other across a
-10 um channel and take one.
+10 um channel and would need one, but take two as well, so that every COR
+sees the same edge latency.
 
 PKR
 ~~~
@@ -437,19 +454,38 @@ PKR
 PKR receives ``L`` samples per COR per cycle with their COR-local columns.
 Per COR and half it assembles 4-sample words in a register, and holds the
 half's first word until its column 0 (64) arrives with the last window slot.
-Complete words go into a write queue of four entries per COR, and from there
-into the row banks (map under Memories) in a cycle their bank is not read.
-Reads win.
+Complete words go into a write queue of eight entries per COR, which takes
+up to two words a cycle, because at L = 2 the held first word completes in
+the same cycle as the last word of the half.
 
-A row is ready when all four CORs have sent ``out_end`` for it and their
-queues hold none of its words. PKR emits rows in order. It emits row r of a
-layer once the row is ready and its status record (``hdr_*``) has arrived.
-The header beat is formed from the record, the 64 data beats are read two
-words a cycle (one SRAM cycle and an output register), and the CRC-32 of
-header and data follows with ``tlast``. The CRC's data term is reduced one
-stage ahead of the state, so the 128-bit feedback path holds the 32-term
-state reduction and one XOR. After the last read of a row PKR sends
-``release_valid`` with the row slot ``{row[2:0], layer}``.
+Each queue offers its two oldest words to the bank arbiter every cycle, and
+can write both in one cycle if they go to banks of different parity, so each
+queue feeds at most one even and one odd bank a cycle. The arbiter grants in
+this order:
+
+- the uplink's read of a bank pair wins over every write to those banks,
+- a bank wanted by two queues goes to the queue holding more words, and a
+  tie to the lower COR,
+- a queue's second word is written only beside its first, into a bank of
+  the other parity that no read and no granted first word takes.
+
+The bank map and the depth needed are under Memories. A row is ready when
+each COR's queue has written the last word of the row, which follows the
+COR's ``out_end``. PKR emits rows in order, and emits row r of a layer once
+the row is ready and its status record (``hdr_*``) has arrived. The header
+beat is formed from the record, the 64 data beats are read two words a cycle
+(one SRAM cycle and an output register), and the CRC-32 of header and data
+follows with ``tlast``. The CRC's data term is reduced one stage ahead of the
+state, so the 128-bit feedback path holds the 32-term state reduction and one
+XOR. PKR sends ``release_valid`` with the row slot ``{row[2:0], layer}`` in
+the cycle after the row's CRC beat is accepted on the uplink, so the
+sequencer frees a slot only once nothing of the row is left in PKR.
+
+The status records are kept in row order. The reading number, angle and tag
+are the same for the 64 rows of a reading, so PKR keeps them once per
+reading, taken from the row 0, layer 0 record, for up to four readings. The
+top sends that record first in every reading. Each row record adds only its
+row, layer and link error flags.
 
 The uplink output registers and the capture register of ``upl_tready`` form
 a two-entry skid buffer at PKR's east edge, clocked from the first branch
@@ -458,25 +494,30 @@ after PKR's clock pin (see Timing budget).
 Register port
 ~~~~~~~~~~~~~
 
-The front end in the ``cfg_clk`` domain takes a request, copies address,
-write enable and data into holding registers, and raises an internal request
-level ``req_x``. The engine in the core domain sees it through a two-flop
-synchronizer, samples the holding registers, performs the access and raises
-``ack_x``, which the front end sees through its own synchronizer. The front
-end then raises ``cfg_ack`` (with ``cfg_rdata`` for a read), and the two
-levels return to zero in the usual 4-phase order. The engine follows four
-rules that the reset behaviour relies on:
+The front end in the ``cfg_clk`` domain registers ``cfg_req``. When it sees a
+request and the core side is idle, it copies address, write enable and data
+into holding registers and raises ``xfer_req``. The register engine in the
+core domain sees it through a two-flop synchronizer, samples the holding
+registers, raises ``core_active``, performs the access and raises
+``core_ack``. The front end sees the acknowledge through its own
+synchronizer, drops ``xfer_req`` and raises ``cfg_ack`` (with ``cfg_rdata``
+for a read). It drops ``cfg_ack`` once ``cfg_req`` has fallen. The engine
+drops ``core_ack`` and ``core_active`` once it sees ``xfer_req`` low. The
+reset behaviour rests on three rules:
 
-- it raises ``ack_x`` only while it still sees ``req_x``, and an access that
-  is still waiting (behind a calibration fill) is dropped when ``req_x``
-  falls,
-- an access already sent to a COR is completed, so a calibration
+- the engine completes every access it has taken, including one that waits
+  behind a calibration fill and one already sent to a COR, so a calibration
   read-modify-write is never cut in half,
-- after ``ack_x`` it waits for ``req_x`` to fall before it takes another
-  request,
-- after its own reset it takes no request until it has seen ``req_x`` low,
-  so a request that was already acknowledged before the reset is not
-  performed again.
+- after ``core_ack`` the engine waits for ``xfer_req`` to fall before it
+  takes another request,
+- the front end raises ``xfer_req`` only while it sees both ``core_ack`` and
+  ``core_active`` low, each through a synchronizer of its own, so after its
+  own reset it waits until the engine has finished an access it took
+  before.
+
+The front end drops ``xfer_req`` in the same cycle it raises ``cfg_ack``, so
+a request that was acknowledged is never seen again by the engine, even if
+the core is reset in between.
 
 Calibration accesses and the COR registers go over the ``reg_*`` bus of the
 COR, which is 4-phase too (``reg_valid`` held until ``reg_done``,
@@ -520,9 +561,10 @@ Memories and word formats
      - ``fakeram_256x64``
      - 8 in PKR
      - four samples z, column ``4m+i`` in bits ``16i+15:16i``
-     - bank ``(m[2:0] + 2*m[6:5] + m[4]) mod 8``, address
+     - bank ``(m[2:0] + 2*m[6:5]) mod 8``, address
        ``{row[2:0], layer, m[6:3]}``
-     - up to two reads and several writes a cycle, all to different banks
+     - two reads (one bank pair) and up to two writes per COR queue a cycle,
+       all to different banks
 
 Word ``m`` of a row holds chip columns ``4m`` to ``4m+3``, so ``m[6:5]`` is
 the COR and ``m[4]`` the half. The 16 row slots of 128 words fill the 2,048
@@ -530,18 +572,25 @@ words of the row store exactly. The map is one-to-one because, for a given
 ``m[6:3]``, the bank gives back ``m[2:0]``.
 
 **Write queue depth.** The four CORs run in lockstep, so in any cycle their
-new words have the same ``m[3:0]`` and the same half. Their banks
-``m[2:0] + m[4] + 2k`` are then four different banks of one parity. The
-uplink reads words ``2j`` and ``2j+1`` in the same cycle, one bank of each
-parity, and moves on by two banks a cycle. So the new words of a cycle meet a
-read at most once in all, and a queued word finds its bank read in at most
-one cycle of four. A COR completes at most two words in four cycles at L = 1
-and 2 and three at L = 3 (three columns complete at most one word), plus the
-held first word at the end of each half, while its queue can write one word
-every cycle. A word therefore waits only for a read or for an older word of
-another COR in the same bank, and we expect no queue to hold more than three
-words. The queue has four entries. The RTL asserts that it never overflows,
-and the bench's workload run checks that assertion at the full input rate.
+new words have the same ``m[4:0]``. Their banks ``m[2:0] + 2k`` are then four
+different banks of one parity. The uplink reads words ``2j`` and ``2j+1`` in
+the same cycle, which is one bank pair, one bank of each parity. The new
+words of a cycle therefore meet a read at most once in all. At L = 3 a COR
+completes at most one word per window slot, 32 words in the 44 slots of a
+pass, because three columns complete at most one word and the last slot of a
+half holds only the column that completes the held first word.
+
+The first plan gave each COR a queue of four entries writing one word a
+cycle, and expected no queue to hold more than three words. That does not
+hold at L = 3. We checked the depth by exhaustive enumeration of the four
+queues at L = 3 against the uplink's patterns of reads and idle cycles. With
+four entries and one write a cycle a queue overflows after 33 cycles, with
+the uplink pattern ``000110111110001111101111100000100``. With eight entries
+and two writes a cycle (one even and one odd bank) no pattern overflows a
+queue, and these are the sizes we use.
+
+The RTL asserts in every queue that a cycle's pushes never exceed its room
+(``queue_room``), and every bench run checks that assertion.
 
 Every macro sits behind a wrapper in ``rtl/common``. Our own simulation
 models register the read data on the clock edge and return the old word on a
@@ -648,68 +697,74 @@ Resets
 two-flop synchronizer in its own domain for both assertion and release
 (``reset_sync``), so no register ever sees the pin itself. ASAP7's scan flops
 have no asynchronous reset, and the registers take the synchronized reset as
-data. From the synchronizer the core reset runs through a registered tree
-with the same number of stages to every leaf (at most four, top and
-partition stages together), so every core register enters and leaves reset
-in the same cycle. Only control registers are reset, and every valid bit of
-every pipeline is reset directly. Wide data registers, the FIFO storage and
-the macros are not. The calibration contents survive every reset.
-
-The front end also watches the core reset through a third synchronizer, from
-the ``rst_n`` pin into ``cfg_clk``, which tells it that the core is in reset.
+data. From the synchronizer the core reset runs through a registered tree, a
+trunk register and then two registers on each branch (four CORs, PKR, the
+ingress, and the control logic with the top's pipelines). COR and PKR
+register it once more at their port. The top's own registers are reset from
+the 6th ``clk`` edge after ``rst_n`` falls and those of COR and PKR from the
+7th, and they leave reset with the same offset. No slot, register access or
+row starts within a cycle of a reset, so the offset is never seen at a
+partition port. The cfg reset runs through a trunk and one branch register
+and reaches the front end at the 5th ``cfg_clk`` edge after ``cfg_rst_n``
+falls. Only control registers are reset, and every valid bit of every
+pipeline is reset directly. Wide data registers, the FIFO storage and the
+macros are not. The calibration contents survive every reset.
 
 **A core reset alone** clears the ingress, sequencer, CORs, PKR and the
-core-side register engine, and sets every register of the map to its reset
-value. The front end keeps its state. While it sees the core in reset it
-raises no ``cfg_ack`` for a new request. A request whose acknowledge has not
-arrived is withdrawn (``req_x`` falls) and sent again once the front end sees
-the core out of reset and ``ack_x`` low, so it is performed after the reset.
+register engine, and sets every register of the map to its reset value. The
+front end keeps its state. A request whose acknowledge it has not seen keeps
+``xfer_req`` high, and the engine performs it once the core has left reset.
 If the engine had performed it just before the reset, it is performed twice,
 which changes nothing because every access repeats to the same result (a
 write stores the same value, a clearing write clears again, a fill refills).
-A request already acknowledged is not withdrawn, and the engine's last rule
-keeps it from being performed again.
+An acknowledge that the engine raised just before the reset may still reach
+the front end, which then finishes that transfer normally. A request already
+acknowledged has dropped ``xfer_req`` and is not performed again.
 
-**A cfg reset alone** clears the front end only. ``req_x`` falls, so the
-engine drops a waiting access and finishes one it has sent to a COR. Core
-state, counters, coefficients and calibration are untouched. After the reset
-the front end waits until it sees ``ack_x`` low, which it normally already
-is, and then takes requests.
+**A cfg reset alone** clears the front end only. ``xfer_req`` falls, and the
+engine completes the access it has taken, even one that waits behind a fill,
+then returns to idle. Core state, counters, coefficients and calibration are
+untouched. After the reset the front end takes a request only once it sees
+``core_ack`` and ``core_active`` low.
 
 **Minimum lengths.**
 
-- ``rst_n`` must stay low for at least 32 ``clk`` cycles and at least 3
-  ``cfg_clk`` cycles, whichever is longer. The core needs 2 cycles for the
-  synchronizer, at most 4 for the tree and one edge with every register in
-  reset, 7 in all, so 32 leaves room for the tree depth that layout may add.
-  The 3 ``cfg_clk`` cycles guarantee that the front end's two-flop
-  synchronizer samples the reset low on two edges, so that it withdraws a
-  pending request and keeps ``req_x`` low for at least one ``cfg_clk`` cycle
-  before sending it again. After its reset the engine waits for ``req_x`` to
-  fall, so a shorter reset that the front end missed would leave a pending
-  request waiting for ever.
-- ``cfg_rst_n`` must stay low for at least 4 ``cfg_clk`` cycles: 2 for the
-  synchronizer, 1 for the register stage after it and one edge with the front
-  end in reset. By then the engine has seen ``req_x`` fall (three ``clk``
-  cycles) and any acknowledge of a dropped access has ended, so the front end
-  leaves reset with the crossing idle.
+- ``rst_n`` must stay low for at least 64 ``clk`` cycles and at least 6
+  ``cfg_clk`` periods, whichever is longer. The core needs 2 cycles for the
+  synchronizer, 3 for the tree, 1 for the partition register and one edge
+  with every register in reset, 7 in all, and 64 leaves ample room. The
+  ``cfg_clk`` term comes from power-up, where both resets are asserted
+  together. The front end's registers, ``xfer_req`` among them, are unknown
+  until its reset reaches them at the 5th ``cfg_clk`` edge after
+  ``cfg_rst_n`` falls. The engine must not leave reset while its request
+  synchronizer can still pass that unknown value on, because it would start
+  an access of unknown address and kind in every COR. With ``rst_n`` low for
+  6 ``cfg_clk`` periods, ``xfer_req`` is 0 at least one ``cfg_clk`` period
+  before ``rst_n`` rises, and the engine leaves reset five ``clk`` edges
+  later still.
+- ``cfg_rst_n`` must stay low for at least 4 ``cfg_clk`` periods, so that
+  the synchronizer samples it low cleanly on at least three edges whatever
+  its phase, and the front end is held in reset from the 5th edge after the
+  fall. Since the front end waits for the engine to be idle after its reset,
+  the length does not depend on the core.
 
-At 1.41 GHz the 3 ``cfg_clk`` cycles (30 ns) are the longer term of
-``rst_n``. In ``shift`` (10 ns ``clk``) the 32 cycles are. The port behaviour
-during and after each reset is given in *Raja-DAS ports and registers*
-(Resets).
+At 1.41 GHz the 6 ``cfg_clk`` periods (60 ns) are the longer term of
+``rst_n``, against 45 ns for 64 cycles. In ``shift`` (10 ns ``clk``) the 64
+cycles are. The port behaviour during and after each reset is given in
+*Raja-DAS ports and registers* (Resets).
 
 Clock-domain crossing
 ~~~~~~~~~~~~~~~~~~~~~
 
-Only the register port crosses between the domains. ``req_x`` and ``ack_x``
-and the core-reset view pass ``sync_bit`` synchronizers. The holding
-registers (address, write enable, write data) change only while ``req_x`` and
-``ack_x`` are both low, and the engine samples them at least two ``clk``
-edges after ``req_x`` rose. They are constrained with a maximum delay of one
-``clk`` period to the engine's registers. The engine's read-data register is
-stable from before ``ack_x`` rises until ``req_x`` falls, and is constrained
-with a maximum delay of one ``cfg_clk`` period. These two are the only timing
+Only the register port crosses between the domains. ``xfer_req`` passes a
+``sync_bit`` synchronizer into the core, and ``core_ack`` and ``core_active``
+pass two back. The holding registers (address, write enable, write data)
+change only while ``xfer_req`` is low and the front end sees the engine idle,
+and the engine samples them at least two ``clk`` edges after ``xfer_req``
+rose. The engine's read-data register is stable from before ``core_ack``
+rises until the engine takes its next request. Paths between the clocks are
+constrained with a maximum delay of one ``clk`` period in each direction,
+well inside the time the held values stay stable. These are the only timing
 exceptions of the crossing, and each carries its reason in the SDC.
 
 
@@ -731,16 +786,18 @@ of a synchronizer. The package sets the chain counts.
      - 16 (``SCAN_COR_CHAINS``)
      - 16,000
    * - ``pkr``
-     - 4 (``SCAN_PKR_CHAINS``)
-     - 4,000
+     - 8 (``SCAN_PKR_CHAINS``)
+     - 8,000
    * - ``raja_das`` own
      - 12 (11 in ``clk``, 1 in ``cfg_clk``)
      - 12,000
 
-The top's ``scan_in`` and ``scan_out`` are 80 bits wide, the partitions'
-chains included. ``scan_en`` is buffered as a tree at every level. Macro
-enables are held low while ``scan_en`` is 1, so shifting never writes a
-macro.
+PKR has 7,208 flops at its first synthesis, more than four chains allow, so
+it has eight. The top's ``scan_in`` and ``scan_out`` are 84 bits wide, the
+partitions' chains included (4 x 16 for COR, 8 for PKR and the top's own 12,
+of which the last, bit 83, is the ``cfg_clk`` chain). ``scan_en`` is
+buffered as a tree at every level. Macro enables are held low while
+``scan_en`` is 1, so shifting never writes a macro.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``clock_gate``, with the
 test enable on ``scan_en``. We use them on wide register groups that have an
@@ -926,7 +983,7 @@ output, up to 300 um of wire and repeaters, and setup, and the remaining
      - 2
    * - Edge samples COR 1 to COR 2, COR 2 to COR 3, both ways
      - under 30 um
-     - 1
+     - 2 (same latency as COR 0 and COR 1)
    * - ``out_*`` of COR 0, COR 2, COR 3 to PKR
      - up to 250 um
      - 1
@@ -1116,8 +1173,8 @@ Pins
      - 131 pins on 185 um
    * - West
      - ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``rdg_*``, ``cfg_*``,
-       ``scan_*`` (80 chains each way)
-     - 273 pins on 370 um
+       ``scan_*`` (84 chains each way)
+     - 281 pins on 370 um
    * - North, east, notch south edge
      - none
      -
@@ -1128,7 +1185,7 @@ COR's pins serve all four placements: ``in_*``, ``clk``, ``rst_n``,
 and ``nbr_e_*`` on the east edge. PKR has ``cor0_*``, ``hdr_*`` and
 ``release_*`` on its west edge, ``cor1_*`` to ``cor3_*``, ``rst_n`` and
 ``scan_*`` on its south edge, and ``upl_*`` and ``clk`` on its east edge. At
-L = 2 COR has 322 pins and PKR 429, at L = 3 368 and 525.
+L = 2 COR has 322 pins and PKR 437, at L = 3 368 and 533.
 
 Inside the partitions
 ~~~~~~~~~~~~~~~~~~~~~

@@ -16,10 +16,14 @@ module raja_das_tb;
   localparam real CFG_PHASE = 3.3;
   localparam real CFG_RESET_MINIMUM = 4 * CFG_PERIOD;
 
-  // Outputs are judged quiet only once the reset has crossed its synchronizer
-  // and a few tree and output registers, and for three edges after release.
-  localparam int CORE_SETTLE = 8;
-  localparam int CFG_SETTLE = 6;
+  // Edges of its own clock after a reset falls from which an output is 0
+  // (lnkN_tready already from the 6th). A check samples the value the edge
+  // before left, so it starts one edge later, and it goes on for three edges
+  // after release.
+  localparam int CORE_QUIET_EDGE = 7;
+  localparam int CFG_QUIET_EDGE = 5;
+  localparam int CORE_SETTLE = CORE_QUIET_EDGE + 1;
+  localparam int CFG_SETTLE = CFG_QUIET_EDGE + 1;
   localparam int RELEASE_EDGES = 3;
 
   localparam int TRANSFER_LIMIT = 4000;   // cfg_clk cycles a transfer may wait
@@ -52,7 +56,7 @@ module raja_das_tb;
   logic cfg_rst_n = 1'b0;
   real clk_high = 0.354;
   real clk_low = 0.355;
-  real core_reset_minimum = 30.0;
+  real core_reset_minimum = 60.0;
   longint cycle = 0;
 
   realtime core_fall_time = 0.0;
@@ -156,9 +160,9 @@ module raja_das_tb;
     high_ps = period_ps / 2;
     clk_high = high_ps / 1000.0;
     clk_low = (period_ps - high_ps) / 1000.0;
-    core_reset_minimum = 32.0 * period_ps / 1000.0;
-    if (core_reset_minimum < 3.0 * CFG_PERIOD) begin
-      core_reset_minimum = 3.0 * CFG_PERIOD;
+    core_reset_minimum = 64.0 * period_ps / 1000.0;
+    if (core_reset_minimum < 6.0 * CFG_PERIOD) begin
+      core_reset_minimum = 6.0 * CFG_PERIOD;
     end
     forever begin
       #(clk_high) clk = 1'b1;

@@ -295,3 +295,11 @@ def test_core_reset_keeps_calibration_and_clears_counters():
     assert chip.transfer(2, 0x8006) == 0 and chip.transfer(2, 0x8020) == 16384 and chip.transfer(2, 0x8001) == 0
     chip.transfer(1, 0x8001, 1)
     assert chip.take_strobes([(7, False)]) == [(0, 7, 0)]
+
+
+def test_strobes_while_stopped_advance_the_tag_only():
+    chip = Chip(3)
+    assert chip.take_strobes([(1, False), (2, False)]) == []
+    assert chip.transfer(2, 0x8006) == 0
+    chip.transfer(1, 0x8001, 1)
+    assert chip.take_strobes([(3, False)]) == [(2, 3, 0)]

@@ -40,10 +40,10 @@ class Chip:
         registers = self.registers
         readings = []
         for angle, dropped in strobes:
-            if not registers.run:
-                continue
             tag = self.strobe_count & 3
             self.strobe_count += 1
+            if not registers.run:
+                continue
             if dropped:
                 registers.strobe_drops = count_up(registers.strobe_drops)
                 continue

@@ -6,9 +6,9 @@ module reset_x_cor_tb;
 
   // CLOCK AND RESET LENGTH
   // The partition's reset comes from the top's registered tree, which passes
-  // the core reset on with its length, so the minimum is 32 cycles here too.
+  // the core reset on with its length, so the minimum is 64 cycles here too.
   localparam real CLK_PERIOD = 0.709;
-  localparam int RESET_CYCLES = 32;
+  localparam int RESET_CYCLES = 64;
   localparam int PREAMBLE_CYCLES = 8;        // reset X before it falls
 
   int check_cycles = 400;                    // cycles checked after the reset ends

@@ -6,7 +6,7 @@ module reset_x_pkr_tb;
 
   // CLOCK AND RESET LENGTH
   localparam real CLK_PERIOD = 0.709;
-  localparam int RESET_CYCLES = 32;
+  localparam int RESET_CYCLES = 64;
   localparam int PREAMBLE_CYCLES = 8;        // reset X before it falls
 
   int check_cycles = 400;                    // cycles checked after the reset ends

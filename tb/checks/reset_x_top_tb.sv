@@ -10,12 +10,12 @@ module reset_x_top_tb;
   localparam real CFG_PHASE = 3.3;
 
   // RESET LENGTHS AND WINDOWS
-  localparam int CORE_RESET_CLK_EDGES = 32;
-  localparam int CORE_RESET_CFG_EDGES = 3;
+  localparam int CORE_RESET_CLK_EDGES = 64;
+  localparam int CORE_RESET_CFG_EDGES = 6;
   localparam int CFG_RESET_CFG_EDGES = 4;
   localparam int PREAMBLE_CFG_EDGES = 2;     // reset inputs X before they fall
-  localparam int CORE_QUIET_EDGE = 8;        // clk edge after the fall from which tready and tvalid are 0
-  localparam int CFG_QUIET_EDGE = 3;         // cfg_clk edge after the fall from which cfg_ack is 0
+  localparam int CORE_QUIET_EDGE = 7;        // clk edge after the fall from which tready and tvalid are 0
+  localparam int CFG_QUIET_EDGE = 5;         // cfg_clk edge after the fall from which cfg_ack is 0
 
   int check_cycles = 400;                    // clk cycles checked after both resets end
 
