@@ -82,6 +82,21 @@ module raja_das
   } cor_input_t;
 
   typedef struct packed {
+    logic                     half;
+    logic [5:0]               col;
+    logic [L-1:0]             lanes;
+    logic [4:0]               row;
+    logic                     layer;
+    logic                     flush;
+  } slot_t;
+
+  typedef struct packed {
+    logic                     we;
+    logic [13:0]              addr;
+    logic [31:0]              wdata;
+  } cor_request_t;
+
+  typedef struct packed {
     logic [4:0]               row;
     logic                     layer;
     logic [L-1:0]             lanes;
@@ -91,15 +106,16 @@ module raja_das
   } cor_output_t;
 
   // RESET SYNCHRONIZERS AND TREES
-  logic       core_rst_sync_n;
-  logic       cfg_rst_sync_n;
-  logic [6:0] core_rst_n;
-  logic [0:0] front_rst_n;
-  logic [CORS-1:0] cor_rst_n;
-  logic       pkr_rst_n;
-  logic       ingress_rst_n;
-  logic       control_rst_n;
-  logic       pipe_rst_n;
+  // Every link has a reset branch of its own, because the links span the die.
+  logic                      core_rst_sync_n;
+  logic                      cfg_rst_sync_n;
+  logic [CORS+MODULES+1:0]   core_rst_n;
+  logic [0:0]                front_rst_n;
+  logic [CORS-1:0]           cor_rst_n;
+  logic                      pkr_rst_n;
+  logic [MODULES-1:0]        ingress_rst_n;
+  logic                      control_rst_n;
+  logic                      pipe_rst_n;
 
   reset_sync u_reset_sync_core (
     .clk         (clk),
@@ -108,7 +124,7 @@ module raja_das
   );
 
   reset_tree #(
-    .BRANCHES      (7),
+    .BRANCHES      (CORS + MODULES + 2),
     .BRANCH_STAGES (2)
   ) u_reset_tree_core (
     .clk       (clk),
@@ -116,11 +132,11 @@ module raja_das
     .rst_out_n (core_rst_n)
   );
 
-  assign cor_rst_n = core_rst_n[3:0];
-  assign pkr_rst_n = core_rst_n[4];
-  assign ingress_rst_n = core_rst_n[5];
-  assign control_rst_n = core_rst_n[6];
-  assign pipe_rst_n = core_rst_n[6];
+  assign cor_rst_n = core_rst_n[CORS-1:0];
+  assign pkr_rst_n = core_rst_n[CORS];
+  assign ingress_rst_n = core_rst_n[CORS+1 +: MODULES];
+  assign control_rst_n = core_rst_n[CORS+MODULES+1];
+  assign pipe_rst_n = core_rst_n[CORS+MODULES+1];
 
   reset_sync u_reset_sync_cfg (
     .clk         (cfg_clk),
@@ -194,7 +210,7 @@ module raja_das
   logic               admit_layer;
   logic               admit_flush;
 
-  logic [15:0]        open_number;
+  logic [1:0]         open_reading;
   logic               open_valid;
   logic [1:0]         open_tag;
   logic [23:0]        open_angle;
@@ -212,10 +228,8 @@ module raja_das
 
   always_ff @(posedge clk) begin
     if (!control_rst_n) begin
-      push_report <= '0;
       release_seen <= 1'b0;
     end else begin
-      push_report <= push_event;
       release_seen <= release_valid;
     end
   end
@@ -242,7 +256,7 @@ module raja_das
     .admit_row      (admit_row),
     .admit_layer    (admit_layer),
     .admit_flush    (admit_flush),
-    .open_number    (open_number),
+    .open_reading   (open_reading),
     .open_valid     (open_valid),
     .open_tag       (open_tag),
     .open_angle     (open_angle),
@@ -259,66 +273,11 @@ module raja_das
     .strobes_queued (strobes_queued)
   );
 
-  // ADMIT STAGE ONE
-  logic       slot_valid;
-  logic       slot_half;
-  logic [5:0] slot_col;
-  logic [1:0] slot_lanes;
-  logic [4:0] slot_row;
-  logic       slot_layer;
-  logic       slot_flush;
-
-  always_ff @(posedge clk) begin
-    if (!pipe_rst_n) begin
-      slot_valid <= 1'b0;
-    end else begin
-      slot_valid <= admit_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (admit_valid) begin
-      slot_half <= admit_half;
-      slot_col <= admit_col;
-      slot_lanes <= admit_lanes;
-      slot_row <= admit_row;
-      slot_layer <= admit_layer;
-      slot_flush <= admit_flush;
-    end
-  end
-
-  // READING BROADCAST TO INGRESS
-  // The broadcast and the closures take the same single stage, so that a
-  // link always compares its reading with a consistent queue.
-  logic [1:0]         ingress_open_reading;
-  logic               ingress_open_valid;
-  logic [1:0]         ingress_open_tag;
-  logic               ingress_next_valid;
-  logic [1:0]         ingress_next_tag;
-  logic [MODULES-1:0] ingress_close;
-  logic [1:0]         ingress_close_reading;
-
-  always_ff @(posedge clk) begin
-    if (!pipe_rst_n) begin
-      ingress_open_reading <= '0;
-      ingress_open_valid <= 1'b0;
-      ingress_next_valid <= 1'b0;
-      ingress_close <= '0;
-    end else begin
-      ingress_open_reading <= open_number[1:0];
-      ingress_open_valid <= open_valid;
-      ingress_next_valid <= next_valid;
-      ingress_close <= close_valid ? close_links : '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    ingress_open_tag <= open_tag;
-    ingress_next_tag <= next_tag;
-    ingress_close_reading <= close_reading;
-  end
-
   // LINK INGRESS
+  // Each ingress unit takes the readings, closures and admitted slots of the
+  // sequencer through a register of its own here and a second one inside the
+  // unit. Its events come back through two registers, so that no signal
+  // crosses the distance between the control region and a link in one cycle.
   logic [L*SAMPLE_BITS-1:0] lane_sample [MODULES];
   logic [L-1:0]             lane_bad [MODULES];
   logic [MODULES-1:0]       status_valid;
@@ -326,23 +285,56 @@ module raja_das
   logic [MODULES-1:0]       error_event;
 
   for (genvar m = 0; m < MODULES; m++) begin : g_link
+    logic [1:0] relay_open_reading;
+    logic       relay_open_valid;
+    logic [1:0] relay_open_tag;
+    logic       relay_next_valid;
+    logic [1:0] relay_next_tag;
+    logic       relay_close;
+    logic [1:0] relay_close_reading;
+    logic       relay_admit;
+    logic [1:0] relay_admit_lanes;
+
+    always_ff @(posedge clk) begin
+      if (!ingress_rst_n[m]) begin
+        relay_open_reading <= '0;
+        relay_open_valid <= 1'b0;
+        relay_next_valid <= 1'b0;
+        relay_close <= 1'b0;
+        relay_admit <= 1'b0;
+      end else begin
+        relay_open_reading <= open_reading;
+        relay_open_valid <= open_valid;
+        relay_next_valid <= next_valid;
+        relay_close <= close_valid && close_links[m];
+        relay_admit <= admit_valid && !admit_flush && admit_half == m[0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      relay_open_tag <= open_tag;
+      relay_next_tag <= next_tag;
+      relay_close_reading <= close_reading;
+      relay_admit_lanes <= admit_lanes;
+    end
+
     link_ingress u_ingress (
       .clk           (clk),
-      .rst_n         (ingress_rst_n),
+      .rst_n         (ingress_rst_n[m]),
       .scan_en       (scan_en),
       .lnk_tdata     (link_tdata[m]),
       .lnk_tvalid    (link_tvalid[m]),
       .lnk_tlast     (link_tlast[m]),
       .lnk_tready    (link_tready[m]),
-      .open_reading  (ingress_open_reading),
-      .open_valid    (ingress_open_valid),
-      .open_tag      (ingress_open_tag),
-      .next_valid    (ingress_next_valid),
-      .next_tag      (ingress_next_tag),
-      .close_valid   (ingress_close[m]),
-      .close_reading (ingress_close_reading),
-      .admit_valid   (slot_valid && !slot_flush && slot_half == m[0]),
-      .admit_lanes   (slot_lanes),
+      .open_reading  (relay_open_reading),
+      .open_valid    (relay_open_valid),
+      .open_tag      (relay_open_tag),
+      .next_valid    (relay_next_valid),
+      .next_tag      (relay_next_tag),
+      .close_valid   (relay_close),
+      .close_reading (relay_close_reading),
+      .admit_valid   (relay_admit),
+      .admit_lanes   (relay_admit_lanes),
       .lane_sample   (lane_sample[m]),
       .lane_bad      (lane_bad[m]),
       .push_event    (push_event[m]),
@@ -352,30 +344,58 @@ module raja_das
     );
   end
 
-  // ADMIT STAGE TWO, COR INPUTS
+  // COR INPUTS
+  // Every COR takes the slot through three registers of its own, which
+  // keeps it in step with the samples the ingress units register two cycles
+  // after the admit.
+  slot_t           admit_slot;
+  logic [L-1:0]    admit_lane_mask;
   logic [CORS-1:0] cor_in_valid;
   cor_input_t      cor_in [CORS];
-  logic [L-1:0]    slot_lane_mask;
 
   for (genvar i = 0; i < L; i++) begin : g_lane_mask
-    assign slot_lane_mask[i] = (i < slot_lanes);
+    assign admit_lane_mask[i] = (i < admit_lanes);
+  end
+
+  always_comb begin
+    admit_slot.half = admit_half;
+    admit_slot.col = admit_col;
+    admit_slot.lanes = admit_lane_mask;
+    admit_slot.row = admit_row;
+    admit_slot.layer = admit_layer;
+    admit_slot.flush = admit_flush;
   end
 
   for (genvar k = 0; k < CORS; k++) begin : g_cor_input
+    logic       slot_valid;
+    slot_t      slot;
     cor_input_t next_input;
     logic       gated_clk;
 
+    valid_pipe #(
+      .WIDTH  ($bits(slot_t)),
+      .STAGES (3)
+    ) u_slot_pipe (
+      .clk       (clk),
+      .rst_n     (pipe_rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (admit_valid),
+      .in_data   (admit_slot),
+      .out_valid (slot_valid),
+      .out_data  (slot)
+    );
+
     always_comb begin
-      next_input.half = slot_half;
-      next_input.col = slot_col;
-      next_input.lanes = slot_lane_mask;
-      next_input.row = slot_row;
-      next_input.layer = slot_layer;
-      next_input.flush = slot_flush;
-      if (slot_flush) begin
+      next_input.half = slot.half;
+      next_input.col = slot.col;
+      next_input.lanes = slot.lanes;
+      next_input.row = slot.row;
+      next_input.layer = slot.layer;
+      next_input.flush = slot.flush;
+      if (slot.flush) begin
         next_input.sample = '0;
         next_input.bad = '0;
-      end else if (slot_half) begin
+      end else if (slot.half) begin
         next_input.sample = lane_sample[2*k+1];
         next_input.bad = lane_bad[2*k+1];
       end else begin
@@ -450,6 +470,10 @@ module raja_das
   end
 
   // EVENT REPORTS
+  logic [MODULES-1:0] push_relay;
+  logic [MODULES-1:0] status_valid_relay;
+  logic [MODULES-1:0] status_error_relay;
+  logic [MODULES-1:0] error_relay;
   logic [MODULES-1:0] status_report_valid;
   logic [MODULES-1:0] status_report_error;
   logic [MODULES-1:0] error_report;
@@ -457,14 +481,24 @@ module raja_das
 
   always_ff @(posedge clk) begin
     if (!control_rst_n) begin
+      push_relay <= '0;
+      status_valid_relay <= '0;
+      status_error_relay <= '0;
+      error_relay <= '0;
+      push_report <= '0;
       status_report_valid <= '0;
       status_report_error <= '0;
       error_report <= '0;
       timeout_report <= '0;
     end else begin
-      status_report_valid <= status_valid;
-      status_report_error <= status_error;
-      error_report <= error_event;
+      push_relay <= push_event;
+      status_valid_relay <= status_valid;
+      status_error_relay <= status_error;
+      error_relay <= error_event;
+      push_report <= push_relay;
+      status_report_valid <= status_valid_relay;
+      status_report_error <= status_error_relay;
+      error_report <= error_relay;
       timeout_report <= close_valid ? close_links : '0;
     end
   end
@@ -528,6 +562,50 @@ module raja_das
     .link_timeout   (timeout_report)
   );
 
+  // REGISTER BUS TO THE CORS
+  // Each COR takes the bus through registers of its own, two for COR 2 and
+  // COR 3, which are farthest from the control region, and its answers come
+  // back through as many.
+  cor_request_t    reg_request;
+  logic [CORS-1:0] cor_reg_valid;
+  cor_request_t    cor_request [CORS];
+  logic [CORS-1:0] cor_reg_done;
+  logic [31:0]     cor_reg_rdata [CORS];
+
+  always_comb begin
+    reg_request.we = reg_we;
+    reg_request.addr = reg_addr;
+    reg_request.wdata = reg_wdata;
+  end
+
+  for (genvar k = 0; k < CORS; k++) begin : g_register_bus
+    valid_pipe #(
+      .WIDTH  ($bits(cor_request_t)),
+      .STAGES (k >= 2 ? 2 : 1)
+    ) u_request_pipe (
+      .clk       (clk),
+      .rst_n     (pipe_rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (reg_valid[k]),
+      .in_data   (reg_request),
+      .out_valid (cor_reg_valid[k]),
+      .out_data  (cor_request[k])
+    );
+
+    valid_pipe #(
+      .WIDTH  (32),
+      .STAGES (k >= 2 ? 2 : 1)
+    ) u_answer_pipe (
+      .clk       (clk),
+      .rst_n     (pipe_rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (cor_reg_done[k]),
+      .in_data   (cor_reg_rdata[k]),
+      .out_valid (reg_done[k]),
+      .out_data  (reg_rdata[k])
+    );
+  end
+
   // HEADER RECORDS
   logic        hdr_valid;
   logic [4:0]  hdr_row;
@@ -546,7 +624,7 @@ module raja_das
     .close_valid  (close_valid),
     .close_links  (close_links),
     .close_parity (close_reading[0]),
-    .open_number  (open_number),
+    .open_reading (open_reading),
     .open_valid   (open_valid),
     .open_tag     (open_tag),
     .open_angle   (open_angle),
@@ -594,12 +672,12 @@ module raja_das
     .nbr_w_data   (nbr_w_data[0]),
     .nbr_e_valid  (nbr_e_valid[0]),
     .nbr_e_data   (nbr_e_data[0]),
-    .reg_valid    (reg_valid[0]),
-    .reg_we       (reg_we),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_done     (reg_done[0]),
-    .reg_rdata    (reg_rdata[0]),
+    .reg_valid    (cor_reg_valid[0]),
+    .reg_we       (cor_request[0].we),
+    .reg_addr     (cor_request[0].addr),
+    .reg_wdata    (cor_request[0].wdata),
+    .reg_done     (cor_reg_done[0]),
+    .reg_rdata    (cor_reg_rdata[0]),
     .out_valid    (cor_out_valid[0]),
     .out_row      (cor_out[0].row),
     .out_layer    (cor_out[0].layer),
@@ -635,12 +713,12 @@ module raja_das
     .nbr_w_data   (nbr_w_data[1]),
     .nbr_e_valid  (nbr_e_valid[1]),
     .nbr_e_data   (nbr_e_data[1]),
-    .reg_valid    (reg_valid[1]),
-    .reg_we       (reg_we),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_done     (reg_done[1]),
-    .reg_rdata    (reg_rdata[1]),
+    .reg_valid    (cor_reg_valid[1]),
+    .reg_we       (cor_request[1].we),
+    .reg_addr     (cor_request[1].addr),
+    .reg_wdata    (cor_request[1].wdata),
+    .reg_done     (cor_reg_done[1]),
+    .reg_rdata    (cor_reg_rdata[1]),
     .out_valid    (cor_out_valid[1]),
     .out_row      (cor_out[1].row),
     .out_layer    (cor_out[1].layer),
@@ -676,12 +754,12 @@ module raja_das
     .nbr_w_data   (nbr_w_data[2]),
     .nbr_e_valid  (nbr_e_valid[2]),
     .nbr_e_data   (nbr_e_data[2]),
-    .reg_valid    (reg_valid[2]),
-    .reg_we       (reg_we),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_done     (reg_done[2]),
-    .reg_rdata    (reg_rdata[2]),
+    .reg_valid    (cor_reg_valid[2]),
+    .reg_we       (cor_request[2].we),
+    .reg_addr     (cor_request[2].addr),
+    .reg_wdata    (cor_request[2].wdata),
+    .reg_done     (cor_reg_done[2]),
+    .reg_rdata    (cor_reg_rdata[2]),
     .out_valid    (cor_out_valid[2]),
     .out_row      (cor_out[2].row),
     .out_layer    (cor_out[2].layer),
@@ -717,12 +795,12 @@ module raja_das
     .nbr_w_data   (nbr_w_data[3]),
     .nbr_e_valid  (nbr_e_valid[3]),
     .nbr_e_data   (nbr_e_data[3]),
-    .reg_valid    (reg_valid[3]),
-    .reg_we       (reg_we),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_done     (reg_done[3]),
-    .reg_rdata    (reg_rdata[3]),
+    .reg_valid    (cor_reg_valid[3]),
+    .reg_we       (cor_request[3].we),
+    .reg_addr     (cor_request[3].addr),
+    .reg_wdata    (cor_request[3].wdata),
+    .reg_done     (cor_reg_done[3]),
+    .reg_rdata    (cor_reg_rdata[3]),
     .out_valid    (cor_out_valid[3]),
     .out_row      (cor_out[3].row),
     .out_layer    (cor_out[3].layer),

@@ -16,7 +16,7 @@ module header_tracker
   input  logic                close_parity,   // reading number bit 0 of the closure
 
   // readings held by the sequencer
-  input  logic [15:0]         open_number,
+  input  logic [1:0]          open_reading,   // number of the open reading, modulo 4
   input  logic                open_valid,
   input  logic [1:0]          open_tag,
   input  logic [23:0]         open_angle,
@@ -42,10 +42,13 @@ module header_tracker
   logic        evaluate;
   logic        finish;
   logic [4:0]  row;
-  logic [6:0]  needed;
+  logic [6:0]  needed;                // passes every link must have reported
+
+  function automatic logic [6:0] needed_for(input logic [5:0] p);
+    return (p[5:1] == 5'd31) ? {1'b0, p} + 7'd1 : {1'b0, p} + 7'd3;
+  endfunction
 
   assign row = pass[5:1];
-  assign needed = (row == 5'd31) ? {1'b0, pass} + 7'd1 : {1'b0, pass} + 7'd3;
 
   // PASS STATUS PER LINK
   logic [6:0]  done [MODULES];        // final passes counted from the tracked reading
@@ -86,14 +89,17 @@ module header_tracker
   end
 
   // RELEASE CHECK
+  // The tracked reading is never more than one reading from the open one,
+  // so the low two bits of the reading numbers tell which of the open, the
+  // queued and the last closed reading it is.
   logic               ready;
   logic [MODULES-1:0] row_errors;
   logic [1:0]         meta_tag;
   logic [23:0]        meta_angle;
   logic               meta_valid;
-  logic [15:0]        distance;
+  logic [1:0]         distance;
 
-  assign distance = number - open_number;
+  assign distance = number[1:0] - open_reading;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,23 +122,33 @@ module header_tracker
     meta_valid = 1'b1;
     meta_tag = last_tag;
     meta_angle = last_angle;
-    if (distance == 16'd0) begin
+    if (distance == 2'd0) begin
       meta_valid = open_valid;
       meta_tag = open_tag;
       meta_angle = open_angle;
-    end else if (distance == 16'd1) begin
+    end else if (distance == 2'd1) begin
       meta_valid = next_valid;
       meta_tag = next_tag;
       meta_angle = next_angle;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (evaluate) begin
-      for (int m = 0; m < MODULES; m++) begin
-        row_errors[m] <= (row != 5'd0 && pass_error[m][pass - 6'd2])
-                      || pass_error[m][pass]
-                      || (row != 5'd31 && pass_error[m][pass + 6'd2]);
+  // rows r-1, r and r+1 of the layer, with a missing row outside 0 to 31
+  for (genvar m = 0; m < MODULES; m++) begin : g_row_errors
+    logic [31:0] layer_errors;
+    logic [33:0] padded;
+    logic [2:0]  window;
+
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      assign layer_errors[r] = pass[0] ? pass_error[m][2*r+1] : pass_error[m][2*r];
+    end
+
+    assign padded = {1'b0, layer_errors, 1'b0};
+    assign window = 3'(padded >> row);
+
+    always_ff @(posedge clk) begin
+      if (evaluate) begin
+        row_errors[m] <= window != 3'd0;
       end
     end
   end
@@ -147,12 +163,14 @@ module header_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass <= '0;
+      needed <= needed_for(6'd0);
       number <= '0;
       hdr_valid <= 1'b0;
     end else begin
       hdr_valid <= emit;
       if (emit) begin
         pass <= pass + 6'd1;
+        needed <= needed_for(pass + 6'd1);
       end
       if (finish) begin
         number <= number + 16'd1;

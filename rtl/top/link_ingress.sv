@@ -23,7 +23,7 @@ module link_ingress
   input  logic                   close_valid,
   input  logic [1:0]             close_reading,
 
-  // admitted slot, first pipeline stage
+  // admitted slot of this link's half, and its samples two cycles later
   input  logic                   admit_valid,
   input  logic [1:0]             admit_lanes,    // lanes of the slot, 1 to L
   output logic [L*SAMPLE_BITS-1:0] lane_sample,
@@ -46,15 +46,51 @@ module link_ingress
   localparam int DEPTH = 8;
   localparam int ENTRY_BITS = 2 * SAMPLE_BITS + 1;
 
-  // INPUT SKID BUFFER
+  // SEQUENCER INPUTS
+  // Every input from the sequencer is registered here, next to the link,
+  // and the decisions below start from these copies.
+  logic       seen_open_valid;
+  logic [1:0] seen_open_reading;
+  logic [1:0] seen_open_tag;
+  logic       seen_next_valid;
+  logic [1:0] seen_next_tag;
+  logic       seen_admit;
+  logic [1:0] seen_admit_lanes;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_open_valid <= 1'b0;
+      seen_open_reading <= '0;
+      seen_next_valid <= 1'b0;
+      seen_admit <= 1'b0;
+    end else begin
+      seen_open_valid <= open_valid;
+      seen_open_reading <= open_reading;
+      seen_next_valid <= next_valid;
+      seen_admit <= admit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seen_open_tag <= open_tag;
+    seen_next_tag <= next_tag;
+    seen_admit_lanes <= admit_lanes;
+  end
+
+  // INPUT BUFFER
+  // Two beats in a ring, written from the pins and read at the read index,
+  // so that taking a beat only moves the index.
+  logic [48:0] held_beat [2];
+  logic        write_index;
+  logic        read_index;
   logic [1:0]  held_count;
   logic [48:0] head;
-  logic [48:0] spare;
   logic        accept;
   logic        take;
   logic [1:0]  held_count_next;
 
   assign accept = lnk_tvalid && lnk_tready;
+  assign head = held_beat[read_index];
 
   always_comb begin
     held_count_next = held_count;
@@ -68,23 +104,33 @@ module link_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_count <= '0;
+      write_index <= 1'b0;
+      read_index <= 1'b0;
       lnk_tready <= 1'b0;
     end else begin
       held_count <= held_count_next;
+      if (accept) begin
+        write_index <= !write_index;
+      end
+      if (take) begin
+        read_index <= !read_index;
+      end
       lnk_tready <= (held_count_next <= 2'd1);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (held_count == 2'd0 || (held_count == 2'd1 && take)) begin
-      if (accept) begin
-        head <= {lnk_tlast, lnk_tdata};
-      end
-    end else if (take) begin
-      head <= spare;
-    end
-    if (accept && held_count == 2'd1 && !take) begin
-      spare <= {lnk_tlast, lnk_tdata};
+  for (genvar e = 0; e < 2; e++) begin : g_held
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (accept && write_index == e[0]),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      held_beat[e] <= {lnk_tlast, lnk_tdata};
     end
   end
 
@@ -105,6 +151,7 @@ module link_ingress
   logic [5:0]  pass;
   logic [4:0]  beat;
   logic [1:0]  reading;
+  logic [1:0]  reading_tag;           // tag of the collected reading, once started
   logic        close_rest;
   logic        reported;
   logic        long_packet;
@@ -112,11 +159,13 @@ module link_ingress
   logic        abandoned;             // the link left its last reading early
   logic [1:0]  abandoned_tag;
   logic [31:0] crc;
+  logic        term_valid;            // a data term not yet in the CRC
 
   mode_t       mode_next;
   logic [5:0]  pass_next;
   logic [4:0]  beat_next;
   logic [1:0]  reading_next;
+  logic        moving_on;
   logic        close_rest_next;
   logic        reported_next;
   logic        long_next;
@@ -131,22 +180,72 @@ module link_ingress
 
   assign fifo_space = !fifo_count[3];
 
-  // expected reading and header
-  logic       target_open;
+  // TARGET READING
+  // The link's reading is looked up in the sequencer's queue one cycle
+  // ahead, for its reading number and for the one after it, which is taken
+  // in the cycle after the link moves on.
+  logic [1:0] lead;                   // reading number less the open one, modulo 4
+  logic       same_valid;
+  logic [1:0] same_tag;
+  logic       ahead_valid;
+  logic [1:0] ahead_tag;
+  logic       moved_on;
   logic       target_valid;
   logic [1:0] target_tag;
+
+  assign lead = reading - seen_open_reading;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      same_valid <= 1'b0;
+      ahead_valid <= 1'b0;
+      moved_on <= 1'b0;
+    end else begin
+      same_valid <= (lead == 2'd0 && seen_open_valid) || (lead == 2'd1 && seen_next_valid);
+      ahead_valid <= (lead == 2'd3 && seen_open_valid) || (lead == 2'd0 && seen_next_valid);
+      moved_on <= moving_on;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    same_tag <= (lead == 2'd0) ? seen_open_tag : seen_next_tag;
+    ahead_tag <= (lead == 2'd3) ? seen_open_tag : seen_next_tag;
+  end
+
+  assign target_valid = moved_on ? ahead_valid : same_valid;
+  assign target_tag = moved_on ? ahead_tag : same_tag;
+
+  // CLOSURE
+  // A closure is matched with the link's reading as it is registered, for
+  // the reading number and for the one after, like the target above.
+  logic close_same;
+  logic close_ahead;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_same <= 1'b0;
+      close_ahead <= 1'b0;
+    end else begin
+      close_same <= close_valid && close_reading == reading;
+      close_ahead <= close_valid && close_reading == reading + 2'd1;
+    end
+  end
+
+  // HEADER CHECKS
+  // Beats after a reading's first packet are checked against the tag that
+  // packet carried, so that a late CRC beat is judged the same after the
+  // sequencer has ended the reading.
   logic       header_expected;
   logic       header_first;
   logic       crc_good;
   logic       close_now;
+  logic [1:0] collected_tag;
 
-  assign target_open = (reading == open_reading);
-  assign target_valid = target_open ? open_valid : (next_valid && reading == open_reading + 2'd1);
-  assign target_tag = target_open ? open_tag : next_tag;
-  assign header_expected = target_valid && head_tag == target_tag && head_row == pass[5:1] && head_layer == pass[0];
+  assign header_expected = head_tag == reading_tag && head_row == pass[5:1] && head_layer == pass[0];
   assign header_first = target_valid && head_tag == target_tag && head_row == 5'd0 && !head_layer;
   assign crc_good = (head[31:0] == ~crc);
-  assign close_now = close_valid && close_reading == reading;
+  assign close_now = moved_on ? close_ahead : close_same;
+  assign collected_tag = (mode == SYNC) ? target_tag : reading_tag;
 
   // Beats of a reading this link left early are dropped at once; any other
   // beat waits until its reading is open or queued.
@@ -162,6 +261,7 @@ module link_ingress
     pass_next = pass;
     beat_next = beat;
     reading_next = reading;
+    moving_on = 1'b0;
     close_rest_next = close_rest;
     reported_next = reported;
     long_next = long_packet;
@@ -246,7 +346,7 @@ module link_ingress
           status_error_now = 1'b1;
           rest = 1'b1;
           advance = 1'b1;
-        end else if (head_valid) begin
+        end else if (head_valid && !term_valid) begin
           take = 1'b1;
           if (!header_expected) begin
             status_now = 1'b1;
@@ -296,6 +396,7 @@ module link_ingress
         mode_next = SYNC;
         pass_next = '0;
         reading_next = reading + 2'd1;
+        moving_on = 1'b1;
         close_rest_next = 1'b0;
       end else begin
         pass_next = pass + 6'd1;
@@ -305,8 +406,11 @@ module link_ingress
   end
 
   always_ff @(posedge clk) begin
+    if (mode == SYNC) begin
+      reading_tag <= target_tag;
+    end
     if (close_rest_next && !close_rest) begin
-      abandoned_tag <= target_tag;
+      abandoned_tag <= collected_tag;
     end
   end
 
@@ -349,21 +453,58 @@ module link_ingress
   end
 
   // PACKET CRC
-  logic [31:0] crc_start;
-  logic [31:0] crc_next;
+  // A data beat's term is reduced in the cycle it is taken and folded into
+  // the CRC in the next, which keeps the feedback to a few XOR levels. The
+  // CRC beat therefore waits a cycle when it follows the last data beat at
+  // once.
+  logic [31:0] term;
+  logic        term_first;
+  logic [31:0] data_term;
+  logic [31:0] carried;
+  logic        term_clk;
+  logic        crc_clk;
 
-  assign crc_start = (beat == 5'd0) ? 32'hFFFF_FFFF : crc;
-
-  link_crc u_crc (
-    .crc_in  (crc_start),
+  link_crc u_data_term (
+    .crc_in  (32'd0),
     .data    (head[47:0]),
-    .crc_out (crc_next)
+    .crc_out (data_term)
+  );
+
+  link_crc u_carry (
+    .crc_in  (term_first ? 32'hFFFF_FFFF : crc),
+    .data    (48'd0),
+    .crc_out (carried)
   );
 
   always_ff @(posedge clk) begin
-    if (push && !push_pad) begin
-      crc <= crc_next;
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= push && !push_pad;
     end
+  end
+
+  clock_gate u_term_gate (
+    .clk       (clk),
+    .enable    (push && !push_pad),
+    .scan_en   (scan_en),
+    .gated_clk (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    term <= data_term;
+    term_first <= (beat == 5'd0);
+  end
+
+  clock_gate u_crc_gate (
+    .clk       (clk),
+    .enable    (term_valid),
+    .scan_en   (scan_en),
+    .gated_clk (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk) begin
+    crc <= carried ^ term;
   end
 
   // SAMPLE FIFO
@@ -376,8 +517,8 @@ module link_ingress
   logic [2:0]            consumed;
 
   assign write_entry = push_pad ? {1'b1, {(2 * SAMPLE_BITS){1'b0}}} : {1'b0, head[2*SAMPLE_BITS-1:0]};
-  assign consumed = {2'b00, read_half} + {1'b0, admit_lanes};
-  assign freed = admit_valid ? {1'b0, consumed[2:1]} : 3'd0;
+  assign consumed = {2'b00, read_half} + {1'b0, seen_admit_lanes};
+  assign freed = seen_admit ? {1'b0, consumed[2:1]} : 3'd0;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic gated_clk;
@@ -404,7 +545,7 @@ module link_ingress
       if (push) begin
         write_pointer <= write_pointer + 3'd1;
       end
-      if (admit_valid) begin
+      if (seen_admit) begin
         read_pointer <= read_pointer + freed;
         read_half <= consumed[0];
       end
@@ -413,10 +554,13 @@ module link_ingress
   end
 
   // LANE GEARBOX
-  logic [ENTRY_BITS-1:0] first_entry;
-  logic [ENTRY_BITS-1:0] second_entry;
-  logic [SAMPLE_BITS-1:0] window_sample [4];
-  logic                   window_bad [4];
+  logic [ENTRY_BITS-1:0]    first_entry;
+  logic [ENTRY_BITS-1:0]    second_entry;
+  logic [SAMPLE_BITS-1:0]   window_sample [4];
+  logic                     window_bad [4];
+  logic [L*SAMPLE_BITS-1:0] slot_sample;
+  logic [L-1:0]             slot_bad;
+  logic                     lane_clk;
 
   assign first_entry = entries[read_pointer];
   assign second_entry = entries[read_pointer + 3'd1];
@@ -433,9 +577,21 @@ module link_ingress
   for (genvar i = 0; i < L; i++) begin : g_lane
     logic lane_used;
 
-    assign lane_used = (i < admit_lanes);
-    assign lane_sample[i*SAMPLE_BITS +: SAMPLE_BITS] = lane_used ? window_sample[i + read_half] : '0;
-    assign lane_bad[i] = lane_used && window_bad[i + read_half];
+    assign lane_used = (i < seen_admit_lanes);
+    assign slot_sample[i*SAMPLE_BITS +: SAMPLE_BITS] = lane_used ? window_sample[i + read_half] : '0;
+    assign slot_bad[i] = lane_used && window_bad[i + read_half];
+  end
+
+  clock_gate u_lane_gate (
+    .clk       (clk),
+    .enable    (seen_admit),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    lane_sample <= slot_sample;
+    lane_bad <= slot_bad;
   end
 
 endmodule

@@ -29,7 +29,7 @@ module reading_sequencer
   output logic                admit_flush,
 
   // readings for ingress and headers
-  output logic [15:0]         open_number,
+  output logic [1:0]          open_reading,   // number of the open reading, modulo 4
   output logic                open_valid,
   output logic [1:0]          open_tag,
   output logic [23:0]         open_angle,
@@ -81,23 +81,28 @@ module reading_sequencer
   end
 
   // SLOT POSITION
+  // The decodes of the slot counters are kept as registers, because they
+  // steer the admit decision and everything it loads.
   logic [6:0]           pass;
   logic [SLOT_BITS-1:0] slot;
   logic                 half;
   logic [5:0]           position;
   logic                 flush;
+  logic                 first_slot;
   logic                 last_slot;
   logic                 last_pass;
   logic [1:0]           lanes;
+  logic [1:0]           following_lanes;
   logic [4:0]           row;
 
   assign half = slot[0];
   assign position = 6'(slot >> 1);
   assign flush = pass[6];
-  assign last_slot = (slot == SLOT_BITS'(LAST_SLOT));
-  assign last_pass = (pass == 7'(PASSES - 1));
-  assign lanes = (L == 3 && position == 6'(LAST_POSITION)) ? 2'd1 : 2'(L);
   assign row = flush ? 5'd31 : pass[5:1];
+
+  // the lane count of the slot after this one, which ends each half at L = 3
+  assign following_lanes = (L == 3 && (slot == SLOT_BITS'(2 * LAST_POSITION - 1) || slot == SLOT_BITS'(2 * LAST_POSITION)))
+                         ? 2'd1 : 2'(L);
 
   // ADMIT RULE
   logic [4:0]          credit [MODULES];
@@ -116,7 +121,7 @@ module reading_sequencer
   end
 
   assign links_ready = (waiting == '0);
-  assign room = (slot != '0) || slot_free;
+  assign room = !first_slot || slot_free;
   assign admit_next = open_valid && room && links_ready;
   assign held = open_valid && room && !links_ready;
   assign reading_end = admit_next && last_slot && last_pass;
@@ -125,12 +130,23 @@ module reading_sequencer
     if (!rst_n) begin
       pass <= '0;
       slot <= '0;
+      first_slot <= 1'b1;
+      last_slot <= 1'b0;
+      last_pass <= 1'b0;
+      lanes <= 2'(L);
     end else if (admit_next) begin
       if (last_slot) begin
         slot <= '0;
         pass <= last_pass ? 7'd0 : pass + 7'd1;
+        first_slot <= 1'b1;
+        last_slot <= 1'b0;
+        last_pass <= (pass == 7'(PASSES - 2));
+        lanes <= 2'(L);
       end else begin
         slot <= slot + SLOT_BITS'(1);
+        first_slot <= 1'b0;
+        last_slot <= (slot == SLOT_BITS'(LAST_SLOT - 1));
+        lanes <= following_lanes;
       end
     end
   end
@@ -155,13 +171,24 @@ module reading_sequencer
   end
 
   // PACKER SLOTS
+  // The row slots of this pass and of the following one are kept as
+  // registers, so that a release only has to pass the slot select.
   logic [15:0] busy;
   logic [15:0] busy_cleared;
-  logic [6:0]  following_pass;
+  logic [3:0]  this_index;
+  logic        this_needs;
+  logic [3:0]  following_index;
+  logic        following_needs;
+  logic [6:0]  third_pass;
   logic        free_this;
   logic        free_following;
   logic        advanced;
 
+  function automatic logic [6:0] pass_after(input logic [6:0] p);
+    return (p == 7'(PASSES - 1)) ? 7'd0 : p + 7'd1;
+  endfunction
+
+  // a pass windows the row before its own, so the first two passes need no slot
   function automatic logic needs_slot(input logic [6:1] p);
     return p[6] || p[5:1] != 5'd0;
   endfunction
@@ -172,19 +199,29 @@ module reading_sequencer
   endfunction
 
   assign busy_cleared = busy & ~(release_valid ? (16'd1 << release_slot) : 16'd0);
-  assign following_pass = last_pass ? 7'd0 : pass + 7'd1;
+  assign third_pass = pass_after(pass_after(pass));
   assign slot_free = advanced ? free_following : free_this;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
+      this_index <= slot_of(5'd0);
+      this_needs <= 1'b0;
+      following_index <= slot_of(5'd1);
+      following_needs <= 1'b0;
       free_this <= 1'b0;
       free_following <= 1'b0;
       advanced <= 1'b0;
     end else begin
-      busy <= busy_cleared | ((admit_next && slot == '0 && needs_slot(pass[6:1])) ? (16'd1 << slot_of({pass[6], pass[3:0]})) : 16'd0);
-      free_this <= !needs_slot(pass[6:1]) || !busy_cleared[slot_of({pass[6], pass[3:0]})];
-      free_following <= !needs_slot(following_pass[6:1]) || !busy_cleared[slot_of({following_pass[6], following_pass[3:0]})];
+      busy <= busy_cleared | ((admit_next && first_slot && this_needs) ? (16'd1 << this_index) : 16'd0);
+      if (admit_next && last_slot) begin
+        this_index <= following_index;
+        this_needs <= following_needs;
+        following_index <= slot_of({third_pass[6], third_pass[3:0]});
+        following_needs <= needs_slot(third_pass[6:1]);
+      end
+      free_this <= !this_needs || !busy_cleared[this_index];
+      free_following <= !following_needs || !busy_cleared[following_index];
       advanced <= admit_next && last_slot;
     end
   end
@@ -210,29 +247,60 @@ module reading_sequencer
   end
 
   // SILENT-LINK TIMEOUT
+  // The compare with TIMEOUT is split over two cycles, six-bit groups into
+  // registers and their merge in the next cycle. The merge stands for the
+  // timer and TIMEOUT of the cycle before, as the registered compare did, so
+  // closures keep their cycle and a lowered TIMEOUT still fires.
+  localparam int GROUPS = 4;
+  localparam int GROUP_BITS = 24 / GROUPS;
+
   logic [23:0]        timer;
+  logic [GROUPS-1:0]  group_above;
+  logic [GROUPS-1:0]  group_equal;
+  logic               restarted;           // the timer restarted in the cycle before
+  logic               at_timeout;
   logic               expired;
   logic [MODULES-1:0] closed;
   logic [MODULES-1:0] to_close;
   logic               expire_now;
 
+  always_comb begin
+    at_timeout = 1'b1;
+    for (int g = 0; g < GROUPS; g++) begin
+      at_timeout = group_above[g] || (group_equal[g] && at_timeout);
+    end
+  end
+
+  assign expired = !restarted && at_timeout;
   assign expire_now = held && expired;
   assign to_close = waiting & ~closed;
 
   always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_above[g] <= timer[g*GROUP_BITS +: GROUP_BITS] > timeout[g*GROUP_BITS +: GROUP_BITS];
+      group_equal[g] <= timer[g*GROUP_BITS +: GROUP_BITS] == timeout[g*GROUP_BITS +: GROUP_BITS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       timer <= '0;
-      expired <= 1'b0;
+      restarted <= 1'b1;
       closed <= '0;
       close_valid <= 1'b0;
       close_links <= '0;
     end else begin
-      if (admit_next || expire_now) begin
-        timer <= '0;
-      end else if (held) begin
-        timer <= timer + 24'd1;
+      if (open_valid && room) begin
+        if (links_ready || expired) begin
+          timer <= '0;
+        end else begin
+          timer[11:0] <= timer[11:0] + 12'd1;
+          if (timer[11:0] == 12'hFFF) begin
+            timer[23:12] <= timer[23:12] + 12'd1;
+          end
+        end
       end
-      expired <= !(admit_next || expire_now) && timer >= timeout;
+      restarted <= admit_next || expire_now;
       if (reading_end) begin
         closed <= '0;
       end else if (expire_now) begin
@@ -245,21 +313,26 @@ module reading_sequencer
 
   always_ff @(posedge clk) begin
     if (expire_now) begin
-      close_reading <= open_number[1:0];
+      close_reading <= open_reading;
     end
   end
 
   // STROBE QUEUE
+  // Entries fill from 0, so the count is read off the valid bits. The end of
+  // the reading only selects between counts decoded ahead of it.
   logic [2:0]  queue_valid;
   logic [1:0]  queue_tag [3];
   logic [23:0] queue_angle [3];
-  logic [1:0]  held_after;
+  logic [3:0]  count_is;                   // entries held now, one-hot
+  logic [3:0]  after_is;                   // entries held after a closing reading, one-hot
   logic        enqueue;
-  logic [1:0]  queue_count;
 
-  assign queue_count = 2'(queue_valid[0]) + 2'(queue_valid[1]) + 2'(queue_valid[2]);
-  assign held_after = queue_count - (reading_end ? 2'd1 : 2'd0);
-  assign enqueue = strobe_in && run && held_after != 2'd3;
+  assign count_is[0] = !queue_valid[0];
+  assign count_is[1] = queue_valid[0] && !queue_valid[1];
+  assign count_is[2] = queue_valid[1] && !queue_valid[2];
+  assign count_is[3] = queue_valid[2];
+  assign after_is = reading_end ? {1'b0, count_is[3:1]} : count_is;
+  assign enqueue = strobe_in && run && !after_is[3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -269,9 +342,9 @@ module reading_sequencer
       for (int e = 0; e < 3; e++) begin
         logic shifted;
         shifted = reading_end ? (e < 2 ? queue_valid[e+1] : 1'b0) : queue_valid[e];
-        queue_valid[e] <= shifted || (enqueue && held_after == 2'(e));
+        queue_valid[e] <= shifted || (enqueue && after_is[e]);
       end
-      strobe_drop <= strobe_in && run && held_after == 2'd3;
+      strobe_drop <= strobe_in && run && after_is[3];
     end
   end
 
@@ -283,11 +356,11 @@ module reading_sequencer
     logic [1:0]  tag;
     logic [23:0] angle;
 
-    assign load = (enqueue && held_after == 2'(e)) || (reading_end && e < 2);
+    assign load = (enqueue && after_is[e]) || (reading_end && e < 2);
 
     if (e < 2) begin : g_shift
-      assign tag_source = (enqueue && held_after == 2'(e)) ? strobe_count : queue_tag[e+1];
-      assign angle_source = (enqueue && held_after == 2'(e)) ? angle_in : queue_angle[e+1];
+      assign tag_source = (enqueue && after_is[e]) ? strobe_count : queue_tag[e+1];
+      assign angle_source = (enqueue && after_is[e]) ? angle_in : queue_angle[e+1];
     end else begin : g_last
       assign tag_source = strobe_count;
       assign angle_source = angle_in;
@@ -319,11 +392,11 @@ module reading_sequencer
   // READING COUNT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      open_number <= '0;
+      open_reading <= '0;
       reading_done <= 1'b0;
     end else begin
       if (reading_end) begin
-        open_number <= open_number + 16'd1;
+        open_reading <= open_reading + 2'd1;
       end
       reading_done <= reading_end;
     end

@@ -40,6 +40,7 @@ module register_file
     DECODE,
     EXECUTE,
     WAIT,
+    PAIRS,
     SUM,
     ACK
   } state_t;
@@ -64,6 +65,20 @@ module register_file
       write <= xfer_we;
       address <= xfer_addr;
       wdata <= xfer_wdata;
+    end
+  end
+
+  // STATUS COPIES
+  logic       open_seen;
+  logic [1:0] queued_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_seen <= 1'b0;
+      queued_seen <= '0;
+    end else begin
+      open_seen <= reading_open;
+      queued_seen <= strobes_queued;
     end
   end
 
@@ -143,7 +158,7 @@ module register_file
           7'h00: local_value <= {16'h5244, 8'h00, 8'(L)};
           7'h01: local_value <= {31'd0, run};
           7'h02: local_value <= {8'd0, timeout};
-          7'h03: local_value <= {28'd0, pending != '0, strobes_queued, reading_open};
+          7'h03: local_value <= {28'd0, pending != '0, queued_seen, open_seen};
           7'h04: begin
             local_value <= fill_value;
             if (write) begin
@@ -183,39 +198,67 @@ module register_file
   end
 
   // LOCAL WRITES
-  logic local_write;
+  // The target of a local write is decoded with the address, so that the
+  // execute cycle only enables it.
+  logic               local_target;
+  logic [6:0]         local_word;
+  logic               write_run;
+  logic               write_timeout;
+  logic [MODULES-1:0] clear_errors_word;
+  logic [MODULES-1:0] clear_timeouts_word;
+  logic               clear_drops_word;
 
-  assign local_write = (state == EXECUTE) && !cor_access && write && address[15] && address[14:7] == 8'd0;
-  assign clear_drops = local_write && address[6:0] == 7'h06;
+  assign local_target = write && address[15] && address[14:7] == 8'd0;
+  assign local_word = address[6:0];
 
-  for (genvar m = 0; m < MODULES; m++) begin : g_clear
-    assign clear_errors[m] = local_write && address[6:0] == 7'(8'h10 + m);
-    assign clear_timeouts[m] = local_write && address[6:0] == 7'(8'h18 + m);
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      write_run <= local_target && local_word == 7'h01;
+      write_timeout <= local_target && local_word == 7'h02;
+      clear_drops_word <= local_target && local_word == 7'h06;
+      for (int m = 0; m < MODULES; m++) begin
+        clear_errors_word[m] <= local_target && local_word == 7'(8'h10 + m);
+        clear_timeouts_word[m] <= local_target && local_word == 7'(8'h18 + m);
+      end
+    end
   end
+
+  assign clear_drops = (state == EXECUTE) && clear_drops_word;
+  assign clear_errors = (state == EXECUTE) ? clear_errors_word : '0;
+  assign clear_timeouts = (state == EXECUTE) ? clear_timeouts_word : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run <= 1'b0;
       timeout <= 24'd4096;
-      fill_value <= '0;
     end else begin
-      if (local_write && address[6:0] == 7'h01) begin
+      if (state == EXECUTE && write_run) begin
         run <= wdata[0];
       end
-      if (local_write && address[6:0] == 7'h02) begin
+      if (state == EXECUTE && write_timeout) begin
         timeout <= wdata[23:0];
-      end
-      if (state == EXECUTE && fill && pending == '0) begin
-        fill_value <= wdata;
       end
     end
   end
 
   // COR CHANNELS
+  // The CORs answer through pipeline registers, so a channel is idle only
+  // once the done of its last access has fallen, and a new access waits
+  // for that.
+  logic        cor_idle;
   logic        issue;
   logic [31:0] cor_reply [CORS];
 
-  assign issue = (state == EXECUTE) && cor_access && pending == '0;
+  assign cor_idle = pending == '0 && reg_done == '0;
+  assign issue = (state == EXECUTE) && cor_access && cor_idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_value <= '0;
+    end else if (issue && fill) begin
+      fill_value <= wdata;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -247,9 +290,18 @@ module register_file
   assign reg_valid = pending;
 
   // TRANSFER STATE
+  // NOGOOD adds the four replies in two steps, pairs first.
+  logic [16:0] pair_sum [2];
   logic [17:0] reply_sum;
 
-  assign reply_sum = 18'(cor_reply[0][15:0]) + 18'(cor_reply[1][15:0]) + 18'(cor_reply[2][15:0]) + 18'(cor_reply[3][15:0]);
+  assign reply_sum = 18'(pair_sum[0]) + 18'(pair_sum[1]);
+
+  always_ff @(posedge clk) begin
+    if (state == PAIRS) begin
+      pair_sum[0] <= 17'(cor_reply[0][15:0]) + 17'(cor_reply[1][15:0]);
+      pair_sum[1] <= 17'(cor_reply[2][15:0]) + 17'(cor_reply[3][15:0]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -271,7 +323,7 @@ module register_file
           if (!cor_access) begin
             state <= ACK;
             core_ack <= 1'b1;
-          end else if (pending == '0) begin
+          end else if (cor_idle) begin
             if (fill) begin
               state <= ACK;
               core_ack <= 1'b1;
@@ -283,12 +335,15 @@ module register_file
         WAIT: begin
           if (pending == '0) begin
             if (sum_reply) begin
-              state <= SUM;
+              state <= PAIRS;
             end else begin
               state <= ACK;
               core_ack <= 1'b1;
             end
           end
+        end
+        PAIRS: begin
+          state <= SUM;
         end
         SUM: begin
           state <= ACK;
@@ -309,7 +364,7 @@ module register_file
   always_ff @(posedge clk) begin
     if (state == EXECUTE && !cor_access) begin
       core_rdata <= write ? 32'd0 : local_value;
-    end else if (state == EXECUTE && fill && pending == '0) begin
+    end else if (state == EXECUTE && fill && cor_idle) begin
       core_rdata <= '0;
     end else if (state == WAIT && pending == '0) begin
       core_rdata <= write ? 32'd0 : cor_reply[cor_source];
