@@ -66,6 +66,7 @@ lint:
 # layout stages of LEVEL under the target layout. The early check reads its placed DEF,
 # $(BUILD)/LEVEL/placed.def, once it is there.
 include flow/layout.mk
+include model/murphi.mk
 
 # SIGN-OFF
 SIGNOFF := signoff

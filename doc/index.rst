@@ -11,3 +11,4 @@ packer (PKR) and the top level, in two steppings.
    plan
    interface
    design_review
+   protocol_models

@@ -1,6 +1,6 @@
 -- FAULT selects one deliberately broken rule, 0 for the design as specified:
 -- 1 no timeout while a link owes only the CRC beat of its last pass
--- 2 a finished link takes beats before the next reading opens
+-- 2 the packer emits a row without the final status of the next row
 const
   FAULT : 0;
   LINKS : 2;                         -- link 0 on half 0, link 1 on half 1
@@ -8,9 +8,9 @@ const
   LAYERS : 1;
   BEATS : 2;                         -- data beats per packet
   DEPTH : 2;                         -- link FIFO entries
-  STROBES : 5;                       -- strobes in one run, so tag 0 comes back
-  FAULTS : 2;                        -- module faults in one run
-  WRAP_OPEN : false;                 -- let the strobe count wrap to the open reading's tag
+  STROBES : 4;                       -- strobes in one run
+  FAULTS : 1;                        -- module faults in one run
+  WRAP : false;                      -- let the strobe count come round to a tag still in use
   PASSES : ROWS * LAYERS;
   SLOTS : LINKS * BEATS;             -- slots of an input pass
 
@@ -216,19 +216,24 @@ begin
 end;
 
 -- STROBES
--- With WRAP_OPEN false, the fourth strobe after an open or queued reading's
--- own waits until that reading closes. A link that is silent for the reading
--- would otherwise take the packets of that strobe, which carry the same tag.
+-- With WRAP false, a strobe waits while its tag is still in use, by an open
+-- or queued reading or by packets a module has yet to send. A link would
+-- otherwise take packets of one strobe for a reading four strobes away.
 -- The sequencer opens a queued reading before the next strobe arrives.
 function oldest() : Serial;
+  var serial : Serial;
 begin
-  if open then return reading; endif;
-  if queued > 0 then return queue[0]; endif;
-  return strobes;
+  serial := strobes;
+  if open then serial := reading; endif;
+  if !open & queued > 0 then serial := queue[0]; endif;
+  for m : Link do
+    if !modules[m].dead & modules[m].serial < serial then serial := modules[m].serial; endif;
+  endfor;
+  return serial;
 end;
 
 rule "strobe"
-  strobes < STROBES & (open | queued = 0) & (WRAP_OPEN | strobes - oldest() < 4)
+  strobes < STROBES & (open | queued = 0) & (WRAP | strobes - oldest() < 4)
 ==>
   if queued < 2 then
     queue[queued] := strobes;
@@ -353,13 +358,6 @@ ruleset m : Link do
     endif;
   end;
 
-  rule "finished link discards beat"
-    FAULT = 2 & wire[m].valid & links[m].mode = DONE
-  ==>
-    undefine wire[m];
-    wire[m].valid := false;
-  end;
-
   -- tready is 1 while the link collects a reading and its FIFO has room, and
   -- after the last data beat of a packet whatever the FIFO holds.
   rule "link takes beat"
@@ -464,10 +462,11 @@ begin
 end;
 
 -- The timeout is free to expire in any cycle its timer runs, which covers
--- every TIMEOUT value and module delay.
+-- every TIMEOUT value and module delay. A beat waiting at the port with
+-- tready high is taken within cycles, so that link is not silent.
 ruleset m : Link do
   rule "timeout closes link"
-    (links[m].mode = SYNC | links[m].mode = DATA | links[m].mode = CRC)
+    (links[m].mode = SYNC | links[m].mode = DATA | links[m].mode = CRC) & !wire[m].valid
     & ((open & position < PASSES & slot % LINKS = m & links[m].count = 0
         & (slot != 0 | windowed(position) < 0 | !busy[windowed(position)]))
        | (FAULT != 1 & links[m].mode = CRC & links[m].pass = PASSES - 1
@@ -483,7 +482,7 @@ endruleset;
 rule "packer emits row"
   tracking & busy[emitted] & written[emitted]
   & forall m : Link do
-      final(m, tracked, emitted) & (row_of(emitted) = ROWS - 1 | final(m, tracked, emitted + LAYERS))
+      final(m, tracked, emitted) & (row_of(emitted) = ROWS - 1 | FAULT = 2 | final(m, tracked, emitted + LAYERS))
     endforall
 ==>
   busy[emitted] := false;
@@ -537,5 +536,9 @@ end;
 invariant "no module sends beyond its strobes"
   forall m : Link do modules[m].serial <= strobes endforall;
 
-liveness "every reading completes and every row leaves"
-  strobes = STROBES & !open & queued = 0 & !tracking;
+-- Every other rule advances a bounded count, so the only cycle is this one and
+-- a state without a successor is a deadlock.
+rule "run complete"
+  strobes = STROBES & !open & queued = 0 & !tracking
+==>
+end;

@@ -211,6 +211,7 @@ begin
     endif;
   elsif front = FE_BUSY then
     if sees_ack then
+      assert !isundefined(engine_rdata) "acknowledge with no access behind it";
       req_x := false;
       cfg_ack := true;
       cfg_rdata := engine_rdata;
