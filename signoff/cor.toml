@@ -35,6 +35,31 @@ modes = ["shift"]
 input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 
+# POWER
+# The top's M7 straps cross the partition's M6 pins at these points alone, so the supply is fed
+# only there: VDD at x = 9.252 + 28.368k (k = 0 to 7) and VSS at x = 23.436 + 28.368k (k = 0 to 6),
+# on each of the 27 M6 straps of the net.
+[power]
+sources.VDD = [
+  ["M6", 9.252, 3.057], ["M6", 9.252, 8.457], ["M6", 9.252, 13.857], ["M6", 9.252, 19.257], ["M6", 9.252, 24.657], ["M6", 9.252, 30.057], ["M6", 9.252, 35.457], ["M6", 9.252, 40.857], ["M6", 9.252, 46.257], ["M6", 9.252, 51.657], ["M6", 9.252, 57.057], ["M6", 9.252, 62.457], ["M6", 9.252, 67.857], ["M6", 9.252, 73.257], ["M6", 9.252, 78.657], ["M6", 9.252, 84.057], ["M6", 9.252, 89.457], ["M6", 9.252, 94.857], ["M6", 9.252, 100.257], ["M6", 9.252, 105.657], ["M6", 9.252, 111.057], ["M6", 9.252, 116.457], ["M6", 9.252, 121.857], ["M6", 9.252, 127.257], ["M6", 9.252, 132.657], ["M6", 9.252, 138.057], ["M6", 9.252, 143.457],
+  ["M6", 37.620, 3.057], ["M6", 37.620, 8.457], ["M6", 37.620, 13.857], ["M6", 37.620, 19.257], ["M6", 37.620, 24.657], ["M6", 37.620, 30.057], ["M6", 37.620, 35.457], ["M6", 37.620, 40.857], ["M6", 37.620, 46.257], ["M6", 37.620, 51.657], ["M6", 37.620, 57.057], ["M6", 37.620, 62.457], ["M6", 37.620, 67.857], ["M6", 37.620, 73.257], ["M6", 37.620, 78.657], ["M6", 37.620, 84.057], ["M6", 37.620, 89.457], ["M6", 37.620, 94.857], ["M6", 37.620, 100.257], ["M6", 37.620, 105.657], ["M6", 37.620, 111.057], ["M6", 37.620, 116.457], ["M6", 37.620, 121.857], ["M6", 37.620, 127.257], ["M6", 37.620, 132.657], ["M6", 37.620, 138.057], ["M6", 37.620, 143.457],
+  ["M6", 65.988, 3.057], ["M6", 65.988, 8.457], ["M6", 65.988, 13.857], ["M6", 65.988, 19.257], ["M6", 65.988, 24.657], ["M6", 65.988, 30.057], ["M6", 65.988, 35.457], ["M6", 65.988, 40.857], ["M6", 65.988, 46.257], ["M6", 65.988, 51.657], ["M6", 65.988, 57.057], ["M6", 65.988, 62.457], ["M6", 65.988, 67.857], ["M6", 65.988, 73.257], ["M6", 65.988, 78.657], ["M6", 65.988, 84.057], ["M6", 65.988, 89.457], ["M6", 65.988, 94.857], ["M6", 65.988, 100.257], ["M6", 65.988, 105.657], ["M6", 65.988, 111.057], ["M6", 65.988, 116.457], ["M6", 65.988, 121.857], ["M6", 65.988, 127.257], ["M6", 65.988, 132.657], ["M6", 65.988, 138.057], ["M6", 65.988, 143.457],
+  ["M6", 94.356, 3.057], ["M6", 94.356, 8.457], ["M6", 94.356, 13.857], ["M6", 94.356, 19.257], ["M6", 94.356, 24.657], ["M6", 94.356, 30.057], ["M6", 94.356, 35.457], ["M6", 94.356, 40.857], ["M6", 94.356, 46.257], ["M6", 94.356, 51.657], ["M6", 94.356, 57.057], ["M6", 94.356, 62.457], ["M6", 94.356, 67.857], ["M6", 94.356, 73.257], ["M6", 94.356, 78.657], ["M6", 94.356, 84.057], ["M6", 94.356, 89.457], ["M6", 94.356, 94.857], ["M6", 94.356, 100.257], ["M6", 94.356, 105.657], ["M6", 94.356, 111.057], ["M6", 94.356, 116.457], ["M6", 94.356, 121.857], ["M6", 94.356, 127.257], ["M6", 94.356, 132.657], ["M6", 94.356, 138.057], ["M6", 94.356, 143.457],
+  ["M6", 122.724, 3.057], ["M6", 122.724, 8.457], ["M6", 122.724, 13.857], ["M6", 122.724, 19.257], ["M6", 122.724, 24.657], ["M6", 122.724, 30.057], ["M6", 122.724, 35.457], ["M6", 122.724, 40.857], ["M6", 122.724, 46.257], ["M6", 122.724, 51.657], ["M6", 122.724, 57.057], ["M6", 122.724, 62.457], ["M6", 122.724, 67.857], ["M6", 122.724, 73.257], ["M6", 122.724, 78.657], ["M6", 122.724, 84.057], ["M6", 122.724, 89.457], ["M6", 122.724, 94.857], ["M6", 122.724, 100.257], ["M6", 122.724, 105.657], ["M6", 122.724, 111.057], ["M6", 122.724, 116.457], ["M6", 122.724, 121.857], ["M6", 122.724, 127.257], ["M6", 122.724, 132.657], ["M6", 122.724, 138.057], ["M6", 122.724, 143.457],
+  ["M6", 151.092, 3.057], ["M6", 151.092, 8.457], ["M6", 151.092, 13.857], ["M6", 151.092, 19.257], ["M6", 151.092, 24.657], ["M6", 151.092, 30.057], ["M6", 151.092, 35.457], ["M6", 151.092, 40.857], ["M6", 151.092, 46.257], ["M6", 151.092, 51.657], ["M6", 151.092, 57.057], ["M6", 151.092, 62.457], ["M6", 151.092, 67.857], ["M6", 151.092, 73.257], ["M6", 151.092, 78.657], ["M6", 151.092, 84.057], ["M6", 151.092, 89.457], ["M6", 151.092, 94.857], ["M6", 151.092, 100.257], ["M6", 151.092, 105.657], ["M6", 151.092, 111.057], ["M6", 151.092, 116.457], ["M6", 151.092, 121.857], ["M6", 151.092, 127.257], ["M6", 151.092, 132.657], ["M6", 151.092, 138.057], ["M6", 151.092, 143.457],
+  ["M6", 179.460, 3.057], ["M6", 179.460, 8.457], ["M6", 179.460, 13.857], ["M6", 179.460, 19.257], ["M6", 179.460, 24.657], ["M6", 179.460, 30.057], ["M6", 179.460, 35.457], ["M6", 179.460, 40.857], ["M6", 179.460, 46.257], ["M6", 179.460, 51.657], ["M6", 179.460, 57.057], ["M6", 179.460, 62.457], ["M6", 179.460, 67.857], ["M6", 179.460, 73.257], ["M6", 179.460, 78.657], ["M6", 179.460, 84.057], ["M6", 179.460, 89.457], ["M6", 179.460, 94.857], ["M6", 179.460, 100.257], ["M6", 179.460, 105.657], ["M6", 179.460, 111.057], ["M6", 179.460, 116.457], ["M6", 179.460, 121.857], ["M6", 179.460, 127.257], ["M6", 179.460, 132.657], ["M6", 179.460, 138.057], ["M6", 179.460, 143.457],
+  ["M6", 207.828, 3.057], ["M6", 207.828, 8.457], ["M6", 207.828, 13.857], ["M6", 207.828, 19.257], ["M6", 207.828, 24.657], ["M6", 207.828, 30.057], ["M6", 207.828, 35.457], ["M6", 207.828, 40.857], ["M6", 207.828, 46.257], ["M6", 207.828, 51.657], ["M6", 207.828, 57.057], ["M6", 207.828, 62.457], ["M6", 207.828, 67.857], ["M6", 207.828, 73.257], ["M6", 207.828, 78.657], ["M6", 207.828, 84.057], ["M6", 207.828, 89.457], ["M6", 207.828, 94.857], ["M6", 207.828, 100.257], ["M6", 207.828, 105.657], ["M6", 207.828, 111.057], ["M6", 207.828, 116.457], ["M6", 207.828, 121.857], ["M6", 207.828, 127.257], ["M6", 207.828, 132.657], ["M6", 207.828, 138.057], ["M6", 207.828, 143.457],
+]
+sources.VSS = [
+  ["M6", 23.436, 2.673], ["M6", 23.436, 8.073], ["M6", 23.436, 13.473], ["M6", 23.436, 18.873], ["M6", 23.436, 24.273], ["M6", 23.436, 29.673], ["M6", 23.436, 35.073], ["M6", 23.436, 40.473], ["M6", 23.436, 45.873], ["M6", 23.436, 51.273], ["M6", 23.436, 56.673], ["M6", 23.436, 62.073], ["M6", 23.436, 67.473], ["M6", 23.436, 72.873], ["M6", 23.436, 78.273], ["M6", 23.436, 83.673], ["M6", 23.436, 89.073], ["M6", 23.436, 94.473], ["M6", 23.436, 99.873], ["M6", 23.436, 105.273], ["M6", 23.436, 110.673], ["M6", 23.436, 116.073], ["M6", 23.436, 121.473], ["M6", 23.436, 126.873], ["M6", 23.436, 132.273], ["M6", 23.436, 137.673], ["M6", 23.436, 143.073],
+  ["M6", 51.804, 2.673], ["M6", 51.804, 8.073], ["M6", 51.804, 13.473], ["M6", 51.804, 18.873], ["M6", 51.804, 24.273], ["M6", 51.804, 29.673], ["M6", 51.804, 35.073], ["M6", 51.804, 40.473], ["M6", 51.804, 45.873], ["M6", 51.804, 51.273], ["M6", 51.804, 56.673], ["M6", 51.804, 62.073], ["M6", 51.804, 67.473], ["M6", 51.804, 72.873], ["M6", 51.804, 78.273], ["M6", 51.804, 83.673], ["M6", 51.804, 89.073], ["M6", 51.804, 94.473], ["M6", 51.804, 99.873], ["M6", 51.804, 105.273], ["M6", 51.804, 110.673], ["M6", 51.804, 116.073], ["M6", 51.804, 121.473], ["M6", 51.804, 126.873], ["M6", 51.804, 132.273], ["M6", 51.804, 137.673], ["M6", 51.804, 143.073],
+  ["M6", 80.172, 2.673], ["M6", 80.172, 8.073], ["M6", 80.172, 13.473], ["M6", 80.172, 18.873], ["M6", 80.172, 24.273], ["M6", 80.172, 29.673], ["M6", 80.172, 35.073], ["M6", 80.172, 40.473], ["M6", 80.172, 45.873], ["M6", 80.172, 51.273], ["M6", 80.172, 56.673], ["M6", 80.172, 62.073], ["M6", 80.172, 67.473], ["M6", 80.172, 72.873], ["M6", 80.172, 78.273], ["M6", 80.172, 83.673], ["M6", 80.172, 89.073], ["M6", 80.172, 94.473], ["M6", 80.172, 99.873], ["M6", 80.172, 105.273], ["M6", 80.172, 110.673], ["M6", 80.172, 116.073], ["M6", 80.172, 121.473], ["M6", 80.172, 126.873], ["M6", 80.172, 132.273], ["M6", 80.172, 137.673], ["M6", 80.172, 143.073],
+  ["M6", 108.540, 2.673], ["M6", 108.540, 8.073], ["M6", 108.540, 13.473], ["M6", 108.540, 18.873], ["M6", 108.540, 24.273], ["M6", 108.540, 29.673], ["M6", 108.540, 35.073], ["M6", 108.540, 40.473], ["M6", 108.540, 45.873], ["M6", 108.540, 51.273], ["M6", 108.540, 56.673], ["M6", 108.540, 62.073], ["M6", 108.540, 67.473], ["M6", 108.540, 72.873], ["M6", 108.540, 78.273], ["M6", 108.540, 83.673], ["M6", 108.540, 89.073], ["M6", 108.540, 94.473], ["M6", 108.540, 99.873], ["M6", 108.540, 105.273], ["M6", 108.540, 110.673], ["M6", 108.540, 116.073], ["M6", 108.540, 121.473], ["M6", 108.540, 126.873], ["M6", 108.540, 132.273], ["M6", 108.540, 137.673], ["M6", 108.540, 143.073],
+  ["M6", 136.908, 2.673], ["M6", 136.908, 8.073], ["M6", 136.908, 13.473], ["M6", 136.908, 18.873], ["M6", 136.908, 24.273], ["M6", 136.908, 29.673], ["M6", 136.908, 35.073], ["M6", 136.908, 40.473], ["M6", 136.908, 45.873], ["M6", 136.908, 51.273], ["M6", 136.908, 56.673], ["M6", 136.908, 62.073], ["M6", 136.908, 67.473], ["M6", 136.908, 72.873], ["M6", 136.908, 78.273], ["M6", 136.908, 83.673], ["M6", 136.908, 89.073], ["M6", 136.908, 94.473], ["M6", 136.908, 99.873], ["M6", 136.908, 105.273], ["M6", 136.908, 110.673], ["M6", 136.908, 116.073], ["M6", 136.908, 121.473], ["M6", 136.908, 126.873], ["M6", 136.908, 132.273], ["M6", 136.908, 137.673], ["M6", 136.908, 143.073],
+  ["M6", 165.276, 2.673], ["M6", 165.276, 8.073], ["M6", 165.276, 13.473], ["M6", 165.276, 18.873], ["M6", 165.276, 24.273], ["M6", 165.276, 29.673], ["M6", 165.276, 35.073], ["M6", 165.276, 40.473], ["M6", 165.276, 45.873], ["M6", 165.276, 51.273], ["M6", 165.276, 56.673], ["M6", 165.276, 62.073], ["M6", 165.276, 67.473], ["M6", 165.276, 72.873], ["M6", 165.276, 78.273], ["M6", 165.276, 83.673], ["M6", 165.276, 89.073], ["M6", 165.276, 94.473], ["M6", 165.276, 99.873], ["M6", 165.276, 105.273], ["M6", 165.276, 110.673], ["M6", 165.276, 116.073], ["M6", 165.276, 121.473], ["M6", 165.276, 126.873], ["M6", 165.276, 132.273], ["M6", 165.276, 137.673], ["M6", 165.276, 143.073],
+  ["M6", 193.644, 2.673], ["M6", 193.644, 8.073], ["M6", 193.644, 13.473], ["M6", 193.644, 18.873], ["M6", 193.644, 24.273], ["M6", 193.644, 29.673], ["M6", 193.644, 35.073], ["M6", 193.644, 40.473], ["M6", 193.644, 45.873], ["M6", 193.644, 51.273], ["M6", 193.644, 56.673], ["M6", 193.644, 62.073], ["M6", 193.644, 67.473], ["M6", 193.644, 72.873], ["M6", 193.644, 78.273], ["M6", 193.644, 83.673], ["M6", 193.644, 89.073], ["M6", 193.644, 94.473], ["M6", 193.644, 99.873], ["M6", 193.644, 105.273], ["M6", 193.644, 110.673], ["M6", 193.644, 116.073], ["M6", 193.644, 121.473], ["M6", 193.644, 126.873], ["M6", 193.644, 132.273], ["M6", 193.644, 137.673], ["M6", 193.644, 143.073],
+]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
@@ -60,3 +85,11 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
+
+# PARTITION BENCH
+# The top's bench samples reg_rdata only with reg_done and never sees the valid
+# outputs while the partition is in reset, so this bench drives the ports alone.
+[[extra_bench]]
+top = "cor_port_tb"
+files = ["tb/cor_port_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +outer=1"]

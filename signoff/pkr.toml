@@ -58,3 +58,11 @@ model = ["tb/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# PARTITION BENCH
+# The CORs reach the packer with a fixed delay each, which the top holds to one or two
+# cycles. This bench replays the model's rows with longer delays and a stalled uplink.
+[[extra_bench]]
+top = "pkr_port_tb"
+files = ["tb/pkr_port_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +case=badpackets +delays=0,3,6,9 +stall_pct=20 +bubble_pct=5"]

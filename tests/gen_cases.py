@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import pathlib
 import random
 import re
@@ -136,6 +137,7 @@ def random_entry(rng, bad_chance):
 
 
 def calibration_writes(case, rng, count, bad_chance):
+    """Random entries, a fifth of them as whole words, and returns the pixels written."""
     written = []
     while len(written) < count:
         cor = rng.randrange(CORS)
@@ -146,11 +148,17 @@ def calibration_writes(case, rng, count, bad_chance):
             written.append((cor, p))
     for cor, p in rng.sample(written, 8):
         case.read(calibration_address(cor, p))
+    return set(written)
 
 
-def coefficients(case, rng):
-    for i, value in enumerate((17408, -256, -384, -64)):
+CROSSTALK = (17408, -256, -384, -64)
+
+
+def coefficients(case, rng, crosstalk=CROSSTALK, lin=None):
+    """Crosstalk and linearity coefficients, and returns the linearity set of every module."""
+    for i, value in enumerate(crosstalk):
         case.write(XT_K + i, value)
+    chosen = []
     for module in range(MODULES):
         a0 = rng.randint(-40, 40)
         a1 = rng.randint(15800, 17000)
@@ -159,8 +167,83 @@ def coefficients(case, rng):
             a1 = 21000  # saturates at the top for large samples
         if module == 5:
             a0 = -300  # saturates at zero for dark pixels
+        if lin is not None:
+            a0, a1, a2 = lin[module]
         for i, value in enumerate((a0, a1, a2)):
             case.write(lin_address(module, i), value)
+        chosen.append((a0, a1, a2))
+    return chosen
+
+
+# SQUARE ROUNDING CORNERS
+# The square q = (x*x + 2^19) >> 20 steps where x*x + 2^19 crosses a multiple of 2^20. A
+# sample close to such a step, in a module whose a2 is at full scale and whose z sits
+# within a2 of its own rounding step, shows any error in the low bits of the square.
+SQUARE_STEP = 1 << 20
+CORNER_REACH = 1 << 10
+
+
+@functools.lru_cache(maxsize=None)
+def square_corners():
+    """(x, side) for every x whose square lies within CORNER_REACH of a step, side +1 below it."""
+    corners = []
+    for x in range(SQUARE_STEP):
+        residue = (x * x + (SQUARE_STEP >> 1)) % SQUARE_STEP
+        if residue >= SQUARE_STEP - CORNER_REACH:
+            corners.append((x, 1))
+        elif residue < CORNER_REACH:
+            corners.append((x, -1))
+    return tuple(corners)
+
+
+def closest_corners():
+    """Samples whose square comes closest to a step from below (7 short of it)."""
+    best = max(((x * x + (SQUARE_STEP >> 1)) % SQUARE_STEP, x) for x, side in square_corners() if side > 0)[0]
+    return [x for x, _ in square_corners() if (x * x + (SQUARE_STEP >> 1)) % SQUARE_STEP == best]
+
+
+def linearity_with_square(x, square, a):
+    a0, a1, a2 = a
+    accumulator = (a0 << 18) + a1 * x + a2 * square
+    return (accumulator + (1 << 17)) >> 18
+
+
+def square_sensitive(x, side, a):
+    """z in range and changed when q moves one step towards the near side."""
+    square = (x * x + (SQUARE_STEP >> 1)) >> 20
+    here = linearity_with_square(x, square, a)
+    there = linearity_with_square(x, square + side, a)
+    return 0 < here < 65535 and 0 < there < 65535 and here != there
+
+
+def corner_coefficients():
+    """Per module (a0, a1, a2): a2 at full scale, a1 placing one closest corner on a z step."""
+    targets = closest_corners()
+    sets = []
+    for module in range(MODULES):
+        x = targets[module % len(targets)]
+        a2 = 32767 if module % 2 == 0 else -32768
+        a1 = min((a1 for a1 in range(-32768, 32768) if square_sensitive(x, 1, (0, a1, a2))),
+                 key=lambda a1: abs(a1 - 16384))
+        sets.append((0, a1, a2))
+    return sets
+
+
+def plant_square_corners(samples, lin, written, rng):
+    """Rows 5 of layer 0 and 20 of layer 1 carry corner samples, every third column a closest one."""
+    targets = closest_corners()
+    for layer, row in ((0, 5), (1, 20)):
+        for module in range(MODULES):
+            a = lin[module]
+            pool = [x for x, side in square_corners() if square_sensitive(x, side, a)]
+            for offset in range(MODULE_COLUMNS):
+                column = module * MODULE_COLUMNS + offset
+                if pixel_index(layer, row, column) in written:
+                    continue
+                if layer == 0 and offset % 3 == 0:
+                    samples[layer][row][column] = targets[module % len(targets)]
+                else:
+                    samples[layer][row][column] = rng.choice(pool)
 
 
 def start(case):
@@ -181,6 +264,7 @@ def clear_and_read(case, address):
 
 
 NOMINAL = pack_entry(0, 16384, 2048)
+UNITY = pack_entry(0, 16384, 0)
 
 
 # CASES
@@ -204,7 +288,9 @@ def slowlinks(lanes):
     case = Case("slowlinks", 2 * BURST_CYCLES if lanes == 1 else SLOW_LINK_CYCLES)
     calibration_fill(case, pack_entry(0, 17000, 1500))
     calibration_writes(case, rng, 24, 0.1)
-    coefficients(case, rng)
+
+    # odd coefficients of both signs and a k3 of -2, so that the products use their low and sign bits
+    coefficients(case, rng, crosstalk=(17000, -1093, 777, -2))
     start(case)
     case.strobe(0, rng.getrandbits(24))
     for link, packets in enumerate(reading_packets(image(rng), 0)):
@@ -260,13 +346,11 @@ def deadlink(lanes):
     case.strobe(0, rng.getrandbits(24))
     case.strobe(1, rng.getrandbits(24))
 
-    # link 5 stops after pass 39, links 2 and 5 stay silent in the second reading
+    # link 5 stops after pass 39, and every link is silent in the second reading
     first = reading_packets(image(rng), 0)
     first[5] = first[5][:40]
-    second = reading_packets(image(rng), 1)
-    second[2] = []
-    second[5] = []
-    case.closures = [(0, 5, 40), (1, 2, 0), (1, 5, 0)]
+    second = [[] for _ in range(MODULES)]
+    case.closures = [(0, 5, 40)] + [(1, link, 0) for link in range(MODULES)]
 
     for reading in (first, second):
         for link, packets in enumerate(reading):
@@ -290,8 +374,12 @@ def strobes(lanes):
     case.strobe(2, rng.getrandbits(24))
     case.strobe(3, rng.getrandbits(24), dropped=True)
     case.strobe(3 * BEATS_PER_READING, rng.getrandbits(24))
+
+    # every CRC beat is corrupt, so each link counts 256 errors over the four readings
     for tag in (0, 1, 2, 3, 0):
         for link, packets in enumerate(reading_packets(image(rng), tag)):
+            for packet in packets:
+                packet[-1][1] ^= 1
             case.send(link, packets)
     common_checks(case)
     clear_and_read(case, STROBE_DROPS)
@@ -338,6 +426,9 @@ def badpixels(lanes):
     for link, packets in enumerate(reading_packets(image(rng), 0)):
         case.send(link, packets)
     common_checks(case)
+
+    # a read leaves the count as it was
+    case.read(NOGOOD, "check")
     clear_and_read(case, NOGOOD)
     return case
 
@@ -345,14 +436,18 @@ def badpixels(lanes):
 def latecrc(lanes):
     rng = random.Random(107)
     case = Case("latecrc")
-    calibration_fill(case, NOMINAL)
-    calibration_writes(case, rng, 16, 0.05)
-    coefficients(case, rng)
+    calibration_fill(case, UNITY)
+    written = calibration_writes(case, rng, 16, 0.05)
+
+    # crosstalk off, so that planted samples reach the linearity stage unchanged
+    lin = coefficients(case, rng, crosstalk=(16384, 0, 0, 0), lin=corner_coefficients())
     start(case)
     case.strobe(0, rng.getrandbits(24))
+    samples = image(rng)
+    plant_square_corners(samples, lin, written, rng)
 
     # corrupt rows whose CRC beat comes 200 cycles late, and one late but good
-    packets = reading_packets(image(rng), 0)
+    packets = reading_packets(samples, 0)
     flip(packets[3][pass_index(8, 0)], 7, 5)
     packets[3][pass_index(8, 0)][-1].append(200)
     flip(packets[6][pass_index(31, 1)], 31, 25)
