@@ -197,6 +197,7 @@ module raja_das
   logic [23:0]        timeout;
   logic [MODULES-1:0] push_event;
   logic [MODULES-1:0] push_report;
+  logic [MODULES-1:0] owing_report;
   logic               release_valid;
   logic [3:0]         release_slot;
   logic               release_seen;
@@ -247,6 +248,7 @@ module raja_das
     .run            (run),
     .timeout        (timeout),
     .push_event     (push_report),
+    .owing          (owing_report),
     .release_valid  (release_seen),
     .release_slot   (release_seen_slot),
     .admit_valid    (admit_valid),
@@ -283,6 +285,8 @@ module raja_das
   logic [MODULES-1:0]       status_valid;
   logic [MODULES-1:0]       status_error;
   logic [MODULES-1:0]       error_event;
+  logic [MODULES-1:0]       timeout_event;
+  logic [MODULES-1:0]       owing;
 
   for (genvar m = 0; m < MODULES; m++) begin : g_link
     logic [1:0] relay_open_reading;
@@ -340,7 +344,9 @@ module raja_das
       .push_event    (push_event[m]),
       .status_valid  (status_valid[m]),
       .status_error  (status_error[m]),
-      .error_event   (error_event[m])
+      .error_event   (error_event[m]),
+      .timeout_event (timeout_event[m]),
+      .owing         (owing[m])
     );
   end
 
@@ -474,6 +480,8 @@ module raja_das
   logic [MODULES-1:0] status_valid_relay;
   logic [MODULES-1:0] status_error_relay;
   logic [MODULES-1:0] error_relay;
+  logic [MODULES-1:0] timeout_relay;
+  logic [MODULES-1:0] owing_relay;
   logic [MODULES-1:0] status_report_valid;
   logic [MODULES-1:0] status_report_error;
   logic [MODULES-1:0] error_report;
@@ -485,21 +493,27 @@ module raja_das
       status_valid_relay <= '0;
       status_error_relay <= '0;
       error_relay <= '0;
+      timeout_relay <= '0;
+      owing_relay <= '0;
       push_report <= '0;
       status_report_valid <= '0;
       status_report_error <= '0;
       error_report <= '0;
       timeout_report <= '0;
+      owing_report <= '0;
     end else begin
       push_relay <= push_event;
       status_valid_relay <= status_valid;
       status_error_relay <= status_error;
       error_relay <= error_event;
+      timeout_relay <= timeout_event;
+      owing_relay <= owing;
       push_report <= push_relay;
       status_report_valid <= status_valid_relay;
       status_report_error <= status_error_relay;
       error_report <= error_relay;
-      timeout_report <= close_valid ? close_links : '0;
+      timeout_report <= timeout_relay;
+      owing_report <= owing_relay;
     end
   end
 
@@ -621,9 +635,6 @@ module raja_das
     .scan_en      (scan_en),
     .status_valid (status_report_valid),
     .status_error (status_report_error),
-    .close_valid  (close_valid),
-    .close_links  (close_links),
-    .close_parity (close_reading[0]),
     .open_reading (open_reading),
     .open_valid   (open_valid),
     .open_tag     (open_tag),
@@ -811,14 +822,15 @@ module raja_das
   );
 
   // COR TO PACKER PIPELINES
-  // COR0 and COR3 are the farthest from the packer and take two stages.
+  // One stage on every path, so that the four streams reach the packer in
+  // step. COR1's path is the longest, about 440 um, with its stage half way.
   logic [CORS-1:0] packer_valid;
   cor_output_t     packer_word [CORS];
 
   for (genvar k = 0; k < CORS; k++) begin : g_packer_pipe
     valid_pipe #(
       .WIDTH  ($bits(cor_output_t)),
-      .STAGES ((k == 0 || k == CORS - 1) ? 2 : 1)
+      .STAGES (1)
     ) u_pipe (
       .clk       (clk),
       .rst_n     (pipe_rst_n),

@@ -10,11 +10,6 @@ module header_tracker
   input  logic [MODULES-1:0]  status_valid,
   input  logic [MODULES-1:0]  status_error,
 
-  // timeout closure
-  input  logic                close_valid,
-  input  logic [MODULES-1:0]  close_links,
-  input  logic                close_parity,   // reading number bit 0 of the closure
-
   // readings held by the sequencer
   input  logic [1:0]          open_reading,   // number of the open reading, modulo 4
   input  logic                open_valid,
@@ -66,24 +61,6 @@ module header_tracker
     always_ff @(posedge clk) begin
       if (status_valid[m]) begin
         pass_error[m][done[m][5:0]] <= status_error[m];
-      end
-    end
-  end
-
-  // CLOSED LINKS PER READING PARITY
-  logic [MODULES-1:0] closed [2];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      closed[0] <= '0;
-      closed[1] <= '0;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (finish && number[0] == p[0]) begin
-          closed[p] <= '0;
-        end else if (close_valid && close_parity == p[0]) begin
-          closed[p] <= closed[p] | close_links;
-        end
       end
     end
   end
@@ -191,7 +168,7 @@ module header_tracker
     hdr_reading <= number;
     hdr_angle <= meta_angle;
     hdr_tag <= meta_tag;
-    hdr_errors <= row_errors | closed[number[0]];
+    hdr_errors <= row_errors;
   end
 
 endmodule

@@ -33,7 +33,9 @@ module link_ingress
   output logic                   push_event,
   output logic                   status_valid,
   output logic                   status_error,
-  output logic                   error_event
+  output logic                   error_event,
+  output logic                   timeout_event,
+  output logic                   owing          // last pass taken, its CRC beat still due
 );
 
   typedef enum logic [1:0] {
@@ -429,6 +431,8 @@ module link_ingress
       status_valid <= 1'b0;
       status_error <= 1'b0;
       error_event <= 1'b0;
+      timeout_event <= 1'b0;
+      owing <= 1'b0;
     end else begin
       mode <= mode_next;
       pass <= pass_next;
@@ -437,8 +441,12 @@ module link_ingress
       close_rest <= close_rest_next;
       reported <= reported_next;
       long_packet <= long_next;
+      // A closure ends the packet the link was taking, so that the module's
+      // next packet can start the following reading.
       if (take) begin
         packet_start <= head_last;
+      end else if (close_now && (mode == DATA || mode == CHECK)) begin
+        packet_start <= 1'b1;
       end
       if (mode == SYNC && mode_next != SYNC) begin
         abandoned <= 1'b0;
@@ -449,6 +457,8 @@ module link_ingress
       status_valid <= status_now;
       status_error <= status_error_now;
       error_event <= error_now;
+      timeout_event <= close_now;
+      owing <= mode_next == CHECK && pass == 6'd63;
     end
   end
 

@@ -14,8 +14,9 @@ module reading_sequencer
   input  logic                run,
   input  logic [23:0]         timeout,
 
-  // link FIFO fill and packer slot release
+  // link FIFO fill, links owing their last CRC beat, packer slot release
   input  logic [MODULES-1:0]  push_event,
+  input  logic [MODULES-1:0]  owing,
   input  logic                release_valid,
   input  logic [3:0]          release_slot,
 
@@ -112,6 +113,7 @@ module reading_sequencer
   logic                slot_free;
   logic                room;
   logic                held;
+  logic                owed;                 // a link owed its last CRC beat in the cycle before
   logic                admit_next;
   logic                reading_end;
 
@@ -120,11 +122,22 @@ module reading_sequencer
     assign waiting[m] = !flush && short_of_samples[m] && (m % 2 == 0 ? !half : half);
   end
 
+  // The last flush slot waits until no link owes the CRC beat of its last
+  // pass. Every link has then finished the reading before the next one
+  // opens, so a closure always names the reading the link collects.
   assign links_ready = (waiting == '0);
   assign room = !first_slot || slot_free;
-  assign admit_next = open_valid && room && links_ready;
+  assign admit_next = open_valid && room && links_ready && !(last_slot && last_pass && owed);
   assign held = open_valid && room && !links_ready;
   assign reading_end = admit_next && last_slot && last_pass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= 1'b0;
+    end else begin
+      owed <= (owing != '0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -251,6 +264,9 @@ module reading_sequencer
   // registers and their merge in the next cycle. The merge stands for the
   // timer and TIMEOUT of the cycle before, as the registered compare did, so
   // closures keep their cycle and a lowered TIMEOUT still fires.
+  // Besides a slot held for samples, the timer runs in the flush passes
+  // while a link owes the CRC beat of its last pass. Flush slots admitted
+  // meanwhile do not restart it.
   localparam int GROUPS = 4;
   localparam int GROUP_BITS = 24 / GROUPS;
 
@@ -262,6 +278,9 @@ module reading_sequencer
   logic               expired;
   logic [MODULES-1:0] closed;
   logic [MODULES-1:0] to_close;
+  logic               draining;
+  logic               running;
+  logic               restart;
   logic               expire_now;
 
   always_comb begin
@@ -271,9 +290,12 @@ module reading_sequencer
     end
   end
 
+  assign draining = flush && (owing & ~closed) != '0;
+  assign running = held || draining;
   assign expired = !restarted && at_timeout;
-  assign expire_now = held && expired;
-  assign to_close = waiting & ~closed;
+  assign expire_now = running && expired;
+  assign restart = (admit_next && !draining) || expire_now;
+  assign to_close = (waiting | (flush ? owing : '0)) & ~closed;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -290,17 +312,15 @@ module reading_sequencer
       close_valid <= 1'b0;
       close_links <= '0;
     end else begin
-      if (open_valid && room) begin
-        if (links_ready || expired) begin
-          timer <= '0;
-        end else begin
-          timer[11:0] <= timer[11:0] + 12'd1;
-          if (timer[11:0] == 12'hFFF) begin
-            timer[23:12] <= timer[23:12] + 12'd1;
-          end
+      if (restart) begin
+        timer <= '0;
+      end else if (running) begin
+        timer[11:0] <= timer[11:0] + 12'd1;
+        if (timer[11:0] == 12'hFFF) begin
+          timer[23:12] <= timer[23:12] + 12'd1;
         end
       end
-      restarted <= admit_next || expire_now;
+      restarted <= restart;
       if (reading_end) begin
         closed <= '0;
       end else if (expire_now) begin
