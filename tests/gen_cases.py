@@ -14,8 +14,8 @@ sys.path.insert(0, str(REPOSITORY / "model"))
 from raja_model import OP_READ, OP_WAIT_FILL, OP_WRITE, Chip, encode_packet  # noqa: E402
 from raja_model.arith import pack_entry  # noqa: E402
 from raja_model.crc import link_crc  # noqa: E402
-from raja_model.geometry import (CHIP_COLUMNS, CORS, LAYERS, MODULE_COLUMNS, MODULES, PASSES,  # noqa: E402
-                                 ROWS, pass_index, pass_row_layer, pixel_index)
+from raja_model.geometry import (CHIP_COLUMNS, CORS, LAYERS, LINK_DATA_BEATS, MODULE_COLUMNS,  # noqa: E402
+                                 MODULES, PASSES, ROWS, pass_index, pass_row_layer, pixel_index)
 from raja_model.link import beat_header, header_bits  # noqa: E402
 from raja_model.registers import (CAL_FILL, CTRL, ID, LINK_ERRORS, LINK_TIMEOUTS, NOGOOD, READINGS,  # noqa: E402
                                   STATUS, STROBE_DROPS, TIMEOUT, XT_K, calibration_address, lin_address)
@@ -23,6 +23,12 @@ from raja_model.registers import (CAL_FILL, CTRL, ID, LINK_ERRORS, LINK_TIMEOUTS
 BEATS_PER_READING = PASSES * 33
 BURST_CYCLES = 4230  # 3 us at 1.41 GHz
 SLOW_LINK_CYCLES = 4254
+
+# Link 3 of deadlink resumes after its closure. The gap must outlast TIMEOUT plus the 10 to 40
+# cycles from its last data beat to the last admitted slot, and end before the next reading's
+# timer closes the link again.
+DEADLINK_TIMEOUT = 100
+LOST_CRC_GAP = 190
 
 
 class Case:
@@ -33,7 +39,7 @@ class Case:
         self.check = []
         self.links = [[] for _ in range(MODULES)]  # (gap, tlast, tdata)
         self.strobes = []  # (after_beats, angle, dropped)
-        self.closures = []  # (reading, link, pass)
+        self.closures = []  # (reading, link, pass, data beats)
 
     def write(self, address, data, when="setup"):
         getattr(self, when).append((OP_WRITE, address, data & 0xFFFFFFFF))
@@ -341,18 +347,26 @@ def deadlink(lanes):
     calibration_fill(case, NOMINAL)
     calibration_writes(case, rng, 16, 0.05)
     coefficients(case, rng)
-    case.write(TIMEOUT, 200)
+    case.write(TIMEOUT, DEADLINK_TIMEOUT)
     start(case)
     case.strobe(0, rng.getrandbits(24))
     case.strobe(1, rng.getrandbits(24))
 
-    # link 5 stops after pass 39, and every link is silent in the second reading
+    # link 5 stops after pass 39, link 3 loses its last CRC beat
     first = reading_packets(image(rng), 0)
     first[5] = first[5][:40]
-    second = [[] for _ in range(MODULES)]
-    case.closures = [(0, 5, 40)] + [(1, link, 0) for link in range(MODULES)]
+    first[3][PASSES - 1] = first[3][PASSES - 1][:-1]
+    case.strobe(2, rng.getrandbits(24))
 
-    for reading in (first, second):
+    # link 3 resumes after its closure, link 5 stays silent, and every link is silent in the third reading
+    second = reading_packets(image(rng), 1)
+    second[5] = []
+    second[3][0][0].append(LOST_CRC_GAP)
+    third = [[] for _ in range(MODULES)]
+    case.closures = [(0, 5, 40, 0), (0, 3, PASSES - 1, LINK_DATA_BEATS), (1, 5, 0, 0)]
+    case.closures += [(2, link, 0, 0) for link in range(MODULES)]
+
+    for reading in (first, second, third):
         for link, packets in enumerate(reading):
             case.send(link, packets)
     common_checks(case)

@@ -207,11 +207,40 @@ def test_ingress_resynchronises_after_order_error():
 
 def test_ingress_timeout_closure_must_be_reached():
     stream = packets(0, lambda index, packet: packet if index < 40 else [])
-    ingress = LinkIngress(5, [0], {0: 40})
+    ingress = LinkIngress(5, [0], {0: (40, 0)})
     part = ingress.run(stream)[0]
     assert ingress.timeouts == 1 and all(part.marked[40:]) and not any(part.marked[:40])
     with pytest.raises(ScenarioError):
         LinkIngress(5, [0], {}).run(stream)
+
+
+def without_last_crc(index, packet):
+    return packet[:-1] if index == PASSES - 1 else packet
+
+
+@pytest.mark.parametrize("after", ["silence", "next reading", "late CRC beat"])
+def test_ingress_closure_awaiting_last_crc_keeps_samples(after):
+    stream = packets(0, without_last_crc)
+    if after == "late CRC beat":
+        stream += packets(0)[-1:]
+    if after != "silence":
+        stream += packets(1)
+    closures = {0: (PASSES - 1, 32), 1: (0, 0)} if after == "silence" else {0: (PASSES - 1, 32)}
+    ingress = LinkIngress(3, [0, 1], closures)
+    first, second = ingress.run(stream)
+    assert ingress.errors == 0 and ingress.timeouts == (2 if after == "silence" else 1)
+    assert [i for i, marked in enumerate(first.marked) if marked] == [PASSES - 1]
+    assert first.samples[PASSES - 1][63] == (PASSES - 1) * 64 + 63 and not any(first.bad[PASSES - 1])
+    if after != "silence":
+        assert not any(second.marked) and second.samples[0][1] == 1 and not second.bad[0][1]
+
+
+def test_ingress_last_crc_lost_without_closure():
+    with pytest.raises(ScenarioError):
+        LinkIngress(3, [0], {}).run(packets(0, without_last_crc))
+    ingress = LinkIngress(3, [0, 1], {})
+    first, second = ingress.run(packets(0, without_last_crc) + packets(1))
+    assert ingress.errors == 1 and first.marked[PASSES - 1] and not any(second.marked)
 
 
 def test_error_flags_cover_neighbour_rows():
@@ -220,6 +249,37 @@ def test_error_flags_cover_neighbour_rows():
     flags = [error_flags(marked, row, layer) for row in range(ROWS) for layer in range(LAYERS)]
     assert [i for i, value in enumerate(flags) if value] == [14, 16, 18]
     assert flags[16] == 0x08
+
+
+def test_lost_last_crc_flags_rows_30_and_31_of_layer_1():
+    rng = random.Random(7)
+    offered = [gen_cases.reading_packets(gen_cases.image(rng), tag) for tag in (0, 1)]
+    strobes = [(0x123456, False), (0x654321, False)]
+
+    def uplink(lost):
+        chip = Chip(2)
+        chip.transfer(1, 0x8004, IDENTITY)
+        chip.transfer(1, 0x8001, 1)
+        links = []
+        for link in range(8):
+            own = [beat for reading in offered for packet in reading[link] for beat in packet]
+            if lost and link == 3:
+                del own[PASSES * 33 - 1]
+            links.append([tuple(beat) for beat in own])
+        beats = chip.run(links, strobes, [(0, 3, PASSES - 1, 32)] if lost else [])
+        counters = [chip.transfer(2, address) for address in (0x8013, 0x801B)]
+        return beats, counters
+
+    clean, clean_counters = uplink(False)
+    lost, lost_counters = uplink(True)
+    assert clean_counters == [0, 0] and lost_counters == [0, 1]
+    changed = sorted({index // 66 for index, (a, b) in enumerate(zip(clean, lost)) if a != b})
+    assert changed == [61, 63]  # rows 30 and 31 of layer 1 in reading 0
+    for packet in changed:
+        header = 66 * packet
+        assert lost[header][1] ^ clean[header][1] == 0x08 << 48
+        assert lost[header + 1:header + 65] == clean[header + 1:header + 65]
+    assert (lost[66 * 62][1] >> 48) & 0xFF == 0  # row 31, layer 0
 
 
 # DELIBERATELY BROKEN INPUT

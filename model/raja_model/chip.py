@@ -55,7 +55,8 @@ class Chip:
     def run(self, links, strobes, closures=()):
         """Uplink beats (tlast, tdata) for link beats (tlast, tdata) per link.
 
-        closures holds (reading, link, pass) for each link the timeout closes.
+        closures holds (reading, link, pass, data beats) for each link the timeout closes, with
+        data beats 0 for a closure before the pass or 32 for one while its CRC beat is due.
         """
         registers = self.registers
         readings = self.take_strobes(strobes)
@@ -63,7 +64,7 @@ class Chip:
 
         by_link = []
         for link in range(MODULES):
-            own = {reading: first for reading, other, first in closures if other == link}
+            own = {reading: (first, beats) for reading, other, first, beats in closures if other == link}
             ingress = LinkIngress(link, tags, own)
             by_link.append(ingress.run(links[link]))
             registers.link_errors[link] = count_up(registers.link_errors[link], ingress.errors)

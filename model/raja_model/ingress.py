@@ -46,7 +46,7 @@ class LinkIngress:
     def __init__(self, link, tags, closures):
         self.link = link
         self.tags = tags
-        self.closures = dict(closures)  # reading -> pass where the timeout closes the link
+        self.closures = dict(closures)  # reading -> (pass, data beats of it received) at the closure
         self.readings = [LinkReading() for _ in tags]
         self.errors = 0
         self.timeouts = 0
@@ -65,38 +65,60 @@ class LinkIngress:
         self.expected = 0
         self.in_sync = False
 
-    def apply_closure(self):
-        while self.reading < len(self.tags) and self.closures.get(self.reading) == self.expected:
-            del self.closures[self.reading]
-            self.timeouts += 1
-            self.pad_rest()
+    def close(self):
+        del self.closures[self.reading]
+        self.timeouts += 1
+        self.pad_rest()
+
+    def collecting(self):
+        """Applies a closure due before the next packet, and tells whether a reading is left."""
+        while self.reading < len(self.tags) and self.closures.get(self.reading) == (self.expected, 0):
+            self.close()
+        return self.reading < len(self.tags)
 
     # PACKET
+    def keep_samples(self, data):
+        target = self.readings[self.reading]
+        for j, word in enumerate(data):
+            even, odd = beat_samples(word)
+            target.samples[self.expected][2 * j] = even
+            target.samples[self.expected][2 * j + 1] = odd
+            target.bad[self.expected][2 * j] = False
+            target.bad[self.expected][2 * j + 1] = False
+
     def take_packet(self, words, ending):
+        """Returns the beats that follow a closure inside the packet, as a packet of their own."""
         tag = self.tags[self.reading]
         header = beat_header(words[0])
         if not self.in_sync:
             if header != (0, 0, tag):
-                return
+                return None
             self.in_sync = True
 
         row, layer = pass_row_layer(self.expected)
         if header != (row, layer, tag):
             self.errors += 1
             self.pad_rest()
-            return
+            return None
+
+        # A closure while the CRC beat is due ends the packet. The beats after it start a new
+        # packet, so a changed header is no missing tlast, and a late CRC beat is discarded.
+        if self.closures.get(self.reading) == (self.expected, LINK_DATA_BEATS):
+            if len(words) < LINK_DATA_BEATS or (ending == "tlast" and len(words) == LINK_DATA_BEATS):
+                raise ScenarioError(f"link {self.link} ends pass {self.expected} of reading {self.reading} "
+                                    f"before the closure that awaits its CRC beat")
+            self.keep_samples(words[:LINK_DATA_BEATS])
+            self.close()
+            rest = words[LINK_DATA_BEATS:]
+            return (rest, ending) if rest else None
+
         if ending == "end":
             raise ScenarioError(f"link {self.link} stops inside pass {self.expected} of reading {self.reading}")
 
         data = words[:-1] if ending == "tlast" else words
         kept = data[:LINK_DATA_BEATS]
+        self.keep_samples(kept)
         target = self.readings[self.reading]
-        for j, word in enumerate(kept):
-            even, odd = beat_samples(word)
-            target.samples[self.expected][2 * j] = even
-            target.samples[self.expected][2 * j + 1] = odd
-            target.bad[self.expected][2 * j] = False
-            target.bad[self.expected][2 * j + 1] = False
 
         failed = ending != "tlast" or len(data) != LINK_DATA_BEATS
         if ending == "tlast" and link_crc(kept) != words[-1] & 0xFFFFFFFF:
@@ -107,19 +129,17 @@ class LinkIngress:
 
         if ending == "header":
             self.pad_rest()
-            return
+            return None
         self.expected += 1
         if self.expected == PASSES:
             self.next_reading()
+        return None
 
     def run(self, beats):
-        for words, ending in split_packets(beats):
-            self.apply_closure()
-            if self.reading >= len(self.tags):
-                break
-            self.take_packet(words, ending)
-        self.apply_closure()
-        if self.reading < len(self.tags):
+        for packet in split_packets(beats):
+            while packet and self.collecting():
+                packet = self.take_packet(*packet)
+        if self.collecting():
             raise ScenarioError(f"link {self.link} holds reading {self.reading} at pass {self.expected}")
         if self.closures:
             raise ScenarioError(f"link {self.link} never reaches its closure {self.closures}")
