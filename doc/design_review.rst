@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. A second review added six cases
 (S1 to S6). Further faults were found while writing the specification (N1 to
-N11), and later in the RTL, the bench and our own checks (R1 to R4).
+N11), and later in the RTL, the bench and our own checks, the protocol models
+among them (R1 to R5).
 Each row gives the failing case, the fix now in *Raja-DAS plan* or
 *Raja-DAS ports and registers* (or in the RTL), and the test or run that is
 to show it fixed. Bench runs are named by their run name, model tests are in
@@ -222,10 +223,18 @@ plan, and they get the same review as the plan did.
        further strobe comes. No slot waits for admission, so the timer never
        runs and rows 30 and 31 of layer 1 never leave
      - serious
-     - the timer also runs once a reading's slots are all admitted and links
-       still owe the CRC beat of their last packet. A closure applies to the
-       reading the link collects, and the timer restarts after it
-     - ``deadlink`` (a link that stops before its last CRC beat)
+     - the timer also runs in the flush passes while a link owes the CRC
+       beat of row 31, layer 1, and the last flush slot waits until no link
+       owes it, so a reading ends only when every link's last status is in
+       and a closure always names the reading the link collects. Such a
+       closure errors that pass alone (rows 30 and 31 of layer 1 flagged),
+       counts once in LINK_TIMEOUTS and not in LINK_ERRORS, and ends the
+       packet, so that the module's next packet can start the next reading.
+       Before the fix the next reading's timer closed the link under that
+       reading's number, which the link, still in the last one, ignored
+     - ``deadlink`` (link 3 leaves out the CRC beat of row 31, layer 1 in the
+       first of three readings), link ingress protocol model
+       (``link_ingress_fault1`` deadlocks without the rule)
    * - N10
      - Software lowers TIMEOUT from 4,096 to 100 while the saturating timer
        is at 2,000. An equality compare never fires, and the waiting links
@@ -284,6 +293,19 @@ plan, and they get the same review as the plan did.
      - every such write is a compare per position, with constant part
        selects
      - mutant runs of sign-off, the pass with no mutant on
+   * - R5
+     - Link 0's module is silent for reading 0 while the uplink holds it
+       open. Strobes 1 and 2 are queued, 3 and 4 dropped, and link 0, still
+       waiting for a row 0 packet with tag 0, takes the first packet of
+       strobe 4 into reading 0. A module four strobes behind does the same
+       with its late packets after the timeout has closed its links
+     - serious
+     - no change in the chip. The interface states a system limit, under
+       which no strobe may be issued while a module still owes a packet of
+       the fourth strobe before it. The timing block and the modules
+       guarantee it
+     - link ingress protocol model, run with the limit. No bench run, since
+       such traffic is outside the specification
 
 Cases worked that held: the pin counts against the edges (273 west pins on
 370 um, 409 south pins on 705 um, 131 uplink pins on the 185 um notch edge),

@@ -12,3 +12,4 @@ packer (PKR) and the top level, in two steppings.
    interface
    design_review
    protocol_models
+   verification

@@ -213,8 +213,9 @@ cycle.
   it. A reading that closes in the same cycle makes room for it.
 - When no reading is open, the sequencer opens the oldest queued one. A
   reading is open from that cycle until the cycle in which the last slot of
-  its second flush pass is admitted. The next reading opens one cycle later
-  at the earliest.
+  its second flush pass is admitted. That slot waits until no link owes the
+  CRC beat of the reading's last pass (see Silent-link timeout). The next
+  reading opens one cycle later at the earliest.
 - The reading number is the count of readings opened since the core reset,
   starting at 0, 16 bits wrapping.
 - RUN gates only new strobes. Clearing it lets the open reading and the
@@ -225,6 +226,14 @@ That count must be 0 when the chip's core reset ends and must count every
 pulse on ``rdg_strobe``, which holds when the system reset that drives
 ``rst_n`` also resets the modules' counts. Otherwise every packet is
 discarded for its tag.
+
+The tag tells readings apart only within four strobes. No strobe may be
+issued while any module still owes a packet of the fourth strobe before it,
+every pulse on ``rdg_strobe`` counting. The timing block and the modules
+must guarantee this, and the chip does not check it. Beyond this limit a
+link can fill a reading with the packets of the strobe four later, for
+example a link whose module was silent while the uplink held the reading
+open, or a module that has fallen four strobes behind.
 
 
 Link ingress
@@ -291,9 +300,10 @@ flagged bad, and the sequencer does not wait for them.
    * - First beat not the row 0, layer 0 packet with the tag of the reading
        collected, while the link has taken no pass of that reading yet
      - beats discarded until the first beat of that packet, which is a beat
-       that follows a ``tlast`` beat or is the first beat after a core
-       reset. No pass is padded, so the link holds up admission and the
-       timeout applies
+       that follows a ``tlast`` beat, the first beat after a core reset, or
+       the first beat after a closure that ended a packet of this link. No
+       pass is padded, so the link holds up admission and the timeout
+       applies
      - none
 
 A packet counts at most one error. Errors count only once the reading has
@@ -313,25 +323,40 @@ packets).
 Silent-link timeout
 -------------------
 
-A 24-bit timer, saturating, runs in every cycle in which one of these holds:
+A 24-bit timer runs in every cycle in which one of these holds:
 
 - a reading is open, the next slot waits for the samples of one or more links
   (not padding), and the packer row slot that the slot needs is free,
-- every slot of a reading's 64 passes has been admitted and one or more
-  links have not given the final status of their last pass (row 31, layer 1)
-  of that reading, because the CRC beat has not arrived.
+- the reading is in its flush passes, so every slot of its 64 passes has been
+  admitted, and one or more links that the timer has not closed owe the CRC
+  beat of their row 31, layer 1 packet (they have taken its 32 data beats).
+  The packer row slot plays no part in this case.
 
-It holds its value in other cycles. It restarts at 0 whenever a slot with
-link samples is admitted and whenever it closes links. In a cycle in which
-the timer is at or above TIMEOUT, every link that the condition waits for is
-closed for the rest of the reading it collects. Its remaining samples of that
-reading are padded, each remaining pass (including one that lacks only its
-CRC beat) is errored, and LINK_TIMEOUTS of that link counts once. The link
-then collects the next reading, if one is open, with a full TIMEOUT before it
-can be closed again. Packets of the closed reading that arrive later are
-discarded for their tag. A TIMEOUT of 0 closes a link in the first cycle it
-is waited for. TIMEOUT must exceed the modules' delay from the strobe to
-their first beat.
+It holds its value in other cycles. It restarts at 0 whenever a slot is
+admitted, except a flush slot admitted while the second case holds, and
+whenever it closes links. If the timer is at or above TIMEOUT in a cycle in
+which it does not restart, the next cycle in which one of the cases holds
+closes every link that the case waits for. A TIMEOUT of 0 therefore closes a
+link in the second cycle it is waited for at the latest.
+
+A link is closed for the rest of the reading it collects. Its remaining
+samples of that reading are padded, each remaining pass (including one that
+lacks only its CRC beat) is errored, and LINK_TIMEOUTS of that link counts
+once. A closure counts no error in LINK_ERRORS. A closure ends the packet the
+link was taking, so its next beat counts as the first beat of a packet (see
+Link ingress). The link then collects the next reading, if one is open or
+queued, with a full TIMEOUT before it can be closed again. Packets of the
+closed reading that arrive later are discarded for their tag. A closure that
+reaches a link after it has given the final status of its last pass of that
+reading is ignored, counts nothing and flags nothing.
+
+The last slot of a reading's second flush pass is not admitted while a link
+owes the CRC beat of row 31, layer 1, so a reading ends only once every link
+has given the final status of all 64 passes. A link closed while it owes only
+that beat keeps its samples of the pass, and its flag is set in rows 30 and
+31 of layer 1 only.
+
+TIMEOUT must exceed the modules' delay from the strobe to their first beat.
 
 
 Uplink row packets
@@ -373,7 +398,8 @@ bytes in all. Its other bits are zero.
 
 Link m's flag is set in the header of row r, layer l when link m has an
 errored pass in row r-1, r or r+1 (those within 0 to 31) of layer l of that
-reading. This includes every pass padded after a timeout.
+reading. This includes every pass padded after a timeout and a pass whose
+link was closed while its CRC beat was due.
 
 A row packet leaves only after all eight links have given the final status of
 rows r and r+1 of its layer (row 31 only itself) and all four CORs have
@@ -384,8 +410,10 @@ Example: the header of reading 0, angle ``0x123456``, row 3, layer 1, tag 2,
 with the flag of link 4 set, is ``0xDA5A0000_00000000_0010A312_34560000``.
 With 64 zero data beats the CRC is ``0x1FFD0D1B``.
 
-READINGS counts the readings whose row 31, layer 1 packet has been sent. It
-is updated within 8 cycles of that packet's CRC beat being accepted.
+READINGS counts the readings whose input has ended, that is whose last flush
+slot has been admitted. The reading's last rows may still be on their way to
+the uplink when it changes, so software that waits for a reading's packets
+watches the uplink, not this counter.
 
 
 Register port
@@ -481,7 +509,8 @@ saturate at ``0xFFFF``.
      - LINK_TIMEOUTS m
      - RO, write clears
      - 0
-     - bits 15:0, closures of link m by the timeout
+     - bits 15:0, closures of link m by the timeout that the link took (see
+       Silent-link timeout)
    * - ``0x8020`` to ``0x8023``
      - XT_K0 to XT_K3
      - RW
@@ -622,12 +651,12 @@ sits in the ``j``-th field from bit 0.
      - 1
      - out
      - west
-     - access performed
+     - access performed, a pulse of one cycle
    * - ``reg_rdata``
      - 32
      - out
      - west
-     - read data, valid while ``reg_done`` is 1
+     - read data, valid only in the cycle ``reg_done`` is 1 after a read
    * - ``out_valid``
      - 1
      - out
@@ -660,11 +689,22 @@ sits in the ``j``-th field from bit 0.
      - last output of the row
 
 Edge samples come one per pass with samples, in pass order, so the n-th
-``nbr_*_valid`` of a reading belongs to its n-th pass. The ``reg_*``
-handshake is 4-phase: ``reg_valid`` and the request stay stable until
-``reg_done`` rises, and ``reg_done`` stays high until ``reg_valid`` falls.
+``nbr_*_valid`` of a reading belongs to its n-th pass.
+
+On the ``reg_*`` bus the requester raises ``reg_valid`` with ``reg_we``,
+``reg_addr`` and ``reg_wdata`` and holds all four stable until ``reg_done``.
+The COR performs the access and gives ``reg_done`` for exactly one cycle,
+with ``reg_rdata`` in that cycle for a read. ``reg_rdata`` is undefined in
+every other cycle. The requester then drops ``reg_valid``, and the COR takes
+no new request until it has seen ``reg_valid`` low for a cycle.
+``reg_valid`` is 0 while the COR's ``rst_n`` is low. The top may put any fixed
+number of registers on the bus in either direction.
+
 Outputs come in window order, which is the order of the plan (COR, Window
-order).
+order). ``out_end`` is 1 only together with ``out_valid``. ``out_row``,
+``out_layer``, ``out_lanes``, ``out_col`` and ``out_data`` are defined only
+while ``out_valid`` is 1, and a lane's ``out_col`` and ``out_data`` only while
+its bit of ``out_lanes`` is 1.
 
 .. list-table:: COR register map
    :header-rows: 1
@@ -682,7 +722,7 @@ order).
    * - ``0x2010``
      - NOGOOD count of this COR, a write clears
    * - ``0x2020``
-     - CAL_FILL, a write fills every entry of this COR. ``reg_done`` rises
+     - CAL_FILL, a write fills every entry of this COR. ``reg_done`` is given
        when the fill has finished
 
 Other COR addresses read 0 and ignore writes.
@@ -740,7 +780,7 @@ Other COR addresses read 0 and ignore writes.
      - 1, 4
      - out
      - west
-     - a row slot ``{row[2:0], layer}`` was emptied, one cycle after the
+     - a row slot ``{row[2:0], layer}`` was emptied, two cycles after the
        row's CRC beat was accepted on the uplink
    * - ``upl_tdata``, ``upl_tvalid``, ``upl_tlast``
      - 128, 1, 1
@@ -757,6 +797,11 @@ The top sends a row's record only when all eight links have given the final
 status of rows r and r+1 of its layer (row 31 only itself). The record of
 row 0, layer 0 comes first in every reading, and PKR takes the reading
 number, angle and tag of all 64 rows of the reading from it.
+
+PKR reads the ``corK_*`` payload only while ``corK_valid`` is 1. The top
+delays the outputs of each COR to PKR by a fixed number of cycles, and the
+delays of any two CORs must differ by at most three, because PKR's queue depth
+rests on it (*Raja-DAS plan*, Memories and word formats).
 
 
 Resets
@@ -879,8 +924,9 @@ Where requests meet
    * - A strobe while RUN is 0
      - S advances. The strobe is not queued and not counted
    * - A TIMEOUT write while the timer runs
-     - the new value applies from the next cycle. If the timer is already at
-       or above it, the waiting links close in that cycle
+     - the new value is compared from the cycle after the write. If the
+       timer is already at or above it, the waiting links close one cycle
+       later
    * - Beats of a dropped strobe's reading, or late packets of a reading that
        a timeout closed
      - a dropped strobe's beats wait in the link's input buffer (two at most)
@@ -888,8 +934,9 @@ Where requests meet
        their tag. Late beats of a reading the link abandoned are discarded at
        once. Neither counts in LINK_ERRORS
    * - The uplink held not ready
-     - PKR's 16 row slots fill, admission stops, the timer holds, the link
-       FIFOs and input buffers fill and ``lnkN_tready`` falls. No sample is
-       lost, and strobes are queued or dropped as usual
+     - PKR's 16 row slots fill, admission stops, the timer holds (unless a
+       link owes its last CRC beat in the flush passes), the link FIFOs and
+       input buffers fill and ``lnkN_tready`` falls. No sample is lost, and
+       strobes are queued or dropped as usual
    * - A reset during a register, link or uplink transfer
      - see Resets, for each reset alone and both together

@@ -136,8 +136,9 @@ first two passes of a reading window nothing and need no row slot. After the
 last pass the sequencer admits two flush passes, layer 0 then layer 1, which
 carry no samples and window row 31 of each layer. Flush slots need no link
 data, only a free row slot. Admission goes to all four CORs in the same cycle
-through two register stages, so the CORs run in lockstep. Below the admit
-nothing stalls. Every slot carries a valid bit and bubbles pass through.
+through four register stages (see Sequencer), so the CORs run in lockstep.
+Below the admit nothing stalls. Every slot carries a valid bit and bubbles
+pass through.
 
 Throughput
 ~~~~~~~~~~
@@ -218,22 +219,72 @@ therefore never waits for the uplink.
 Sequencer
 ~~~~~~~~~
 
-The sequencer sits in the middle of the ingress strip, next to the clock pin,
-so that both the farthest link FIFO and the farthest COR input are within two
-register hops. It keeps a credit count per link of the beats it has been told
-about and the beats it has consumed, so the latency of the FIFO reports costs
-no throughput. Its state is:
+The sequencer sits in the middle of the ingress strip, next to the clock pin.
+The first placement of the top missed by up to 550 ps on the wires from the
+sequencer to the far ingress units, so every signal between the sequencer and
+an ingress unit passes two registers, one per link beside the sequencer and
+one inside the unit. The unit's events come back through two registers after
+its own output register. Compared with the first RTL, a slot reaches the COR
+inputs two cycles later, and closures and event reports one cycle later.
+
+.. list-table:: Registers between the sequencer, the links and the CORs
+   :header-rows: 1
+
+   * - Path
+     - Registers after the sequencer's own
+     - Cycles
+   * - Admitted slot to the ``in_*`` ports of every COR
+     - three pipeline stages and the COR input register
+     - 4
+   * - Admitted slot to an ingress unit, and its samples to the COR input
+       register
+     - one per link, the unit's input register, the unit's lane register
+     - samples meet the slot in the COR input register
+   * - Open and queued readings, closures, to an ingress unit
+     - one per link, the unit's input register
+     - 2
+   * - FIFO pushes, final status, errors, closures taken and the owed last
+       CRC beat, from an ingress unit
+     - the unit's output register and two more
+     - 3 from the unit's decision
+
+The sequencer keeps a credit count per link of the samples it has been told
+about and those it has admitted, so the latency of the FIFO reports costs no
+throughput as long as the FIFO covers the round trip. From an admit to the
+first admit that can use a beat written into the entry it freed takes eight
+cycles (four until the freed entry takes a beat, three for the report and one
+for the credit). In eight cycles the slots of one half take the samples of at
+most four slots, six beats at L = 3, so the eight-beat FIFO covers the round
+trip at every L. Its state is:
 
 - the open reading (tag, reading number, angle stamp) and a queue of two
   strobes with their angles,
 - the pass and slot counters and the flush passes,
 - the occupancy of the 16 packer row slots, set at the first slot of the pass
   that windows the row and cleared by ``release_valid`` from PKR,
-- the silent-link timer,
+- the silent-link timer and the links it has closed in the open reading,
+- the links that owe the CRC beat of the reading's last pass (row 31,
+  layer 1),
 - the final status of every link for the passes not yet released, from which
   it sends one ``hdr_*`` record per row to PKR in row order, as soon as all
   eight links have reported rows r and r+1 of that layer (row 31 only
   itself).
+
+**Silent-link timer.** The timer runs in the two cases of *Raja-DAS ports and
+registers* (Silent-link timeout). The first is a slot that waits for link
+samples while its packer row slot is free. The second covers the flush
+passes, in which no slot waits for a link, while a link that is not yet closed
+owes the CRC beat of row 31, layer 1. Flush slots admitted in the second case
+do not restart the timer. The last slot of the second flush pass waits until
+no link owes that beat, so every link has the final status of all 64 passes
+when the reading ends, and a closure always names the reading the link
+collects.
+
+The 24-bit compare with TIMEOUT is split over two cycles. Four 6-bit groups
+are compared into registers, and the next cycle merges them. The merge judges
+the timer and TIMEOUT of the cycle before, and a restart in that cycle vetoes
+it, as a registered compare of the whole word would. Closures therefore keep
+their cycle, and a lowered TIMEOUT still fires.
 
 COR
 ~~~
@@ -477,9 +528,10 @@ beat is formed from the record, the 64 data beats are read two words a cycle
 (one SRAM cycle and an output register), and the CRC-32 of header and data
 follows with ``tlast``. The CRC's data term is reduced one stage ahead of the
 state, so the 128-bit feedback path holds the 32-term state reduction and one
-XOR. PKR sends ``release_valid`` with the row slot ``{row[2:0], layer}`` in
-the cycle after the row's CRC beat is accepted on the uplink, so the
-sequencer frees a slot only once nothing of the row is left in PKR.
+XOR. PKR sends ``release_valid`` with the row slot ``{row[2:0], layer}`` two
+cycles after the row's CRC beat is accepted on the uplink, so the sequencer
+frees a slot only once nothing of the row is left in PKR. The 16 row slots
+keep the uplink busy across the extra cycle.
 
 The status records are kept in row order. The reading number, angle and tag
 are the same for the 64 rows of a reading, so PKR keeps them once per
@@ -487,9 +539,13 @@ reading, taken from the row 0, layer 0 record, for up to four readings. The
 top sends that record first in every reading. Each row record adds only its
 row, layer and link error flags.
 
-The uplink output registers and the capture register of ``upl_tready`` form
-a two-entry skid buffer at PKR's east edge, clocked from the first branch
-after PKR's clock pin (see Timing budget).
+The uplink master at PKR's east edge holds the output registers and two skid
+entries, clocked from the first branch after PKR's clock pin (see Timing
+budget). ``upl_tready`` reaches only these registers. An eight-entry output
+buffer on the balanced tree feeds the master and learns of an accepted beat
+one cycle late, from a register of the master. The second skid entry covers
+that cycle, so the uplink still takes a beat every cycle (*PKR: the uplink
+master on its own clock branch*).
 
 Register port
 ~~~~~~~~~~~~~
@@ -520,13 +576,16 @@ a request that was acknowledged is never seen again by the engine, even if
 the core is reset in between.
 
 Calibration accesses and the COR registers go over the ``reg_*`` bus of the
-COR, which is 4-phase too (``reg_valid`` held until ``reg_done``,
-``reg_done`` held until ``reg_valid`` falls), so any number of pipeline
-registers can sit on it. A calibration write is a read-modify-write in the
-COR, done in cycles in which the datapath does not read that bank. The
-datapath reads one bank in at most eight consecutive cycles at L = 1 and four
-at L = 2 and 3, so the access finishes within about twenty cycles even during
-a reading.
+COR. The engine holds ``reg_valid`` and the request until ``reg_done``, which
+is a pulse of one cycle, and the COR takes no new request until it has seen
+``reg_valid`` low. Any number of pipeline registers can therefore sit on the
+bus, and the top has one each way to COR 0 and COR 1 and two each way to
+COR 2 and COR 3. The engine issues the next COR access only once every
+``reg_done`` of the last one has arrived. A calibration write is a
+read-modify-write in the COR, done in cycles in which the datapath does not
+read that bank. The datapath reads one bank in at most eight consecutive
+cycles at L = 1 and four at L = 2 and 3, so the access finishes within about
+twenty cycles in the COR even during a reading, and the bus adds two or four.
 
 
 Memories and word formats
@@ -571,12 +630,12 @@ the COR and ``m[4]`` the half. The 16 row slots of 128 words fill the 2,048
 words of the row store exactly. The map is one-to-one because, for a given
 ``m[6:3]``, the bank gives back ``m[2:0]``.
 
-**Write queue depth.** The four CORs run in lockstep, so in any cycle their
-new words have the same ``m[4:0]``. Their banks ``m[2:0] + 2k`` are then four
-different banks of one parity. The uplink reads words ``2j`` and ``2j+1`` in
-the same cycle, which is one bank pair, one bank of each parity. The new
-words of a cycle therefore meet a read at most once in all. At L = 3 a COR
-completes at most one word per window slot, 32 words in the 44 slots of a
+**Write queue depth.** The four CORs run in lockstep, so the words they
+complete in one cycle have the same ``m[4:0]``. Their banks ``m[2:0] + 2k``
+are then four different banks of one parity. The uplink reads words ``2j`` and
+``2j+1`` in the same cycle, which is one bank pair, one bank of each parity.
+The new words of a cycle therefore meet a read at most once in all. At L = 3 a
+COR completes at most one word per window slot, 32 words in the 44 slots of a
 pass, because three columns complete at most one word and the last slot of a
 half holds only the column that completes the held first word.
 
@@ -588,6 +647,13 @@ four entries and one write a cycle a queue overflows after 33 cycles, with
 the uplink pattern ``000110111110001111101111100000100``. With eight entries
 and two writes a cycle (one even and one odd bank) no pattern overflows a
 queue, and these are the sizes we use.
+
+The top's registers between the CORs and PKR need not be the same for every
+COR. COR 0's outputs face PKR's inputs across the channel and have none,
+and COR 1 to COR 3 have one each, so COR 0's words reach PKR a cycle ahead.
+The queue argument above assumes that the four streams reach PKR with fixed
+delays that differ by at most three cycles. This is a requirement on the
+top, which must keep it for any change of these registers.
 
 The RTL asserts in every queue that a cycle's pushes never exceed its room
 (``queue_room``), and every bench run checks that assertion.
@@ -698,17 +764,17 @@ two-flop synchronizer in its own domain for both assertion and release
 (``reset_sync``), so no register ever sees the pin itself. ASAP7's scan flops
 have no asynchronous reset, and the registers take the synchronized reset as
 data. From the synchronizer the core reset runs through a registered tree, a
-trunk register and then two registers on each branch (four CORs, PKR, the
-ingress, and the control logic with the top's pipelines). COR and PKR
-register it once more at their port. The top's own registers are reset from
-the 6th ``clk`` edge after ``rst_n`` falls and those of COR and PKR from the
-7th, and they leave reset with the same offset. No slot, register access or
-row starts within a cycle of a reset, so the offset is never seen at a
-partition port. The cfg reset runs through a trunk and one branch register
-and reaches the front end at the 5th ``cfg_clk`` edge after ``cfg_rst_n``
-falls. Only control registers are reset, and every valid bit of every
-pipeline is reset directly. Wide data registers, the FIFO storage and the
-macros are not. The calibration contents survive every reset.
+trunk register and then two registers on each branch (four CORs, PKR, each of
+the eight ingress units, and the control logic with the top's pipelines). COR
+and PKR register it once more at their port. The top's own registers are reset
+from the 6th ``clk`` edge after ``rst_n`` falls and those of COR and PKR from
+the 7th, and they leave reset with the same offset. No slot, register access
+or row starts within a cycle of a reset, so the offset is never seen at a
+partition port. The cfg reset runs through a trunk and one branch register and
+reaches the front end at the 5th ``cfg_clk`` edge after ``cfg_rst_n`` falls.
+Only control registers are reset, and every valid bit of every pipeline is
+reset directly. Wide data registers, the FIFO storage and the macros are not.
+The calibration contents survive every reset.
 
 **A core reset alone** clears the ingress, sequencer, CORs, PKR and the
 register engine, and sets every register of the map to its reset value. The
@@ -975,21 +1041,24 @@ output, up to 300 um of wire and repeaters, and setup, and the remaining
    * - Path
      - Length
      - Top registers
-   * - Admission and samples to COR 0 to COR 3
+   * - Sequencer to each ingress unit, and the unit's events back
+     - up to 350 um
+     - 2 each way (one per link beside the sequencer, one in the unit)
+   * - Admitted slot to COR 0 to COR 3
      - up to 380 um
-     - 2
+     - 4 (three stages and the COR input register)
    * - Edge samples COR 0 to and from COR 1
      - about 500 um
      - 2
    * - Edge samples COR 1 to COR 2, COR 2 to COR 3, both ways
      - under 30 um
      - 2 (same latency as COR 0 and COR 1)
-   * - ``out_*`` of COR 0, COR 2, COR 3 to PKR
-     - up to 250 um
+   * - ``out_*`` of COR 0 to PKR
+     - across the channel between them
+     - none
+   * - ``out_*`` of COR 1 to COR 3 to PKR
+     - 270 to 540 um
      - 1
-   * - ``out_*`` of COR 1 to PKR
-     - up to 440 um
-     - 2
    * - Register bus to COR 0 and COR 1
      - up to 250 um
      - 1 each way
@@ -1003,8 +1072,9 @@ output, up to 300 um of wire and repeaters, and setup, and the remaining
      - about 250 um
      - 1 each way
 
-PKR puts no requirement on the latency from the CORs, since each COR has its
-own queue and rows complete on ``out_end``.
+Each COR has its own queue in PKR and rows complete on ``out_end``, so PKR
+needs no particular latency from a COR. The four delays must only be fixed
+and lie within three cycles of each other (Memories and word formats).
 
 
 Floorplan

@@ -201,17 +201,21 @@ Findings
   with tag 0, took the first packet of strobe 4. In the second, a module
   fell four strobes behind, the links of readings 0 to 2 were closed by the
   timeout, and the late packet of strobe 0 filled reading 4. The
-  specification states neither limit. Readings stay open that long only
-  when the uplink is held not ready, and modules fall that far behind only
-  when they are slower than TIMEOUT allows. The specification must either
-  say that no strobe may arrive while a packet of the strobe four before it
-  is still due, or close every link that has taken nothing of the open
-  reading when the strobe count comes round to its tag. We ran the model
-  with the first rule (constant ``WRAP`` false).
+  specification then stated neither limit. Readings stay open that long
+  only when the uplink is held not ready, and modules fall that far behind
+  only when they are slower than TIMEOUT allows. The specification had to either
+  forbid a strobe while a packet of the strobe four before it is still due,
+  or close every link that has taken nothing of the open reading when the
+  strobe count comes round to its tag. *Raja-DAS ports and registers*
+  (Readings and the strobe) now states the first rule as a system limit, and
+  we ran the model with it (constant ``WRAP`` false).
 - The timer's second condition (a link owes only the CRC beat of the last
   pass after every slot was admitted) is needed. Without it a module that
   stops after its last data beat leaves the last row header waiting for
-  ever (``link_ingress_fault1``). The RTL has no such condition, see below.
+  ever (``link_ingress_fault1``). The RTL did not have it when the models
+  were written. It now runs the timer in the flush passes while a link owes
+  that beat and holds the last flush slot until no link owes it, which
+  *Raja-DAS ports and registers* (Silent-link timeout) describes.
 - With that rule and the release rule as specified, no check failed in
   either configuration, with one or two silent links.
 
@@ -261,13 +265,13 @@ that do not exist yet are proposals for the case generator.
      - ``cfg_reset``, a cfg reset while a calibration write waits for a fill,
        then a read of ID
    * - tag wrap, samples of strobe 4 taken into reading 0
-     - new ``tagwrap``: link 2 silent for reading 0, the uplink held not
-       ready, four more strobes, then link 2 sends the packets of the fifth
-       strobe. The outcome must first be fixed in the specification
+     - none. Such traffic breaks the system limit of *Raja-DAS ports and
+       registers* (Readings and the strobe), so the chip's outcome is not
+       specified
    * - FAULT 1 of the link model, last CRC beat never arrives
-     - new ``lostcrc``: link 3 sends the 32 data beats of row 31, layer 1
-       and then nothing for that reading, one more strobe follows. Link 3
-       must be closed after TIMEOUT, its flag set in rows 30 and 31 of
-       layer 1, and the next reading must complete
+     - ``deadlink``: in the first of three readings link 3 sends the 32 data
+       beats of row 31, layer 1 and then nothing for that reading. Link 3 is
+       closed after TIMEOUT, its flag is set in rows 30 and 31 of layer 1
+       only, and it takes part in the next reading
    * - FAULT 2 of the link model, row released before a late CRC beat
      - ``latecrc``
