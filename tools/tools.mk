@@ -29,7 +29,7 @@ PNR_THREADS := 8
 PNR_CMD = $(PNR) -threads $(PNR_THREADS) -exit -no_init
 
 # Pictures come from OpenROAD's viewer, since the router draws none.
-GUI_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit
+GUI_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -gui -exit
 
 # SIMULATION
 SIM := poppy
