@@ -38,17 +38,17 @@ output_pct = [0.0, 45.0]
 # POWER
 # The top's M7 straps cross the partition's M6 pins at these points alone, so the supply is fed
 # only there: VDD at x = 9.252 + 28.368k (k = 0 to 7) and VSS at x = 23.436 + 28.368k (k = 0 to 6),
-# on each of the 27 M6 straps of the net.
+# on the centre line of each of the 27 M6 straps of the net.
 [power]
 sources.VDD = [
-  ["M6", 9.252, 3.057], ["M6", 9.252, 8.457], ["M6", 9.252, 13.857], ["M6", 9.252, 19.257], ["M6", 9.252, 24.657], ["M6", 9.252, 30.057], ["M6", 9.252, 35.457], ["M6", 9.252, 40.857], ["M6", 9.252, 46.257], ["M6", 9.252, 51.657], ["M6", 9.252, 57.057], ["M6", 9.252, 62.457], ["M6", 9.252, 67.857], ["M6", 9.252, 73.257], ["M6", 9.252, 78.657], ["M6", 9.252, 84.057], ["M6", 9.252, 89.457], ["M6", 9.252, 94.857], ["M6", 9.252, 100.257], ["M6", 9.252, 105.657], ["M6", 9.252, 111.057], ["M6", 9.252, 116.457], ["M6", 9.252, 121.857], ["M6", 9.252, 127.257], ["M6", 9.252, 132.657], ["M6", 9.252, 138.057], ["M6", 9.252, 143.457],
-  ["M6", 37.620, 3.057], ["M6", 37.620, 8.457], ["M6", 37.620, 13.857], ["M6", 37.620, 19.257], ["M6", 37.620, 24.657], ["M6", 37.620, 30.057], ["M6", 37.620, 35.457], ["M6", 37.620, 40.857], ["M6", 37.620, 46.257], ["M6", 37.620, 51.657], ["M6", 37.620, 57.057], ["M6", 37.620, 62.457], ["M6", 37.620, 67.857], ["M6", 37.620, 73.257], ["M6", 37.620, 78.657], ["M6", 37.620, 84.057], ["M6", 37.620, 89.457], ["M6", 37.620, 94.857], ["M6", 37.620, 100.257], ["M6", 37.620, 105.657], ["M6", 37.620, 111.057], ["M6", 37.620, 116.457], ["M6", 37.620, 121.857], ["M6", 37.620, 127.257], ["M6", 37.620, 132.657], ["M6", 37.620, 138.057], ["M6", 37.620, 143.457],
-  ["M6", 65.988, 3.057], ["M6", 65.988, 8.457], ["M6", 65.988, 13.857], ["M6", 65.988, 19.257], ["M6", 65.988, 24.657], ["M6", 65.988, 30.057], ["M6", 65.988, 35.457], ["M6", 65.988, 40.857], ["M6", 65.988, 46.257], ["M6", 65.988, 51.657], ["M6", 65.988, 57.057], ["M6", 65.988, 62.457], ["M6", 65.988, 67.857], ["M6", 65.988, 73.257], ["M6", 65.988, 78.657], ["M6", 65.988, 84.057], ["M6", 65.988, 89.457], ["M6", 65.988, 94.857], ["M6", 65.988, 100.257], ["M6", 65.988, 105.657], ["M6", 65.988, 111.057], ["M6", 65.988, 116.457], ["M6", 65.988, 121.857], ["M6", 65.988, 127.257], ["M6", 65.988, 132.657], ["M6", 65.988, 138.057], ["M6", 65.988, 143.457],
-  ["M6", 94.356, 3.057], ["M6", 94.356, 8.457], ["M6", 94.356, 13.857], ["M6", 94.356, 19.257], ["M6", 94.356, 24.657], ["M6", 94.356, 30.057], ["M6", 94.356, 35.457], ["M6", 94.356, 40.857], ["M6", 94.356, 46.257], ["M6", 94.356, 51.657], ["M6", 94.356, 57.057], ["M6", 94.356, 62.457], ["M6", 94.356, 67.857], ["M6", 94.356, 73.257], ["M6", 94.356, 78.657], ["M6", 94.356, 84.057], ["M6", 94.356, 89.457], ["M6", 94.356, 94.857], ["M6", 94.356, 100.257], ["M6", 94.356, 105.657], ["M6", 94.356, 111.057], ["M6", 94.356, 116.457], ["M6", 94.356, 121.857], ["M6", 94.356, 127.257], ["M6", 94.356, 132.657], ["M6", 94.356, 138.057], ["M6", 94.356, 143.457],
-  ["M6", 122.724, 3.057], ["M6", 122.724, 8.457], ["M6", 122.724, 13.857], ["M6", 122.724, 19.257], ["M6", 122.724, 24.657], ["M6", 122.724, 30.057], ["M6", 122.724, 35.457], ["M6", 122.724, 40.857], ["M6", 122.724, 46.257], ["M6", 122.724, 51.657], ["M6", 122.724, 57.057], ["M6", 122.724, 62.457], ["M6", 122.724, 67.857], ["M6", 122.724, 73.257], ["M6", 122.724, 78.657], ["M6", 122.724, 84.057], ["M6", 122.724, 89.457], ["M6", 122.724, 94.857], ["M6", 122.724, 100.257], ["M6", 122.724, 105.657], ["M6", 122.724, 111.057], ["M6", 122.724, 116.457], ["M6", 122.724, 121.857], ["M6", 122.724, 127.257], ["M6", 122.724, 132.657], ["M6", 122.724, 138.057], ["M6", 122.724, 143.457],
-  ["M6", 151.092, 3.057], ["M6", 151.092, 8.457], ["M6", 151.092, 13.857], ["M6", 151.092, 19.257], ["M6", 151.092, 24.657], ["M6", 151.092, 30.057], ["M6", 151.092, 35.457], ["M6", 151.092, 40.857], ["M6", 151.092, 46.257], ["M6", 151.092, 51.657], ["M6", 151.092, 57.057], ["M6", 151.092, 62.457], ["M6", 151.092, 67.857], ["M6", 151.092, 73.257], ["M6", 151.092, 78.657], ["M6", 151.092, 84.057], ["M6", 151.092, 89.457], ["M6", 151.092, 94.857], ["M6", 151.092, 100.257], ["M6", 151.092, 105.657], ["M6", 151.092, 111.057], ["M6", 151.092, 116.457], ["M6", 151.092, 121.857], ["M6", 151.092, 127.257], ["M6", 151.092, 132.657], ["M6", 151.092, 138.057], ["M6", 151.092, 143.457],
-  ["M6", 179.460, 3.057], ["M6", 179.460, 8.457], ["M6", 179.460, 13.857], ["M6", 179.460, 19.257], ["M6", 179.460, 24.657], ["M6", 179.460, 30.057], ["M6", 179.460, 35.457], ["M6", 179.460, 40.857], ["M6", 179.460, 46.257], ["M6", 179.460, 51.657], ["M6", 179.460, 57.057], ["M6", 179.460, 62.457], ["M6", 179.460, 67.857], ["M6", 179.460, 73.257], ["M6", 179.460, 78.657], ["M6", 179.460, 84.057], ["M6", 179.460, 89.457], ["M6", 179.460, 94.857], ["M6", 179.460, 100.257], ["M6", 179.460, 105.657], ["M6", 179.460, 111.057], ["M6", 179.460, 116.457], ["M6", 179.460, 121.857], ["M6", 179.460, 127.257], ["M6", 179.460, 132.657], ["M6", 179.460, 138.057], ["M6", 179.460, 143.457],
-  ["M6", 207.828, 3.057], ["M6", 207.828, 8.457], ["M6", 207.828, 13.857], ["M6", 207.828, 19.257], ["M6", 207.828, 24.657], ["M6", 207.828, 30.057], ["M6", 207.828, 35.457], ["M6", 207.828, 40.857], ["M6", 207.828, 46.257], ["M6", 207.828, 51.657], ["M6", 207.828, 57.057], ["M6", 207.828, 62.457], ["M6", 207.828, 67.857], ["M6", 207.828, 73.257], ["M6", 207.828, 78.657], ["M6", 207.828, 84.057], ["M6", 207.828, 89.457], ["M6", 207.828, 94.857], ["M6", 207.828, 100.257], ["M6", 207.828, 105.657], ["M6", 207.828, 111.057], ["M6", 207.828, 116.457], ["M6", 207.828, 121.857], ["M6", 207.828, 127.257], ["M6", 207.828, 132.657], ["M6", 207.828, 138.057], ["M6", 207.828, 143.457],
+  ["M6", 9.252, 3.313], ["M6", 9.252, 8.713], ["M6", 9.252, 14.113], ["M6", 9.252, 19.513], ["M6", 9.252, 24.913], ["M6", 9.252, 30.313], ["M6", 9.252, 35.713], ["M6", 9.252, 41.113], ["M6", 9.252, 46.513], ["M6", 9.252, 51.913], ["M6", 9.252, 57.313], ["M6", 9.252, 62.713], ["M6", 9.252, 68.113], ["M6", 9.252, 73.513], ["M6", 9.252, 78.913], ["M6", 9.252, 84.313], ["M6", 9.252, 89.713], ["M6", 9.252, 95.113], ["M6", 9.252, 100.513], ["M6", 9.252, 105.913], ["M6", 9.252, 111.313], ["M6", 9.252, 116.713], ["M6", 9.252, 122.113], ["M6", 9.252, 127.513], ["M6", 9.252, 132.913], ["M6", 9.252, 138.313], ["M6", 9.252, 143.713],
+  ["M6", 37.620, 3.313], ["M6", 37.620, 8.713], ["M6", 37.620, 14.113], ["M6", 37.620, 19.513], ["M6", 37.620, 24.913], ["M6", 37.620, 30.313], ["M6", 37.620, 35.713], ["M6", 37.620, 41.113], ["M6", 37.620, 46.513], ["M6", 37.620, 51.913], ["M6", 37.620, 57.313], ["M6", 37.620, 62.713], ["M6", 37.620, 68.113], ["M6", 37.620, 73.513], ["M6", 37.620, 78.913], ["M6", 37.620, 84.313], ["M6", 37.620, 89.713], ["M6", 37.620, 95.113], ["M6", 37.620, 100.513], ["M6", 37.620, 105.913], ["M6", 37.620, 111.313], ["M6", 37.620, 116.713], ["M6", 37.620, 122.113], ["M6", 37.620, 127.513], ["M6", 37.620, 132.913], ["M6", 37.620, 138.313], ["M6", 37.620, 143.713],
+  ["M6", 65.988, 3.313], ["M6", 65.988, 8.713], ["M6", 65.988, 14.113], ["M6", 65.988, 19.513], ["M6", 65.988, 24.913], ["M6", 65.988, 30.313], ["M6", 65.988, 35.713], ["M6", 65.988, 41.113], ["M6", 65.988, 46.513], ["M6", 65.988, 51.913], ["M6", 65.988, 57.313], ["M6", 65.988, 62.713], ["M6", 65.988, 68.113], ["M6", 65.988, 73.513], ["M6", 65.988, 78.913], ["M6", 65.988, 84.313], ["M6", 65.988, 89.713], ["M6", 65.988, 95.113], ["M6", 65.988, 100.513], ["M6", 65.988, 105.913], ["M6", 65.988, 111.313], ["M6", 65.988, 116.713], ["M6", 65.988, 122.113], ["M6", 65.988, 127.513], ["M6", 65.988, 132.913], ["M6", 65.988, 138.313], ["M6", 65.988, 143.713],
+  ["M6", 94.356, 3.313], ["M6", 94.356, 8.713], ["M6", 94.356, 14.113], ["M6", 94.356, 19.513], ["M6", 94.356, 24.913], ["M6", 94.356, 30.313], ["M6", 94.356, 35.713], ["M6", 94.356, 41.113], ["M6", 94.356, 46.513], ["M6", 94.356, 51.913], ["M6", 94.356, 57.313], ["M6", 94.356, 62.713], ["M6", 94.356, 68.113], ["M6", 94.356, 73.513], ["M6", 94.356, 78.913], ["M6", 94.356, 84.313], ["M6", 94.356, 89.713], ["M6", 94.356, 95.113], ["M6", 94.356, 100.513], ["M6", 94.356, 105.913], ["M6", 94.356, 111.313], ["M6", 94.356, 116.713], ["M6", 94.356, 122.113], ["M6", 94.356, 127.513], ["M6", 94.356, 132.913], ["M6", 94.356, 138.313], ["M6", 94.356, 143.713],
+  ["M6", 122.724, 3.313], ["M6", 122.724, 8.713], ["M6", 122.724, 14.113], ["M6", 122.724, 19.513], ["M6", 122.724, 24.913], ["M6", 122.724, 30.313], ["M6", 122.724, 35.713], ["M6", 122.724, 41.113], ["M6", 122.724, 46.513], ["M6", 122.724, 51.913], ["M6", 122.724, 57.313], ["M6", 122.724, 62.713], ["M6", 122.724, 68.113], ["M6", 122.724, 73.513], ["M6", 122.724, 78.913], ["M6", 122.724, 84.313], ["M6", 122.724, 89.713], ["M6", 122.724, 95.113], ["M6", 122.724, 100.513], ["M6", 122.724, 105.913], ["M6", 122.724, 111.313], ["M6", 122.724, 116.713], ["M6", 122.724, 122.113], ["M6", 122.724, 127.513], ["M6", 122.724, 132.913], ["M6", 122.724, 138.313], ["M6", 122.724, 143.713],
+  ["M6", 151.092, 3.313], ["M6", 151.092, 8.713], ["M6", 151.092, 14.113], ["M6", 151.092, 19.513], ["M6", 151.092, 24.913], ["M6", 151.092, 30.313], ["M6", 151.092, 35.713], ["M6", 151.092, 41.113], ["M6", 151.092, 46.513], ["M6", 151.092, 51.913], ["M6", 151.092, 57.313], ["M6", 151.092, 62.713], ["M6", 151.092, 68.113], ["M6", 151.092, 73.513], ["M6", 151.092, 78.913], ["M6", 151.092, 84.313], ["M6", 151.092, 89.713], ["M6", 151.092, 95.113], ["M6", 151.092, 100.513], ["M6", 151.092, 105.913], ["M6", 151.092, 111.313], ["M6", 151.092, 116.713], ["M6", 151.092, 122.113], ["M6", 151.092, 127.513], ["M6", 151.092, 132.913], ["M6", 151.092, 138.313], ["M6", 151.092, 143.713],
+  ["M6", 179.460, 3.313], ["M6", 179.460, 8.713], ["M6", 179.460, 14.113], ["M6", 179.460, 19.513], ["M6", 179.460, 24.913], ["M6", 179.460, 30.313], ["M6", 179.460, 35.713], ["M6", 179.460, 41.113], ["M6", 179.460, 46.513], ["M6", 179.460, 51.913], ["M6", 179.460, 57.313], ["M6", 179.460, 62.713], ["M6", 179.460, 68.113], ["M6", 179.460, 73.513], ["M6", 179.460, 78.913], ["M6", 179.460, 84.313], ["M6", 179.460, 89.713], ["M6", 179.460, 95.113], ["M6", 179.460, 100.513], ["M6", 179.460, 105.913], ["M6", 179.460, 111.313], ["M6", 179.460, 116.713], ["M6", 179.460, 122.113], ["M6", 179.460, 127.513], ["M6", 179.460, 132.913], ["M6", 179.460, 138.313], ["M6", 179.460, 143.713],
+  ["M6", 207.828, 3.313], ["M6", 207.828, 8.713], ["M6", 207.828, 14.113], ["M6", 207.828, 19.513], ["M6", 207.828, 24.913], ["M6", 207.828, 30.313], ["M6", 207.828, 35.713], ["M6", 207.828, 41.113], ["M6", 207.828, 46.513], ["M6", 207.828, 51.913], ["M6", 207.828, 57.313], ["M6", 207.828, 62.713], ["M6", 207.828, 68.113], ["M6", 207.828, 73.513], ["M6", 207.828, 78.913], ["M6", 207.828, 84.313], ["M6", 207.828, 89.713], ["M6", 207.828, 95.113], ["M6", 207.828, 100.513], ["M6", 207.828, 105.913], ["M6", 207.828, 111.313], ["M6", 207.828, 116.713], ["M6", 207.828, 122.113], ["M6", 207.828, 127.513], ["M6", 207.828, 132.913], ["M6", 207.828, 138.313], ["M6", 207.828, 143.713],
 ]
 sources.VSS = [
   ["M6", 23.436, 2.673], ["M6", 23.436, 8.073], ["M6", 23.436, 13.473], ["M6", 23.436, 18.873], ["M6", 23.436, 24.273], ["M6", 23.436, 29.673], ["M6", 23.436, 35.073], ["M6", 23.436, 40.473], ["M6", 23.436, 45.873], ["M6", 23.436, 51.273], ["M6", 23.436, 56.673], ["M6", 23.436, 62.073], ["M6", 23.436, 67.473], ["M6", 23.436, 72.873], ["M6", 23.436, 78.273], ["M6", 23.436, 83.673], ["M6", 23.436, 89.073], ["M6", 23.436, 94.473], ["M6", 23.436, 99.873], ["M6", 23.436, 105.273], ["M6", 23.436, 110.673], ["M6", 23.436, 116.073], ["M6", 23.436, 121.473], ["M6", 23.436, 126.873], ["M6", 23.436, 132.273], ["M6", 23.436, 137.673], ["M6", 23.436, 143.073],
@@ -93,3 +93,9 @@ model = ["tb/macros/fakeram_256x64.sv"]
 top = "cor_port_tb"
 files = ["tb/cor_port_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +outer=1"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode belongs to every level's scan interface; this partition has no test-mode multiplexer, because its flops have no asynchronous reset and its clock gates take scan_en"

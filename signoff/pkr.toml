@@ -66,3 +66,9 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 top = "pkr_port_tb"
 files = ["tb/pkr_port_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +case=badpackets +delays=0,3,6,9 +stall_pct=20 +bubble_pct=5"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode belongs to every level's scan interface; this partition has no test-mode multiplexer, because its flops have no asynchronous reset and its clock gates take scan_en"
