@@ -91,3 +91,7 @@ set_multicycle_path -setup 8 -from [get_clocks clk] -to [get_ports scan_out*]
 # Their hold checks stay on the launching edge.
 set_multicycle_path -hold 7 -from [get_ports scan_in*] -to [get_clocks clk]
 set_multicycle_path -hold 7 -from [get_clocks clk] -to [get_ports scan_out*]
+# The scan controls also reach the cfg_clk registers, where the clock crossing's maximum delay
+# would otherwise bind them to one core period against the core clock's mean arrival. Their setup
+# there is timed in the shift mode alone, and their hold stays checked.
+set_false_path -setup -from [get_ports {scan_en scan_mode}] -to [get_clocks cfg_clk]

@@ -53,8 +53,8 @@ set_output_delay {*}$core -min 0 $core_scan_outputs
 # Scan data carry nothing in this mode, where scan_en holds every scan flop on its functional
 # input, and the wires to the far partitions are longer than a core period allows. Only the shift
 # mode times their setup; the testbench drives scan_in with noise in every functional run.
-set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk]
-set_false_path -setup -from [get_clocks clk] -to [get_ports scan_out*]
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # REGISTER PORT
 set config [at_mean_arrival cfg_clk]
