@@ -822,15 +822,16 @@ module raja_das
   );
 
   // COR TO PACKER PIPELINES
-  // One stage on every path, so that the four streams reach the packer in
-  // step. COR1's path is the longest, about 440 um, with its stage half way.
+  // COR0's outputs face the packer's inputs across a 2.4 um channel and need
+  // no stage. The others run 270 to 540 um along the ingress strip and take
+  // one stage each, so COR0's stream reaches the packer a cycle ahead.
   logic [CORS-1:0] packer_valid;
   cor_output_t     packer_word [CORS];
 
   for (genvar k = 0; k < CORS; k++) begin : g_packer_pipe
     valid_pipe #(
       .WIDTH  ($bits(cor_output_t)),
-      .STAGES (1)
+      .STAGES (k == 0 ? 0 : 1)
     ) u_pipe (
       .clk       (clk),
       .rst_n     (pipe_rst_n),

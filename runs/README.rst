@@ -72,3 +72,66 @@ typical-only views are estimates.
      - n/a
      - n/a
      - 4,206 (cells)
+   * - 008_cor_global_route
+     - cor
+     - global route, repaired
+     - +12.5
+     - 0
+     - +10.2
+     - 5 (cut capacity)
+     - n/a
+     - 8,781 (cells)
+   * - 009_cor_route_and_timing
+     - cor
+     - final, sign-off timing
+     - +14.0 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - n/a
+     - 0
+     - 8,798 (cells)
+   * - 040_top_control_region
+     - raja_das
+     - placement
+     - +24.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 6,233 (cells and taps)
+   * - 041_cor_pkr_pipeline
+     - raja_das
+     - synthesis, bench
+     - -27 (est.)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,585 (cells)
+   * - 042_top_clock_tree
+     - raja_das
+     - clock tree, repaired
+     - -264.9 (scan_en)
+     - -24,100
+     - +20.0
+     - n/a
+     - n/a
+     - 6,649 (cells and taps)
+   * - 043_top_global_route
+     - raja_das
+     - global route, repaired
+     - -296.5 (scan_en), -13.5 others
+     - -26,118
+     - +15.8
+     - 282 (cut capacity)
+     - n/a
+     - 7,164 (cells and taps)
+   * - 044_top_early_check
+     - raja_das
+     - early check on placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

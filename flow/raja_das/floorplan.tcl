@@ -18,6 +18,12 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 align_tracks
 
+# REPAIR SETTINGS
+# The top's long wires cross the partitions on M7, and the router's own
+# cure for noise from switching neighbours buffered 12,000 of them at global
+# route, in the channels, where they overflowed. No sign-off limit asks for it.
+set_signoff_parts -noise_cures 0
+
 # PARTITIONS
 # The M7 straps of the top repeat every strap_pitch for each rail, and the
 # south band repeats every eight pitches, so every COR sees the straps at the
@@ -46,12 +52,15 @@ foreach cor [lrange $cors 1 3] {
   set x [expr {$x + $cor_step}]
 }
 
-# North band: COR0 mirrored, two strap pitches east of COR1, then PKR against
-# the notch and CTL between COR0 and the west edge. The middle channel lies
-# between the bands.
+# North band: COR0 mirrored, two strap pitches east of COR1, then PKR by the
+# notch and CTL between COR0 and the west edge. The middle channel lies
+# between the bands. PKR leaves 4 um of rows inside the core's notch edge for
+# the uplink's port buffers, which otherwise stood 40 um away and sent the
+# 131 uplink wires down and back up the gap; the channel to COR0 is left
+# about 2.4 um wide, enough for COR0's outputs, which cross it straight.
 set north_y [expr {$south_y + $cor_height + $cor_step - $cor_width}]
 place_macro -macro_name [lindex $cors 0] -location [list [expr {$cor1_x + 2 * $strap_pitch}] $north_y] -orientation MY
-set packer_x [snap_down [expr {$notch_x - 3.0 - $packer_width}] 0.048]
+set packer_x [snap_down [expr {$notch_x - $core_margin - 4.0 - $packer_width}] 0.048]
 place_macro -macro_name $packer -location [list $packer_x $north_y] -orientation R0
 
 # The first VDD strap lies strap_offset into COR1

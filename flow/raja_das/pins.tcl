@@ -14,13 +14,16 @@ for {set link 0} {$link < 8} {incr link} {
     [ordered_ports lnk${link}_tdata* lnk${link}_tvalid lnk${link}_tlast lnk${link}_tready]
 }
 
+# The clock enters between links 3 and 4, so that the early branches to the
+# link port registers and to PKR's uplink stay short
+set clock_x [expr {$link_start + 4 * $link_span}]
+place_pin_row south M5 $clock_x $clock_x [ordered_ports clk]
+
 # WEST EDGE
-# Scan to the south, the clock at the middle channel, where the core tree
-# starts, then resets, strobe and register port beside CTL
+# Scan to the south, then resets, strobe and register port beside CTL
 place_pin_row west M4 6.0 96.0 [ordered_ports scan_in*]
 place_pin_row west M4 98.0 160.0 [ordered_ports scan_out*]
 place_pin_row west M4 163.0 166.0 [ordered_ports scan_en scan_mode]
-place_pin_row west M4 178.86 178.86 [ordered_ports clk]
 place_pin_row west M4 182.0 182.0 [ordered_ports rst_n]
 place_pin_row west M4 190.0 192.0 [ordered_ports cfg_clk cfg_rst_n]
 place_pin_row west M4 196.0 222.0 [ordered_ports rdg_strobe rdg_angle*]
@@ -33,3 +36,6 @@ set packer_y [microns [[$packer getBBox] yMin]]
 set notch_x [expr {0.65 * $width}]
 place_pin_row inner_west M4 [expr {$packer_y + 6.0}] [expr {$packer_y + 100.0}] \
   [ordered_ports upl_tready upl_tvalid upl_tlast upl_tdata*] $notch_x
+
+# Regions are drawn around the pins that they serve
+source $flow_dir/$level/regions.tcl

@@ -6,3 +6,39 @@ set place_density 0.60
 # The top's own chains take the last scan ports; the very last one is on cfg_clk
 set scan_chains_per_clock {clk 11 cfg_clk 1}
 set synchronizer_pattern {*.meta$*}
+
+# PLACEMENT
+# The repeaters that the slew repair puts on the top's long wires are sized
+# for slew alone, which left the relay hops 70 ps short. Repair puts some
+# buffers where only a station's registers may stand, and legalizing them
+# can move them 200 um, so a second round follows the first legal placement.
+proc after_placement {} {
+  repair_timing -setup -setup_margin 5
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 5
+  uplink_port_buffers
+}
+
+# The uplink's port buffers stand in the rows between PKR and the notch
+# edge, 3 um inside their pins. The repairs left them 40 um down the channel
+# between COR2 and COR3, and their wires overflowed the gap at the notch.
+proc uplink_port_buffers {} {
+  set block [ord::get_db_block]
+  foreach port [get_ports upl_*] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    lassign [$bterm getFirstPinLocation] found x y
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        $inst setLocation [expr {$x - 3 * [$block getDbUnitsPerMicron]}] $y
+      }
+    }
+  }
+}
+
+# ROUTING
+# Global routing keeps a third of M2 and a fifth of M3 for the pins of the
+# top's own cells, and less of the upper layers, which carry the long buses
+# between the regions
+set global_route_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.1 M6 0.05 M7 0.05}
