@@ -86,11 +86,118 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
 # CONTINUOUS INTEGRATION
-# Partitions go first, because the top reads their views.
+# Every step leaves its log and a result line in build/ci, and a failed step stops none of the
+# others. The RTL checks run one at a time beside the layouts. Partitions run to 8_final, whose
+# views the top reads, and the top stops after the ECO's detailed route.
+CI := $(BUILD)/ci
+CI_JOBS := 3
+CI_SIGNOFF_JOBS := 6
+CI_GOAL_cor := 8_final
+CI_GOAL_pkr := 8_final
+CI_GOAL_raja_das := 7_eco
+CI_THREADS_cor := 4
+CI_THREADS_pkr := 4
+CI_THREADS_raja_das := 8
+
+CI_RTL_STEPS := model $(foreach group,check coverage mutants,$(foreach level,$(LEVELS),$(group)-$(level)))
+CI_LAYOUT_STEPS := $(foreach level,$(LEVELS),synth-$(level) gate-$(level) equiv-$(level) early-$(level) \
+  floorplan-$(level)) $(foreach level,$(PARTITIONS),views-$(level))
+CI_STEPS := $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
+CI_FLOWS := $(foreach level,$(LEVELS),flow-$(level))
+ci_result = $(addprefix $(CI)/,$(addsuffix .result,$(1)))
+comma := ,
+
+.PHONY: ci ci-summary
+
 ci:
-	for level in $(LEVELS); do $(MAKE) check-$$level || exit 1; done
-	for level in $(LEVELS); do $(MAKE) synth-$$level || exit 1; done
-	for level in $(LEVELS); do $(MAKE) layout LEVEL=$$level || exit 1; done
-	for level in $(LEVELS); do $(MAKE) early-$$level || exit 1; done
+	rm -rf $(CI)
+	-CI_DEADLINE=$$(( $$(date +%s) + $(CI_MINUTES) * 60 )) \
+	  $(MAKE) --no-print-directory -j $(CI_JOBS) $(call ci_result,$(CI_STEPS) $(CI_FLOWS))
+	@$(MAKE) --no-print-directory ci-summary
+
+# STEPS
+# A step runs its command, which holds no single quote, under a limit in minutes, and under
+# make ci never past CI_MINUTES from the start, so that the summary is printed in any case. A
+# flow is not counted, since its gate judges how far it went.
+CI_MINUTES := 165
+ci_run = @mkdir -p $(CI) && start=$$(date +%s) && left=$$(( $${CI_DEADLINE:-$$((start + 86400))} - start )) && \
+  limit=$$(( $(3) * 60 < left ? $(3) * 60 : left )) && outcome=$(word 2,$(1)) && \
+  if [ $$limit -le 0 ]; then echo "no time left under make ci" > $(CI)/$(2).log; \
+  elif timeout -k 60 $$limit bash -c '$(4)' > $(CI)/$(2).log 2>&1 < /dev/null; then outcome=$(word 1,$(1)); fi; \
+  echo "$$outcome $(2) $$(( $$(date +%s) - start )) s" | tee $(CI)/$(2).result
+ci_step = $(call ci_run,passed failed,$(1),$(2),$(3))
+ci_flow = $(call ci_run,finished stopped,$(1),$(2),$(3))
+
+# Steps call make through a name of their own, so that make -n ci only prints them
+CI_MAKE = $(MAKE) -j1
+ci_signoff = $(SIGNOFF) run signoff/$(1).toml -j $(CI_SIGNOFF_JOBS) --only $(2) --out $(CI)/signoff/$(1)_$(3)
+ci_lefs = $(if $(BLOCKS_$(1)),--lef $(call block_views,$(1),.lef))
+ci_views = $(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(call block_views,$(1),$(view)))
+ci_floorplan = python3 scripts/check_floorplan.py $(1) $(BUILD)/$(1)/$(2).def $(call ci_lefs,$(1)) \
+  --chains $(BUILD)/$(1)/scan_chains.txt
+
+# RTL LANE
+$(CI)/model.result:
+	$(call ci_step,model,10,python3 -m pytest -q -p no:cacheprovider tests)
+
+$(foreach level,$(LEVELS),$(CI)/check-$(level).result): $(CI)/check-%.result:
+	$(call ci_step,check-$*,30,$(call ci_signoff,$*,lock$(comma)design$(comma)bench,check))
+
+$(foreach level,$(LEVELS),$(CI)/coverage-$(level).result): $(CI)/coverage-%.result:
+	$(call ci_step,coverage-$*,30,$(call ci_signoff,$*,coverage,coverage))
+
+$(foreach level,$(LEVELS),$(CI)/mutants-$(level).result): $(CI)/mutants-%.result:
+	$(call ci_step,mutants-$*,40,$(call ci_signoff,$*,mutants,mutants))
+
+# One check at a time, in the order of CI_RTL_STEPS
+ci_chain = $(if $(word 2,$(1)),$(eval $(call ci_result,$(word 2,$(1))): | $(call ci_result,$(word 1,$(1)))) \
+  $(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
+$(call ci_chain,$(CI_RTL_STEPS))
+
+# LAYOUT LANE
+$(foreach level,$(LEVELS),$(CI)/synth-$(level).result): $(CI)/synth-%.result:
+	$(call ci_step,synth-$*,20,$(CI_MAKE) synth-$* SYNTH_THREADS=4)
+
+$(foreach level,$(PARTITIONS),$(CI)/flow-$(level).result): $(CI)/flow-%.result: $(CI)/synth-%.result
+	$(call ci_flow,flow-$*,60,$(CI_MAKE) -k $(BUILD)/$*/placed.def $(BUILD)/$*/$(CI_GOAL_$*).odb \
+	  PNR_THREADS=$(CI_THREADS_$*))
+
+$(foreach level,$(PARTITIONS),$(CI)/views-$(level).result): $(CI)/views-%.result: $(CI)/flow-%.result
+	$(call ci_step,views-$*,20,$(CI_MAKE) layout-$* PNR_THREADS=$(CI_THREADS_$*))
+
+# The top starts only on views that its partitions wrote, so that it never runs their flows again
+$(CI)/flow-raja_das.result: $(CI)/synth-raja_das.result $(foreach level,$(PARTITIONS),$(CI)/views-$(level).result)
+	$(call ci_flow,flow-raja_das,90,ls $(call ci_views,raja_das) && $(CI_MAKE) -k $(BUILD)/raja_das/placed.def \
+	  $(BUILD)/raja_das/$(CI_GOAL_raja_das).odb PNR_THREADS=$(CI_THREADS_raja_das))
+
+$(foreach level,$(LEVELS),$(CI)/gate-$(level).result): $(CI)/gate-%.result: $(CI)/flow-%.result
+	$(call ci_step,gate-$*,10,python3 scripts/flow_gate.py $* --goal $(CI_GOAL_$*) --build $(BUILD) $(call ci_lefs,$*))
+
+$(foreach level,$(LEVELS),$(CI)/equiv-$(level).result): $(CI)/equiv-%.result: $(CI)/flow-%.result
+	$(call ci_step,equiv-$*,30,$(CI_MAKE) equiv-layout-$*)
+
+$(foreach level,$(LEVELS),$(CI)/early-$(level).result): $(CI)/early-%.result: $(CI)/flow-%.result
+	$(call ci_step,early-$*,30,$(SIGNOFF) run signoff/$*.toml -j 4 --early $(BUILD)/$*/placed.def \
+	  --out $(CI)/signoff/$*_early)
+
+$(foreach level,$(LEVELS),$(CI)/floorplan-$(level).result): $(CI)/floorplan-%.result: $(CI)/flow-%.result
+	$(call ci_step,floorplan-$*,10,$(call ci_floorplan,$*,1_floorplan) --floorplan && $(call ci_floorplan,$*,3_place))
+
+# SUMMARY
+# Logs of the failed steps first, then every result, and the count last
+ci-summary:
+	@passed=0; failed=0; failures=; \
+	for step in $(CI_STEPS); do \
+	  if grep -q '^passed' $(CI)/$$step.result 2> /dev/null; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	for step in $$failures; do \
+	  echo "---- $$step: last lines of $(CI)/$$step.log"; tail -n 30 $(CI)/$$step.log 2> /dev/null || echo "no log"; \
+	done; \
+	echo "---- results"; \
+	for step in $(CI_STEPS) $(CI_FLOWS); do cat $(CI)/$$step.result 2> /dev/null || echo "failed $$step: no result"; done; \
+	echo "$$passed passed, $$failed failed" | tee $(CI)/count; \
+	test $$failed -eq 0
+
 include tb/checks/checks.mk
 include tools/equiv.mk

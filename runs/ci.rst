@@ -1,0 +1,230 @@
+Continuous integration
+======================
+
+CI runs ``bash .ci/run`` in a fresh clone with an empty build folder. The script installs make,
+Python and pytest, checks that the machine's tools are there, and calls ``make ci``. Every step
+of ``make ci`` writes its log and a one-line result to ``build/ci``, and a failed step stops none
+of the others. The run ends with the results, the last lines of every failed step's log, and the
+line ``N passed, N failed``. It exits 1 if any step failed.
+
+Steps
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Levels
+     - What passes
+   * - ``model``
+     - none
+     - the model tests (pytest)
+   * - ``check``
+     - cor, pkr, raja_das
+     - ``signoff run --only lock,design,bench`` exits 0
+   * - ``coverage``
+     - cor, pkr, raja_das
+     - ``signoff run --only coverage`` exits 0
+   * - ``mutants``
+     - cor, pkr, raja_das
+     - ``signoff run --only mutants`` exits 0
+   * - ``synth``
+     - cor, pkr, raja_das
+     - synthesis and its SLVT share
+   * - ``views``
+     - cor, pkr
+     - the LEF and the three timing views from 8_final
+   * - ``gate``
+     - cor, pkr, raja_das
+     - ``scripts/flow_gate.py`` on the flow's reports, below
+   * - ``equiv``
+     - cor, pkr, raja_das
+     - ``make equiv-layout-LEVEL``: the netlist of the last DEF that the flow wrote is equal to
+       the RTL
+   * - ``early``
+     - cor, pkr, raja_das
+     - ``signoff run --early`` on ``build/LEVEL/placed.def`` exits 0
+   * - ``floorplan``
+     - cor, pkr, raja_das
+     - ``scripts/check_floorplan.py`` on the floorplan and on the placement with its chains
+
+Each sign-off run writes to a folder of its own, ``build/ci/signoff/LEVEL_STEP``. The flows
+themselves (``flow-LEVEL``) are listed but not counted, because the gate judges how far each one
+went. COR and PKR run to 8_final, since the top reads the views of that stage. The top runs to
+7_eco, whose ECO ends in a detailed route, and skips the fill, GDS and parasitics of 8_final.
+
+Order and time
+--------------
+
+Two lanes run side by side under ``make -j 3``. The first runs the RTL steps one at a time, each
+sign-off run on six cores. The second synthesizes the three levels on four threads each, lays out
+COR and PKR at once on four threads each, and judges them. The top's flow starts once both sets
+of views are written, on eight threads. A step stops at its own limit, and no step runs past 165
+minutes from the start of ``make ci``, so that the summary is always printed inside CI's 180
+minutes.
+
+We timed every step that needs no new layout, with ``make CI=/tmp/... STEP`` on the working tree
+of 25 December, while other work kept the machine at a load of about 10. The layout steps read
+the layouts then in ``build``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - cor (s)
+     - pkr (s)
+     - raja_das (s)
+     - Result
+   * - ``model``
+     - 9
+     -
+     -
+     - 42 passed
+   * - ``check``
+     - 60
+     - 50
+     - 49
+     - all pass
+   * - ``coverage``
+     - 69
+     - 57
+     - 56
+     - all pass
+   * - ``mutants``
+     - 285
+     - 249
+     - 284
+     - all pass
+   * - ``early``
+     - 114
+     - 127
+     - not run
+     - both pass
+   * - ``floorplan``
+     - 2
+     - 2
+     - 2
+     - the top fails, below
+   * - ``equiv``
+     - not run
+     - 14
+     - not run
+     - PKR's 8_final is equal to the RTL
+   * - ``gate``
+     - 1
+     - 1
+     - 1
+     - all fail, below
+
+The RTL lane takes about 20 minutes (1,168 s). The flows take their times from the latest runs on
+eight threads. COR went from its netlist to 8_final and its views in about two minutes, PKR in less,
+and the top took about three minutes to 5_grt. On four threads we expect three to four minutes for
+each partition. Synthesis takes about 10 s a level. The layout lane then needs about 15 minutes
+besides the top's detailed route and ECO, which have not run yet. If these take under ten minutes,
+the whole run ends within about 25 minutes, inside the aim of 30 minutes that *Partition hand-off:
+Raja-DAS* (Hand-off) sets for CI. The router's own limit is an hour, so a top that does not close
+can stretch CI to about 80 minutes, still inside the 180.
+
+The flow gate
+-------------
+
+``scripts/flow_gate.py LEVEL --goal STAGE`` judges the flow in ``build/LEVEL`` up to the goal. A
+stage counts as reached when its database exists and is newer than the one before it, and only
+the reports of stages reached are judged. A report or log that should be there and is not fails
+the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fails on
+     - Read from
+     - Listed as
+   * - the flow stopping short of the goal
+     - the stage databases, and the error lines of the stage that stopped
+     - ``LEVEL.flow.stage``
+   * - a constraint that matches nothing
+     - every stage log, for the timer's "not found" warnings
+     - never
+   * - an unconstrained endpoint
+     - ``STAGE_check_setup.rpt`` of 3_place, 6_route, 7_eco and 8_final, which must be empty
+     - never
+   * - an unconnected supply
+     - ``STAGE_checks.rpt`` of the same stages, ``supply VDD pass`` and ``supply VSS pass``
+     - never
+   * - an unrouted net
+     - ``wiring`` in ``STAGE_checks.rpt`` of the routed stages (opens), and the last routed DEF,
+       where every net of two or more pins must have wires
+     - never
+   * - an illegal macro
+     - the last DEF: every block is FIXED, inside the die outline and clear of every other block
+     - never
+   * - a router violation
+     - the markers in ``STAGE_drc.rpt`` of the routed stages, and the count in the error of a
+       routed stage that stopped
+     - ``LEVEL.flow.drc``
+   * - negative setup or hold slack
+     - ``STAGE_timing.rpt`` of the last stage reached, worst over its corners
+     - ``LEVEL.flow.setup``, ``LEVEL.flow.hold``
+
+The keys carry no colon, so the sign-off command takes them as the project's own rows, as it
+refused ``raja_das:flow:slack`` and ``cor:flow_slack`` and took ``pkr.flow.setup``. A row's
+reason begins with its figure, which the gate takes as the worst it lets pass: a stage name, a
+count of violations or a slack in ps. A figure worse than the row's fails, and so does a row
+under which nothing fails, which must then be removed. Until a level first routes, its
+``stage`` row says how far it goes.
+
+The check and supply reports come from ``report_stage_checks``, which the stages do not call
+yet. We wrote them into copies of ``build/cor`` and ``build/pkr`` from a session that only read
+the databases. COR then passed the gate (setup +12.7 ps, hold +10.3 ps, no violation), and PKR
+passed with its setup slack of -55.7 ps at the slow corner, which ``pkr.flow.setup`` lists down
+to -60 ps. On the folders themselves the gate fails on the missing reports alone, and on the top
+also because the top's flow has not yet been run from make.
+
+Bad inputs
+^^^^^^^^^^
+
+Each case is a copy of those COR reports, logs and final DEF with one file changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Changed
+     - Result
+   * - 8_final timing with slow setup at -12.3 ps
+     - FAIL setup slack -12.3 ps at 8_final, slow corner, and signoff/pending lists no row for it
+   * - one short in 7_eco's DRC report
+     - FAIL 1 router violations, and signoff/pending lists no row for it
+   * - 8_final check_setup report of a session without two output delays
+     - FAIL unconstrained endpoints at 8_final ... out_end out_valid
+   * - 6_route checks with VDD failed and three wiring faults
+     - FAIL supply VDD at 6_route, and FAIL 3 wiring faults (opens) at 6_route
+   * - a "port 'no_such_port' not found" warning in the 3_place log
+     - FAIL constraint matches nothing
+   * - 6_route timing report removed
+     - FAIL missing report
+   * - 7_eco and 8_final databases removed, 7_eco log ending in the ECO's error with 7
+       violations
+     - FAIL the flow stops after 6_route, short of 8_final, and FAIL 7 router violations; with
+       rows for both, PASS
+   * - bank 1 moved onto bank 0, bank 7 PLACED and moved past the east edge
+     - FAIL overlap of banks 0 and 1, bank 7 not FIXED and not inside the die
+   * - the wires of net ``_000002_`` removed from 8_final.def
+     - FAIL 1 nets have no wires in 8_final.def
+   * - a pending row of -50 ps for PKR's setup
+     - FAIL setup slack -55.7 ps ... worse than the -50 ps listed
+   * - rows for COR's setup, which is met, a DRC row without a figure, and an unknown item
+     - FAIL on each of the three rows
+
+Not run here
+------------
+
+- No flow ran for CI, so the flow steps, ``synth``, ``views`` and the gate on a fresh layout are
+  untried. Of the top's layout steps only the floorplan check and the gate ran, on the folder of
+  its engineer's trials. The time of the top's detailed route is unknown.
+- ``equiv`` ran on PKR's 8_final alone. COR's folder had no synthesis stages at the time, which
+  the job needs.
+- The floorplan check fails on the top's ``clk`` pin, which the floorplan now puts on the south
+  edge while the check's targets still expect it on the west edge.
+- ``.ci/run`` ran up to its tests with an empty HOME and a bare environment (PATH, FLOW_HOME,
+  PDK_ROOT and CI), and a sign-off run and the model tests ran in that environment. It was not
+  run as a whole.
