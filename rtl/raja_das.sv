@@ -106,16 +106,19 @@ module raja_das
   } cor_output_t;
 
   // RESET SYNCHRONIZERS AND TREES
-  // Every link has a reset branch of its own, because the links span the die.
+  // Every link has a reset branch of its own, because the links span the die,
+  // and so has each COR's group of outgoing pipelines (edges, answers and
+  // outputs to the packer). Pipelines and relays carry their reset along with
+  // their valid bits, starting from the branch at their source.
   logic                      core_rst_sync_n;
   logic                      cfg_rst_sync_n;
-  logic [CORS+MODULES+1:0]   core_rst_n;
+  logic [2*CORS+MODULES+1:0] core_rst_n;
   logic [0:0]                front_rst_n;
   logic [CORS-1:0]           cor_rst_n;
   logic                      pkr_rst_n;
   logic [MODULES-1:0]        ingress_rst_n;
   logic                      control_rst_n;
-  logic                      pipe_rst_n;
+  logic [CORS-1:0]           outgoing_rst_n;
 
   reset_sync u_reset_sync_core (
     .clk         (clk),
@@ -124,7 +127,7 @@ module raja_das
   );
 
   reset_tree #(
-    .BRANCHES      (CORS + MODULES + 2),
+    .BRANCHES      (2 * CORS + MODULES + 2),
     .BRANCH_STAGES (2)
   ) u_reset_tree_core (
     .clk       (clk),
@@ -136,7 +139,7 @@ module raja_das
   assign pkr_rst_n = core_rst_n[CORS];
   assign ingress_rst_n = core_rst_n[CORS+1 +: MODULES];
   assign control_rst_n = core_rst_n[CORS+MODULES+1];
-  assign pipe_rst_n = core_rst_n[CORS+MODULES+1];
+  assign outgoing_rst_n = core_rst_n[CORS+MODULES+2 +: CORS];
 
   reset_sync u_reset_sync_cfg (
     .clk         (cfg_clk),
@@ -202,6 +205,7 @@ module raja_das
   logic [3:0]         release_slot;
   logic               release_seen;
   logic [3:0]         release_seen_slot;
+  logic               release_rst_n;
 
   logic               admit_valid;
   logic               admit_half;
@@ -227,8 +231,13 @@ module raja_das
   logic               reading_done;
   logic [1:0]         strobes_queued;
 
+  // slot release relay, reset from the packer's side
   always_ff @(posedge clk) begin
-    if (!control_rst_n) begin
+    release_rst_n <= pkr_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!release_rst_n) begin
       release_seen <= 1'b0;
     end else begin
       release_seen <= release_valid;
@@ -280,6 +289,8 @@ module raja_das
   // sequencer through a register of its own here and a second one inside the
   // unit. Its events come back through two registers, so that no signal
   // crosses the distance between the control region and a link in one cycle.
+  // The relay takes a copy of the control reset, the event registers copies
+  // of the link's reset, each standing with the registers it clears.
   logic [L*SAMPLE_BITS-1:0] lane_sample [MODULES];
   logic [L-1:0]             lane_bad [MODULES];
   logic [MODULES-1:0]       status_valid;
@@ -298,9 +309,14 @@ module raja_das
     logic [1:0] relay_close_reading;
     logic       relay_admit;
     logic [1:0] relay_admit_lanes;
+    logic       relay_rst_n;
 
     always_ff @(posedge clk) begin
-      if (!ingress_rst_n[m]) begin
+      relay_rst_n <= control_rst_n;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!relay_rst_n) begin
         relay_open_reading <= '0;
         relay_open_valid <= 1'b0;
         relay_next_valid <= 1'b0;
@@ -377,18 +393,21 @@ module raja_das
     slot_t      slot;
     cor_input_t next_input;
     logic       gated_clk;
+    logic       slot_rst_n;
+    logic       input_rst_n;
 
     valid_pipe #(
       .WIDTH  ($bits(slot_t)),
       .STAGES (3)
     ) u_slot_pipe (
       .clk       (clk),
-      .rst_n     (pipe_rst_n),
+      .rst_n     (control_rst_n),
       .scan_en   (scan_en),
       .in_valid  (admit_valid),
       .in_data   (admit_slot),
       .out_valid (slot_valid),
-      .out_data  (slot)
+      .out_data  (slot),
+      .out_rst_n (slot_rst_n)
     );
 
     always_comb begin
@@ -411,7 +430,11 @@ module raja_das
     end
 
     always_ff @(posedge clk) begin
-      if (!pipe_rst_n) begin
+      input_rst_n <= slot_rst_n;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!input_rst_n) begin
         cor_in_valid[k] <= 1'b0;
       end else begin
         cor_in_valid[k] <= slot_valid;
@@ -453,12 +476,13 @@ module raja_das
       .STAGES (2)
     ) u_east_going (
       .clk       (clk),
-      .rst_n     (pipe_rst_n),
+      .rst_n     (outgoing_rst_n[k]),
       .scan_en   (scan_en),
       .in_valid  (edge_e_valid[k]),
       .in_data   (edge_e_data[k]),
       .out_valid (nbr_w_valid[k+1]),
-      .out_data  (nbr_w_data[k+1])
+      .out_data  (nbr_w_data[k+1]),
+      .out_rst_n ()
     );
 
     valid_pipe #(
@@ -466,16 +490,19 @@ module raja_das
       .STAGES (2)
     ) u_west_going (
       .clk       (clk),
-      .rst_n     (pipe_rst_n),
+      .rst_n     (outgoing_rst_n[k+1]),
       .scan_en   (scan_en),
       .in_valid  (edge_w_valid[k+1]),
       .in_data   (edge_w_data[k+1]),
       .out_valid (nbr_e_valid[k]),
-      .out_data  (nbr_e_data[k])
+      .out_data  (nbr_e_data[k]),
+      .out_rst_n ()
     );
   end
 
   // EVENT REPORTS
+  // Two registers per link on the way back to the control region, each
+  // cleared by a copy of the link's reset that stands beside it
   logic [MODULES-1:0] push_relay;
   logic [MODULES-1:0] status_valid_relay;
   logic [MODULES-1:0] status_error_relay;
@@ -486,34 +513,49 @@ module raja_das
   logic [MODULES-1:0] status_report_error;
   logic [MODULES-1:0] error_report;
   logic [MODULES-1:0] timeout_report;
+  logic [MODULES-1:0] event_relay_rst_n;
+  logic [MODULES-1:0] event_report_rst_n;
 
   always_ff @(posedge clk) begin
-    if (!control_rst_n) begin
-      push_relay <= '0;
-      status_valid_relay <= '0;
-      status_error_relay <= '0;
-      error_relay <= '0;
-      timeout_relay <= '0;
-      owing_relay <= '0;
-      push_report <= '0;
-      status_report_valid <= '0;
-      status_report_error <= '0;
-      error_report <= '0;
-      timeout_report <= '0;
-      owing_report <= '0;
-    end else begin
-      push_relay <= push_event;
-      status_valid_relay <= status_valid;
-      status_error_relay <= status_error;
-      error_relay <= error_event;
-      timeout_relay <= timeout_event;
-      owing_relay <= owing;
-      push_report <= push_relay;
-      status_report_valid <= status_valid_relay;
-      status_report_error <= status_error_relay;
-      error_report <= error_relay;
-      timeout_report <= timeout_relay;
-      owing_report <= owing_relay;
+    event_relay_rst_n <= ingress_rst_n;
+    event_report_rst_n <= event_relay_rst_n;
+  end
+
+  for (genvar m = 0; m < MODULES; m++) begin : g_event
+    always_ff @(posedge clk) begin
+      if (!event_relay_rst_n[m]) begin
+        push_relay[m] <= 1'b0;
+        status_valid_relay[m] <= 1'b0;
+        status_error_relay[m] <= 1'b0;
+        error_relay[m] <= 1'b0;
+        timeout_relay[m] <= 1'b0;
+        owing_relay[m] <= 1'b0;
+      end else begin
+        push_relay[m] <= push_event[m];
+        status_valid_relay[m] <= status_valid[m];
+        status_error_relay[m] <= status_error[m];
+        error_relay[m] <= error_event[m];
+        timeout_relay[m] <= timeout_event[m];
+        owing_relay[m] <= owing[m];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!event_report_rst_n[m]) begin
+        push_report[m] <= 1'b0;
+        status_report_valid[m] <= 1'b0;
+        status_report_error[m] <= 1'b0;
+        error_report[m] <= 1'b0;
+        timeout_report[m] <= 1'b0;
+        owing_report[m] <= 1'b0;
+      end else begin
+        push_report[m] <= push_relay[m];
+        status_report_valid[m] <= status_valid_relay[m];
+        status_report_error[m] <= status_error_relay[m];
+        error_report[m] <= error_relay[m];
+        timeout_report[m] <= timeout_relay[m];
+        owing_report[m] <= owing_relay[m];
+      end
     end
   end
 
@@ -598,12 +640,13 @@ module raja_das
       .STAGES (k >= 2 ? 2 : 1)
     ) u_request_pipe (
       .clk       (clk),
-      .rst_n     (pipe_rst_n),
+      .rst_n     (control_rst_n),
       .scan_en   (scan_en),
       .in_valid  (reg_valid[k]),
       .in_data   (reg_request),
       .out_valid (cor_reg_valid[k]),
-      .out_data  (cor_request[k])
+      .out_data  (cor_request[k]),
+      .out_rst_n ()
     );
 
     valid_pipe #(
@@ -611,12 +654,13 @@ module raja_das
       .STAGES (k >= 2 ? 2 : 1)
     ) u_answer_pipe (
       .clk       (clk),
-      .rst_n     (pipe_rst_n),
+      .rst_n     (outgoing_rst_n[k]),
       .scan_en   (scan_en),
       .in_valid  (cor_reg_done[k]),
       .in_data   (cor_reg_rdata[k]),
       .out_valid (reg_done[k]),
-      .out_data  (reg_rdata[k])
+      .out_data  (reg_rdata[k]),
+      .out_rst_n ()
     );
   end
 
@@ -834,12 +878,13 @@ module raja_das
       .STAGES (k == 0 ? 0 : 1)
     ) u_pipe (
       .clk       (clk),
-      .rst_n     (pipe_rst_n),
+      .rst_n     (outgoing_rst_n[k]),
       .scan_en   (scan_en),
       .in_valid  (cor_out_valid[k]),
       .in_data   (cor_out[k]),
       .out_valid (packer_valid[k]),
-      .out_data  (packer_word[k])
+      .out_data  (packer_word[k]),
+      .out_rst_n ()
     );
   end
 

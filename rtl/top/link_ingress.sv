@@ -80,53 +80,72 @@ module link_ingress
   end
 
   // INPUT BUFFER
-  // Two beats in a ring, written from the pins and read at the read index,
-  // so that taking a beat only moves the index.
-  logic [48:0] held_beat [2];
-  logic        write_index;
-  logic        read_index;
-  logic [1:0]  held_count;
+  // Four beats in a ring. The pins move only the write index and the framer
+  // only the read index, and each index carries a wrap bit.
+  // tready is registered from the fill the buffer will have after this cycle
+  // if the framer takes nothing, so it never waits for the framer's decision
+  // and its register can sit on the early clock branch with the write side.
+  // Four entries keep a link that sends a beat every cycle at full rate,
+  // although tready ignores the take of the same cycle.
+  localparam int HELD = 4;
+
+  logic [48:0] held_beat [HELD];
+  logic [2:0]  write_index;
+  logic [1:0]  write_ahead;           // low bits of the write index plus one
+  logic [2:0]  read_index;
+  logic [HELD-1:0] read_select;       // read index, one-hot
+  logic        held_full;
+  logic        held_three;
   logic [48:0] head;
   logic        accept;
   logic        take;
-  logic [1:0]  held_count_next;
 
   assign accept = lnk_tvalid && lnk_tready;
-  assign head = held_beat[read_index];
 
+  // The head is picked by a one-hot copy of the read index, which spares the
+  // framer's path a decode of the index.
   always_comb begin
-    held_count_next = held_count;
-    if (accept && !take) begin
-      held_count_next = held_count + 2'd1;
-    end else if (take && !accept) begin
-      held_count_next = held_count - 2'd1;
+    head = '0;
+    for (int e = 0; e < HELD; e++) begin
+      head = head | (held_beat[e] & {49{read_select[e]}});
+    end
+  end
+
+  // The buffer never holds more than four beats, so the low index bits give
+  // the fill modulo four and the wrap bits tell four from none.
+  assign held_full = write_index[1:0] == read_index[1:0] && write_index[2] != read_index[2];
+  assign held_three = write_ahead == read_index[1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      write_ahead <= 2'd1;
+      lnk_tready <= 1'b0;
+    end else begin
+      if (accept) begin
+        write_index <= write_index + 3'd1;
+        write_ahead <= write_ahead + 2'd1;
+      end
+      lnk_tready <= !held_full && !(held_three && accept);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_count <= '0;
-      write_index <= 1'b0;
-      read_index <= 1'b0;
-      lnk_tready <= 1'b0;
-    end else begin
-      held_count <= held_count_next;
-      if (accept) begin
-        write_index <= !write_index;
-      end
-      if (take) begin
-        read_index <= !read_index;
-      end
-      lnk_tready <= (held_count_next <= 2'd1);
+      read_index <= '0;
+      read_select <= HELD'(1);
+    end else if (take) begin
+      read_index <= read_index + 3'd1;
+      read_select <= {read_select[HELD-2:0], read_select[HELD-1]};
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_held
+  for (genvar e = 0; e < HELD; e++) begin : g_held
     logic gated_clk;
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (accept && write_index == e[0]),
+      .enable    (accept && write_index[1:0] == e[1:0]),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -142,7 +161,7 @@ module link_ingress
   logic       head_layer;
   logic [1:0] head_tag;
 
-  assign head_valid = (held_count != 2'd0);
+  assign head_valid = (write_index != read_index);
   assign head_last = head[48];
   assign head_row = head[44:40];
   assign head_layer = head[45];

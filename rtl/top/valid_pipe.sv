@@ -9,20 +9,30 @@ module valid_pipe #(
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic             out_rst_n
 );
 
   logic             stage_valid [STAGES+1];
   logic [WIDTH-1:0] stage_data [STAGES+1];
+  logic             stage_rst_n [STAGES+1];
 
   assign stage_valid[0] = in_valid;
   assign stage_data[0] = in_data;
+  assign stage_rst_n[0] = rst_n;
 
+  // The reset travels with the valid bit, a register per stage, so that no
+  // reset wire is longer than the hop it sits beside. Stage s therefore
+  // enters and leaves reset s cycles after rst_n.
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     logic gated_clk;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      stage_rst_n[s+1] <= stage_rst_n[s];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!stage_rst_n[s+1]) begin
         stage_valid[s+1] <= 1'b0;
       end else begin
         stage_valid[s+1] <= stage_valid[s];
@@ -43,5 +53,6 @@ module valid_pipe #(
 
   assign out_valid = stage_valid[STAGES];
   assign out_data = stage_data[STAGES];
+  assign out_rst_n = stage_rst_n[STAGES];
 
 endmodule
