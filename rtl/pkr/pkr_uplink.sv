@@ -214,103 +214,38 @@ module pkr_uplink
     end
   end
 
-  // OUTPUT BUFFER
-  logic [128:0]                 output_entries [OUTPUT_DEPTH];
-  logic [OUTPUT_POINTER_BITS-1:0] output_write_pointer;
-  logic [OUTPUT_POINTER_BITS-1:0] output_read_pointer;
-  logic [OUTPUT_POINTER_BITS:0]   output_count;
-  logic [128:0]                 output_word;
+  // OUTPUT BUFFER AND UPLINK
+  logic [128:0] output_word;
+  logic         last_accepted;
 
   assign output_word = (beat_kind == BEAT_CRC) ? {1'b1, 96'd0, ~crc_state} : {1'b0, beat_data};
 
-  for (genvar e = 0; e < OUTPUT_DEPTH; e++) begin : g_output
-    logic         entry_clk;
-    logic [128:0] stored;
-
-    clock_gate u_entry_gate (
-      .clk       (clk),
-      .enable    (beat_valid && output_write_pointer == OUTPUT_POINTER_BITS'(e)),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      stored <= output_word;
-    end
-
-    assign output_entries[e] = stored;
-  end
-
-  // UPLINK MASTER
-  // The output register and a skid register take the buffer's words. The buffer side
-  // moves only on registered state, so upl_tready reaches just these two registers and
-  // the release flag.
-  logic [1:0]   skid_count;
-  logic [128:0] skid_word;
-  logic [128:0] next_word;
-  logic         upl_accept;
-  logic         output_enable;
-  logic         skid_enable;
-  logic         upl_clk;
-  logic         skid_clk;
-
-  assign output_pop = (output_count != '0) && skid_count != 2'd2;
-  assign next_word = output_entries[output_read_pointer];
-  assign upl_accept = upl_tvalid && upl_tready;
-  assign output_enable = (skid_count == 2'd0 && output_pop)
-                         || (upl_accept && (skid_count == 2'd2 || output_pop));
-  assign skid_enable = output_pop && skid_count == 2'd1 && !upl_tready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      output_write_pointer <= '0;
-      output_read_pointer <= '0;
-      output_count <= '0;
-      skid_count <= '0;
-    end else begin
-      output_write_pointer <= output_write_pointer + OUTPUT_POINTER_BITS'(beat_valid);
-      output_read_pointer <= output_read_pointer + OUTPUT_POINTER_BITS'(output_pop);
-      output_count <= output_count + (OUTPUT_POINTER_BITS+1)'(beat_valid)
-                      - (OUTPUT_POINTER_BITS+1)'(output_pop);
-      skid_count <= skid_count + 2'(output_pop) - 2'(upl_accept);
-    end
-  end
-
-  clock_gate u_upl_gate (
-    .clk       (clk),
-    .enable    (output_enable),
-    .scan_en   (scan_en),
-    .gated_clk (upl_clk)
+  pkr_uplink_buffer #(
+    .DEPTH     (OUTPUT_DEPTH),
+    .DATA_BITS (128)
+  ) u_buffer (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .write_valid   (beat_valid),
+    .write_word    (output_word),
+    .pop           (output_pop),
+    .last_accepted (last_accepted),
+    .upl_tdata     (upl_tdata),
+    .upl_tvalid    (upl_tvalid),
+    .upl_tlast     (upl_tlast),
+    .upl_tready    (upl_tready)
   );
 
-  clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (skid_enable),
-    .scan_en   (scan_en),
-    .gated_clk (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_word <= next_word;
-  end
-
-  always_ff @(posedge upl_clk) begin
-    upl_tdata <= (skid_count == 2'd2) ? skid_word[127:0] : next_word[127:0];
-  end
-
-  // The flags of the output register are control and take the reset.
+  // RELEASE
+  // The acceptance of a CRC beat arrives here through a register of the early branch,
+  // so the row slot is released two cycles after the beat left.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      upl_tvalid <= 1'b0;
-      upl_tlast <= 1'b0;
       release_valid <= 1'b0;
       output_slot <= '0;
     end else begin
-      if (output_enable) begin
-        upl_tlast <= (skid_count == 2'd2) ? skid_word[128] : next_word[128];
-      end
-      upl_tvalid <= (skid_count - 2'(upl_accept)) != 2'd0 || output_pop;
-      release_valid <= upl_accept && upl_tlast;
+      release_valid <= last_accepted;
       if (release_valid) begin
         output_slot <= output_slot + 1'b1;
       end
@@ -321,27 +256,32 @@ module pkr_uplink
   assign accept_last = release_valid;
 
   // CHECKS
-  // Checks start at the first reset, because every register is random
-  // before it.
-  logic checks_armed;
+  // Checks start once the reset has been low for sixteen cycles, an unknown
+  // reset counting as high. Every register is random before the first reset,
+  // the reset tree's included, and a random tree holds the reset low for a
+  // few cycles only.
+  logic [4:0] reset_cycles;
+  logic       checks_armed;
 
   initial begin
+    reset_cycles = '0;
     checks_armed = 1'b0;
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      if (!reset_cycles[4]) begin
+        reset_cycles <= reset_cycles + 5'd1;
+      end
+    end else begin
+      reset_cycles <= '0;
+    end
+    if (reset_cycles[4]) begin
       checks_armed <= 1'b1;
     end
   end
 
   header_in_order : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     header_claim |-> (header_slot == issue_slot));
-
-  output_room : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    beat_valid |-> (32'(output_count) < OUTPUT_DEPTH || output_pop));
-
-  skid_room : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    skid_count != 2'd3);
 
 endmodule

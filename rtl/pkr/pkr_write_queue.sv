@@ -310,9 +310,10 @@ module pkr_write_queue
   assign odd_data = granted_first_odd ? granted_first_data : granted_second_data;
 
   // CHECKS
-  // Checks start once the reset has been low for sixteen cycles. Every
-  // register is random before the first reset, the reset tree's included,
-  // and a random tree can hold the reset low for a few cycles only.
+  // Checks start once the reset has been low for sixteen cycles, an unknown
+  // reset counting as high. Every register is random before the first reset,
+  // the reset tree's included, and a random tree holds the reset low for a
+  // few cycles only.
   logic [4:0] reset_cycles;
   logic       checks_armed;
 
@@ -322,10 +323,12 @@ module pkr_write_queue
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      if (!reset_cycles[4]) begin
+        reset_cycles <= reset_cycles + 5'd1;
+      end
+    end else begin
       reset_cycles <= '0;
-    end else if (!reset_cycles[4]) begin
-      reset_cycles <= reset_cycles + 5'd1;
     end
     if (reset_cycles[4]) begin
       checks_armed <= 1'b1;
