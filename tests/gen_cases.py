@@ -313,7 +313,7 @@ def badpackets(lanes):
     coefficients(case, rng)
     start(case)
     case.strobe(0, rng.getrandbits(24))
-    case.strobe(1, rng.getrandbits(24))
+    second_angle = rng.getrandbits(24)
 
     # short, long and corrupt packets, link stays in step
     first = reading_packets(image(rng), 0)
@@ -333,9 +333,13 @@ def badpackets(lanes):
     second[2][50] = wrong[2][50]
     second[6][10] = lengthened(second[6][10], 8, rng)
 
-    for reading in (first, second):
-        for link, packets in enumerate(reading):
-            case.send(link, packets)
+    # Link 0 sends the first reading at half rate and the second strobe waits for its last beat, so
+    # links 1 to 7 offer the second reading's packets while that reading is neither open nor queued.
+    for link, packets in enumerate(first):
+        case.send(link, packets, gap=1 if link == 0 else 0)
+    case.strobe(len(case.links[0]), second_angle)
+    for link, packets in enumerate(second):
+        case.send(link, packets)
     common_checks(case)
     clear_and_read(case, LINK_ERRORS + 2)
     return case
