@@ -90,6 +90,15 @@ typical-only views are estimates.
      - n/a
      - 0
      - 8,798 (cells)
+   * - 010_cor_signoff
+     - cor
+     - sign-off, PASS
+     - +8.6 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - n/a
+     - 0
+     - 8,674 (cells)
    * - 040_top_control_region
      - raja_das
      - placement
@@ -135,3 +144,30 @@ typical-only views are estimates.
      - n/a
      - n/a
      - n/a
+   * - 020_pkr_uplink_master
+     - pkr
+     - synthesis
+     - -13 (est.)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,372 (cells)
+   * - 020_pkr_uplink_master
+     - pkr
+     - clock tree
+     - -79.7
+     - -9,210
+     - +8.3
+     - n/a
+     - n/a
+     - 5,164 (cells)
+   * - 021_pkr_route
+     - pkr
+     - final, sign-off timing
+     - -55.8 (sign-off)
+     - -5,498
+     - +9.1 (sign-off)
+     - 0 (cut capacity)
+     - 0
+     - 5,304 (cells)

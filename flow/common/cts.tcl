@@ -14,9 +14,7 @@ if {[llength [info procs after_clock_tree]] > 0} {
 
 # Port budgets follow the tree, so the constraints are read again once it stands
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+time_with_wires estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin 5

@@ -34,11 +34,27 @@ switch $::env(IMAGE_MODE) {
     gui::set_display_controls "Heat Maps/Placement Density" visible true
   }
   congestion {
-    # The heat map needs the global router's own data, so route again here
-    set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER)
-    set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) 0.25
-    global_route -allow_congestion
+    # The heat map needs the global router's own data, so the viewer routes
+    # again here with the level's own capacity cuts
+    set top_routing_layer $::env(TOP_ROUTING_LAYER)
+    source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
+    set_routing_layers -signal M2-$top_routing_layer
+    if {![info exists global_route_adjustments]} {
+      set global_route_adjustments [list M2-$top_routing_layer 0.25]
+    }
+    foreach {layers adjustment} $global_route_adjustments {
+      set_global_routing_layer_adjustment $layers $adjustment
+    }
+    global_route -allow_congestion -congestion_iterations 10
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  }
+  routing {
+    # Supply straps would cover the signal wires, so only those show
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Shape Types/*" visible true
   }
 }
 

@@ -9,9 +9,16 @@ set_opt_config -default_max_fanout 24
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and its logic
+buffer_ports
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design
+if {[llength [info procs after_placement]] > 0} {
+  after_placement
+}
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -29,5 +36,6 @@ report_tns -digits 0
 report_checks -path_delay max -group_path_count 10 -format end > $results/3_place_ends.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $results/3_place_path.rpt
 report_design_area
+report_stage_checks 3_place 0
 
 save_stage 3_place

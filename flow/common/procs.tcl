@@ -236,3 +236,76 @@ proc early_branch {clock_port ports group_size} {
   $driver setPlacementStatus PLACED
   puts "EARLY BRANCH $moved registers behind [llength $gates] clock gates and $leaves buffers from $clock_port"
 }
+
+# Worst and total slack of setup and hold at every corner, to a file of the stage
+proc report_stage_timing {name} {
+  set timing [open $::results/${name}_timing.rpt w]
+  foreach corner $::corners {
+    puts $timing [format "%s setup worst %.1f ps total %.0f ps, hold worst %.1f ps total %.0f ps" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  close $timing
+  puts "TIMING $name"
+  puts [exec cat $::results/${name}_timing.rpt]
+}
+
+# Tracks over capacity in a congestion report of the global router
+proc global_route_overflow {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set overflow 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {congestion:(\d+)} $line -> tracks]} {
+      incr overflow $tracks
+    }
+  }
+  close $stream
+  return $overflow
+}
+
+# Distance in database units from a placed pin to the nearest track of a
+# vertical routing layer, 0 where a track runs through the pin
+proc pin_track_clearance {inst_name pin_name layer} {
+  set block [ord::get_db_block]
+  set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  lassign [$grid getGridPatternX 0] origin count step
+  set low [expr {[$box xMin] - $origin}]
+  set high [expr {[$box xMax] - $origin}]
+  set track [expr {int(ceil(double($low) / $step)) * $step}]
+  if {$track <= $high} {
+    return 0
+  }
+  return [expr {min($low - ($track - $step), $track - $high)}]
+}
+
+# Port budgets count from the register at the clock's mean arrival, which is
+# picked as the constraints are read. They are read again once the wires are
+# priced, and the wires priced again for the loads that they set.
+proc time_with_wires {args} {
+  uplevel #0 $args
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  uplevel #0 $args
+}
+
+# Gaps in the constraints, breaks in the supply nets and, once routed, opens
+# in the wires, in reports of the stage that CI's gate reads
+proc report_stage_checks {stage routed} {
+  check_setup -verbose -unconstrained_endpoints > $::results/${stage}_check_setup.rpt
+  set checks [open $::results/${stage}_checks.rpt w]
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -error_file $::results/${stage}_supply_$net.rpt} message]} {
+      puts $checks "supply $net fail $message"
+    } else {
+      puts $checks "supply $net pass"
+    }
+  }
+  if {$routed} {
+    puts $checks "wiring [check_wiring]"
+  }
+  close $checks
+}

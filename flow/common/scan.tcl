@@ -7,7 +7,8 @@ set db [ord::get_db]
 # SCAN FLOPS
 # Every edge-triggered flop becomes its scan twin of the same drive and
 # threshold; a flop with no twin stops the stage. The database swaps masters
-# only between equal pin lists, so each flop is made anew under its own name.
+# only between equal pin lists, so each flop is made anew under its own name
+# and in its own placement group.
 proc replace_master {inst master} {
   set name [$inst getName]
   set connections {}
@@ -16,8 +17,12 @@ proc replace_master {inst master} {
       lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set replacement [odb::dbInst_create [ord::get_db_block] $master $name]
+  if {$group ne "NULL"} {
+    $group addInst $replacement
+  }
   foreach {pin net} $connections {
     [$replacement findITerm $pin] connect $net
   }

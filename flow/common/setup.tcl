@@ -55,6 +55,13 @@ suppress_message STA 1212
 # Thin cells crowd the pins of M1, and flops without a scan twin must not come back
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQN* DFFLQN* DFFHQx4* DFFLQx4* DHL* DLL*}
 
+# ROUTING AND FILL
+# A block's own setup may change these
+set route_time_limit 3600
+set eco_setup_margin 10
+set eco_hold_margin 5
+set filler_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
 source $flow_dir/$level/setup.tcl
 
 # STAGE DATABASES

@@ -40,16 +40,46 @@ foreach {left right} $banks {
 }
 
 # LINE BUFFERS
-# Centred under the bank row, pins facing each other across the window logic
+# Centred under the bank row, pins facing each other across the window logic.
+# The read crossbar runs along the foot of the bank row from the second bank
+# channel to the third, over the line buffers, so they stand 32 rows below the
+# row; at 2.16 um that lane held M6 alone and overflowed at both channel mouths.
 lassign [instances_of fakeregfile_128x64] line_west line_east
 set line_master [[[ord::get_db_block] findInst $line_west] getMaster]
 set line_width [microns [$line_master getWidth]]
 set line_height [microns [$line_master getHeight]]
 set window_channel 21.6
-set line_bottom [snap_down [expr {$row_bottom - 2.16 - $line_height}] 0.27]
+set crossbar_lane 8.64
+set line_bottom [snap_down [expr {$row_bottom - $crossbar_lane - $line_height}] 0.27]
 set line_left [snap_down [expr {$die_width / 2 - $window_channel / 2 - $line_width}] 0.054]
+set line_right [expr {$line_left + $line_width + $window_channel}]
 place_macro -macro_name $line_west -location [list $line_left $line_bottom] -orientation MY
-place_macro -macro_name $line_east -location [list [expr {$line_left + $line_width + $window_channel}] $line_bottom] -orientation R0
+place_macro -macro_name $line_east -location [list $line_right $line_bottom] -orientation R0
+
+# The buffers' M4 pins stand 144 nm apart, half the banks' spacing. With an
+# M5 track through that column the router drops every pin's via onto the one
+# track and can't close, so each buffer steps out by whole sites until its
+# pins lie between two M5 tracks.
+while {[pin_track_clearance $line_west {rdata_out[0]} M5] < 6} {
+  set line_left [expr {$line_left - 0.054}]
+  [[ord::get_db_block] findInst $line_west] setPlacementStatus PLACED
+  place_macro -macro_name $line_west -location [list $line_left $line_bottom] -orientation MY
+}
+while {[pin_track_clearance $line_east {rdata_out[0]} M5] < 6} {
+  set line_right [expr {$line_right + 0.054}]
+  [[ord::get_db_block] findInst $line_east] setPlacementStatus PLACED
+  place_macro -macro_name $line_east -location [list $line_right $line_bottom] -orientation R0
+}
+
+# The lanes over the line buffers are kept free of cells in global placement
+# alone; a hard or partial blockage would cover the taps of their rows
+set scale [[ord::get_db_block] getDbUnitsPerMicron]
+foreach left [list $line_left $line_right] {
+  set lane [odb::dbBlockage_create [ord::get_db_block] \
+    [expr {round($left * $scale)}] [expr {round(($line_bottom + $line_height) * $scale)}] \
+    [expr {round(($left + $line_width) * $scale)}] [expr {round($row_bottom * $scale)}]]
+  $lane setSoft
+}
 
 set core_width [expr {$die_width - 2 * $core_margin}]
 puts [format "FLOORPLAN cor die %.3f x %.3f um, core %.3f x %.3f um, cells %.0f um2, macros %.0f um2, utilization %.1f %%" \

@@ -1,0 +1,56 @@
+source $::env(FLOW_DIR)/common/setup.tcl
+source $flow_dir/common/procs.tcl
+load_stage 7_eco
+
+# FILL
+# Every gap in the rows takes a decap or filler cell, and the router then
+# checks the wires against them
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $results/8_final_drc.rpt
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "fill leaves $violations violations, see $results/8_final_drc.rpt"
+}
+
+save_stage 8_final
+file copy -force $results/8_final.def $results/final.def
+
+# GDS
+# Cells stay instances of the kit's layouts. The macros have LEF views alone,
+# so their cells may stay empty.
+write_gds -tech $platform/KLayout/asap7.lyt -cells [lsort [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds]] \
+  -allow_empty {^fake.*} $results/final.gds
+
+# NETLIST
+# Fill and taps have no logic and stay out
+set physical_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set name [$master getName]
+    foreach pattern [concat $filler_cells TAPCELL_ASAP7_75t_*] {
+      if {[string match $pattern $name]} {
+        lappend physical_masters $name
+      }
+    }
+  }
+}
+write_verilog -remove_cells $physical_masters $results/final.v
+
+# PARASITICS
+# The kit has one set of extraction rules, so every corner's file holds the same values
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics
+foreach corner {slow typical fast} {
+  write_spef $results/final_$corner.spef
+}
+
+# REPORTS
+time_with_wires read_spef $results/final_slow.spef
+report_stage_timing 8_final
+report_checks -path_delay max -group_path_count 10 -format end > $results/8_final_ends.rpt
+report_checks -path_delay min -group_path_count 10 -format end >> $results/8_final_ends.rpt
+report_clock_skew -digits 1
+report_design_area
+report_stage_checks 8_final 1

@@ -1,0 +1,30 @@
+source $::env(FLOW_DIR)/common/setup.tcl
+source $flow_dir/common/procs.tcl
+load_stage 5_grt
+
+# DETAILED ROUTE
+# A route that has not closed within the time limit stops with its markers,
+# and the stage fails on them rather than waiting for an end that won't come
+detailed_route -top_routing_layer $top_routing_layer -droute_time_limit $route_time_limit \
+  -output_drc $results/6_route_drc.rpt -verbose 1
+set violations [finish_route]
+check_antennas -report_file $results/6_route_antennas.rpt
+check_wiring
+
+if {$violations > 0} {
+  write_db $results/6_route_failed.odb
+  error "detailed route leaves $violations violations, see $results/6_route_drc.rpt"
+}
+
+# The database is written before extraction, which drops the router's patches
+save_stage 6_route
+
+# REPORTS
+set_extraction_rules_file $platform/rcx_patterns.rules
+time_with_wires extract_parasitics -for_timing
+report_stage_timing 6_route
+report_checks -path_delay max -group_path_count 10 -format end > $results/6_route_ends.rpt
+report_checks -path_delay min -group_path_count 10 -format end >> $results/6_route_ends.rpt
+report_clock_skew -digits 1
+report_design_area
+report_stage_checks 6_route 1

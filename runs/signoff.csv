@@ -1,0 +1,15 @@
+name,figure,value
+cor,bench_reading_cycles,4225
+cor,bench_slowlinks_reading_cycles,4224
+cor,cell_area_um2,8673.74
+cor,core_area_um2,30560.8
+cor,die_area_um2,32119.2
+cor,excepted_endpoints,0
+cor,exceptions,2
+cor,hold_slack_ns,0.009873
+cor,period_ns,0.709
+cor,power_mw,79.579
+cor,setup_slack_ns,0.008562
+cor,synth_cells,43930
+cor,timed_endpoints,43334
+cor,wire_length_um,414597
