@@ -95,16 +95,27 @@ module pkr_uplink_master #(
   end
 
   // CHECKS
-  // Checks start at the first reset, because every register is random
-  // before it.
-  logic checks_armed;
+  // Checks start once the reset has been low for sixteen cycles, an unknown
+  // reset counting as high. Every register is random before the first reset,
+  // the reset tree's included, and a random tree holds the reset low for a
+  // few cycles only.
+  logic [4:0] reset_cycles;
+  logic       checks_armed;
 
   initial begin
+    reset_cycles = '0;
     checks_armed = 1'b0;
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      if (!reset_cycles[4]) begin
+        reset_cycles <= reset_cycles + 5'd1;
+      end
+    end else begin
+      reset_cycles <= '0;
+    end
+    if (reset_cycles[4]) begin
       checks_armed <= 1'b1;
     end
   end

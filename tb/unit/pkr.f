@@ -7,6 +7,8 @@ rtl/pkr/pkr_write_queue.sv
 rtl/pkr/pkr_bank_arbiter.sv
 rtl/pkr/pkr_row_store.sv
 rtl/pkr/pkr_header_store.sv
+rtl/pkr/pkr_uplink_master.sv
+rtl/pkr/pkr_uplink_buffer.sv
 rtl/pkr/pkr_uplink.sv
 rtl/pkr/pkr.sv
 tb/unit/pkr_tb.sv
