@@ -24,11 +24,19 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # PARTITION PORTS
-# Every port leaves 40% of the period to the partition and 60% to the top's wire and
-# pipeline register, until the top floorplan gives measured budgets.
+# Every port but the uplink leaves 40% of the period to the partition and 60% to the top's
+# wire and pipeline register, until the top floorplan gives measured budgets.
 set outside [at_mean_arrival clk]
 set port_budget [expr {0.6 * 709}]
 set_input_delay {*}$outside -max $port_budget [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# UPLINK
+# The uplink pins lie a few um from the top's own, so PKR takes the top's 250 ps and the
+# top's port buffer and wire. In the top's placed layout these are 41 ps in and 44 to 45 ps
+# out at SS, so 45 ps is added both ways. The lines replace the maximum delays above.
+set uplink_budget [expr {250 + 45}]
+set_input_delay {*}$outside -max $uplink_budget [get_ports upl_tready]
+set_output_delay {*}$outside -max $uplink_budget [get_ports {upl_tdata* upl_tvalid upl_tlast}]

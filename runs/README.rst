@@ -171,3 +171,12 @@ typical-only views are estimates.
      - 0 (cut capacity)
      - 0
      - 5,304 (cells)
+   * - 022_pkr_balanced_uplink
+     - pkr
+     - final, sign-off timing
+     - +29.9 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 0 (cut capacity)
+     - 0
+     - 5,163 (cells)

@@ -16,13 +16,22 @@ name = "shift"
 sdc = ["constraints/pkr_shift.sdc"]
 
 # PORT BUDGETS
-# Each partition port leaves 40% of the period inside and 60% to the top's wire and pipeline
-# register, until the top's floorplan gives measured budgets.
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# The uplink pins lie a few um from the top's own, so the uplink takes the top's 250 ps and
+# the top's port buffer and wire, 41 ps in and 44 to 45 ps out at SS in the top's placed
+# layout, rounded to 45 ps both ways.
+[[timing.port]]
+name = ["upl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.295]
+output_ns = [0.0, 0.295]
+
+# Each partition port but the uplink leaves 40% of the period inside and 60% to the top's wire
+# and pipeline register, until the top's floorplan gives measured budgets.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

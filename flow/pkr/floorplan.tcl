@@ -1,12 +1,11 @@
 # OUTLINE
-# The height fits the north band of the top with room for its channels;
-# the width follows from the starting utilization
-set utilization 0.60
+# The height fits the north band of the top with room for its channels. The
+# width is the slot the top leaves between COR0 and the notch, which the
+# netlist fills to about 60 %
+set die_width 143.208
 set core_height 113.4
 set core_margin 2.16
 lassign [netlist_area] cell_area macro_area
-set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
-set die_width [expr {[snap_up [expr {$core_width + 2 * $core_margin - 0.216}] 0.432] + 0.216}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_right [expr {$die_width - $core_margin}]
 set core_top [expr {$die_height - $core_margin}]
