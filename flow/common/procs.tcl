@@ -179,64 +179,6 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-# A short clock branch straight from the clock port to the registers that
-# drive the given ports, taken off the balanced tree once it is built. A
-# clock gate ahead of them moves to the branch with every register it feeds.
-proc early_branch {clock_port ports group_size} {
-  set block [ord::get_db_block]
-  set root [[$block findBTerm $clock_port] getNet]
-  set direct {}
-  set gates {}
-  foreach pin [get_fanin -to $ports -startpoints_only] {
-    if {![string match */CLK [get_full_name $pin]]} {
-      continue
-    }
-    set iterm [$block findITerm [get_full_name $pin]]
-    set net [$iterm getNet]
-    set gate ""
-    while {$net ne $root} {
-      set driver ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        }
-      }
-      set master [[$driver getMaster] getName]
-      if {[string match ICG* $master]} {
-        set gate $driver
-        break
-      }
-      set net [[$driver findITerm A] getNet]
-    }
-    if {$gate eq ""} {
-      lappend direct $iterm
-    } elseif {$gate ni $gates} {
-      lappend gates $gate
-    }
-  }
-
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] early_clock_root]
-  [$driver findITerm A] connect $root
-  set trunk [odb::dbNet_create $block early_clock_trunk]
-  [$driver findITerm Y] connect $trunk
-  set leaves [hang_on_leaves $trunk $direct $group_size early_clock]
-  set moved [llength $direct]
-  foreach gate $gates {
-    set gated [[$gate findITerm GCLK] getNet]
-    set sinks [clock_sinks $gated]
-    set old [[$gate findITerm CLK] getNet]
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $trunk
-    remove_dangling $old
-    incr leaves [hang_on_leaves $gated $sinks $group_size [$gate getName]_early]
-    incr moved [llength $sinks]
-  }
-  lassign [[lindex [concat $direct [lmap gate $gates {$gate findITerm CLK}]] 0] getAvgXY] found x y
-  $driver setLocation $x $y
-  $driver setPlacementStatus PLACED
-  puts "EARLY BRANCH $moved registers behind [llength $gates] clock gates and $leaves buffers from $clock_port"
-}
-
 # Worst and total slack of setup and hold at every corner, to a file of the stage
 proc report_stage_timing {name} {
   set timing [open $::results/${name}_timing.rpt w]
