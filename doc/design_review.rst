@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. A second review added six cases
 (S1 to S6). Further faults were found while writing the specification (N1 to
-N11), and later in the RTL, the bench and our own checks, the protocol models
-among them (R1 to R5).
+N11), and later in the RTL, the bench, the layout and our own checks, the
+protocol models among them (R1 to R9).
 Each row gives the failing case, the fix now in *Raja-DAS plan* or
 *Raja-DAS ports and registers* (or in the RTL), and the test or run that is
 to show it fixed. Bench runs are named by their run name, model tests are in
@@ -128,11 +128,12 @@ plan, and they get the same review as the plan did.
        ``tready`` 408 ps. A balanced tree from a west pin reaches them only
        after about 490 um of trunk and a partition tree
      - serious
-     - clock latency budgets of 300 ps (uplink) and 270 ps (``tready``) for
-       the output registers, which hang on early branches from a ``clk`` pin
-       in the middle of the south edge. PKR's uplink registers sit on the
-       first branch after its clock pin
-     - top timing run, port budgets and latency of every port register
+     - the budgets count from the mean arrival, and port registers are
+       balanced to it. The early branches first planned for the output
+       registers are not used, because registers far ahead of the mean fail
+       sign-off's port skew and turn the minimum delays into hold padding
+     - sign-off clocks check (port skew) and slack at the partitions and the
+       top
    * - S5
      - M7 straps every 30 um repeat with the COR step of 240 um in rev A and
        235 um in rev B, so COR 3 sees a 27.5 um end segment fed from one
@@ -184,31 +185,40 @@ plan, and they get the same review as the plan did.
        250 ps of hold delay on each of 433 bits, thousands of buffers in a
        20 um strip
      - serious
-     - port inputs are captured on the early branches, about 80 ps at FF
+     - the input budgets count from the mean arrival (S4), so a capture
+       register's hold requirement follows its offset from the mean and the
+       derate on the latency, not the latency itself. Before the port
+       registers were balanced, the first global route of the top still put
+       about 5,000 hold buffers on the link inputs
      - top timing run, hold at FF
    * - N5
      - From the north-west control region, admission travels about 700 um to
        COR 3's far input pins and to link 7's FIFO. Two register stages give
        hops of about 350 um, over the 300 um a cycle allows
      - serious
-     - the sequencer sits in the middle of the ingress strip, and the strobe
-       is pipelined to it
-     - top placement timing run
+     - the sequencer stays in the control region beside the strobe pins.
+       Every signal to and from an ingress unit passes two registers each
+       way, placed along its path, and a slot reaches the CORs through three
+       stages and the COR input register
+     - top placement timing run (+24.8 ps at SS, ideal clocks)
    * - N6
      - VDD and VSS straps each every 30 um but offset by 15 um leave one
        rail's end segments over a 222 um COR 21 um long and fed from one
        side, 21\ :sup:`2`/2 = 220 against 30\ :sup:`2`/8 = 113 between
        straps
      - serious
-     - straps in VDD and VSS pairs with the outer pairs within half a pitch
-       of each COR edge, and COR instances placed R0 or MX only
-     - COR IR run with sources at the pair offsets, top IR run
+     - offsets symmetric about the middle of each COR, so that a mirrored
+       COR (MY) sees them too, with VDD's outer straps within half a pitch of
+       each edge. VSS's outer straps lie 23.4 um inside, and COR's IR run
+       fed at the crossings judges them
+     - COR IR run with sources at the strap offsets (VSS 1.45%, VDD 0.81%),
+       top IR run
    * - N7
      - At the 0.16 um\ :sup:`2` per cell used for COR, PKR at 99 x 140 um
        holds 8,498 um\ :sup:`2` at 61.3%, over its 60%
      - minor
-     - PKR 102 x 140 um in rev A and 92 x 140 um at 66% in rev B, until
-       synthesis gives the count
+     - PKR drawn from its synthesized netlist at 143.208 x 117.72 um, 60.2%
+       at the start. Rev B at 66% is not drawn yet
      - floorplan check on both steppings
    * - N8
      - Software clears RUN to load calibration while the gantry strobes three
@@ -258,9 +268,9 @@ plan, and they get the same review as the plan did.
        so every link missed the packet's start, was padded and timed out,
        and every row header carried all eight error flags
      - serious
-     - the ingress keeps a beat in its two-beat input buffer until the beat's
-       reading is open or queued, and drops at once only what is left of a
-       reading the link abandoned
+     - the ingress keeps a beat in its input buffer (now four beats) until
+       the beat's reading is open or queued, and drops at once only what is
+       left of a reading the link abandoned
      - every case run of the bench
    * - R2
      - At L = 3 a queue of four entries per COR writing one word a cycle
@@ -306,9 +316,47 @@ plan, and they get the same review as the plan did.
        guarantee it
      - link ingress protocol model, run with the limit. No bench run, since
        such traffic is outside the specification
+   * - R6
+     - With the ``tready`` registers on an early branch (S4 as first fixed),
+       ``tready`` took the framer's state through about 450 ps of logic from
+       balanced registers, and those paths missed by up to 216 ps
+     - serious
+     - a four-beat input buffer, with ``tready`` registered from its
+       indices alone, four to six gate levels
+     - top clock tree run, the twelve bench runs
+   * - R7
+     - One reset branch of the control region reached every pipeline valid
+       bit on the die in one cycle, with hops of several hundred um
+     - serious
+     - every relay stage carries its own reset register, fed from the one
+       before it and starting at a branch at its source. Each COR's outgoing
+       pipelines have a branch of their own, and every valid bit is cleared
+       by the 10th ``clk`` edge after ``rst_n`` falls
+     - top placement timing run, the twelve bench runs, four-state reset
+       check (to be repeated on the new netlist)
+   * - R8
+     - ``upl_tready`` drove a clock gate's enable and the hold-or-take select
+       of 130 uplink registers. With those registers on PKR's early branch
+       the paths missed by 55 to 98 ps
+     - serious
+     - an uplink master module whose output registers, two skid entries and
+       accepted flags are the only registers ``upl_tready`` reaches. The
+       eight-word buffer learns of accepted beats a cycle late, and
+       ``release_valid`` follows two cycles after the CRC beat is accepted.
+       The master sits on the balanced tree (S4)
+     - formal check of buffer and master, the twelve bench runs, PKR's
+       sign-off timing (+38.0 ps on ``upl_tready`` at SS)
+   * - R9
+     - COR's IR run, fed only at the top's M7 crossings, gave 3.05% VSS drop
+       at the west line buffer, against 2.0%
+     - serious
+     - COR's M6 straps widened to 0.544 um and the line buffers given M5
+       straps every 1.8 um (VSS 1.45%, VDD 0.81%)
+     - COR sign-off
 
-Cases worked that held: the pin counts against the edges (273 west pins on
-370 um, 409 south pins on 705 um, 131 uplink pins on the 185 um notch edge),
+Cases worked that held: the pin counts against the edges (281 west pins on
+344 um, 409 south pins on 677 um and 131 uplink pins on 94 um of the notch
+edge, as placed),
 calibration banks read per slot at every L (at most two), line-buffer
 capacity at every L, PKR's row store (16 slots of 128 words fill the 2,048
 words) and its bank map for two reads and four new writes a cycle, the

@@ -18,8 +18,11 @@ Top ports
 ---------
 
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loads 5 fF.
-Budgets are in mode ``func`` and relative to the clock edge at the ``clk`` or
-``cfg_clk`` port. The minimum input delay is 0 ps. In ``shift`` every input
+Budgets are in mode ``func`` and count from the mean arrival of the clock at
+the chip's registers of that clock, as sign-off's limits do, so the clock's
+latency inside the chip takes nothing from them. Every register on a port
+path must lie within 5% of the period of that mean (*Raja-DAS plan*, Clocks,
+resets and modes). The minimum input delay is 0 ps. In ``shift`` every input
 and output has 45% of the 10 ns period. Every output leaves straight from a
 register.
 
@@ -245,18 +248,20 @@ one and the reading is open or queued as the next to open. It has finished a
 reading when it has the final status of all 64 passes. The expected packet is
 the next pass of the reading it collects, with that reading's tag.
 
-**Flow control.** Each link has a two-beat input buffer at the port.
-``lnkN_tready`` is 0 during a core reset (see Resets). Otherwise it is 1
-while the buffer holds at most one beat, and it falls in the cycle after the
-buffer fills. The buffer takes beats whether or not a reading is open. The
-ingress moves a beat on from the buffer only once the link collects the
-beat's reading, and a data beat only when the link's eight-beat sample FIFO
-has room. From the 33rd beat of a packet until its ``tlast`` beats move on
-whatever the FIFO holds. Beats left of a reading that the link abandoned
-(after an order or tag error, a missing ``tlast`` or a timeout) are dropped
-from the buffer at once.
+**Flow control.** Each link has a four-beat input buffer at the port.
+``lnkN_tready`` is 0 during a core reset (see Resets). Otherwise it is 1 in a
+cycle unless the buffer held four beats at the end of the cycle before,
+counting a beat accepted in that cycle but not a beat the ingress moved on in
+it. It therefore falls in the cycle after the buffer fills, and rises in the
+second cycle after the ingress moves a beat on from a full buffer. The buffer
+takes beats whether or not a reading is open. The ingress moves a beat on from
+the buffer only once the link collects the beat's reading, and a data beat
+only when the link's eight-beat sample FIFO has room. From the 33rd beat of a
+packet until its ``tlast`` beats move on whatever the FIFO holds. Beats left
+of a reading that the link abandoned (after an order or tag error, a missing
+``tlast`` or a timeout) are dropped from the buffer at once.
 
-A link that collects no reading therefore takes at most two beats, which
+A link that collects no reading therefore takes at most four beats, which
 wait in its buffer while ``lnkN_tready`` stays 0. They are checked once the
 link starts on the next reading, and the beats of a dropped strobe are then
 discarded for their tag with no count.
@@ -536,8 +541,10 @@ Partition ports
 All partition ports are in the ``clk`` domain. Widths follow from ``L`` in
 ``raja_pkg``. Data ports have the partition budget of the plan (Timing
 budget): a top register on the other side of each port, 425 ps of the period
-outside the partition and 263 ps inside it. Lane ``j`` of a multi-lane port
-sits in the ``j``-th field from bit 0.
+outside the partition and 263 ps inside it, counted from the partition's
+mean clock arrival. COR 0's ``out_*`` meet PKR's ``cor0_*`` with no top
+register between them, and PKR's uplink ports take 295 ps outside. Lane
+``j`` of a multi-lane port sits in the ``j``-th field from bit 0.
 
 .. list-table:: COR (``cor``, instances ``u_cor0`` to ``u_cor3``)
    :header-rows: 1
@@ -550,7 +557,7 @@ sits in the ``j``-th field from bit 0.
    * - ``clk``
      - 1
      - in
-     - south
+     - west
      -
    * - ``rst_n``
      - 1
@@ -635,58 +642,62 @@ sits in the ``j``-th field from bit 0.
    * - ``reg_valid``, ``reg_we``
      - 1 each
      - in
-     - west
+     - south
      - register request
    * - ``reg_addr``
      - 14
      - in
-     - west
+     - south
      - COR-local address
    * - ``reg_wdata``
      - 32
      - in
-     - west
+     - south
      - write data
    * - ``reg_done``
      - 1
      - out
-     - west
+     - south
      - access performed, a pulse of one cycle
    * - ``reg_rdata``
      - 32
      - out
-     - west
+     - south
      - read data, valid only in the cycle ``reg_done`` is 1 after a read
    * - ``out_valid``
      - 1
      - out
-     - north
+     - west
      - output slot
    * - ``out_row``, ``out_layer``
      - 5, 1
      - out
-     - north
+     - west
      - row of the output
    * - ``out_lanes``
      - L
      - out
-     - north
+     - west
      - lane valid
    * - ``out_col``
      - 7L
      - out
-     - north
+     - west
      - COR-local column of each lane
    * - ``out_data``
      - 16L
      - out
-     - north
+     - west
      - output samples z
    * - ``out_end``
      - 1
      - out
-     - north
+     - west
      - last output of the row
+
+Edges are those of the COR's own outline. COR 0 is placed mirrored about the
+y axis, so there the west edge faces PKR and the east edge the control
+region.
 
 Edge samples come one per pass with samples, in pass order, so the n-th
 ``nbr_*_valid`` of a reading belongs to its n-th pass.
@@ -697,8 +708,11 @@ The COR performs the access and gives ``reg_done`` for exactly one cycle,
 with ``reg_rdata`` in that cycle for a read. ``reg_rdata`` is undefined in
 every other cycle. The requester then drops ``reg_valid``, and the COR takes
 no new request until it has seen ``reg_valid`` low for a cycle.
-``reg_valid`` is 0 while the COR's ``rst_n`` is low. The top may put any fixed
-number of registers on the bus in either direction.
+A request still in the top's registers when a reset falls can hold
+``reg_valid`` at 1 for up to three cycles after the COR's ``rst_n`` falls,
+and the COR drops it. From then until ``rst_n`` rises ``reg_valid`` is 0.
+The top may put any fixed number of registers on the bus in either
+direction.
 
 Outputs come in window order, which is the order of the plan (COR, Window
 order). ``out_end`` is 1 only together with ``out_valid``. ``out_row``,
@@ -738,8 +752,8 @@ Other COR addresses read 0 and ignore writes.
    * - ``clk``
      - 1
      - in
-     - east
-     - fed from an early branch of the top's tree
+     - south, near the south-east corner
+     - a branch of the top's balanced tree
    * - ``rst_n``, ``scan_en``, ``scan_mode``
      - 1 each
      - in
@@ -759,39 +773,41 @@ Other COR addresses read 0 and ignore writes.
    * - ``hdr_valid``
      - 1
      - in
-     - west
+     - south
      - status record of one row, once per row in row order
    * - ``hdr_row``, ``hdr_layer``
      - 5, 1
      - in
-     - west
+     - south
      - row of the record
    * - ``hdr_reading``, ``hdr_angle``, ``hdr_tag``
      - 16, 24, 2
      - in
-     - west
+     - south
      - header fields of the row's reading
    * - ``hdr_errors``
      - 8
      - in
-     - west
+     - south
      - link error flags of the row
    * - ``release_valid``, ``release_slot``
      - 1, 4
      - out
-     - west
+     - south
      - a row slot ``{row[2:0], layer}`` was emptied, two cycles after the
        row's CRC beat was accepted on the uplink
    * - ``upl_tdata``, ``upl_tvalid``, ``upl_tlast``
      - 128, 1, 1
      - out
      - east
-     - uplink, straight to the top ports, 188 ps from PKR's ``clk`` pin
+     - uplink, straight to the top ports, 295 ps output delay from PKR's
+       mean clock arrival
    * - ``upl_tready``
      - 1
      - in
      - east
-     - uplink ready, straight from the top port
+     - uplink ready, straight from the top port, 295 ps input delay from
+       PKR's mean clock arrival
 
 The top sends a row's record only when all eight links have given the final
 status of rows r and r+1 of its layer (row 31 only itself). The record of
@@ -929,7 +945,7 @@ Where requests meet
        later
    * - Beats of a dropped strobe's reading, or late packets of a reading that
        a timeout closed
-     - a dropped strobe's beats wait in the link's input buffer (two at most)
+     - a dropped strobe's beats wait in the link's input buffer (four at most)
        until the link starts on its next reading, and are then discarded for
        their tag. Late beats of a reading the link abandoned are discarded at
        once. Neither counts in LINK_ERRORS

@@ -75,11 +75,11 @@ on up to (row 31, layer 1), 64 per reading.
 Units
 ~~~~~
 
-- **Ingress** (top, one per link) takes the link into a two-beat input buffer
-  at the port, frames each packet by ``tlast``, checks its header, length and
-  CRC-32, and writes the samples into an eight-beat FIFO. It reports the
-  final status of each pass (CRC checked, or padding decided) to the
-  sequencer.
+- **Ingress** (top, one per link) takes the link into a four-beat input
+  buffer at the port, frames each packet by ``tlast``, checks its header,
+  length and CRC-32, and writes the samples into an eight-beat FIFO. It
+  reports the final status of each pass (CRC checked, or padding decided)
+  to the sequencer.
 - **Sequencer** (top) opens readings from the strobe queue and admits slots to
   all four CORs at once. It adds two flush passes at the end of each reading,
   runs the silent-link timer, and sends PKR one status record per row.
@@ -195,8 +195,8 @@ Ingress
    * - Stage
      - Work
    * - Buffer
-     - ``tdata`` and ``tlast`` of each accepted beat held in a two-beat input
-       buffer on the early clock branch, next to the pins
+     - ``tdata`` and ``tlast`` of each accepted beat held in a four-beat
+       input buffer next to the pins
    * - Check
      - beat count, header compare with the expected pass and tag, CRC-32
        update (the data term is reduced in the cycle before it meets the
@@ -204,13 +204,20 @@ Ingress
    * - Write
      - samples and their pad flags into the FIFO, eight beats deep
 
-``tready`` comes from a register on the early branch and depends only on the
-input buffer. It is 1 while the buffer will hold at most one beat after the
-current cycle, so a beat accepted in the cycle before ``tready`` falls still
-has a place. The buffer may take beats while no reading is open. The framer
-moves a beat on only once the link collects that beat's reading, which is the
-open reading or the one queued to open next, and a data beat only when the
-FIFO has room. Beats left of a reading that the link abandoned are dropped at
+``tready`` comes from a register and depends only on the buffer's write and
+read indices, four to six gate levels. The register is set when the buffer,
+with the beat accepted in the cycle and without a beat the framer takes in
+it, will hold at most three beats. ``tready`` therefore falls in the cycle
+after the buffer fills, and a beat accepted in the cycle before it falls
+still has a place. Because ``tready`` ignores the framer's take of the same
+cycle, four entries are needed to keep a link that offers a beat every cycle
+at full rate. The first RTL derived ``tready`` from the framer's state
+through about 450 ps of logic (see Clock tree).
+
+The buffer may take beats while no reading is open. The framer moves a beat
+on only once the link collects that beat's reading, which is the open
+reading or the one queued to open next, and a data beat only when the FIFO
+has room. Beats left of a reading that the link abandoned are dropped at
 once. After the 32nd data beat of a packet the framer takes beats until
 ``tlast`` whatever the FIFO holds, because neither the CRC beat nor the
 discarded beats of a long packet need FIFO space. A pass's final status
@@ -219,13 +226,16 @@ therefore never waits for the uplink.
 Sequencer
 ~~~~~~~~~
 
-The sequencer sits in the middle of the ingress strip, next to the clock pin.
-The first placement of the top missed by up to 550 ps on the wires from the
-sequencer to the far ingress units, so every signal between the sequencer and
-an ingress unit passes two registers, one per link beside the sequencer and
-one inside the unit. The unit's events come back through two registers after
-its own output register. Compared with the first RTL, a slot reaches the COR
-inputs two cycles later, and closures and event reports one cycle later.
+The sequencer stands in the control region (CTL) west of COR 0, with the
+register port and the header tracker (*Top placement: control region and
+stations*). The first placement of the top missed by up to 550 ps on the
+wires from the sequencer to the far ingress units, so every signal between
+the sequencer and an ingress unit passes two registers, a relay per link
+half way along its path and the unit's input register. The unit's events
+come back through its own output register and two more, placed at a third
+and two thirds of the way. Compared with the first RTL, a slot reaches the
+COR inputs two cycles later, and closures and event reports one cycle
+later.
 
 .. list-table:: Registers between the sequencer, the links and the CORs
    :header-rows: 1
@@ -492,12 +502,13 @@ Edge exchange
 
 An edge sample leaves R_y in cycle t, is in the COR's ``edge_*`` output
 register in t+1, passes two top registers and is in the neighbour's
-``nbr_*`` input register at t+4. The window needs it at t+5. The path between
-COR 0 and COR 1 runs down the channel east of COR 0, along the middle channel
-and up the channel west of COR 1, about 500 um, so it needs two top
-registers. COR 1 and COR 2, and COR 2 and COR 3, face each other across a
-10 um channel and would need one, but take two as well, so that every COR
-sees the same edge latency.
+``nbr_*`` input register at t+4. The window needs it at t+5. COR 0 is
+placed mirrored (MY), so its column 127 edge faces the control region, and
+the path to COR 1 runs west and down the west channel to COR 1's west edge,
+about 220 um. COR 1 and COR 2, and COR 2 and COR 3, face each other across a
+9.864 um channel. Every pair takes two top registers, as planned when the
+path from COR 0 was expected to be about 500 um, so that every COR sees the
+same edge latency.
 
 PKR
 ~~~
@@ -539,13 +550,16 @@ reading, taken from the row 0, layer 0 record, for up to four readings. The
 top sends that record first in every reading. Each row record adds only its
 row, layer and link error flags.
 
-The uplink master at PKR's east edge holds the output registers and two skid
-entries, clocked from the first branch after PKR's clock pin (see Timing
-budget). ``upl_tready`` reaches only these registers. An eight-entry output
-buffer on the balanced tree feeds the master and learns of an accepted beat
-one cycle late, from a register of the master. The second skid entry covers
-that cycle, so the uplink still takes a beat every cycle (*PKR: the uplink
-master on its own clock branch*).
+The uplink master at PKR's east edge is a module of its own. It holds the
+output registers, two skid entries and the accepted flags, and these are
+the only registers that ``upl_tready`` reaches. An eight-word output buffer
+feeds the master and learns of an accepted beat one cycle late, from the
+master's ``accepted`` register, so it hands over a word only while fewer
+than three are handed over and not yet seen accepted. The second skid entry
+covers that cycle, so the uplink still takes a beat every cycle (*PKR: the
+uplink master on its own clock branch*). The master's registers sit on
+PKR's balanced tree with the rest of the block, not on an early branch (see
+Clock tree and *PKR: the uplink master back on the balanced tree*).
 
 Register port
 ~~~~~~~~~~~~~
@@ -649,11 +663,13 @@ and two writes a cycle (one even and one odd bank) no pattern overflows a
 queue, and these are the sizes we use.
 
 The top's registers between the CORs and PKR need not be the same for every
-COR. COR 0's outputs face PKR's inputs across the channel and have none,
-and COR 1 to COR 3 have one each, so COR 0's words reach PKR a cycle ahead.
+COR. COR 0's ``out_*`` pins face PKR's ``cor0_*`` pins across a 3.288 um
+channel and have none, and COR 1 to COR 3 have one each, so COR 0's words
+reach PKR a cycle ahead (*COR-to-PKR pipeline from the placed distances*).
 The queue argument above assumes that the four streams reach PKR with fixed
-delays that differ by at most three cycles. This is a requirement on the
-top, which must keep it for any change of these registers.
+delays that differ by at most three cycles, and the skews of 0 and 1 cycle
+are within it. This is a requirement on the top, which must keep it for any
+change of these registers.
 
 The RTL asserts in every queue that a cycle's pushes never exceed its room
 (``queue_room``), and every bench run checks that assertion.
@@ -736,23 +752,46 @@ and their chains are separate.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the middle of the south edge, between the pins of links 3
-and 4. From there three kinds of branch leave:
+``clk`` enters on the south edge between the pins of links 3 and 4, and
+the whole tree is balanced (*Top clock tree*):
 
-- an early trunk east and west along the ingress strip to the link port
-  registers (inputs and ``tready``), on M6 with double-width wire and a
-  repeater about every 100 um,
-- an early branch north through the channel between COR 2 and COR 3 to PKR's
-  clock pin at its south-east corner, where PKR's first branch clocks the
-  uplink registers,
-- the balanced tree to the partitions' clock pins and the top's own
-  registers, balanced against each partition's insertion delay from its
-  Liberty view so that the registers on both sides of every partition port
-  see the same arrival.
+- The five partition clock pins leave the clock net before the tree is
+  built. Each gets a branch of its own from a root beside the clock pin,
+  along the ingress strip and up the channel west of each south COR, or up
+  over COR 2 on M7 to the middle channel under the pins of COR 0 and PKR.
+  The branches keep to M6 and M7, with a repeater about every 90 um.
+- Buffers ahead of each partition pin delay it until the partition's
+  registers (pin latency plus the latest insertion delay of its slow view)
+  see the edge with the top's own registers. The top's tree is built to the
+  latest of them, about 510 ps at SS on estimated wires.
+- After the global route the balance is struck again on the routed wires,
+  at the partition pins and at the groups of port registers, with pads under
+  early groups and the gate or leaf of late ones moved up the tree.
 
-Paths from a balanced register to an early one lose the skew between them
-from their setup budget. They are all short (FIFO occupancy to ``tready``,
-PKR's row read to its skid buffer), and the clock-tree run reports them.
+**Port budgets and clock latency (second review, case 4).** The port budgets
+of *Raja-DAS ports and registers* count from the mean clock arrival at the
+registers of the port's clock, which is the convention of the sign-off
+limits. Clock latency therefore consumes none of them. An output register
+at the mean arrival has the period less the uncertainty and the output
+delay for its clock-to-output, port buffer and wire (438 ps for the uplink,
+408 ps for ``tready``), and an input register has the period less the input
+delay. In return every register on a port path must sit within 5% of the
+period of the mean arrival at every corner, 35.45 ps at 709 ps, which is
+sign-off's limit for ASAP7. We balance the port registers to the mean with
+the rest of the tree. The partitions are timed the same way, so the top
+register and the partition register on either side of a partition port both
+sit at the mean arrival.
+
+The early branches that the first plan proposed for the link port registers
+and for PKR's uplink registers are not used. A register 250 ps ahead of the
+mean breaks the rule above, its minimum delays of 0 from the mean turn into
+hold padding (up to eight hold buffers on each uplink output in a trial),
+and the time comes off the paths into it. ``tready``'s register took the
+framer's state through about 450 ps of logic, which an early branch could
+not hold. PKR's uplink master on its early branch missed its ``upl_tready``
+paths by up to 56 ps and failed sign-off's port skew with 136 of 507
+registers, 136 ps from the mean (*PKR: routed to the final layout*).
+
 ``cfg_clk`` enters on the west edge and drives a small tree in the control
 region.
 
@@ -763,17 +802,30 @@ Resets
 two-flop synchronizer in its own domain for both assertion and release
 (``reset_sync``), so no register ever sees the pin itself. ASAP7's scan flops
 have no asynchronous reset, and the registers take the synchronized reset as
-data. From the synchronizer the core reset runs through a registered tree, a
-trunk register and then two registers on each branch (four CORs, PKR, each of
-the eight ingress units, and the control logic with the top's pipelines). COR
-and PKR register it once more at their port. The top's own registers are reset
-from the 6th ``clk`` edge after ``rst_n`` falls and those of COR and PKR from
-the 7th, and they leave reset with the same offset. No slot, register access
-or row starts within a cycle of a reset, so the offset is never seen at a
-partition port. The cfg reset runs through a trunk and one branch register and
-reaches the front end at the 5th ``cfg_clk`` edge after ``cfg_rst_n`` falls.
-Only control registers are reset, and every valid bit of every pipeline is
-reset directly. Wide data registers, the FIFO storage and the macros are not.
+data. From the synchronizer the core reset runs through a registered tree,
+a trunk register and then two registers on each of 18 branches: the four
+CORs, PKR, each of the eight ingress units, the control logic (register
+engine, sequencer and header tracker), and one for each COR's outgoing
+pipelines (edge samples, register answers and outputs to PKR). COR and PKR
+register it once more at their port.
+
+Every relay stage of the top carries a reset register of its own, fed from
+the one before it along the path and starting at the branch at the path's
+source, so no reset wire is longer than the data hop beside it. A stage
+``s`` registers down its path enters and leaves reset ``s`` cycles after its
+branch. The registers at a branch, the ingress units and their ``tready``
+among them, are reset from the 6th ``clk`` edge after ``rst_n`` falls, those
+of COR and PKR from the 7th, and every valid bit of the top by the 10th. The
+last is the COR input register, four stages behind the control branch. All
+leave reset with the same offsets. A valid bit launched after its source has
+left reset travels behind that release and is never cleared on the way. A
+slot or request still in the top's registers when the reset falls drains
+into a partition that is entering reset and is dropped there.
+
+The cfg reset runs through a trunk and one branch register and reaches the
+front end at the 5th ``cfg_clk`` edge after ``cfg_rst_n`` falls. Only control
+registers are reset, and every valid bit of every pipeline is reset
+directly. Wide data registers, the FIFO storage and the macros are not.
 The calibration contents survive every reset.
 
 **A core reset alone** clears the ingress, sequencer, CORs, PKR and the
@@ -797,17 +849,17 @@ untouched. After the reset the front end takes a request only once it sees
 
 - ``rst_n`` must stay low for at least 64 ``clk`` cycles and at least 6
   ``cfg_clk`` periods, whichever is longer. The core needs 2 cycles for the
-  synchronizer, 3 for the tree, 1 for the partition register and one edge
-  with every register in reset, 7 in all, and 64 leaves ample room. The
-  ``cfg_clk`` term comes from power-up, where both resets are asserted
-  together. The front end's registers, ``xfer_req`` among them, are unknown
-  until its reset reaches them at the 5th ``cfg_clk`` edge after
-  ``cfg_rst_n`` falls. The engine must not leave reset while its request
-  synchronizer can still pass that unknown value on, because it would start
-  an access of unknown address and kind in every COR. With ``rst_n`` low for
-  6 ``cfg_clk`` periods, ``xfer_req`` is 0 at least one ``cfg_clk`` period
-  before ``rst_n`` rises, and the engine leaves reset five ``clk`` edges
-  later still.
+  synchronizer, 3 for the tree, 1 for the partition register or up to 4 for
+  the top's relay stages, and one edge with every register in reset, 10 in
+  all, and 64 leaves ample room. The ``cfg_clk`` term comes from power-up,
+  where both resets are asserted together. The front end's registers,
+  ``xfer_req`` among them, are unknown until its reset reaches them at the 5th
+  ``cfg_clk`` edge after ``cfg_rst_n`` falls. The engine must not leave reset
+  while its request synchronizer can still pass that unknown value on, because
+  it would start an access of unknown address and kind in every COR. With
+  ``rst_n`` low for 6 ``cfg_clk`` periods, ``xfer_req`` is 0 at least one
+  ``cfg_clk`` period before ``rst_n`` rises, and the engine leaves reset five
+  ``clk`` edges later still.
 - ``cfg_rst_n`` must stay low for at least 4 ``cfg_clk`` periods, so that
   the synchronizer samples it low cleanly on at least three edges whatever
   its phase, and the front end is held in reset from the 5th edge after the
@@ -880,32 +932,59 @@ and 1.0% at the top, because the drops of the levels add.
 
 - Partitions have M1 and M2 rails, M5 and M6 straps, M5 straps over the
   macros' M4 supply pins, and their supply pins on M6 as straps that span the
-  partition.
+  partition. COR's M6 straps are 0.544 um wide, twice the core grid's, and
+  its line buffers have M5 straps of their own every 1.8 um. Their centres
+  lie at y = 2.673 + 5.4k um (VSS) and y = 3.313 + 5.4k um (VDD), k = 0 to
+  26, from x = 2.16 to 214.92 um.
 - The top adds vertical M7 straps over everything and is fed through them
-  from the chip grid. Over a partition the straps come as VDD and VSS pairs,
-  at most 30 um apart, and the outermost pair sits within half a pitch of
-  each side of the partition. Over the top's own regions the top has rails
-  and M5 and M6 straps of its own up to M7.
-- Over every COR instance the pairs sit at the same offsets from the
-  instance's origin, in both steppings. With the estimated COR width of
-  222 um that is ``6 + 30i`` um for ``i = 0`` to 7. COR instances are placed
-  R0 or MX, which leaves these x offsets unchanged.
+  from the chip grid. Each rail has one strap every 28.368 um and the other
+  rail lies half way between, so the straps are 14.184 um apart. Over the
+  top's own regions the top has rails and M5 and M6 straps of its own up to
+  M7.
+- The south CORs stand eight strap pitches apart (226.944 um) and COR 0 two
+  pitches east of COR 1, so every COR instance sees the straps at the same
+  offsets from its origin: VDD at x = 9.252 + 28.368k um (k = 0 to 7) and
+  VSS at x = 23.436 + 28.368k um (k = 0 to 6). The offsets are symmetric
+  about the middle of the COR, so COR 0, placed mirrored (MY), sees them
+  too. Rev B moves no partition, so the offsets hold in both steppings.
 - COR's own IR run is fed only at the points where those straps cross its M6
-  supply pins, at exactly those offsets. Its 2.0% then covers the M6 between
-  crossings for all eight placements (four instances, two steppings). PKR is
-  drawn separately in each stepping, and each PKR run is fed at that
-  stepping's crossings.
+  supply pins, 216 points for VDD and 189 for VSS. Its result then covers
+  the M6 between crossings for all eight placements (four instances, two
+  steppings). PKR is drawn separately in each stepping, and each PKR run is
+  fed at that stepping's crossings.
 - The top's run takes its sources along the M7 straps where the chip grid
   will cross them. Until the chip's grid is known we assume a crossing every
-  30 um along each strap.
+  30 um along each strap (estimate).
 - IR runs use 2.5 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram_256x64``
   and 1.0 mW per ``fakeregfile_128x64``, with the bench's workload activity
   for the logic.
 
 An end segment fed from one side drops as ``l^2/2`` against ``s^2/8`` for a
 segment of pitch ``s`` fed from both ends, so an end segment is no worse than
-the middle when ``l <= s/2``. That is why the outer pairs must sit within half
-a pitch of the partition's edges.
+the middle when ``l <= s/2``. VDD's outer straps lie 9.252 um inside each
+COR edge and meet this. VSS's lie 23.436 um inside and do not, and we leave
+them to COR's IR run, whose worst VSS drop is not at the ends.
+
+.. list-table:: COR IR run fed at the M7 crossings
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+     - Worst place
+   * - 0.288 um M6 straps, core M5 straps only
+     - 1.05%
+     - 3.05%
+     - west line buffer
+   * - 0.544 um M6 straps, M5 every 1.8 um over the line buffers
+     - 0.81%
+     - 1.45% (10.2 mV)
+     - west line buffer
+
+The line buffers draw more current than any other instance, and a single M5
+pair of the core grid crossed each of them, with the VSS feeds 13 um to
+either side (*COR: supply feed at the M7 crossings and the first whole
+sign-off*). The second grid is the one built, and it meets the 2.0%.
 
 
 Timing budget
@@ -950,65 +1029,54 @@ so a stage holds 14 to 16 gate levels.
        for the read data
      - maximum-delay constraints with their reasons
 
-Port registers and clock latency
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Port registers
+~~~~~~~~~~~~~~
 
-Every top output leaves straight from a register. An output register's data
-must be at the pin by the period less the uncertainty and the output delay,
-measured from the clock edge at the ``clk`` port. Its clock latency is what
-is left after clock-to-output (about 50 ps), the output buffer and a wire of
-at most 20 um (about 35 ps), and 5% OCV.
+Every top output leaves straight from a register, and every link, strobe and
+``upl_tready`` input goes straight into one. The budgets count from the mean
+clock arrival (Clocks, resets and modes, Clock tree), so an output register
+has the period less the uncertainty and the output delay for its
+clock-to-output, the port buffer and the wire.
 
 .. list-table::
    :header-rows: 1
 
    * - Outputs
-     - Valid after the ``clk`` port edge
-     - Largest latency
-     - Budget we set
+     - Valid after the register's clock edge
    * - ``upl_tdata``, ``upl_tvalid``, ``upl_tlast``
      - 709 - 21 - 250 = 438 ps
-     - 332 ps
-     - 300 ps
    * - ``lnkN_tready``
      - 709 - 21 - 280 = 408 ps
-     - 303 ps
-     - 270 ps
    * - ``cfg_ack``, ``cfg_rdata``
      - 10,000 - 21 - 4,500 = 5,479 ps
-     - no limit
-     - none
    * - ``scan_out`` in ``shift``
      - 55% of 10 ns
-     - no limit
-     - none
 
-A balanced tree does not meet these, because it delivers every register at the
-latency of the slowest branch (through a partition's own tree), and the
-uplink and the far links are several hundred micrometres from the pin. We
-therefore clock the output registers from the early branches. With the pin in
-the middle of the south edge, the farthest ``tready`` register (link 0 or 7)
-is about 350 um of trunk away and PKR's clock pin about 320 um. With
-repeaters at about 30 ps per 100 um on M6 and 30 ps for the root, we estimate
-135 ps for the ``tready`` registers and 125 ps to PKR's pin plus 40 ps inside
-PKR for the uplink registers. Both leave over 100 ps of margin. The top
-timing run reports the latency of every port register against these budgets.
+Every register on a port path must lie within 35.45 ps of the mean arrival
+at every corner. After the first global route of the top, with the balance
+struck on estimated wires, the link input registers lay up to 103 ps and the
+``tready`` registers up to 35 ps from the mean at SS (*Top clock tree*). The
+balance on routed wires is to bring them in, and the top has not yet been
+timed after it.
 
-The inputs have a minimum input delay of 0 ps, so a capture register adds to
-its hold requirement every picosecond of its clock latency. The link, strobe
-and ``upl_tready`` inputs are captured on the same early branches, which
-keeps the hold padding to the early latency at the fast corner (about 80 ps)
-instead of the balanced one (about 250 ps).
+The inputs have a minimum input delay of 0 ps from the mean arrival, so a
+capture register's hold requirement grows with its offset from the mean and
+with the derate on the latency, not with the latency itself. At the first
+global route, before the port registers were balanced, hold repair put about
+5,000 buffers on the link inputs (*Top global route*).
 
 Partition ports
 ~~~~~~~~~~~~~~~
 
 Every partition input goes straight into a register and every partition
-output leaves from one, and the top register on the other side sees the same
-clock arrival. Each path across a partition boundary then gets 425 ps (60%
-of the period) outside the partition, for the top register's clock to
-output, up to 300 um of wire and repeaters, and setup, and the remaining
-263 ps inside it.
+output leaves from one. The partition's budgets count from its own mean
+clock arrival, and the balance of the partition pins puts the top register
+on the other side at the same arrival. Each path across a partition boundary
+then gets 425 ps (60% of the period) outside the partition, for the top
+register's clock to output, up to 300 um of wire and repeaters, and setup,
+and the remaining 263 ps inside it. COR 0's ``out_*`` meet PKR's ``cor0_*``
+across their channel with no top register between, and the two inside
+budgets together leave 162 ps of the 688 ps for the wire.
 
 .. list-table::
    :header-rows: 1
@@ -1023,54 +1091,65 @@ output, up to 300 um of wire and repeaters, and setup, and the remaining
    * - ``rst_n`` of a partition
      - as the data ports
      - 45% of the period
-   * - PKR ``upl_*`` outputs
-     - 188 ps from PKR's clock pin to the pin (438 ps less the 250 ps
-       latency budget at that pin)
-     - 45% of the period
-   * - PKR ``upl_tready``
-     - arrives about 10 ps after PKR's clock pin edge, hold padded inside
-       PKR
+   * - PKR ``upl_*`` outputs and ``upl_tready``
+     - 295 ps outside, the top's 250 ps and 45 ps for the top's port buffer
+       and wire, measured in the top's placement at SS (41 ps in, 44 to
+       45 ps out)
      - 45% of the period
    * - ``outer_w``, ``outer_e``
      - static ties, constant in timing
      -
 
-.. list-table:: Top pipeline registers (rev B distances, estimate)
+PKR's uplink pins lie a few micrometres from the top's, so the uplink takes
+the top's budget less only the port buffer and the wire (*PKR: the uplink
+master back on the balanced tree*).
+
+.. list-table:: Top pipeline registers as placed
    :header-rows: 1
 
    * - Path
-     - Length
+     - Route
      - Top registers
-   * - Sequencer to each ingress unit, and the unit's events back
-     - up to 350 um
-     - 2 each way (one per link beside the sequencer, one in the unit)
-   * - Admitted slot to COR 0 to COR 3
-     - up to 380 um
+   * - Sequencer to each ingress unit
+     - middle channel, then down over the COR on M7, hops under 380 um
+     - 2 (a relay per link half way, the unit's input register)
+   * - Ingress unit's events to the sequencer
+     - along the strip, up the west channel and along the middle channel
+     - 2 after the unit's own output register, at a third and two thirds
+       of the way
+   * - Admitted slot to COR 0
+     - middle channel
+     - 4 (three stages and the COR input register)
+   * - Admitted slot to COR 1 to COR 3
+     - west channel and ingress strip
      - 4 (three stages and the COR input register)
    * - Edge samples COR 0 to and from COR 1
-     - about 500 um
+     - west channel, about 220 um
      - 2
    * - Edge samples COR 1 to COR 2, COR 2 to COR 3, both ways
-     - under 30 um
+     - across a 9.864 um channel
      - 2 (same latency as COR 0 and COR 1)
    * - ``out_*`` of COR 0 to PKR
-     - across the channel between them
+     - across a 3.288 um channel
      - none
    * - ``out_*`` of COR 1 to COR 3 to PKR
-     - 270 to 540 um
+     - along the strip and up over COR 2 on M7, about 540, 350 and 280 um
      - 1
    * - Register bus to COR 0 and COR 1
-     - up to 250 um
+     - middle channel (COR 0), west channel and strip (COR 1)
      - 1 each way
    * - Register bus to COR 2 and COR 3
-     - up to 550 um
+     - middle channel or strip
      - 2 each way
-   * - Strobe and angle, control region to sequencer
-     - about 400 um
-     - 2
-   * - Row status and release between sequencer and PKR
-     - about 250 um
-     - 1 each way
+   * - Strobe and angle
+     - west pins to the sequencer in the control region
+     - none besides the sequencer's input register
+   * - Row status records to PKR
+     - middle channel
+     - none besides the header tracker's output register
+   * - Slot release from PKR to the sequencer
+     - middle channel
+     - 1
 
 Each COR has its own queue in PKR and rows complete on ``out_end``, so PKR
 needs no particular latency from a COR. The four delays must only be fixed
@@ -1083,147 +1162,153 @@ Floorplan
 Sizes
 ~~~~~
 
-We size the partitions from the cell counts and the macro areas. Every
-figure below is a first estimate, to be replaced after the first synthesis
-with the counts of the frozen netlists. We take 0.16 um\ :sup:`2` per cell on
-average for every level (ASAP7 flops are 0.29 um\ :sup:`2` and the common
-gates 0.04 to 0.2 um\ :sup:`2`).
+We sized the partitions from first estimates of the cell counts, at
+0.16 um\ :sup:`2` a cell, and from the macro areas, and drew them from the
+synthesized netlists at L = 3. The table gives the outlines as built beside
+the estimates. PKR's rev B outline has no layout yet and stays an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * -
-     - Cells
-     - Cell area
-     - Macro area
-     - Utilization
-     - Area
-     - Outline
+     - First estimate
+     - Die as built
+     - Cells and macros at the start
+     - Utilization, start and final
    * - COR
-     - 55,000
-     - 8,800 um\ :sup:`2`
-     - 11,798 um\ :sup:`2` (8 x 16.72 x 84.0, 2 x 8.36 x 33.6)
-     - 62%
-     - 33,222 um\ :sup:`2`
-     - 222 x 150 um
+     - 222 x 150 um at 62%
+     - 217.08 x 147.96 um (core 212.76 x 143.64 um)
+     - 7,119 and 11,798 um\ :sup:`2`
+     - 61.9%, 67.5% at sign-off
    * - PKR rev A
-     - 18,000
-     - 2,880 um\ :sup:`2`
-     - 5,618 um\ :sup:`2` (8 x 16.72 x 42.0)
-     - 60%
-     - 14,163 um\ :sup:`2`
-     - 102 x 140 um
+     - 102 x 140 um at 60%
+     - 143.208 x 117.72 um (core 138.888 x 113.4 um)
+     - 3,862 and 5,618 um\ :sup:`2`
+     - 60.2%, 68% at the final stage
    * - PKR rev B
-     - 18,000
-     - 2,880 um\ :sup:`2`
-     - 5,618 um\ :sup:`2`
-     - 66%
-     - 12,876 um\ :sup:`2`
-     - 92 x 140 um
+     - 92 x 140 um at 66%
+     - not drawn, same width and a core about 103 um high at 66%
+       (estimate)
+     - as rev A
+     - 66% (estimate)
    * - Top own cells
-     - 30,000
-     - 4,800 um\ :sup:`2`
+     - 30,000 cells, 4,800 um\ :sup:`2`
+     - in the strips, channels and control region
+     - 4,206 um\ :sup:`2` at first synthesis
      -
-     -
-     -
-     - in strips and channels
 
-COR's height of 150 um holds the calibration row (84 um) with the logic
-above it, and its width follows from the area. PKR's 140 um holds two rows of
-four row banks (84 um) with logic beside and above them.
+COR's height lets three CORs and their channels fill the south band. Its
+bank row (84 um) stands against the north edge with the logic below it, and
+its width follows from the starting utilization. The die width is kept
+0.216 um off the 0.432 um grid, so that the mirrored COR 0 still has its
+south pins on the top's M5 tracks. PKR's width is the slot that the top
+leaves between COR 0 and the notch, which its netlist fills to about 60%,
+and its height holds two rows of row banks (84 um) with logic below them.
 
 Outline
 ~~~~~~~
 
 The bounding box is W x H with W = 2H. The north-east corner, 0.35W wide and
-0.5H tall, is cut out for the uplink framer. We derive the outline from rev
-B, whose usable width is 0.96W with channels of at most 10 um, and add
-nothing for rev A, whose channels stay at 10 um too.
+0.5H tall, is cut out for the uplink framer, so the die is a polygon of six
+corners, which the router and sign-off take as drawn. We derive the outline
+from rev B, whose usable width is 0.96W with channels of at most 10 um, and
+add nothing for rev A.
 
-- The south band of rev B holds, within 0.96W, a 10 um channel west of COR 1
-  for the edge samples from COR 0, the three CORs with two 10 um channels
-  between them, and a 5 um margin. That is 10 + 3 x 222 + 2 x 10 + 5 =
-  701 um, so W >= 730 um.
-- Under the notch the ingress strip (20 um), a COR (150 um) and the middle
-  channel (10 um) need 180 um of the 0.5H, so H >= 360 um. COR 0 and PKR fit
-  in the 0.5H above.
-- The north-west block of rev B must fit 0.61W, so
-  CTL + 10 + 222 + 10 + 92 <= 0.61W, which leaves CTL 117 um at W = 740 um.
-  The control logic needs about 20 um of that width, and the rest takes the
-  register-port and scan wiring of the west pins.
+- The south band of rev B holds, within 0.96W, a 10 um channel west of
+  COR 1 for the edge samples from COR 0, the three CORs with two 10 um
+  channels between them, and a 5 um margin. That is
+  10 + 3 x 217.08 + 2 x 10 + 5 = 686.2 um, so W >= 714.8 um.
+- Under the notch the ingress strip (25.92 um) and a COR (147.96 um) reach
+  y = 173.88 um, under the 0.5H.
+- The north band of rev B must fit 0.61W (436.5 um). COR 0, the channel to
+  PKR, PKR and its gap to the notch take 217.08 + 3.29 + 143.21 + 6.17 um,
+  which leaves CTL 66.7 um. By the first estimate the control logic needs
+  about 20 um of that width, and the rest takes the register-port and scan
+  wiring of the west pins (estimate, rev B is not placed).
 
-We take W = 740 um and H = 370 um, which leaves 9 um of slack in the south
-band. The outline is 225,885 um\ :sup:`2` in rev A and 214,933 um\ :sup:`2`
-in rev B.
+We take W = 715.5 um and H = 357.75 um. The notch is 250.425 x 178.875 um
+from (465.075, 178.875). The outline is 211,175 um\ :sup:`2` in rev A and
+200,937 um\ :sup:`2` in rev B. The CORs stand on a step of eight M7 strap
+pitches (226.944 um, see Power grid and IR drop), which leaves 9.864 um
+channels between them, 9.972 um west of COR 1 in rev B and 5.94 um east of
+COR 3. Every channel between the partitions is at most 10 um.
 
 .. code-block:: text
 
-    y 370 +--------+-----------------+---------+
-          |  CTL   |      COR 0      |   PKR   |   notch (uplink framer,
-          |        |                 |         |   not ours)
-      185 |        |                 |         +-----------------------------+
-      180 +--------+-----------------+---------+                             |
-      170 +-----------------+-----------------+-----------------+            |
-          |      COR 1      |      COR 2      |      COR 3      |            |
-       20 +-----------------+-----------------+-----------------+            |
-          | ingress strip, links 0 to 7 west to east, clk pin in the middle  |
-        0 +------------------------------------------------------------------+
-          x 0                                481                           740
+    y 357.75 +--------+-----------------+-----------+
+             |  CTL   |   COR 0 (MY)    |    PKR    |   notch (uplink framer,
+             |        |                 |           |   not ours)
+      183.74 |--------+-----------------+-----------|
+      178.88 |                                      +--------------------------+
+      173.88 |-----------------+-----------------+-----------------+           |
+             |      COR 1      |      COR 2      |      COR 3      |           |
+       25.92 |-----------------+-----------------+-----------------+           |
+             | ingress strip, links 0 to 7 west to east, clk between 3 and 4   |
+           0 +-----------------------------------------------------------------+
+             x 0                                 465.1                     715.5
 
 Placement
 ~~~~~~~~~
 
 Coordinates are in um from the south-west corner of the rev A bounding box.
-Rev B's west edge is at x = 29.6.
+Rev B's west edge is at x = 28.62.
 
 .. list-table::
    :header-rows: 1
 
    * - Block
-     - Rev A x
-     - Rev B x
+     - x
      - y
+     - Orientation
    * - CTL (control region)
-     - 0 to 137
-     - 29.6 to 147
-     - 180 to 370
-   * - COR 0 (R0)
-     - 147 to 369
-     - 157 to 379
-     - 180 to 330
+     - 2.16 to 94.33 (rev B from 28.62)
+     - 183.744 to 355.59
+     -
+   * - COR 0
+     - 95.328 to 312.408
+     - 183.744 to 331.704
+     - MY
    * - PKR
-     - 379 to 481
-     - 389 to 481
-     - 180 to 320
-   * - COR 1 (R0)
-     - 39.6 to 261.6
-     - same
-     - 20 to 170
-   * - COR 2 (R0)
-     - 271.6 to 493.6
-     - same
-     - 20 to 170
-   * - COR 3 (R0)
-     - 503.6 to 725.6
-     - same
-     - 20 to 170
-   * - Ingress strip and sequencer
-     - 29.6 to 735
-     - same
-     - 0 to 20
+     - 315.696 to 458.904
+     - 183.744 to 301.464
+     - R0
+   * - COR 1
+     - 38.592 to 255.672
+     - 25.92 to 173.88
+     - R0
+   * - COR 2
+     - 265.536 to 482.616
+     - 25.92 to 173.88
+     - R0
+   * - COR 3
+     - 492.48 to 709.56
+     - 25.92 to 173.88
+     - R0
+   * - Ingress strip
+     - 2.16 to 713.34 (rev B from 28.62)
+     - 2.16 to 25.92
+     -
 
-- COR 2 ends 12.6 um past the notch line (x = 481). This is allowed because
-  the notch starts at y = 185, above the south band.
-- The region north of COR 0 (y 330 to 370) carries COR 0's outputs east to
-  PKR and holds their register. The region between COR 3 and the notch (y 170
-  to 185) is where COR 2, COR 3 and the wires from COR 3 to PKR meet, and no
-  uplink wire passes it, because the uplink leaves PKR straight through the
-  notch's west edge.
-- Links 0 and 1 rise from the ingress strip to COR 0 on M7 over COR 1. A
-  horizontal top wire can only run in a channel or strip, because the
-  partitions own M1 to M6 and M7 is vertical.
-- In rev B only CTL, COR 0 and PKR move. The south band keeps its
-  coordinates, and so does every south and notch pin.
+- The middle channel between the bands is 9.864 um high. COR 2 ends 17.5 um
+  past the notch line (x = 465.075). This is allowed because the notch
+  starts at y = 178.875, inside the middle channel and above the south band.
+- COR 0 is mirrored about the y axis. Its column 127 edge faces CTL and the
+  west channel down to COR 1, its ``out_*`` face PKR's ``cor0_*`` straight
+  across a 3.288 um channel, and its ``in_*`` stay on the south edge over
+  COR 1.
+- PKR stands 4 um inside the core's notch edge, 6.171 um west of the die's.
+  The rows between take the uplink's 131 port buffers beside their pins.
+  Without them the buffers stood 40 um down the channel between COR 2 and
+  COR 3, and the uplink wires ran twice through the gap (*Top global
+  route*).
+- The samples of links 0 and 1 rise from the ingress strip to COR 0's input
+  registers on M7 over COR 1, and the outputs of COR 1 to COR 3 run along
+  the strip and rise to PKR's south pins over COR 2. A horizontal top wire
+  can only run in a channel or strip, because the partitions own M1 to M6
+  and M7 is vertical.
+- In rev B CTL narrows from 95 to 67 um, and PKR is drawn again at its
+  place (see Rev B). Every other partition keeps its place, and so does
+  every south and notch pin.
 
 Pins
 ~~~~
@@ -1233,51 +1318,63 @@ Pins
 
    * - Edge
      - Pins
-     - Length
-   * - South
+     - Span
+   * - South (M5)
      - 8 x 51 link pins in link order west to east, ``clk`` between links 3
        and 4, none in the west 0.04W
-     - 409 pins on 705 um
-   * - Notch west edge
-     - ``upl_*``
-     - 131 pins on 185 um
-   * - West
-     - ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``rdg_*``, ``cfg_*``,
-       ``scan_*`` (84 chains each way)
-     - 281 pins on 370 um
+     - 409 pins from x = 32.6 to 709.5 um, ``clk`` at 371.1 um
+   * - Notch west edge (M4)
+     - ``upl_*``, facing PKR's own uplink pins
+     - 131 pins from y = 189.7 to 283.7 um
+   * - West (M4)
+     - from south to north ``scan_in``, ``scan_out``, ``scan_en`` and
+       ``scan_mode``, ``rst_n``, ``cfg_clk`` and ``cfg_rst_n``, ``rdg_*``,
+       ``cfg_*`` (84 chains each way)
+     - 281 pins from y = 6 to 350 um
    * - North, east, notch south edge
      - none
      -
 
-COR's pins serve all four placements: ``in_*``, ``clk``, ``rst_n``,
-``scan_*`` and the outer ties on the south edge, ``out_*`` on the north edge,
-``edge_w_*``, ``nbr_w_*`` and ``reg_*`` on the west edge, and ``edge_e_*``
-and ``nbr_e_*`` on the east edge. PKR has ``cor0_*``, ``hdr_*`` and
-``release_*`` on its west edge, ``cor1_*`` to ``cor3_*``, ``rst_n`` and
-``scan_*`` on its south edge, and ``upl_*`` and ``clk`` on its east edge. At
-L = 2 COR has 322 pins and PKR 437, at L = 3 368 and 533.
+COR's pins serve all four placements. The west edge (M4) has ``edge_w_*``,
+``nbr_w_*``, ``clk`` and ``out_*`` from 6 to 58 um, the east edge (M4)
+``nbr_e_*`` and ``edge_e_*`` from 6 to 30 um, each facing its match across
+the channel, and the south edge (M5), from west to east, ``scan_in``,
+``reg_*``, ``rst_n`` with the scan controls and the outer ties, ``in_*``
+and ``scan_out``. The north edge has none. PKR has ``cor0_*`` on its west
+edge (M4, 36 to 58 um, level with COR 0's ``out_*``), and on its south edge
+(M5), from west to east, ``scan_in``, ``hdr_*`` and ``release_*``,
+``cor1_*`` to ``cor3_*``, ``rst_n`` with the scan controls, ``scan_out`` and
+``clk`` near the south-east corner. ``upl_*`` are on its east edge (M4, 6 to
+100 um). At L = 2 COR has 322 pins and PKR 437, at L = 3 368 and 533.
 
 Inside the partitions
 ~~~~~~~~~~~~~~~~~~~~~
 
 The macros' pins are on their west edge (M4). In COR the eight calibration
-banks form a row along the south edge, in four pairs whose pin edges face
-each other across an 8 um gap that holds the select logic of that pair. The
-row is about 172 um wide, and the line buffers stand beside it at the east
-end, next to the window logic. In PKR the eight row banks form two rows of
-two facing pairs (about 81 x 88 um) in the south-west, and the uplink logic
-and skid buffer sit along the east edge. Macros are placed by query in the
-floorplan scripts.
+banks form a row 185.6 um wide against the north edge, four mirrored pairs
+whose pin edges face a 12.96 um channel of bank select logic and hold
+buffers, the pairs back to back. The two line buffers stand centred under
+the row with their pins facing each other across about 21.6 um of window
+logic. They stand 32 rows (8.64 um) below the row, which leaves the read
+crossbar a lane of M2 and M4 over them, and each is stepped out by whole
+sites until its pins lie between two M5 tracks (*COR: a lane for the read
+crossbar and line buffers off the M5 tracks*).
+
+In PKR the eight row banks form two rows against the north edge, each of two
+mirrored pairs with 12.96 um channels. The pairs of a row stand 14.04 um
+apart, so that the crossbar from the write queues to every bank has room
+between the pin channels (*PKR: a gap between the bank pairs*). The uplink
+logic sits along the east edge. Macros are placed by query in the floorplan
+scripts.
 
 
 Rev B
 -----
 
-The timing block takes a full-height west strip of 0.04W. The west pins move
-with the edge in the same order, and every other pin keeps its position and
-layer. COR keeps its GDS and is only moved (COR 1 to COR 3 not at all). PKR is
-drawn again at 66%, channels are 10 um, and the top is placed again from the
-frozen netlist with the same clock pin, early branches and strap offsets over
-every COR. Both steppings must pass sign-off at every level, the COR GDS must
-be the same file in both, and a pin comparison must show that only west pins
-moved.
+The timing block takes a full-height west strip of 0.04W (28.62 um). The
+west pins move with the edge in the same order, and every other pin keeps
+its position and layer. Every partition keeps its place, so COR keeps its
+GDS. PKR is drawn again at 66%, and the top is placed again from the frozen
+netlist with the same clock pin and strap offsets over every COR. Both
+steppings must pass sign-off at every level, the COR GDS must be the same
+file in both, and a pin comparison must show that only west pins moved.

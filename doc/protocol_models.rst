@@ -223,9 +223,10 @@ Decisions
 ~~~~~~~~~
 
 - Framing, padding and resynchronisation follow *Raja-DAS ports and
-  registers* (Link ingress). A finished link holds ``tready`` low until the
-  next reading opens, and a padded link holds it low while it writes its
-  padding, so that beats of the next reading wait at the port.
+  registers* (Link ingress). A finished link takes no beat until the next
+  reading opens, and a padded link none while it writes its padding, so
+  that beats of the next reading wait at the port. In the chip they wait in
+  the link's four-beat input buffer, which the model leaves out.
 - A CRC mismatch changes only the error flag of its pass, so the model
   leaves it out. Error flags and counters are not modelled.
 - The sequencer opens a queued reading before the next strobe arrives, and

@@ -76,7 +76,11 @@ each PKR write queue that a cycle's pushes never exceed its room
      - ``badpackets``
      - short, long and corrupt packets, a corrupt CRC beat, a skipped pass, a
        missing ``tlast`` and a wrong tag, each flagging rows r-1 to r+1 and
-       counting once, with the uplink stalled in 25% of cycles
+       counting once, with the uplink stalled in 25% of cycles. Link 0 sends
+       the first reading with a gap before every beat and the second strobe
+       waits for all of it, so the other links offer the second reading's
+       beats while it is neither open nor queued. They must wait, and the
+       uplink is the same as without the gaps
    * - ``deadlink``
      - ``deadlink``
      - TIMEOUT 100. In the first reading link 5 stops after pass 39 and
@@ -129,11 +133,12 @@ each PKR write queue that a cycle's pushes never exceed its room
        resets in reading 0 up to 15 ns apart, under uplink stalls and STATUS
        polling. Reading 0 then completes again
 
-The twelve runs passed on the RTL of commit 11b3a96 with the cases of the
-commit before it. The three-reading ``deadlink`` case above, with link 3's
-lost CRC beat, is being added in place of the two-reading one. A run of the
-twelve with it on the same RTL passed outside sign-off, and sign-off's own
-bench check has yet to run on it.
+The twelve runs pass on the top's RTL of commit 5f4d3a4 and PKR's of
+61005c3, with the cases of commit 121fea0, which added the early beats to
+``badpackets``. Sign-off's own bench check ran the twelve in COR's sign-off
+on the work tree of that time, with the three-reading ``deadlink`` case, and
+all passed (Sign-off of COR). Commit 5c554d8 has since changed only the
+arming of PKR's uplink checks, and no run is recorded on it.
 
 
 Partition port benches
@@ -205,14 +210,17 @@ records named give the runs in full.
    * - Equivalence
      - a netlist is equal to its RTL
      - synthesized COR, PKR and top netlists and COR's placed and clock-tree
-       netlists equal to the RTL of commit a8a481f
-     - *Equivalence of netlists and RTL*
+       netlists equal to the RTL of commit a8a481f. In COR's sign-off, its
+       synthesized netlist equal to the present RTL and its final netlist
+       equal to the synthesized one
+     - *Equivalence of netlists and RTL*, *COR: supply feed at the M7
+       crossings and the first whole sign-off*
    * - Floorplan check
      - utilization, macro keep-outs and orientation, pin edges and order,
        channels, rev B's west strip and chain lengths against the flow's
        targets
      - COR's floorplan and placement and the top's placement pass. PKR and
-       rev B had no layout yet
+       rev B had no layout at the time
      - *Floorplan check on good and bad layouts*
    * - SLVT share
      - the share of SLVT cells in a netlist, against our limit of 25%
@@ -220,8 +228,10 @@ records named give the runs in full.
      - *COR sizing at L = 1, 2 and 3*, *First synthesis at L = 3*
 
 The reset check, scan shift and equivalence ran on netlists of the RTL before
-commit fbc9d15. The top's RTL changed in fbc9d15 and 11b3a96 and PKR's in its
-uplink master, so all three are to be repeated on new netlists.
+commit fbc9d15. The top's RTL changed in fbc9d15, 11b3a96 and 5f4d3a4, and
+PKR's in its uplink master (61005c3), so all three are to be repeated on
+their new netlists. COR's RTL is unchanged, and its equivalence was proved
+again in its sign-off.
 
 
 Protocol models
@@ -240,8 +250,11 @@ Coverage
 
 Sign-off's coverage check on the top counts the lines and branches of the
 whole RTL that the twelve runs reach together. It ran on the RTL of commit
-11b3a96 with PKR's present uplink master, and with the cases as they were
-before link 3's lost CRC beat was added to ``deadlink``.
+11b3a96 with PKR's uplink master as in *PKR: the uplink master on its own
+clock branch*, and with the cases as they were before link 3's lost CRC beat
+was added to ``deadlink``. It has not run on the top's RTL of commit
+5f4d3a4 or with the early beats of ``badpackets``. COR's own coverage is
+under Sign-off of COR.
 
 .. list-table::
    :header-rows: 1
@@ -279,8 +292,15 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over a level's RTL and 20 more in its control
-logic and counts those that make a run fail or hang. The bars are 26 of 30
-and 14 of 20. A port bench counts here but not at a release.
+logic and counts those that make a run fail or hang. The bars are 85% and
+70%, that is 26 of 30 and 14 of 20. Mutants that the prover shows equal to
+the RTL are left out of the count. Sign-off's rule set three of PKR's
+control mutants aside without proof and drew others in their place, because
+each changes only a RAM's idle pins, unused reads or the order of words. A
+port bench counts here but not at a release.
+
+The last runs used the top's RTL of commit 5f4d3a4, with the early beats of
+``badpackets``, and PKR's of 61005c3.
 
 .. list-table::
    :header-rows: 1
@@ -289,21 +309,26 @@ and 14 of 20. A port bench counts here but not at a release.
      - All logic
      - Control logic
      - Benches
+     - Result
    * - COR
-     - 30 of 30
-     - 16 of 20 (15 without the port bench)
+     - 30 of 30 (2 more proved equal)
+     - 16 of 20, 15 without the port bench (1 more proved equal)
      - top and ``cor_port_tb``
+     - pass
    * - PKR
      - 26 of 30 (25 without the port bench)
-     - 18 of 20
+     - 18 of 20 (3 set aside and redrawn)
      - top and ``pkr_port_tb``
+     - pass
    * - top
      - 29 of 30
-     - 14 of 20
+     - 13 of 20
      - top
+     - fail in control logic, listed as pending
 
 At a release PKR stands at 25 of 30, under the bar, because its one extra
-catch comes from the port bench alone.
+catch (PKR 3) comes from the port bench alone. The top's control logic is
+one mutant under its bar.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -325,8 +350,8 @@ catch comes from the port bench alone.
      - no
    * - COR 106
      - the reset of the registered ``reg_valid`` lost
-     - it needs ``reg_valid`` high during reset, which the top never drives
-       and the interface forbids
+     - it needs ``reg_valid`` high in the last cycle of the COR's reset,
+       which the top never drives
      - no
    * - PKR 0, 12, 92
      - a stored tag bit, a bit of the run of words and a half select in a
@@ -340,7 +365,7 @@ catch comes from the port bench alone.
      - they only delay writes, and no queue held more than 6 of its 8
        entries
      - yes. No run fills a queue
-   * - PKR 109
+   * - PKR 107
      - the reset of the header record's valid bit lost
      - it needs a header record in PKR's last reset cycle, which the top
        never sends
@@ -353,44 +378,98 @@ catch comes from the port bench alone.
      - a Booth digit term of COR 2's reciprocal stuck at 0
      - no reciprocal R[n] contains that digit
      - no
-   * - top 109
+   * - top 108
      - the clear of COR 0's fill progress at the start of a fill lost
      - the progress is 0 whenever a fill starts
      - no
-   * - top 97
+   * - top 96
      - bit 4 of the header tracker's reading number stuck at 0
      - it needs 17 readings, and no case has more than four
      - yes, a long counter
-   * - top 92
-     - the header tracker's closed-link flags set for both readings on every
-       closure
-     - it needs a closure for the next reading while the header tracker
-       waits on the previous one. Commit 11b3a96 removed that logic after
-       the draw
-     - to be redrawn
-   * - top 90, 105
-     - a link's view of the open or the queued reading stuck valid
-     - they change only whether a finished link holds its waiting beats,
-       which the bench does not check per link
+   * - top 90, 104
+     - link 0's view of the reading after its own taken as open whenever it
+       trails the open one (90), and link 3's copy of the queued reading's
+       valid bit stuck at 1 (104)
+     - they change a link's view of whether the reading after its own is
+       open or queued, and no run has made that view decide a beat. The
+       early beats added to ``badpackets`` did not reach them
+     - not settled. No legal traffic that reaches them has been found
+   * - top 107
+     - every closure marks link 1's next beat as the first of a packet, not
+       only one in a packet being taken
+     - from the RTL, it differs only when a closure meets the link in the
+       middle of a packet while it resynchronises or pads, and no run
+       closes a link then
      - yes
-   * - top 108
-     - the reset of COR 1's lane control inverted
+   * - top 106, 109
+     - the reset of COR 1's lane control inverted, or COR 2's west edge
+       valid reset to 1
      - a stray COR 1 output after reset, which PKR overwrites before the
-       row leaves
+       row leaves, or a stray edge sample around COR 2's reset, which
+       changes no uplink beat in any run
      - no, at the chip's ports. The top's bench does not watch partition
-       ports
+       ports, and the COR port bench, which does, is not counted at the top
 
-Six survivors show weaknesses of the tests. No run fills a PKR write queue
-(PKR 1 and 29), the top's bench never varies the COR delays (PKR 3), no run
-counts past four readings (top 97), and the bench does not check per link
-that a finished link holds its beats (top 90 and 105). The other survivors
-change nothing that the specification defines, or nothing at L = 3, or sit in
-logic that no longer exists.
+Seven survivors show weaknesses of the tests, or may. No run fills a PKR
+write queue (PKR 1 and 29), the top's bench never varies the COR delays
+(PKR 3), no run counts past four readings (top 96), no run closes a link in
+the middle of a packet while it resynchronises or pads (top 107), and no
+traffic found so far reaches the ingress's tracking of the next reading
+(top 90 and 104). The other survivors change nothing that the specification
+defines, nothing at L = 3, or only partition outputs around a reset.
 
-The mutant runs of all three levels were made before commit 11b3a96 and
-before PKR's uplink master took its present form, so they are to be repeated
-on the present RTL, and the top's draw will change where the header tracker
-lost its closed-link flags.
+
+Sign-off of COR
+---------------
+
+The whole sign-off run of COR (``signoff run signoff/cor.toml --record``)
+ended in SIGNOFF PASS, with 27 checks passed and seven with nothing to judge
+(frozen, antenna, rebuilt, levels, goals, faults, record). It read the work
+tree of that time, in which PKR's uplink master was not yet committed, and
+judged COR through the top's bench (*COR: supply feed at the M7 crossings
+and the first whole sign-off*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench
+     - the twelve runs pass, with COR as ``u_cor0`` to ``u_cor3``
+   * - Gate-level simulation
+     - the twelve runs pass on the synthesized and on the final netlist,
+       each from three random starts and one with every register at 1
+   * - Coverage
+     - lines 99.7% (642 of 644), branches 97.1% (204 of 210)
+   * - Mutants
+     - 30 of 30 and 16 of 20 (see Mutants)
+   * - Equivalence
+     - synthesized netlist equal to the RTL, final netlist equal to the
+       synthesized one, 157 outputs and 10,282 registers
+   * - Slack
+     - setup +8.6 ps at SS, hold +9.9 ps at FF
+   * - Clocks
+     - skew 40 ps, latency 214 ps, slew 38.9 ps at TT. Port registers at
+       most 17.6 ps from the mean arrival (limit 35.45 ps)
+   * - IR drop
+     - VSS 1.45%, VDD 0.81% (limit 2.0%), fed at the top's M7 crossings
+   * - Power
+     - 79.6 mW on the ``workload`` run at TT, 68.8 mW of it in the macros
+   * - Routing and DRC
+     - no router violation. The deck ran on 66 of the die's 330 windows with
+       no violation in the rules it judges (34,704 markers in 12 rules that
+       stock blocks break too)
+   * - LVS
+     - metal and vias traced to the cells' pins only, since the kit has no
+       LVS deck. The banks and line buffers are black boxes with their LEF
+       pins
+   * - Area
+     - 8,674 um\ :sup:`2` of cells, 67.5% of the core
+
+Paths through the macros rest on their typical-only views, and power and IR
+drop on the macros' Liberty and configured power, so those figures are
+estimates. ``--record`` wrote COR's figures to ``runs/signoff.csv``, against
+which later runs are compared.
 
 
 Not run
@@ -400,4 +479,12 @@ Not run
 - No bench run sends traffic against the tag-wrap limit, since its outcome
   is not specified.
 - No run makes a register access meet a datapath read of its calibration
-  bank, fills a PKR write queue, or counts past four readings.
+  bank, fills a PKR write queue, counts past four readings, closes a link in
+  the middle of a packet while it resynchronises or pads, or reaches the
+  ingress's tracking of the next reading.
+- PKR's sign-off ran its timing items only (slack, clocks, electrical), on
+  the layout of *PKR: the uplink master back on the balanced tree*. The top
+  has had only the early check, coverage and mutants, and has not been
+  timed on routed wires.
+- The reset check, scan shift and equivalence have not been repeated on the
+  top's and PKR's present netlists, nor coverage on the top's present RTL.
