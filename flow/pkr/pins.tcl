@@ -12,7 +12,7 @@ place_pin_row south M5 {*}[south_span 0.67 0.88] [ordered_ports cor3_valid cor3_
 place_pin_row south M5 {*}[south_span 0.89 0.92] [ordered_ports rst_n scan_en scan_mode]
 place_pin_row south M5 {*}[south_span 0.93 0.95] [ordered_ports scan_out*]
 
-# The clock enters near the uplink registers, which hang on a short branch
+# The clock enters near the south-east corner, below the uplink registers
 place_pin_row south M5 {*}[south_span 0.97 0.97] [ordered_ports clk]
 
 # EAST EDGE

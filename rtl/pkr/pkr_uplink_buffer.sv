@@ -1,4 +1,4 @@
-// Uplink output buffer, which feeds the output registers on the early clock branch.
+// Uplink output buffer, which feeds the output registers.
 module pkr_uplink_buffer #(
   parameter int DEPTH = 8,
   parameter int DATA_BITS = 128

@@ -1,4 +1,4 @@
-// Uplink output registers and their two-entry skid buffer, on the early clock branch.
+// Uplink output registers and their two-entry skid buffer.
 module pkr_uplink_master #(
   parameter int DATA_BITS = 128
 ) (

@@ -83,8 +83,7 @@ module link_ingress
   // Four beats in a ring. The pins move only the write index and the framer
   // only the read index, and each index carries a wrap bit.
   // tready is registered from the fill the buffer will have after this cycle
-  // if the framer takes nothing, so it never waits for the framer's decision
-  // and its register can sit on the early clock branch with the write side.
+  // if the framer takes nothing, so it never waits for the framer's decision.
   // Four entries keep a link that sends a beat every cycle at full rate,
   // although tready ignores the take of the same cycle.
   localparam int HELD = 4;
