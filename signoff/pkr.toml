@@ -81,3 +81,8 @@ plusargs = ["+seed=1", "+seed=2 +case=badpackets +delays=0,3,6,9 +stall_pct=20 +
 what = "unread_input"
 names = ["scan_mode"]
 reason = "scan_mode belongs to every level's scan interface; this partition has no test-mode multiplexer, because its flops have no asynchronous reset and its clock gates take scan_en"
+
+[[allow]]
+what = "unread_input"
+names = ["cor*_row[3]", "cor*_row[4]", "cor*_col[13]", "cor*_col[20]"]
+reason = "the packer's row slot takes row bits 2 to 0 alone, and every lane of a slot lies in the half that lane 0's column bit 6 gives, so the other lanes' half bits (13 and 20) carry nothing new; the COR outputs carry whole rows and columns for any consumer"
