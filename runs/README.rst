@@ -180,3 +180,12 @@ typical-only views are estimates.
      - 0 (cut capacity)
      - 0
      - 5,163 (cells)
+   * - 023_pkr_signoff
+     - pkr
+     - sign-off, SIGNOFF PASS
+     - +29.9 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 0 (cut capacity)
+     - 0
+     - 5,055 (cells)
