@@ -81,9 +81,15 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/synth.v
 	database=$(BUILD)/$*/placed.def; test -f $$database || database=$(BUILD)/$*/synth.v; \
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $$database
 
-signoff: signoff-$(LEVEL)
-$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+# A level's sign-off rebuilds its layout to GDS, then runs the flow gate, the scan shift
+# simulation and the sign-off command. make signoff does every level, partitions first, and
+# the four-state reset check.
+signoff: $(foreach level,$(LEVELS),signoff-$(level)) xcheck
+signoff-raja_das: $(foreach level,$(PARTITIONS),signoff-$(level))
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%: $(BUILD)/%/8_final.odb
+	python3 scripts/flow_gate.py --goal 8_final $*
+	$(MAKE) scan-shift-$*
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_$*
 
 # CONTINUOUS INTEGRATION
 # Every step leaves its log and a result line in build/ci, and a failed step stops none of the
