@@ -65,7 +65,8 @@ Checks
    * - Full testbench, twelve runs
      - all pass
    * - RTL assertions on a copy without the hand-over limit
-     - ``skid_room`` fires, the bench reports wrong beats
+     - ``skid_room`` fires in the testbench's ``uplink_stall`` run, and the unit bench reports
+       wrong beats (its four-cycle reset leaves the checks unarmed)
    * - Four-state reset check, RTL and synthesized netlist
      - pass
    * - Lint at L = 3, all warnings on
@@ -75,8 +76,8 @@ Synthesis and layout to the tree
 --------------------------------
 
 Both rows ran the same flow scripts (port buffers, eight scan chains), the old RTL with run 006's
-branch over the port registers. Timing is the flow's own with estimated wires and the
-flow SDC's port budgets.
+branch over the port registers. Timing is the flow's own with estimated wires and the flow SDC's
+port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +105,9 @@ flow SDC's port budgets.
      - 394 registers, 2 gates
 
 At placement, with ideal clocks, the new layout holds +4.3 ps at SS and -6.7 ps (-204 ps total)
-at FF on the row banks' inputs, which the tree stage repairs. The worst paths at placement are
-the bank arbiter's address registers (-30.6 ps), in both RTLs. The die stays 143.208 x 117.720 um
+at FF on the row banks' inputs, which the tree stage repairs. The worst paths at placement run
+from the write queues' counts to the bank arbiter (-30.6 ps) and to a queue's tag register in the
+old RTL (-30.3 ps), away from the uplink. The die stays 143.208 x 117.720 um
 (60.2% at the start), so the top's floorplan holds. After the tree every miss starts at
 ``upl_tready``::
 
@@ -118,11 +120,11 @@ derate) plus 425 ps, and the master is clocked at 90 to 103 ps, so the port leav
 the logic behind it. A single register would fit. Hold or take across 130 registers needs a select
 tree (in one report the input buffer, a buffer, the hold select, two tree stages and an AO22 take
 154 ps), and so misses however it is written. The same budget holds the uplink outputs from the
-mean arrival, which adds five or six hold buffers to every ``upl_tdata`` bit.
+mean arrival, which adds about five hold buffers to every ``upl_tdata`` bit.
 
 With the ports timed against PKR's clock pin, as the plan's table under *Raja-DAS plan*, Partition
-ports, gives them (``upl_tready`` at most 250 ps after the pin edge, outputs valid 188 ps after
-it), a trial of the tree stage on the same placement met every ``upl_tready`` path (+75.6 ps at
+ports, gives them (``upl_tready`` at most 250 ps after the pin edge, looser than the table's
+10 ps, and outputs valid 188 ps after it), a trial of the tree stage on the same placement met every ``upl_tready`` path (+75.6 ps at
 worst) and put 351 fewer hold buffers into the block. The outputs then reached their pins 216 to
 219 ps after the pin edge, 31 ps over the 188 ps that the table allows. That trial ended at
 -31.0 ps (TNS -2,746 ps) with hold at +22.0 / +1.2 ps, and its worst register paths (CRC state,

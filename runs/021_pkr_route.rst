@@ -12,8 +12,8 @@ Global route
 
 With the flow's cut of 0.25 on every layer the global route left 204 tracks over the cut capacity,
 all on M6 and over the row banks. M6 carries the supply straps, which are already taken out of its
-capacity as blockages. We cut M6 less
-and the vertical layers a little less than M2, which serves the cells' pins.
+capacity as blockages. We cut M6 less, and M3 to M5 a little less than M2, which serves the cells'
+pins.
 
 .. list-table::
    :header-rows: 1
@@ -130,10 +130,45 @@ most of it.
 Sign-off
 --------
 
-SIGNOFF_PLACEHOLDER
+The timing items of sign-off (``--only slack,electrical,clocks``) ran on the final layout with
+extracted parasitics, both modes and three corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - electrical (slew, capacitance, port buffers)
+     - pass, 13 of 13
+   * - setup, ``func``, SS
+     - fail, -55.8 ps (``upl_tready`` to ``skid_count[1]``), 161 of 15,386 endpoints, -5.50 ns
+       in all
+   * - setup, ``func``, TT and FF
+     - +27.0 and +72.6 ps
+   * - hold, ``func``, SS, TT and FF
+     - +22.4, +15.8 and +9.1 ps
+   * - output setup and hold, ``func``
+     - +28.6 ps at SS, hold +46.9 ps at FF
+   * - ``shift``, every corner
+     - setup +5.16 ns or more, hold as in ``func``
+   * - clock tree and clock slew
+     - pass, 7,351 clock pins, 34 ps at TT (at most 60)
+   * - port skew, ``func``, SS, TT and FF
+     - fail, 136 of 507 port registers more than 35 ps from the mean arrival (master at 72 ps
+       against 208 ps at SS)
+   * - port skew, ``shift``
+     - pass (at most 0.5 ns)
+
+Of the 161 endpoints that miss at SS, 136 are the master's registers behind ``upl_tready``. The
+CRC state takes 16 more (to -38.2 ps), whose XOR trees synthesis built from full adders, and the
+bank arbiter and the write queues 9 (to -19.5 ps). In run 020's layout of the old RTL the same
+registers left the tree stage at +2.4 ps (CRC state) and +6.9 ps (arbiter), and their logic is
+unchanged. The port skew item is the early branch itself, which sign-off admits only for registers
+listed as clocked apart for pin timing.
 
 What was not run
 ----------------
 
-- No equivalence check of the routed netlist, and no scan shift simulation of the new chains.
+- The other sign-off items, the equivalence check of the routed netlist and the scan shift
+  simulation of the new chains.
 - No pictures (the viewer's command line lacks its display option).

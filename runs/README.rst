@@ -189,3 +189,30 @@ typical-only views are estimates.
      - 0 (cut capacity)
      - 0
      - 5,055 (cells)
+   * - 045_top_middle_channel
+     - raja_das
+     - global route, repaired
+     - -165.1 (before the ECO)
+     - -8,729
+     - -104.4
+     - 2 (cut capacity)
+     - n/a
+     - 6,771 (cells and taps)
+   * - 046_top_balance_on_routed_wires
+     - raja_das
+     - global route, balanced
+     - see 047
+     - n/a
+     - n/a
+     - 2 (cut capacity)
+     - n/a
+     - n/a
+   * - 047_top_route
+     - raja_das
+     - ECO, final DEF (no GDS), sign-off timing
+     - -25.2 (sign-off), -7.5 (flow)
+     - -417 (flow)
+     - -45.7 (sign-off), -42.5 (flow)
+     - 2 (cut capacity)
+     - 0
+     - 6,786 (cells and taps)

@@ -46,9 +46,10 @@ TARGETS = {
         "channel_um": 15.0,
         "west_strip": 0.04,
         "notch": (0.35, 0.5),
+        "packer_notch_gap_um": (2.16, 8.0),
         "pins": {
-            "south": [[f"lnk{link}_*"] for link in range(8)],
-            "west": [["scan_in[*]"], ["scan_out[*]"], ["scan_en", "scan_mode"], ["clk"], ["rst_n"],
+            "south": [[f"lnk{link}_*"] for link in range(4)] + [["clk"]] + [[f"lnk{link}_*"] for link in range(4, 8)],
+            "west": [["scan_in[*]"], ["scan_out[*]"], ["scan_en", "scan_mode"], ["rst_n"],
                      ["cfg_clk", "cfg_rst_n"], ["rdg_*"],
                      ["cfg_req", "cfg_we", "cfg_addr[*]", "cfg_wdata[*]", "cfg_ack", "cfg_rdata[*]"]],
             "notch_west": [["upl_tready", "upl_tvalid", "upl_tlast", "upl_tdata[*]"]],
@@ -265,6 +266,22 @@ def check_channels(design, sizes, targets, failures, notes):
         notes.append(f"channels between partitions {min(widths):.3f} to {max(widths):.3f} um")
 
 
+def check_packer(design, sizes, targets, failures, notes):
+    # PKR stands against the notch's west edge, with rows between for the uplink's port buffers
+    blocks = boxes_of(design, sizes, lambda c: c["master"] == "pkr")
+    notch_x = [x0 for (x0, y0), (x1, y1) in zip(design["die"], design["die"][1:] + design["die"][:1])
+               if x0 == x1 and min(x for x, _ in design["die"]) < x0 < max(x for x, _ in design["die"])]
+    if not blocks or not notch_x:
+        failures.append("no PKR or no notch west edge to hold it against")
+        return
+    least, most = targets["packer_notch_gap_um"]
+    for name, (x0, y0, x1, y1) in blocks.items():
+        gap = notch_x[0] - x1
+        notes.append(f"{name} stands {gap:.3f} um west of the notch's west edge")
+        if not least <= gap <= most:
+            failures.append(f"{name} stands {gap:.3f} um west of the notch's west edge, allowed {least} to {most} um")
+
+
 def edge_of(pin, die):
     xs = [x for x, _ in die]
     ys = [y for _, y in die]
@@ -401,6 +418,8 @@ def main():
     check_bank_pairs(design, sizes, failures, notes)
     if "channel_um" in targets:
         check_channels(design, sizes, targets, failures, notes)
+    if "packer_notch_gap_um" in targets:
+        check_packer(design, sizes, targets, failures, notes)
     check_pins(design, targets, failures, notes)
     check_layers(args.level, design, targets, failures, notes)
     if args.chains:

@@ -27,9 +27,6 @@ repair_antennas -jumper_only -ratio_margin 30
 # sees stay those of the global route
 global_route -start_incremental
 estimate_parasitics -global_routing
-if {[llength [info procs after_global_route]] > 0} {
-  after_global_route
-}
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
@@ -37,6 +34,9 @@ detailed_placement
 check_placement -verbose
 file delete $results/5_grt_congestion.rpt
 global_route -end_incremental -congestion_report_file $results/5_grt_congestion.rpt
+if {[llength [info procs after_global_route]] > 0} {
+  after_global_route
+}
 
 puts "OVERFLOW [global_route_overflow $results/5_grt_congestion.rpt] tracks over the cut capacity, none short of tracks"
 

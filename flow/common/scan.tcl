@@ -138,9 +138,14 @@ foreach {clock count} $scan_chains_per_clock {
       error "chain of [llength $order] flops on $clock; more ports are needed"
     }
 
-    # A chain must not end on a synchronizer's first stage
+    # A chain must not end on a synchronizer's first stage, so the last flop
+    # that is none moves to the end
     if {[synchronizer_first_stage [lindex $order end]]} {
-      set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+      set last [expr {[llength $order] - 1}]
+      while {$last > 0 && [synchronizer_first_stage [lindex $order $last]]} {
+        incr last -1
+      }
+      set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     }
 
     set bit [lindex $free_ports $chain_index]

@@ -14,8 +14,8 @@ for {set link 0} {$link < 8} {incr link} {
     [ordered_ports lnk${link}_tdata* lnk${link}_tvalid lnk${link}_tlast lnk${link}_tready]
 }
 
-# The clock enters between links 3 and 4, so that the early branches to the
-# link port registers and to PKR's uplink stay short
+# The clock enters between links 3 and 4, in the middle of the ingress strip and
+# below the middle channel that carries the trunk to the partitions
 set clock_x [expr {$link_start + 4 * $link_span}]
 place_pin_row south M5 $clock_x $clock_x [ordered_ports clk]
 
@@ -30,12 +30,23 @@ place_pin_row west M4 196.0 222.0 [ordered_ports rdg_strobe rdg_angle*]
 place_pin_row west M4 226.0 350.0 [ordered_ports cfg_req cfg_we cfg_addr* cfg_wdata* cfg_ack cfg_rdata*]
 
 # NOTCH WEST EDGE
-# The uplink faces PKR's own uplink pins straight across the gap
+# The uplink faces PKR's own uplink pins straight across the gap. The pin
+# placer takes the notch's edge for no die boundary, so it left each pin half
+# beyond the edge and between M4 tracks, which the router counted as 675
+# faults. The router also takes the notch for an obstruction, and a pin that
+# ends on its edge breaks the end-of-line spacing to it. The pins therefore
+# lie on M4 tracks and end 0.144 um (three tracks) inside the edge.
 set packer [[ord::get_db_block] findInst [lindex [instances_of pkr] 0]]
 set packer_y [microns [[$packer getBBox] yMin]]
 set notch_x [expr {0.65 * $width}]
-place_pin_row inner_west M4 [expr {$packer_y + 6.0}] [expr {$packer_y + 100.0}] \
-  [ordered_ports upl_tready upl_tvalid upl_tlast upl_tdata*] $notch_x
+set uplink_ports [ordered_ports upl_tready upl_tvalid upl_tlast upl_tdata*]
+set step [expr {94.0 / ([llength $uplink_ports] - 1)}]
+set position [expr {$packer_y + 6.0}]
+foreach port $uplink_ports {
+  set y [expr {0.012 + round(($position - 0.012) / 0.048) * 0.048}]
+  place_pin -pin_name $port -layer M4 -location [list [expr {$notch_x - 0.186}] $y]
+  set position [expr {$position + $step}]
+}
 
 # Regions are drawn around the pins that they serve
 source $flow_dir/$level/regions.tcl

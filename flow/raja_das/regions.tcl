@@ -157,6 +157,15 @@ proc middle_route {from to} {
   return [list $x0 $y0 $x0 $::middle_y $x1 $::middle_y $x1 $y1]
 }
 
+# Corner points of a path from the control region along the middle channel
+# to the notch's corner, down over COR2 on M7 and along the strip
+proc notch_route {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set drop_x [expr {$::notch_x - $::core_margin - 3.0}]
+  return [list $x0 $y0 $x0 $::middle_y $drop_x $::middle_y $drop_x $::strip_y $x1 $::strip_y $x1 $y1]
+}
+
 # Corner points of a path from the control region down the west channel and
 # along the ingress strip, either way
 proc strip_route {from to} {
@@ -265,7 +274,9 @@ proc boxes_overlap {a b} {
 }
 
 # A station holds the registers of one pipeline stage in a box of its own,
-# long enough for them and their logic at under half of its rows. Where the
+# long enough for them and their logic at under half of its rows, and at
+# least 6 um long: a relay packed into 3 um of the strip left a gcell edge
+# over the cuts once repair had buffered it. Where the
 # box would overlap a region made before, the station moves along the path,
 # or along its channel by a box or two, to the nearest place with room.
 set station_count 0
@@ -283,7 +294,7 @@ proc station {route share patterns} {
     set tried [expr {min(1.0, max(0.0, $share + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * 0.01))}]
     set point [path_point $route $tried]
     lassign [station_band $point] along low high first last usable
-    set length [expr {max(3.0, 4.5 * $area / $usable)}]
+    set length [expr {max(6.0, 4.5 * $area / $usable)}]
     set centre [lindex $point [expr {$along eq "x" ? 0 : 1}]]
     foreach shift {0 1 -1 2 -2} {
       set start [expr {max($first, min($last - $length, $centre + ($shift - 0.5) * $length))}]
@@ -341,7 +352,8 @@ for {set cor 0} {$cor < 4} {incr cor} {
   if {$cor == 0} {
     lassign [list $middle_y $north_y] south north
   }
-  keep_in_region cor${cor}_input [list [expr {$west - 5.0}] $south [expr {$east + 5.0}] $north] \
+  set input_box($cor) [list [expr {$west - 5.0}] $south [expr {$east + 5.0}] $north]
+  keep_in_region cor${cor}_input $input_box($cor) \
     [list "cor_in\\\[$cor\\\]*" "cor_in_valid\\\[$cor\\\]*" "g_cor_input\\\[$cor\\\].u_gate.*"]
 }
 set reset_pin [list $core_margin [microns [[[$block findBTerm rst_n] getBBox] yMin]]]
@@ -377,22 +389,40 @@ for {set cor 0} {$cor < 4} {incr cor} {
   pipe_stations "g_cor_input\\\[$cor\\\].u_slot_pipe" [pipe_stages "g_cor_input\[$cor\].u_slot_pipe"] $route
 }
 
-# Register bus to each COR and its answers; COR2 and COR3 take the middle
-# channel, where their three hops stay under 250 um
+# Register bus to each COR and its answers. COR0's pins face the middle
+# channel. The buses of COR2 and COR3 took it as well, and turned down over
+# COR2 at x = 265 um, where its horizontal tracks ran out (run 045). COR1's
+# and COR2's now take the strip, and COR3's turns down at the notch's corner
+# and takes the strip from there, which keeps it out of the strip's west end.
 for {set cor 0} {$cor < 4} {incr cor} {
   set pins [pin_centre [lindex $cors $cor] reg_*]
-  set out [expr {$cor == 1 ? [strip_route $control_corner $pins] : [middle_route $control_corner $pins]}]
-  set back [expr {$cor == 1 ? [strip_route $pins $control_corner] : [middle_route $pins $control_corner]}]
+  set route_of [dict get {0 middle_route 1 strip_route 2 strip_route 3 notch_route} $cor]
+  set out [$route_of $control_corner $pins]
+  set back [$route_of $pins $control_corner]
   pipe_stations "g_register_bus\\\[$cor\\\].u_request_pipe" [pipe_stages "g_register_bus\[$cor\].u_request_pipe"] $out to
   pipe_stations "g_register_bus\\\[$cor\\\].u_answer_pipe" [pipe_stages "g_register_bus\[$cor\].u_answer_pipe"] $back from
 }
 
-# COR outputs to PKR; COR0's face PKR's pins across their channel
+# COR outputs to PKR; COR0's face PKR's pins across their channel. The
+# wires rise to PKR over COR2 on M7. Half way along, COR3's station stood
+# east of COR2's input region, and its wires came up the channel between
+# COR2 and COR3 and overflowed the low part of the middle channel beside
+# the notch. A station whose rise lies over COR2's input region therefore
+# joins that region, straight under PKR's pins.
+lassign $input_box(2) input_west - input_east
 for {set cor 1} {$cor < 4} {incr cor} {
   lassign [pin_centre [lindex $cors $cor] out_*] out_x out_y
   set pins [pin_centre $packer_name cor${cor}_*]
-  set route [list $out_x $out_y $out_x $strip_y [lindex $pins 0] $strip_y {*}$pins]
-  pipe_stations "g_packer_pipe\\\[$cor\\\].u_pipe" [pipe_stages "g_packer_pipe\[$cor\].u_pipe"] $route
+  set stage [pipe_stage "g_packer_pipe\\\[$cor\\\].u_pipe" 1]
+  if {[lindex $pins 0] > $input_west && [lindex $pins 0] < $input_east} {
+    set group [$block findGroup cor2_input]
+    foreach inst [matching_instances $stage] {
+      $group addInst $inst
+    }
+  } else {
+    set route [list $out_x $out_y $out_x $strip_y [lindex $pins 0] $strip_y {*}$pins]
+    station $route 0.5 $stage
+  }
 }
 
 # Slot release from PKR to the sequencer, one register

@@ -38,7 +38,35 @@ proc uplink_port_buffers {} {
 }
 
 # ROUTING
-# Global routing keeps a third of M2 and a fifth of M3 for the pins of the
+# Global routing keeps a quarter of M2 and a fifth of M3 for the pins of the
 # top's own cells, and less of the upper layers, which carry the long buses
-# between the regions
-set global_route_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.1 M6 0.05 M7 0.05}
+# between the regions. With a third of M2, a few edges of the strip stayed
+# one track over after the repair.
+set global_route_adjustments {M2 0.25 M3 0.2 M4 0.15 M5 0.1 M6 0.05 M7 0.05}
+
+# GLOBAL ROUTE
+# The tree was balanced on estimated wires. Its routed wires moved the top's
+# registers about 30 ps later and the partitions' pins up to 40 ps earlier,
+# and left the link registers near the clock pin 100 ps early, so the
+# balance is struck again once the global route and its repair stand. What
+# the pads cost in setup and hold is left to the ECO stage: a second repair
+# here left the strip's regions short of sites. The incremental route of the
+# repair's buffers left a dozen gcell edges of the strip one track over,
+# where a route of every net from the start left fewer, so the nets are
+# routed again if any is over.
+proc after_global_route {} {
+  source $::flow_dir/$::level/balance.tcl
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  balance_on_routed_wires
+  place_clock_pads
+  check_placement -verbose
+  set report $::results/5_grt_congestion.rpt
+  file delete $report
+  global_route -end_incremental -congestion_report_file $report
+  if {[global_route_overflow $report] > 0} {
+    puts "BALANCE [global_route_overflow $report] tracks over the cut capacity, routing every net again"
+    file delete $report
+    global_route -congestion_iterations 100 -congestion_report_file $report
+  }
+}

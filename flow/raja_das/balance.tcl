@@ -1,0 +1,236 @@
+# Latency of the rising edge at a pin, in ps
+proc clock_arrival {pin {corner slow}} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 2 $pin]
+  regexp {\(clk \^\) r [-\d.]+:([-\d.]+)} $text -> late
+  return $late
+}
+
+# Mean latency of the top's own registers, one in five of them
+proc register_mean {corner} {
+  set sum 0.0
+  set count 0
+  set index 0
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {[incr index] % 5 == 0 && ![get_property [$pin instance] is_macro]} {
+      set sum [expr {$sum + [clock_arrival $pin $corner]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+proc insertion_delay {master} {
+  foreach lib $::env(BLOCK_LIBS_SLOW) {
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    if {[regexp [format {cell \("?%s"?\)} $master] $text] &&
+        [regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"} $text -> values]} {
+      return [lindex [split $values ,] 4]
+    }
+  }
+  error "no insertion delay for $master"
+}
+
+# A buffer between a net and some of its clock pins, placed at their centre
+# and in their region, which keeps other cells out
+proc clock_pad {name driver_net iterms} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
+  set group [[[lindex $iterms 0] getInst] getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $buffer
+  }
+  set net [odb::dbNet_create $block ${name}_net]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Clock pins of the registers on the top's core ports, by the net that clocks
+# them. A clock gate on a port path is left out: it always sees the edge
+# ahead of the registers behind it.
+proc port_register_groups {} {
+  set block [ord::get_db_block]
+  set pins [concat \
+    [get_fanout -from [get_ports {lnk*_tdata* lnk*_tvalid lnk*_tlast rdg_*}] -endpoints_only -flat] \
+    [get_fanin -to [get_ports lnk*_tready] -startpoints_only -flat]]
+  set groups [dict create]
+  foreach pin $pins {
+    set inst [$pin instance]
+    if {[get_property $inst is_macro] || [string match ICG* [get_property [get_property $inst liberty_cell] name]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet -of_objects $inst -filter "is_clock"]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set iterm [$block findITerm [get_full_name [lindex $clock_pin 0]]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {![dict exists $groups [$net getName]] || $iterm ni [dict get $groups [$net getName]]} {
+      dict lappend groups [$net getName] $iterm
+    }
+  }
+  return $groups
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+# The clock gate above a net, or else the buffer that drives it
+proc branch_head {net} {
+  set head [net_driver $net]
+  set inst $head
+  while {$inst ne "" && [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set inst [net_driver [[clock_input $inst] getNet]]
+  }
+  return $head
+}
+
+# Moves a gate or buffer one buffer up the tree, which takes that buffer's
+# delay off everything below it; returns 0 where no buffer is above it
+proc hoist {inst} {
+  set input [clock_input $inst]
+  set upper [net_driver [$input getNet]]
+  if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
+    return 0
+  }
+  set old [$input getNet]
+  $input disconnect
+  $input connect [[$upper findITerm A] getNet]
+  remove_dangling $old
+  return 1
+}
+
+proc group_offset {iterms mean} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]}]
+  }
+  return [expr {$sum / [llength $iterms] - $mean}]
+}
+
+proc balance_on_routed_wires {} {
+  set block [ord::get_db_block]
+
+  # PARTITION PINS
+  # Pads come on or off ahead of each partition's clock pin until its
+  # registers see the edge with the top's registers
+  set mean [register_mean slow]
+  puts [format "BALANCE top registers %.1f ps" $mean]
+  foreach name [concat [instances_of cor] [instances_of pkr]] {
+    set iterm [[$block findInst $name] findITerm clk]
+    set goal [expr {$mean - [insertion_delay [[[$block findInst $name] getMaster] getName]]}]
+    set pads 0
+    for {set round 0} {$round < 12} {incr round} {
+      set arrival [clock_arrival [get_pins $name/clk]]
+      set net [$iterm getNet]
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$arrival < $goal - 8.0} {
+        clock_pad ${name}_clock_late_[incr pads] $net [list $iterm]
+      } elseif {$arrival > $goal + 8.0 && [string match *_clock_* [$driver getName]] &&
+                [llength [$net getITerms]] == 2} {
+        set input [[$driver findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $input
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr pads -1
+      } else {
+        break
+      }
+      estimate_parasitics -global_routing
+    }
+    puts [format "BALANCE %s pin %.1f ps for %.1f ps, %+d pads" $name [clock_arrival [get_pins $name/clk]] $goal $pads]
+  }
+
+  # PORT REGISTERS
+  # The port budgets count from the mean, and registers on the link and
+  # strobe ports must lie within 30 ps of it. Those that the tree left early
+  # get pads of their own under their leaf. Those behind a clock gate came
+  # up to 100 ps late, and their gate, or else their leaf, moves up the tree.
+  set groups [port_register_groups]
+  set padded 0
+  set hoisted 0
+  for {set round 0} {$round < 8} {incr round} {
+    set changed 0
+    set mean [register_mean slow]
+    set heads {}
+    foreach iterms [dict values $groups] {
+      set offset [group_offset $iterms $mean]
+      if {$offset < -15.0} {
+        clock_pad port_clock_pad_[incr padded] [[lindex $iterms 0] getNet] $iterms
+        incr changed
+      } elseif {$offset > 20.0} {
+        set head [branch_head [[lindex $iterms 0] getNet]]
+        if {$head ni $heads && [hoist $head]} {
+          lappend heads $head
+          incr hoisted
+          incr changed
+        }
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+    estimate_parasitics -global_routing
+  }
+  set offsets [lmap iterms [dict values $groups] {group_offset $iterms $mean}]
+  puts [format "BALANCE port registers in %d groups, %d pads, %d moves up, %+.1f to %+.1f ps off the mean" \
+    [dict size $groups] $padded $hoisted [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
+# Pads stand in the region of the registers that they clock. Where a region
+# has no room left, its pads leave it, one region at a time.
+proc place_clock_pads {} {
+  if {![catch {detailed_placement}]} {
+    return
+  }
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match port_clock_pad_* [$inst getName]] && [$inst getGroup] ne "NULL"} {
+      dict lappend groups [[$inst getGroup] getName] $inst
+    }
+  }
+  dict for {name pads} $groups {
+    foreach pad $pads {
+      [$pad getGroup] removeInst $pad
+    }
+    if {![catch {detailed_placement}]} {
+      puts "BALANCE pads of region $name placed outside it"
+      return
+    }
+  }
+  detailed_placement -report_file_name $::results/5_grt_unplaced.rpt
+}
