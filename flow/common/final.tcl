@@ -18,10 +18,16 @@ save_stage 8_final
 file copy -force $results/8_final.def $results/final.def
 
 # GDS
-# Cells stay instances of the kit's layouts. The macros have LEF views alone,
-# so their cells may stay empty.
-write_gds -tech $platform/KLayout/asap7.lyt -cells [lsort [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds]] \
-  -allow_empty {^fake.*} $results/final.gds
+# Cells stay instances of the kit's layouts, and a partition of its own final
+# stage, found beside its views. The macros have LEF views alone, so their
+# cells may stay empty.
+set cell_layouts [lsort [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds]]
+foreach lef [split [string trim $::env(BLOCK_LEFS)]] {
+  if {$lef ne ""} {
+    lappend cell_layouts [file join [file dirname [file dirname $lef]] final.gds]
+  }
+}
+write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_layouts -allow_empty {^fake.*} $results/final.gds
 
 # NETLIST
 # Fill and taps have no logic and stay out
