@@ -7,8 +7,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails and M5 and M6 straps for the top's own cells. The M7 straps run over
 # everything, the partitions included, at the pitch and offset that the
-# floorplan derives, and land on the partitions' M6 supply pins.
-define_pdn_grid -name core -voltage_domains CORE
+# floorplan derives, and land on the partitions' M6 supply pins. They are the
+# top's supply pins too, where the chip's grid lands.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
