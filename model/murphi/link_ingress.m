@@ -87,7 +87,7 @@ var
   emitted : 0..PASSES;
   faults : 0..FAULTS;
 
--- HELPERS
+-- FUNCTIONS
 function row_of(pass : Pass) : 0..ROWS-1;
 begin
   return pass / LAYERS;
