@@ -216,3 +216,12 @@ typical-only views are estimates.
      - 2 (cut capacity)
      - 0
      - 6,786 (cells and taps)
+   * - 048_top_supply_pins
+     - raja_das
+     - ECO (CI flow)
+     - -6.0
+     - -15
+     - +4.7
+     - 1 (cut capacity)
+     - 0
+     - n/a

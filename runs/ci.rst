@@ -215,16 +215,42 @@ Each case is a copy of those COR reports, logs and final DEF with one file chang
    * - rows for COR's setup, which is met, a DRC row without a figure, and an unknown item
      - FAIL on each of the three rows
 
+Runs from a fresh clone
+-----------------------
+
+We ran ``.ci/run`` twice as CI does: a fresh clone of main, a read-only copy of the project's
+shared folder beside it, CI=true, HOME unset to a missing folder, no standard input and a bare
+environment (PATH, FLOW_HOME, PDK, PDK_ROOT and PYTHON_EXE).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Result
+     - Time
+     - What failed
+   * - d9bb06c
+     - 19 passed, 8 failed, exit 1
+     - about 12 minutes
+     - PKR's flow stopped at scan stitching (its flow settings were not yet committed), and
+       every step after it, with the top's flow, which needs PKR's views
+   * - e0b9304
+     - 26 passed, 1 failed, exit 1
+     - about 20 minutes
+     - the top's gate: its supply check (no terminal) and its global route (run 048)
+   * - af524eb
+     - 27 passed, 0 failed, exit 0
+     - 19 minutes (14:44 to 15:03 UTC)
+     - nothing; the top's flow reached 7_eco at -6.0 ps, listed in the pending file
+
+The whole run took 19 minutes, inside the aim of 30, with the mutant checks the longest steps
+(about 4 to 5 minutes a level).
+
 Not run here
 ------------
 
-- No flow ran for CI, so the flow steps, ``synth``, ``views`` and the gate on a fresh layout are
-  untried. Of the top's layout steps only the floorplan check and the gate ran, on the folder of
-  its engineer's trials. The time of the top's detailed route is unknown.
 - ``equiv`` ran on PKR's 8_final alone. COR's folder had no synthesis stages at the time, which
   the job needs.
-- The floorplan check fails on the top's ``clk`` pin, which the floorplan now puts on the south
-  edge while the check's targets still expect it on the west edge.
-- ``.ci/run`` ran up to its tests with an empty HOME and a bare environment (PATH, FLOW_HOME,
-  PDK_ROOT and CI), and a sign-off run and the model tests ran in that environment. It was not
-  run as a whole.
+- The CI runs above were made on the developers' machine, where the tools and packages were
+  already installed; ``.ci/run`` installs its Debian and Python packages itself, but a new
+  machine without the four tools fails at their check, as it should.
