@@ -22,6 +22,8 @@ module top_ingress_tb;
   logic        status_valid;
   logic        status_error;
   logic        error_event;
+  logic        timeout_event;
+  logic        owing;
 
   always #0.5 clk = !clk;
 
@@ -47,7 +49,9 @@ module top_ingress_tb;
     .push_event    (push_event),
     .status_valid  (status_valid),
     .status_error  (status_error),
-    .error_event   (error_event)
+    .error_event   (error_event),
+    .timeout_event (timeout_event),
+    .owing         (owing)
   );
 
   // REFERENCE CRC
@@ -63,6 +67,7 @@ module top_ingress_tb;
   logic        expected_status [$];
   int          errors = 0;
   int          error_events = 0;
+  int          timeout_events = 0;
 
   task automatic send_beat(input logic [47:0] data, input logic last);
     @(negedge clk);
@@ -105,9 +110,14 @@ module top_ingress_tb;
   endtask
 
   // ADMISSION AND CHECKS
-  int   credit = 0;
-  int   checked = 0;
-  logic turn = 1'b0;
+  // Slots follow the sequencer's split of a pass, so at L = 3 the last slot
+  // of each pass takes a single lane. The ingress registers the admit and
+  // then the lanes, so a slot is checked on the second falling edge after it.
+  int         credit = 0;
+  int         checked = 0;
+  int         column = 0;             // first column of the next slot
+  logic       turn = 1'b0;
+  logic [1:0] slot_lanes [2] = '{2'd0, 2'd0};  // lanes of the last two falling edges
 
   always @(posedge clk) begin
     if (push_event) begin
@@ -125,25 +135,38 @@ module top_ingress_tb;
     if (error_event) begin
       error_events++;
     end
+    if (timeout_event) begin
+      timeout_events++;
+    end
   end
 
   always @(negedge clk) begin
-    admit_valid = 1'b0;
-    turn = !turn;
-    if (rst_n && credit >= L && turn) begin
-      admit_valid = 1'b1;
-      #0.1;
-      for (int i = 0; i < L; i++) begin
-        logic [20:0] expected;
-        expected = expected_samples.pop_front();
-        if ({lane_bad[i], lane_sample[i*SAMPLE_BITS +: SAMPLE_BITS]} != expected) begin
-          $error("sample %0d: got %h, expected %h", checked, {lane_bad[i], lane_sample[i*SAMPLE_BITS +: SAMPLE_BITS]}, expected);
-          errors++;
-        end
-        checked++;
+    for (int i = 0; i < slot_lanes[1]; i++) begin
+      logic [20:0] expected;
+      expected = expected_samples.pop_front();
+      if ({lane_bad[i], lane_sample[i*SAMPLE_BITS +: SAMPLE_BITS]} != expected) begin
+        $error("sample %0d: got %h, expected %h", checked, {lane_bad[i], lane_sample[i*SAMPLE_BITS +: SAMPLE_BITS]}, expected);
+        errors++;
       end
-      credit -= L;
+      checked++;
     end
+    for (int i = slot_lanes[1]; i < L; i++) begin
+      if (slot_lanes[1] != 2'd0 && {lane_bad[i], lane_sample[i*SAMPLE_BITS +: SAMPLE_BITS]} != '0) begin
+        $error("unused lane %0d not zero", i);
+        errors++;
+      end
+    end
+
+    admit_valid = 1'b0;
+    admit_lanes = 2'((64 - column < L) ? 64 - column : L);
+    turn = !turn;
+    if (rst_n && credit >= admit_lanes && turn) begin
+      admit_valid = 1'b1;
+      credit -= admit_lanes;
+      column = (column + admit_lanes) % 64;
+    end
+    slot_lanes[1] = slot_lanes[0];
+    slot_lanes[0] = admit_valid ? admit_lanes : 2'd0;
   end
 
   initial begin
@@ -172,6 +195,11 @@ module top_ingress_tb;
     send_packet(0, 0, 1, 32, 1'b0, 1'b0);
     wait (expected_samples.size() == 0 && expected_status.size() == 0);
     repeat (10) @(posedge clk);
+
+    if (timeout_events != 0) begin
+      $error("%0d timeout events, expected none", timeout_events);
+      errors++;
+    end
 
     if (error_events != 3) begin
       $error("error events %0d, expected 3", error_events);
