@@ -179,6 +179,18 @@ release.
        taken, and every row slot must be free at the end
 
 
+Unit benches
+------------
+
+The RTL's authors keep a short bench of their own for each unit they wrote, run with the
+simulator and outside sign-off (``tb/unit/``). ``cor_tb`` drives two CORs side by side and
+compares 2 x 16,384 samples with the arithmetic; ``pkr_tb`` writes rows from four fake CORs
+and checks the uplink beats and CRC; ``top_ingress_tb`` covers the ingress framing, CRC,
+padding and resynchronisation over 4,160 samples; ``top_register_tb`` covers the register
+crossing. All four pass at L = 3 with seed 1 (``top_ingress_tb`` also with seeds 2 and 3);
+``cor_tb`` preloads the calibration banks by hierarchical reference, which is why it stays out
+of sign-off.
+
 Own checks
 ----------
 
