@@ -109,3 +109,7 @@ registers, reached the ECO (``build/raja_das/runs/y``): 6 tracks over the
 cuts, a clean detailed route, and after the ECO -38.7 ps of setup at SS
 (TNS -5,016 ps), +161.7 ps at FF, and hold met at +16.7 ps (SS) and +5.0 ps
 (FF). Its final stage and sign-off were not run.
+
+The top's own wires after the final stage of this run, with the partitions as outlines, are in
+``doc/images/top_routing.png``: the buses run along the ingress strip and the middle channel,
+and the uplink leaves PKR at the notch's west edge.
