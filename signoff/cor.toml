@@ -38,7 +38,9 @@ output_pct = [0.0, 45.0]
 # POWER
 # The top's M7 straps cross the partition's M6 pins at these points alone, so the supply is fed
 # only there: VDD at x = 9.252 + 28.368k (k = 0 to 7) and VSS at x = 23.436 + 28.368k (k = 0 to 6),
-# on the centre line of each of the 27 M6 straps of the net.
+# on the centre line of each of the 27 M6 straps of the net. The list is written by
+# scripts/power_sources.py from the top's and the partition's final DEF, and is the same for
+# every COR instance.
 [power]
 sources.VDD = [
   ["M6", 9.252, 3.313], ["M6", 9.252, 8.713], ["M6", 9.252, 14.113], ["M6", 9.252, 19.513], ["M6", 9.252, 24.913], ["M6", 9.252, 30.313], ["M6", 9.252, 35.713], ["M6", 9.252, 41.113], ["M6", 9.252, 46.513], ["M6", 9.252, 51.913], ["M6", 9.252, 57.313], ["M6", 9.252, 62.713], ["M6", 9.252, 68.113], ["M6", 9.252, 73.513], ["M6", 9.252, 78.913], ["M6", 9.252, 84.313], ["M6", 9.252, 89.713], ["M6", 9.252, 95.113], ["M6", 9.252, 100.513], ["M6", 9.252, 105.913], ["M6", 9.252, 111.313], ["M6", 9.252, 116.713], ["M6", 9.252, 122.113], ["M6", 9.252, 127.513], ["M6", 9.252, 132.913], ["M6", 9.252, 138.313], ["M6", 9.252, 143.713],

@@ -44,6 +44,27 @@ modes = ["shift"]
 input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 
+# POWER
+# The top's M7 straps cross the partition's M6 pins at these points alone, so the supply is fed
+# only there: VDD at x = 15.828 + 28.368k (k = 0 to 4) and VSS at x = 1.644 + 28.368k (k = 0 to 4),
+# on the centre line of each of the 21 M6 straps of the net. The list is written by
+# scripts/power_sources.py from the top's and the partition's final DEF.
+[power]
+sources.VDD = [
+  ["M6", 15.828, 3.057], ["M6", 15.828, 8.457], ["M6", 15.828, 13.857], ["M6", 15.828, 19.257], ["M6", 15.828, 24.657], ["M6", 15.828, 30.057], ["M6", 15.828, 35.457], ["M6", 15.828, 40.857], ["M6", 15.828, 46.257], ["M6", 15.828, 51.657], ["M6", 15.828, 57.057], ["M6", 15.828, 62.457], ["M6", 15.828, 67.857], ["M6", 15.828, 73.257], ["M6", 15.828, 78.657], ["M6", 15.828, 84.057], ["M6", 15.828, 89.457], ["M6", 15.828, 94.857], ["M6", 15.828, 100.257], ["M6", 15.828, 105.657], ["M6", 15.828, 111.057],
+  ["M6", 44.196, 3.057], ["M6", 44.196, 8.457], ["M6", 44.196, 13.857], ["M6", 44.196, 19.257], ["M6", 44.196, 24.657], ["M6", 44.196, 30.057], ["M6", 44.196, 35.457], ["M6", 44.196, 40.857], ["M6", 44.196, 46.257], ["M6", 44.196, 51.657], ["M6", 44.196, 57.057], ["M6", 44.196, 62.457], ["M6", 44.196, 67.857], ["M6", 44.196, 73.257], ["M6", 44.196, 78.657], ["M6", 44.196, 84.057], ["M6", 44.196, 89.457], ["M6", 44.196, 94.857], ["M6", 44.196, 100.257], ["M6", 44.196, 105.657], ["M6", 44.196, 111.057],
+  ["M6", 72.564, 3.057], ["M6", 72.564, 8.457], ["M6", 72.564, 13.857], ["M6", 72.564, 19.257], ["M6", 72.564, 24.657], ["M6", 72.564, 30.057], ["M6", 72.564, 35.457], ["M6", 72.564, 40.857], ["M6", 72.564, 46.257], ["M6", 72.564, 51.657], ["M6", 72.564, 57.057], ["M6", 72.564, 62.457], ["M6", 72.564, 67.857], ["M6", 72.564, 73.257], ["M6", 72.564, 78.657], ["M6", 72.564, 84.057], ["M6", 72.564, 89.457], ["M6", 72.564, 94.857], ["M6", 72.564, 100.257], ["M6", 72.564, 105.657], ["M6", 72.564, 111.057],
+  ["M6", 100.932, 3.057], ["M6", 100.932, 8.457], ["M6", 100.932, 13.857], ["M6", 100.932, 19.257], ["M6", 100.932, 24.657], ["M6", 100.932, 30.057], ["M6", 100.932, 35.457], ["M6", 100.932, 40.857], ["M6", 100.932, 46.257], ["M6", 100.932, 51.657], ["M6", 100.932, 57.057], ["M6", 100.932, 62.457], ["M6", 100.932, 67.857], ["M6", 100.932, 73.257], ["M6", 100.932, 78.657], ["M6", 100.932, 84.057], ["M6", 100.932, 89.457], ["M6", 100.932, 94.857], ["M6", 100.932, 100.257], ["M6", 100.932, 105.657], ["M6", 100.932, 111.057],
+  ["M6", 129.300, 3.057], ["M6", 129.300, 8.457], ["M6", 129.300, 13.857], ["M6", 129.300, 19.257], ["M6", 129.300, 24.657], ["M6", 129.300, 30.057], ["M6", 129.300, 35.457], ["M6", 129.300, 40.857], ["M6", 129.300, 46.257], ["M6", 129.300, 51.657], ["M6", 129.300, 57.057], ["M6", 129.300, 62.457], ["M6", 129.300, 67.857], ["M6", 129.300, 73.257], ["M6", 129.300, 78.657], ["M6", 129.300, 84.057], ["M6", 129.300, 89.457], ["M6", 129.300, 94.857], ["M6", 129.300, 100.257], ["M6", 129.300, 105.657], ["M6", 129.300, 111.057],
+]
+sources.VSS = [
+  ["M6", 1.644, 2.673], ["M6", 1.644, 8.073], ["M6", 1.644, 13.473], ["M6", 1.644, 18.873], ["M6", 1.644, 24.273], ["M6", 1.644, 29.673], ["M6", 1.644, 35.073], ["M6", 1.644, 40.473], ["M6", 1.644, 45.873], ["M6", 1.644, 51.273], ["M6", 1.644, 56.673], ["M6", 1.644, 62.073], ["M6", 1.644, 67.473], ["M6", 1.644, 72.873], ["M6", 1.644, 78.273], ["M6", 1.644, 83.673], ["M6", 1.644, 89.073], ["M6", 1.644, 94.473], ["M6", 1.644, 99.873], ["M6", 1.644, 105.273], ["M6", 1.644, 110.673],
+  ["M6", 30.012, 2.673], ["M6", 30.012, 8.073], ["M6", 30.012, 13.473], ["M6", 30.012, 18.873], ["M6", 30.012, 24.273], ["M6", 30.012, 29.673], ["M6", 30.012, 35.073], ["M6", 30.012, 40.473], ["M6", 30.012, 45.873], ["M6", 30.012, 51.273], ["M6", 30.012, 56.673], ["M6", 30.012, 62.073], ["M6", 30.012, 67.473], ["M6", 30.012, 72.873], ["M6", 30.012, 78.273], ["M6", 30.012, 83.673], ["M6", 30.012, 89.073], ["M6", 30.012, 94.473], ["M6", 30.012, 99.873], ["M6", 30.012, 105.273], ["M6", 30.012, 110.673],
+  ["M6", 58.380, 2.673], ["M6", 58.380, 8.073], ["M6", 58.380, 13.473], ["M6", 58.380, 18.873], ["M6", 58.380, 24.273], ["M6", 58.380, 29.673], ["M6", 58.380, 35.073], ["M6", 58.380, 40.473], ["M6", 58.380, 45.873], ["M6", 58.380, 51.273], ["M6", 58.380, 56.673], ["M6", 58.380, 62.073], ["M6", 58.380, 67.473], ["M6", 58.380, 72.873], ["M6", 58.380, 78.273], ["M6", 58.380, 83.673], ["M6", 58.380, 89.073], ["M6", 58.380, 94.473], ["M6", 58.380, 99.873], ["M6", 58.380, 105.273], ["M6", 58.380, 110.673],
+  ["M6", 86.748, 2.673], ["M6", 86.748, 8.073], ["M6", 86.748, 13.473], ["M6", 86.748, 18.873], ["M6", 86.748, 24.273], ["M6", 86.748, 29.673], ["M6", 86.748, 35.073], ["M6", 86.748, 40.473], ["M6", 86.748, 45.873], ["M6", 86.748, 51.273], ["M6", 86.748, 56.673], ["M6", 86.748, 62.073], ["M6", 86.748, 67.473], ["M6", 86.748, 72.873], ["M6", 86.748, 78.273], ["M6", 86.748, 83.673], ["M6", 86.748, 89.073], ["M6", 86.748, 94.473], ["M6", 86.748, 99.873], ["M6", 86.748, 105.273], ["M6", 86.748, 110.673],
+  ["M6", 115.116, 2.673], ["M6", 115.116, 8.073], ["M6", 115.116, 13.473], ["M6", 115.116, 18.873], ["M6", 115.116, 24.273], ["M6", 115.116, 29.673], ["M6", 115.116, 35.073], ["M6", 115.116, 40.473], ["M6", 115.116, 45.873], ["M6", 115.116, 51.273], ["M6", 115.116, 56.673], ["M6", 115.116, 62.073], ["M6", 115.116, 67.473], ["M6", 115.116, 72.873], ["M6", 115.116, 78.273], ["M6", 115.116, 83.673], ["M6", 115.116, 89.073], ["M6", 115.116, 94.473], ["M6", 115.116, 99.873], ["M6", 115.116, 105.273], ["M6", 115.116, 110.673],
+]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"

@@ -6,15 +6,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M6 straps are the supply pins; the parent's M7 straps land on them. A
-# level may widen them, to one of the widths that M6 allows.
+# level may widen them, to one of the widths that M6 allows, or run them out
+# to its die edges.
 if {![info exists supply_strap_width]} {
   set supply_strap_width 0.288
+}
+if {![info exists supply_strap_extension]} {
+  set supply_strap_extension {}
 }
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width $supply_strap_width -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width $supply_strap_width -spacing 0.096 -pitch 5.4 -offset 0.513 {*}$supply_strap_extension
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
