@@ -259,7 +259,10 @@ the buffer only once the link collects the beat's reading, and a data beat
 only when the link's eight-beat sample FIFO has room. From the 33rd beat of a
 packet until its ``tlast`` beats move on whatever the FIFO holds. Beats left
 of a reading that the link abandoned (after an order or tag error, a missing
-``tlast`` or a timeout) are dropped from the buffer at once.
+``tlast`` or a timeout) are dropped from the buffer once the link has padded
+the rest of that reading. Until then they wait in the buffer, and
+``lnkN_tready`` can stay 0 for up to a reading's remaining slots. Beats left
+of an earlier abandoned reading are discarded for their tag.
 
 A link that collects no reading therefore takes at most four beats, which
 wait in its buffer while ``lnkN_tready`` stays 0. They are checked once the
@@ -947,8 +950,8 @@ Where requests meet
        a timeout closed
      - a dropped strobe's beats wait in the link's input buffer (four at most)
        until the link starts on its next reading, and are then discarded for
-       their tag. Late beats of a reading the link abandoned are discarded at
-       once. Neither counts in LINK_ERRORS
+       their tag. Late beats of a reading the link abandoned are discarded
+       once the link has padded that reading. Neither counts in LINK_ERRORS
    * - The uplink held not ready
      - PKR's 16 row slots fill, admission stops, the timer holds (unless a
        link owes its last CRC beat in the flush passes), the link FIFOs and

@@ -27,7 +27,20 @@ The model tests compare the CRC with zlib's, cover the arithmetic corners,
 the window at COR boundaries and outer edges, the ingress rules (padding,
 resynchronisation, closures, including one while the last CRC beat is due)
 and the error flags of rows r-1 to r+1, and check that every committed case
-matches the generator. All 42 pass in about 12 s.
+matches the generator. All 45 pass in about 10 s.
+
+The model frames a link's packets by ``tlast`` alone, as *Raja-DAS ports and
+registers* (Link ingress) does. A packet starts with the beat after a
+``tlast`` beat, the first beat after a core reset, or the first beat after a
+closure that ended a packet the link was taking. A beat whose header changed
+without ``tlast`` ends the packet it arrived in, and is itself no first beat,
+so it and the beats after it are discarded up to the next ``tlast``. The
+model once started a packet with that beat. The two rules differ only when a
+missing ``tlast`` on row 31, layer 1 runs into the next reading's row 0,
+layer 0 packet. By the specification, and in the RTL, the link then loses
+that packet and is closed by the timeout in the next reading. ``deadlink``
+now holds this case on link 6. The three model tests of the rule fail on
+the model's earlier framing and pass on the present one.
 
 
 Testbench
@@ -76,18 +89,25 @@ each PKR write queue that a cycle's pushes never exceed its room
      - ``badpackets``
      - short, long and corrupt packets, a corrupt CRC beat, a skipped pass, a
        missing ``tlast`` and a wrong tag, each flagging rows r-1 to r+1 and
-       counting once, with the uplink stalled in 25% of cycles. Link 0 sends
-       the first reading with a gap before every beat and the second strobe
-       waits for all of it, so the other links offer the second reading's
-       beats while it is neither open nor queued. They must wait, and the
-       uplink is the same as without the gaps
+       counting once, and a first packet of one beat, with the uplink
+       stalled in 25% of cycles. Link 0 sends
+       the first reading with a gap before every beat and the second 250
+       cycles after it, and the second strobe waits for link 0's first beat
+       of it. The other links finish the first reading and offer the second
+       one's beats during its flush passes, while the second is neither open
+       nor queued. They must wait, and the uplink is the same as without the
+       gaps
    * - ``deadlink``
      - ``deadlink``
      - TIMEOUT 100. In the first reading link 5 stops after pass 39 and
        link 3 leaves out the CRC beat of row 31, layer 1, which flags rows 30
-       and 31 of layer 1 only. Link 5 is silent in the second reading and
-       every link in the third. Eleven closures, flags wherever the padding
-       reaches, and no errors
+       and 31 of layer 1 only. Link 6 loses the ``tlast`` of row 31, layer 1
+       and runs into the second reading, whose row 0, layer 0 packet it must
+       discard. Link 1 is closed inside a stray part of a packet while it
+       waits for the first reading, and must discard the second reading's
+       first packet as that packet's remainder. Link 5 is silent in the
+       second reading and every link in the third. Fourteen closures, one
+       error, and flags wherever the padding reaches
    * - ``strobes``
      - ``strobes``
      - two strobes queued, a third dropped and counted, the dropped strobe's
@@ -109,7 +129,8 @@ each PKR write queue that a cycle's pushes never exceed its room
      - ``regs``
      - every register written and read back, unmapped and read-only words,
        calibration entries in all four CORs and one word rewritten entry by
-       entry
+       entry, an entry written while a fill runs, and one reading in which
+       every link is silent until TIMEOUT's reset value closes it
    * - ``uplink_stall``
      - ``workload``
      - ``upl_tready`` held low until no link beat has been taken for 200
@@ -130,15 +151,24 @@ each PKR write queue that a cycle's pushes never exceed its room
      - ``workload``
      - both resets at their minimum lengths from the simulator's random
        start, a core reset at every core cycle of an XT_K1 write, then both
-       resets in reading 0 up to 15 ns apart, under uplink stalls and STATUS
-       polling. Reading 0 then completes again
+       resets in reading 0 up to 15 ns apart, under uplink stalls, STATUS
+       polling and reads and same-value rewrites of calibration entries,
+       which must wait for banks the datapath reads. Reading 0 then
+       completes again
 
-The twelve runs pass on the top's RTL of commit 5f4d3a4 and PKR's of
-61005c3, with the cases of commit 121fea0, which added the early beats to
-``badpackets``. Sign-off's own bench check ran the twelve in COR's sign-off
-on the work tree of that time, with the three-reading ``deadlink`` case, and
-all passed (Sign-off of COR). Commit 5c554d8 has since changed only the
-arming of PKR's uplink checks, and no run is recorded on it.
+The twelve runs pass on the RTL of commit 292d52d with the present cases,
+at L = 3 from the package and at L = 1 and 2 from copies of the package
+with ``L`` changed, each with the cases generated for its ``L``. They take
+about 30 s together at L = 3 in Verilator. At L = 1 a link that abandons a
+reading drops the rest of its beats only once it has padded that reading,
+which can end after the last uplink beat, so the check that every link beat
+was taken now waits until no link has taken a beat for 300 cycles. The
+calibration reads that ``both_resets`` makes during reading 0 (five with
+seed 6) were seen to fail on an expected value with one bit inverted.
+Sign-off's own check of the bench (``signoff run signoff/raja_das.toml
+--only design,bench``) passes the twelve on the present work tree, with
+4,225 cycles for a reading's link beats in ``workload`` and 4,223 in
+``slowlinks``.
 
 
 Partition port benches
@@ -260,44 +290,53 @@ the tag wrap (design review R5) and the lost last CRC beat (N9).
 Coverage
 --------
 
-Sign-off's coverage check on the top counts the lines and branches of the
-whole RTL that the twelve runs reach together. It ran on the RTL of commit
-11b3a96 with PKR's uplink master as in *PKR: the uplink master on its own
-clock branch*, and with the cases as they were before link 3's lost CRC beat
-was added to ``deadlink``. It has not run on the top's RTL of commit
-5f4d3a4 or with the early beats of ``badpackets``. COR's own coverage is
-under Sign-off of COR.
+Sign-off's coverage check counts the lines and branches of a level's RTL
+that its benches reach together, a module's instances counting once. We ran
+it on each level (``signoff run signoff/LEVEL.toml --only coverage``) with
+the RTL of commit 292d52d and the present cases and testbench. The top
+counts the whole RTL over the twelve runs. COR and PKR count their own RTL
+over the twelve runs and their port bench.
 
 .. list-table::
    :header-rows: 1
 
-   * - Measure
-     - Reached
-     - Limit
-   * - Lines
-     - 98.7% (1,750 of 1,773)
-     - 90%
-   * - Branches
-     - 97.9% (619 of 632)
-     - 90%
+   * - Level
+     - Lines
+     - Branches
+     - Own bench alone
+   * - COR
+     - 99.7% (642 of 644)
+     - 99.0% (208 of 210)
+     - the same
+   * - PKR
+     - 100% (395 of 395)
+     - 100% (141 of 141)
+     - lines 99.5%, branches 99.3%
+   * - top
+     - 99.7% (1,820 of 1,826)
+     - 99.2% (651 of 656)
+     - the same
 
-The branches not reached are these:
+Every level is above the limit of 90% for both. "Own bench alone" is what
+binds at a release, where the port benches do not count. The branches not
+reached at the top are these:
 
-- in COR's register block, a calibration read, write or fill step that waits
-  for the datapath, because no run makes a register access meet a reading's
-  read of its bank, and the saturation of NOGOOD,
-- in the link ingress, a one-beat packet where a reading's first packet is
-  expected, a full FIFO at a reading's first beat, a changed header while a
-  CRC beat is due, and a closure while the link pads,
-- in the sequencer, the timer's carry into its upper twelve bits, because no
-  run waits 4,096 cycles,
-- in the register file, a COR access that waits for the previous one's
-  ``reg_done``,
-- in PKR, one arm of a write queue's select of its oldest words.
+- in COR's register block, a fill step that waits for the datapath, because
+  no run fills the calibration during a reading, and the saturation of a
+  COR's NOGOOD count, which needs more than 65,535 events in one COR (these
+  two are also the misses of COR's own run, and the fill step is its two
+  missed lines),
+- in the link ingress, a full FIFO at a reading's first beat, and a closure
+  that reaches a link while it pads after an error, which needs the timer
+  to run out within a few cycles of the error,
+- in PKR, one arm of a write queue's select of its oldest words, which the
+  PKR port bench reaches.
 
-The first of these is a gap in the tests. *Raja-DAS ports and registers*
-(Where requests meet) gives the outcome of a register access on a bank the
-datapath reads, and no run produces it.
+The register accesses that meet the datapath's reads of their bank come
+from ``both_resets``, which reads calibration entries and rewrites them
+with their own values during reading 0. *Raja-DAS ports and registers*
+(Where requests meet) makes a fill during a reading order free, word by
+word, so a case cannot predict its uplink, and no run makes one.
 
 
 Mutants
@@ -311,8 +350,11 @@ control mutants aside without proof and drew others in their place, because
 each changes only a RAM's idle pins, unused reads or the order of words. A
 port bench counts here but not at a release.
 
-The last runs used the top's RTL of commit 5f4d3a4, with the early beats of
-``badpackets``, and PKR's of 61005c3.
+The COR and PKR rows come from their runs on PKR's RTL of 61005c3 and COR's
+present RTL. The top's row comes from ``signoff run signoff/raja_das.toml
+--only mutants`` on the RTL of commit 292d52d with the present cases and
+testbench. The same draw on the cases before the two ``deadlink`` links and
+the longer wait in ``badpackets`` caught 13 of 20 in control logic.
 
 .. list-table::
    :header-rows: 1
@@ -334,13 +376,26 @@ The last runs used the top's RTL of commit 5f4d3a4, with the early beats of
      - pass
    * - top
      - 29 of 30
-     - 13 of 20
+     - 15 of 20
      - top
-     - fail in control logic, listed as pending
+     - pass
 
 At a release PKR stands at 25 of 30, under the bar, because its one extra
 catch (PKR 3) comes from the port bench alone. The top's control logic is
-one mutant under its bar.
+one mutant over its bar. Two survivors of the earlier runs are now caught:
+
+- top 104 (link 3's copy of the queued reading's valid bit stuck at 1) makes
+  link 3 look for the next reading's first packet with a stale tag as soon
+  as it has finished its reading. In ``badpackets`` links 1 to 7 now finish
+  the first reading some 250 cycles before the second strobe, so link 3
+  discards the second reading's row 0, layer 0 packet and the run fails.
+  The stale tag is the power-up content of the queue's second entry, which
+  has no reset and which Verilator starts at 0. The second reading's tag is
+  1, so a start at 1 would hide the mutant.
+- top 107 (every closure marks link 1's next beat as the first of a packet)
+  lets link 1 of ``deadlink`` take the second reading after its closure
+  inside a stray packet, where the specification has it discard that
+  reading's first packet.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -392,43 +447,64 @@ one mutant under its bar.
      - no
    * - top 108
      - the clear of COR 0's fill progress at the start of a fill lost
-     - the progress is 0 whenever a fill starts
+     - the progress bits are cleared by reset and at the last step of every
+       fill, and set only during a fill, which ends only at that step or in
+       a reset. They are therefore 0 whenever a fill starts, and the mutant
+       is equal to the RTL in every state the chip can reach
      - no
    * - top 96
      - bit 4 of the header tracker's reading number stuck at 0
-     - it needs 17 readings, and no case has more than four
+     - it needs 17 readings since the core reset, and no case has more than
+       four. Seventeen readings would add about 5 s to the bench and
+       2.4 MB of expected uplink beats
      - yes, a long counter
-   * - top 90, 104
-     - link 0's view of the reading after its own taken as open whenever it
-       trails the open one (90), and link 3's copy of the queued reading's
-       valid bit stuck at 1 (104)
-     - they change a link's view of whether the reading after its own is
-       open or queued, and no run has made that view decide a beat. The
-       early beats added to ``badpackets`` did not reach them
-     - not settled. No legal traffic that reaches them has been found
-   * - top 107
-     - every closure marks link 1's next beat as the first of a packet, not
-       only one in a packet being taken
-     - from the RTL, it differs only when a closure meets the link in the
-       middle of a packet while it resynchronises or pads, and no run
-       closes a link then
-     - yes
-   * - top 106, 109
-     - the reset of COR 1's lane control inverted, or COR 2's west edge
-       valid reset to 1
-     - a stray COR 1 output after reset, which PKR overwrites before the
-       row leaves, or a stray edge sample around COR 2's reset, which
-       changes no uplink beat in any run
-     - no, at the chip's ports. The top's bench does not watch partition
-       ports, and the COR port bench, which does, is not counted at the top
+   * - top 90
+     - link 0 takes the reading after its own as open whenever the
+       sequencer's reading number is one ahead of its own, even with no
+       reading open
+     - the term needs the sequencer to have ended the reading the link
+       still collects. The sequencer admits a reading's last flush slot only
+       when no link owes its last CRC beat, and a link that has not finished
+       the reading either still owes samples of one of its 64 passes, which
+       holds the sequencer before the flush passes, or owes that beat.
+       The link moves on in the cycle it takes or loses that beat, three
+       register stages before the sequencer can act on it, and sees the new
+       open reading two stages after the sequencer. A probe we bound into every
+       link's ingress for one simulation of all twelve runs found the link
+       one reading behind the open one in no cycle after reset. The mutant
+       is equal to the RTL in every state the chip can reach
+     - no
+   * - top 106
+     - the reset of stage 11 of COR 1's twelve-stage lane control lost
+     - a core reset keeps the control that stage 11 held, and COR 1 sends
+       it to PKR two cycles after the reset. A stray sample without
+       the end of a row is overwritten by the next reading's write of the
+       same row before PKR sends it. Only a stray end of a row would show,
+       and stage 11 holds one for one cycle in each row, about one cycle in
+       66. Our two core resets in traffic fall elsewhere, and a reset at each
+       of 66 offsets, each followed by a whole reading, would take about
+       20 s
+     - no, at the chip's ports. The COR port bench resets COR at eight
+       offsets and watches ``out_valid`` after each reset, but counts only in
+       COR's own sign-off
+   * - top 109
+     - COR 2's west edge valid inverted in every cycle
+     - COR 1 stores its east neighbour's sample under the tag of its own
+       pass, not by arrival. With the valid inverted the relay takes COR 2's
+       held sample in every cycle but the one in which a new sample first
+       appears, so COR 1 rewrites the entry of the current pass with the same
+       sample and gets the new one a cycle later than usual, well before its column 127 is windowed at the end of the
+       pass
+     - no, at the chip's ports. The COR port bench checks every edge valid
+       against its pass, but counts only in COR's own sign-off
 
-Seven survivors show weaknesses of the tests, or may. No run fills a PKR
-write queue (PKR 1 and 29), the top's bench never varies the COR delays
-(PKR 3), no run counts past four readings (top 96), no run closes a link in
-the middle of a packet while it resynchronises or pads (top 107), and no
-traffic found so far reaches the ingress's tracking of the next reading
-(top 90 and 104). The other survivors change nothing that the specification
-defines, nothing at L = 3, or only partition outputs around a reset.
+Four survivors show weaknesses of the tests. No run fills a PKR write queue
+(PKR 1 and 29), the top's bench never varies the COR delays (PKR 3), and no
+run counts past four readings (top 96). The other survivors change nothing
+that the specification defines, nothing at L = 3, nothing the chip can
+reach (top 90 and 108), or only partition outputs around a reset or a
+timing with slack to spare (top 106 and 109). The design was not changed for
+any of them.
 
 
 Sign-off of COR
@@ -487,16 +563,21 @@ which later runs are compared.
 Not run
 -------
 
-- The coverage and mutant runs were made at L = 3 only.
+- The coverage and mutant runs were made at L = 3 only. At L = 1 and 2 the
+  twelve runs were made in Verilator outside sign-off.
 - No bench run sends traffic against the tag-wrap limit, since its outcome
   is not specified.
-- No run makes a register access meet a datapath read of its calibration
-  bank, fills a PKR write queue, counts past four readings, closes a link in
-  the middle of a packet while it resynchronises or pads, or reaches the
-  ingress's tracking of the next reading.
+- No run fills the calibration during a reading, fills a PKR write queue,
+  counts past four readings, or closes a link while it pads after an error.
+- The testbench checks that every link beat is taken in the end, not the
+  cycle in which ``lnkN_tready`` lets it in. The beats of an abandoned
+  reading leave the buffer only once the link has padded that reading
+  (*Raja-DAS ports and registers*, Link ingress). An earlier text had them
+  dropped at once, which the RTL never did, and the text was brought to the
+  RTL at freeze. No run checks the cycle in which they leave.
 - PKR's sign-off ran its timing items only (slack, clocks, electrical), on
   the layout of *PKR: the uplink master back on the balanced tree*. The top
   has had only the early check, coverage and mutants, and has not been
   timed on routed wires.
 - The reset check, scan shift and equivalence have not been repeated on the
-  top's and PKR's present netlists, nor coverage on the top's present RTL.
+  top's and PKR's present netlists.

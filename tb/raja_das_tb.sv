@@ -797,6 +797,36 @@ module raja_das_tb;
     end
   endtask
 
+  // Calibration entries that setup leaves, the last write of each after the
+  // last fill, for register accesses while a reading runs.
+  localparam int PROBE_DEPTH = 16;
+  logic [15:0] probe_address [PROBE_DEPTH];
+  logic [31:0] probe_value [PROBE_DEPTH];
+  int probe_count = 0;
+
+  task automatic collect_probes();
+    probe_count = 0;
+    for (int i = setup_count - 1; i >= 0 && probe_count < PROBE_DEPTH; i--) begin
+      logic [3:0] op;
+      logic [15:0] address;
+      logic seen;
+      op = setup_transfers[i][51:48];
+      address = setup_transfers[i][47:32];
+      if (op == 4'd1 && address == 16'h8004) begin
+        break;
+      end
+      seen = 1'b0;
+      for (int k = 0; k < probe_count; k++) begin
+        seen = seen || probe_address[k] == address;
+      end
+      if (op == 4'd1 && !address[15] && !seen) begin
+        probe_address[probe_count] = address;
+        probe_value[probe_count] = setup_transfers[i][31:0];
+        probe_count++;
+      end
+    end
+  endtask
+
   // Last value setup writes to a core register, for read-back after resets.
   task automatic setup_value(input logic [15:0] address, input logic [31:0] reset_value, output logic [31:0] value);
     value = reset_value;
@@ -881,6 +911,12 @@ module raja_das_tb;
       @(posedge clk);
     end
     repeat (300) @(posedge clk);
+
+    // A link drops the rest of a reading it abandoned only once it has padded that reading, which
+    // at L = 1 can end after the last uplink beat.
+    while (link_finished != '1 && cycle - last_link_accept < 300) begin
+      @(posedge clk);
+    end
     for (int m = 0; m < MODULES; m++) begin
       if (!link_finished[m]) begin
         fail($sformatf("link %0d: only %0d of %0d beats accepted", m, link_position[m], link_end[m]));
@@ -1276,13 +1312,33 @@ module raja_das_tb;
     random_below(31, skew);
     skew = skew - 15;
     stop_poll = 1'b0;
+    collect_probes();
     start_traffic(1'b0);
     fork
+      // STATUS reads, and reads and same-value rewrites of calibration
+      // entries, which must wait for banks the datapath reads
       begin
         logic [31:0] data;
         logic aborted;
+        int turn;
+        int k;
+        turn = 0;
         while (!stop_poll) begin
-          cfg_access(1'b0, ADDR_STATUS, 32'h0, data, aborted);
+          k = (turn / 3) % ((probe_count > 0) ? probe_count : 1);
+          if (probe_count > 0 && turn % 3 == 1) begin
+            cfg_access(1'b0, probe_address[k], 32'h0, data, aborted);
+            if (!aborted && data != probe_value[k]) begin
+              fail($sformatf("calibration entry %h read %h during traffic, expected %h",
+                             probe_address[k], data, probe_value[k]));
+            end
+          end
+          else if (probe_count > 0 && turn % 3 == 2) begin
+            cfg_access(1'b1, probe_address[k], probe_value[k], data, aborted);
+          end
+          else begin
+            cfg_access(1'b0, ADDR_STATUS, 32'h0, data, aborted);
+          end
+          turn++;
         end
       end
       begin

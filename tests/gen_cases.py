@@ -30,6 +30,15 @@ SLOW_LINK_CYCLES = 4254
 DEADLINK_TIMEOUT = 100
 LOST_CRC_GAP = 190
 
+# Link 1 of deadlink falls silent inside a stray packet part while it waits for the first reading.
+# The gap must outlast its closure, TIMEOUT after the reading's first odd slot waits for it.
+STRAY_GAP = 190
+
+# Link 0 of badpackets starts the second reading this many idle cycles after its first, and the
+# second strobe waits for that beat, so the other links finish the first reading well before the
+# second is queued.
+EARLY_BEATS_GAP = 250
+
 
 class Case:
     def __init__(self, name, bound=0):
@@ -332,12 +341,16 @@ def badpackets(lanes):
     wrong = reading_packets(image(rng), 3)
     second[2][50] = wrong[2][50]
     second[6][10] = lengthened(second[6][10], 8, rng)
+    second[7][0] = shortened(second[7][0], 0)
 
-    # Link 0 sends the first reading at half rate and the second strobe waits for its last beat, so
-    # links 1 to 7 offer the second reading's packets while that reading is neither open nor queued.
+    # Link 0 sends the first reading at half rate and the second reading after a long gap, and the
+    # second strobe waits for link 0's first beat of it. Links 1 to 7 finish the first reading and
+    # offer the second one's packets while the first is still in its flush passes and the second
+    # is neither open nor queued.
     for link, packets in enumerate(first):
         case.send(link, packets, gap=1 if link == 0 else 0)
-    case.strobe(len(case.links[0]), second_angle)
+    second[0][0][0].append(EARLY_BEATS_GAP)
+    case.strobe(len(case.links[0]) + 1, second_angle)
     for link, packets in enumerate(second):
         case.send(link, packets)
     common_checks(case)
@@ -362,12 +375,29 @@ def deadlink(lanes):
     first[3][PASSES - 1] = first[3][PASSES - 1][:-1]
     case.strobe(2, rng.getrandbits(24))
 
-    # link 3 resumes after its closure, link 5 stays silent, and every link is silent in the third reading
+    # Link 6 loses the tlast of row 31, layer 1 and runs into the second reading. The changed beat
+    # follows no tlast, so the second reading's row 0, layer 0 packet is discarded and link 6 is
+    # closed in that reading.
+    first[6][PASSES - 1] = first[6][PASSES - 1][:20]
+
+    # Link 1 sends the first ten beats of its row 0, layer 1 packet and falls silent. It is closed
+    # inside that packet while it waits for row 0, layer 0, which ends no packet, so the second
+    # reading's first packet is discarded as its remainder.
+    first[1] = [first[1][1][:10]]
+
+    # Link 3 resumes after its closure, link 5 stays silent, and every link is silent in the third
+    # reading. Links 1 and 6 send only the second reading's two row 0 packets. A link drops late
+    # beats only of the reading it abandoned last, so more of them would still wait in its input
+    # buffer after the third reading's closure, with no reading left to discard them.
     second = reading_packets(image(rng), 1)
     second[5] = []
     second[3][0][0].append(LOST_CRC_GAP)
+    second[1] = second[1][:2]
+    second[1][0][0].append(STRAY_GAP)
+    second[6] = second[6][:2]
     third = [[] for _ in range(MODULES)]
-    case.closures = [(0, 5, 40, 0), (0, 3, PASSES - 1, LINK_DATA_BEATS), (1, 5, 0, 0)]
+    case.closures = [(0, 5, 40, 0), (0, 3, PASSES - 1, LINK_DATA_BEATS), (0, 1, 0, 0)]
+    case.closures += [(1, 5, 0, 0), (1, 1, 0, 0), (1, 6, 0, 0)]
     case.closures += [(2, link, 0, 0) for link in range(MODULES)]
 
     for reading in (first, second, third):
@@ -532,6 +562,12 @@ def regs(lanes):
     fill = pack_entry(0, 16384, 0x0800)
     calibration_fill(case, fill)
     case.read(CAL_FILL)
+
+    # an entry written while a fill runs waits for it and keeps the written value
+    case.write(CAL_FILL, fill)
+    case.write(calibration_address(2, 1234), 0x01234567)
+    case.read(calibration_address(2, 1234))
+    case.read(calibration_address(2, 1235))
     for cor in range(CORS):
         for pixel in (0, 8191, rng.randrange(8192), rng.randrange(8192)):
             value = rng.getrandbits(32)
@@ -547,6 +583,12 @@ def regs(lanes):
         for q in range(4):
             case.read(calibration_address(cor, 4 * word + q))
         case.read(calibration_address(cor, (4 * word + 8) % 8192))
+
+    # One reading with every link silent, closed at TIMEOUT's reset value. The timer has to count
+    # through its lower twelve bits.
+    start(case)
+    case.strobe(0, rng.getrandbits(24))
+    case.closures = [(0, link, 0, 0) for link in range(MODULES)]
 
     for link in range(MODULES):
         case.read(lin_address(link, 1), "check")

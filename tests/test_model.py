@@ -235,12 +235,55 @@ def test_ingress_closure_awaiting_last_crc_keeps_samples(after):
         assert not any(second.marked) and second.samples[0][1] == 1 and not second.bad[0][1]
 
 
+# The next reading's first beat arrives where the CRC beat was due. Its header changed without
+# tlast, so it starts no packet, and the link loses that reading until a closure.
 def test_ingress_last_crc_lost_without_closure():
     with pytest.raises(ScenarioError):
         LinkIngress(3, [0], {}).run(packets(0, without_last_crc))
-    ingress = LinkIngress(3, [0, 1], {})
+    with pytest.raises(ScenarioError):
+        LinkIngress(3, [0, 1], {}).run(packets(0, without_last_crc) + packets(1))
+    ingress = LinkIngress(3, [0, 1], {1: (0, 0)})
     first, second = ingress.run(packets(0, without_last_crc) + packets(1))
-    assert ingress.errors == 1 and first.marked[PASSES - 1] and not any(second.marked)
+    assert ingress.errors == 1 and ingress.timeouts == 1
+    assert [i for i, marked in enumerate(first.marked) if marked] == [PASSES - 1]
+    assert all(second.marked) and all(second.bad[0])
+
+
+def test_ingress_missing_tlast_on_last_pass_loses_next_reading():
+    def truncated(index, packet):
+        return packet[:20] if index == PASSES - 1 else packet
+
+    stream = packets(0, truncated) + packets(1) + packets(2)
+    with pytest.raises(ScenarioError):
+        LinkIngress(6, [0, 1, 2], {}).run(stream)
+    ingress = LinkIngress(6, [0, 1, 2], {1: (0, 0)})
+    first, second, third = ingress.run(stream)
+    assert ingress.errors == 1 and ingress.timeouts == 1
+    assert [i for i, marked in enumerate(first.marked) if marked] == [PASSES - 1]
+    assert not first.bad[PASSES - 1][39] and first.bad[PASSES - 1][40]
+    assert all(second.marked) and not any(third.marked)
+
+
+def test_ingress_missing_tlast_mid_reading_discards_to_next_tlast():
+    def truncated(index, packet):
+        return packet[:16] if index == 33 else packet
+
+    ingress = LinkIngress(5, [0, 1], {})
+    first, second = ingress.run(packets(0, truncated) + packets(1))
+    assert ingress.errors == 1
+    assert [i for i, marked in enumerate(first.marked) if marked] == list(range(33, PASSES))
+    assert not any(second.marked)
+
+
+def test_ingress_closure_while_resynchronising_keeps_the_packet_open():
+    fragment = [(0, word) for _, word in packets(0)[33:43]]
+    stream = fragment + packets(1) + packets(2)
+    with pytest.raises(ScenarioError):
+        LinkIngress(1, [0, 1, 2], {0: (0, 0)}).run(stream)
+    ingress = LinkIngress(1, [0, 1, 2], {0: (0, 0), 1: (0, 0)})
+    first, second, third = ingress.run(stream)
+    assert ingress.errors == 0 and ingress.timeouts == 2
+    assert all(first.marked) and all(second.marked) and not any(third.marked)
 
 
 def test_error_flags_cover_neighbour_rows():

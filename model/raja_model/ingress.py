@@ -17,27 +17,31 @@ class LinkReading:
 
 
 def split_packets(beats):
-    """Frame a beat stream by tlast and by a change of the header bits.
+    """Frame a beat stream by tlast alone.
 
-    Returns (words, ending) with ending 'tlast', 'header' (the next beat changed the
-    header, so tlast was missing) or 'end' (the stream stopped inside the packet).
+    Returns (words, ending) with ending 'tlast' or 'end' (the stream stopped inside the packet).
+    A packet starts only after a tlast beat, so a beat whose header changed without tlast
+    stays in the packet it arrived in.
     """
     packets = []
     current = []
-    previous = None
     for tlast, word in beats:
-        header = beat_header(word)
-        if current and header != previous:
-            packets.append((current, "header"))
-            current = []
         current.append(word)
-        previous = header
         if tlast:
             packets.append((current, "tlast"))
             current = []
     if current:
         packets.append((current, "end"))
     return packets
+
+
+def header_change(words):
+    """Index of the first beat whose header differs from the first beat's, or None."""
+    first = beat_header(words[0])
+    for index, word in enumerate(words):
+        if beat_header(word) != first:
+            return index
+    return None
 
 
 class LinkIngress:
@@ -103,8 +107,10 @@ class LinkIngress:
 
         # A closure while the CRC beat is due ends the packet. The beats after it start a new
         # packet, so a changed header is no missing tlast, and a late CRC beat is discarded.
+        changed = header_change(words)
         if self.closures.get(self.reading) == (self.expected, LINK_DATA_BEATS):
-            if len(words) < LINK_DATA_BEATS or (ending == "tlast" and len(words) == LINK_DATA_BEATS):
+            short = len(words) < LINK_DATA_BEATS or (ending == "tlast" and len(words) == LINK_DATA_BEATS)
+            if short or (changed is not None and changed < LINK_DATA_BEATS):
                 raise ScenarioError(f"link {self.link} ends pass {self.expected} of reading {self.reading} "
                                     f"before the closure that awaits its CRC beat")
             self.keep_samples(words[:LINK_DATA_BEATS])
@@ -112,7 +118,12 @@ class LinkIngress:
             rest = words[LINK_DATA_BEATS:]
             return (rest, ending) if rest else None
 
-        if ending == "end":
+        # A beat whose header changed ends a packet that lacked tlast. It follows no tlast beat,
+        # so it and the beats after it up to the next tlast start no packet and are discarded.
+        if changed is not None:
+            ending = "header"
+            words = words[:changed]
+        elif ending == "end":
             raise ScenarioError(f"link {self.link} stops inside pass {self.expected} of reading {self.reading}")
 
         data = words[:-1] if ending == "tlast" else words
