@@ -28,6 +28,11 @@ PNR := laypnr
 PNR_THREADS := 8
 PNR_CMD = $(PNR) -threads $(PNR_THREADS) -exit -no_init
 
+# Flat timing runs the router's timer at four threads, with the delay model that sign-off's
+# timer uses
+FLAT_TIMING_CMD = $(PNR) -threads 4 -exit -no_init
+FLAT_TIMER_SETUP := tools/timer_model.tcl
+
 # Pictures come from OpenROAD's viewer, since the router draws none.
 GUI_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -gui -exit
 
