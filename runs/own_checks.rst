@@ -168,3 +168,233 @@ Not done
 - With a random two-state start instead of X (three seeds of the top RTL), the reset check
   passed, and PKR's queue and uplink assertions fired at the first clock edge, before any reset,
   in two of the three seeds.
+
+Targets outside sign-off
+------------------------
+
+``scripts/check_targets.py LEVEL`` holds a level's final layout to the targets of *Partition
+hand-off: Raja-DAS* (Floorplan) that the sign-off command does not measure. It prints one row
+per target with its limit and figure, and exits nonzero on a miss, on a missing input or report
+section, and on a report line it cannot read. Where ``scripts/check_floorplan.py`` already
+measures a target (utilization, channels, pin edges and order, orientation), the script calls
+its functions on the final DEF.
+
+It reads:
+
+- the level's final DEF (``build/LEVEL/final.def``), the kit's LEFs and the partitions' LEF
+  views, and for a partition its floorplan DEF (``build/LEVEL/1_floorplan.def``);
+- a clock report per level. For a partition, ``scripts/clock_ports.tcl`` writes
+  ``build/targets/LEVEL/clock_ports.rpt`` in OpenROAD from the final DEF and SPEF with the
+  views' constraints. It gives the late arrival of the rising edge at every register, and at the
+  registers on port paths (scan ports aside), from the partition's ``clk`` pin at the slow and
+  fast corners. For the top it reads ``build/raja_das/7_eco_clock_ports.rpt`` from the top's
+  flow, with the mean arrival of the top's registers and each partition's pin latency;
+- each level's sign-off report (``build/signoff_LEVEL/report.json``) for its ``ir`` check, and
+  ``signoff/LEVEL.limits.toml`` for the drop shares and the clock period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured on
+   * - Utilization of each partition
+     - COR 62% and PKR 60% at the start, within 1 point, on the final die. The final figure is
+       reported.
+     - floorplan DEF and final DEF
+   * - Channels between partitions
+     - at most 15 um
+     - top
+   * - SLVT share of cells
+     - at most 35%, taps, fill and decap aside
+     - every level, and at the top also the whole chip with each partition counted once per
+       instance
+   * - Pin edges and order
+     - the plan's pin table, and every signal pin in one of its groups
+     - every level
+   * - Macro and partition orientation
+     - macros N or FN, partitions N, COR 0 alone mirrored
+     - every level
+   * - Port registers of each partition
+     - pin latency at the top plus the partition's port-register latency within 5% of the
+       period (35.45 ps) of the top's mean, at both corners
+     - top. A partition reports its insertion delay, since sign-off judges its registers
+       against its own mean.
+   * - IR split
+     - partition at most 2.0%, top at most 1.0%, their sum at most 3% per rail
+     - every level. The run must be fed at its ``power.sources``, as many as its configuration
+       lists, and the report's DEF must be the one checked.
+
+Results
+^^^^^^^
+
+We ran the script on ``build/cor`` and ``build/pkr`` as they stood on 25 December at 16:00, and
+on a copy of the top's final DEF (14:16) and ECO clock report (14:17) in ``build/targets``,
+taken before the top was rebuilt. PKR's ``ir`` was read from a new run fed at the top's strap
+crossings (below), and COR's from its whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - COR
+     - PKR
+     - Top
+   * - Utilization, start and final
+     - 61.9%, 67.0%
+     - 60.2%, 67.8%
+     - no target
+   * - Channels
+     -
+     -
+     - 3.288 to 9.864 um
+   * - SLVT share
+     - 11.7% of 52,957 cells
+     - 7.3% of 29,532 cells
+     - 9.3% own, 10.9% of 281,992 in the chip
+   * - Pins
+     - 368 of 368 in their groups
+     - 533 of 533 in their groups
+     - 821 of 821 in their groups
+   * - Orientation
+     - 10 macros, 5 FN and 5 N
+     - 8 macros, 4 FN and 4 N
+     - COR 0 FN, the rest N
+   * - Port-register latency, slow (fast)
+     - 203.1 to 232.7 ps (120.6 to 146.8)
+     - 206.2 to 215.3 ps (126.7 to 136.2)
+     - **FAIL**, 4 of 5 partitions, below
+   * - IR drop, VDD and VSS
+     - 0.81% and 1.45%
+     - **FAIL**, 0.90% and 2.23%
+     - **FAIL**, no sign-off run of the top
+   * - Verdict
+     - pass, 7 of 7 rows
+     - **FAIL**, 6 of 7 rows
+     - **FAIL**, 9 of 15 rows
+
+Offsets of each partition's port registers from the mean arrival of the top's registers
+(476.9 ps at SS, 303.3 ps at FF), with the pin latencies of the top's ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Pin latency SS
+     - Offset SS
+     - Offset FF
+   * - ``u_cor0``
+     - 237.3 ps
+     - **-36.5** to -6.9 ps
+     - -33.0 to -6.8 ps
+   * - ``u_cor1``
+     - 216.4 ps
+     - **-57.4** to -27.8 ps
+     - **-39.2** to -13.0 ps
+   * - ``u_cor2``
+     - 243.1 ps
+     - -30.7 to -1.1 ps
+     - -32.7 to -6.5 ps
+   * - ``u_cor3``
+     - 299.8 ps
+     - +26.0 to **+55.6** ps
+     - -3.1 to +23.1 ps
+   * - ``u_pkr``
+     - 306.3 ps
+     - +35.6 to **+44.7** ps
+     - +11.3 to +20.8 ps
+
+The top balances each partition pin against the latest insertion delay of the partition's slow
+view (about 240 ps for COR), while COR's port registers lie 203 to 233 ps behind its pin, so
+even a balanced COR sits up to 37 ps early. COR 1, COR 3 and PKR also carry the imbalance of
+the ECO stage's routed wires, which the balance struck after the global route did not see.
+
+PKR fed at the M7 crossings
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's M7 straps cross PKR's M6 pins at x = 15.828 + 28.368k um (k = 0 to 4) for VDD and
+x = 30.012 + 28.368k um (k = 0 to 3) for VSS, in PKR's own coordinates, on each of the 21 M6
+straps of a rail (the top's ``via6_7`` cuts over PKR sit at exactly these points). The next VSS
+strap west lies at x = 1.644 um, half a micron short of the M6 straps' west end at 2.16 um, so
+it feeds nothing. ``signoff/pkr.toml`` now feeds the run at these 105 and 84 points, and
+``signoff run signoff/pkr.toml --only ir -j 4`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed
+     - VDD
+     - VSS
+     - Worst place
+   * - every M6 pin shape (*PKR: whole sign-off run*)
+     - 0.60%
+     - 0.90%
+     - ``clkbuf_2_2__f_clk``
+   * - the top's M7 crossings
+     - 0.90%
+     - **2.23%** (15.6 mV)
+     - ``clkbuf_leaf_2_clk`` at (5.508, 62.1)
+
+::
+
+   FAIL  ir           1 of 2 items passed, 303 s
+           fail drop/VSS: 2.2267 % (at most 2), 15.6 mV at clkbuf_leaf_2_clk (5.508, 62.1)
+
+The VSS drop gathers in the west 20 um (2.23% and 1.93% in the first two 10 um bands, at most
+1.16% further east). There each VSS strap is fed from one side over 27.85 um, where the end
+segment rule of *Raja-DAS plan* (Power grid and IR drop) allows 14.18 um. PKR's share of the
+drop limit is therefore not met. A VSS feed at PKR's west end would cure it, for example M6
+straps that reach the strap at x = 1.644 um, or PKR placed about 0.8 um further west, or wider
+M6 straps as in COR. None was tried here.
+
+Bad inputs
+^^^^^^^^^^
+
+Each check failed once on a doctored copy in ``build/targets/bad``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Row printed
+   * - utilization
+     - COR's floorplan DEF without two calibration banks
+     - ``FAIL utilization at the start ... 52.7%``
+   * - channels
+     - the top's DEF with COR 2 moved 8 um east
+     - ``channel between u_cor1 and u_cor2 is 17.864 um, at most 15.0``
+   * - SLVT share
+     - PKR's DEF with every RVT cell renamed to its SLVT twin
+     - ``FAIL SLVT share ... 85.7% of 29532 cells``
+   * - pins
+     - the top's DEF with ``lnk0_tdata[0]`` and ``lnk1_tdata[0]`` swapped, and PKR's with
+       ``upl_tlast`` on the north edge
+     - ``bits of lnk0_tdata on the south edge are out of order``, ``pin upl_tlast is on the
+       north edge, expected east``
+   * - orientation
+     - the top's DEF with COR 1 mirrored
+     - ``macro u_cor1 is FN, expected N``
+   * - port registers
+     - the top's clock report with COR 2's slow pin latency at 290.0 ps, and COR's clock
+       report with one line reworded
+     - ``FAIL port registers of u_cor2 ... slow +16.2 to +45.8 ps``, ``cannot read 'slow port
+       registers 335, latency 203.1 ps to 232.7 ps'``
+   * - IR split
+     - COR's report with VSS at 2.31%, PKR's earlier report fed over its pins, and a made-up
+       top report (VDD 0.5%, VSS 0.9%) for the sums
+     - ``VSS over 2.0%``, ``VSS fed over its 21 pins, not at the points the level above
+       gives``, ``FAIL IR drop of pkr and the top ... VSS 3.13%``
+
+A doctored partition DEF also fails the IR row, because the sign-off report names another
+layout.
+
+Not run
+^^^^^^^
+
+- The top has no sign-off IR run, so its drop and the sums per rail are not measured, and the
+  top's row fails on the missing report.
+- The top's clock report comes from its ECO stage, while the partitions' reports come from
+  their final SPEF with no driver on ``clk``. The slew that the top's clock buffer gives at a
+  partition pin is therefore not in the partition's figure.
+- Rev B (``pkr_b``, ``raja_das_b``) has no layout, and was not checked.
