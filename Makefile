@@ -4,10 +4,22 @@ BUILD := build
 
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%/views.sdc
-.PHONY: all ci synth signoff early check lint $(foreach level,$(LEVELS),synth-$(level) signoff-$(level) early-$(level) check-$(level))
+.PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%/synth.inputs $(BUILD)/%/views.sdc
+.PHONY: all ci synth signoff early check lint FORCE \
+  $(foreach level,$(LEVELS),synth-$(level) signoff-$(level) early-$(level) check-$(level))
 
 all: $(foreach level,$(LEVELS),synth-$(level))
+
+# CONTENT STAMPS
+# Synthesis, every layout stage and every view depend on a stamp alone, OUTPUT.inputs, which
+# holds the SHA-1 sums of the files that it reads: its prerequisites, and the files named in the
+# call, which it reads without building them. The sums are taken at every call of make, under
+# make -n too, and the stamp is written only when one of them changes, so that the new dates of a
+# checkout or of a file touched without change rerun nothing. A result without a stamp is built
+# again, since its dates can't tell what it was built from.
+input_stamp = +@mkdir -p $(@D); sha1sum $(filter-out FORCE,$^) $(1) 2> /dev/null | sed 's| $(BUILD)/| |' | sort -k 2 > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; \
+  else echo "$@ changed:$$(diff $@ $@.new 2> /dev/null | sed -n 's/^> [0-9a-f]*  */ /p' | tr -d '\n')"; mv $@.new $@; fi
 
 # LIBRARIES
 # Synthesis and the slow corner read LVT first, so that flops and clock buffers are LVT, then
@@ -38,7 +50,10 @@ BLACKBOXES_raja_das := cor pkr
 synth: synth-$(LEVEL)
 $(foreach level,$(LEVELS),synth-$(level)): synth-%: $(BUILD)/%/synth.v $(BUILD)/%/slvt_share.txt
 
-$(BUILD)/%/synth.v: $$(RTL_$$*) constraints/%_flow.sdc $(SYNTH_SCRIPT) tools/tools.mk
+$(BUILD)/%/synth.inputs: $$(RTL_$$*) constraints/%_flow.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(input_stamp)
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 	mkdir -p $(@D)
 	$(call synthesize,$*,$(@D),$(RTL_$*),$(BLACKBOXES_$*),constraints/$*_flow.sdc)
 
@@ -68,6 +83,44 @@ lint:
 include flow/layout.mk
 include model/murphi.mk
 
+# HAND-OFF
+# Each level's set for chip integration goes to $(BUILD)/handoff/LEVEL: GDS, LEF abstract and
+# netlist, Liberty and SPEF at every corner, and the constraints of every mode.
+HANDOFF := $(BUILD)/handoff
+MODES := func shift
+handoff_set = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(MODES),_$(mode).sdc))
+handoff_copy = mkdir -p $(@D) && cp $< $@
+
+.PHONY: handoff $(foreach level,$(LEVELS),handoff-$(level))
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+$(foreach level,$(PARTITIONS),handoff-$(level)): handoff-%: $$(call handoff_set,$$*)
+
+# The top's set follows its partitions' layouts
+handoff-raja_das: $(foreach level,$(PARTITIONS),layout-$(level))
+	$(MAKE) $(call handoff_set,raja_das)
+
+define handoff_rules
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+	$$(handoff_copy)
+
+$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib): $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1)_%.lib
+	$$(handoff_copy)
+
+$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final_%.spef
+	$$(handoff_copy)
+
+$(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc): $(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
+	$$(handoff_copy)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
 # SIGN-OFF
 SIGNOFF := signoff
 SIGNOFF_JOBS := 8
@@ -81,15 +134,52 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/synth.v
 	database=$(BUILD)/$*/placed.def; test -f $$database || database=$(BUILD)/$*/synth.v; \
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $$database
 
-# A level's sign-off rebuilds its layout to GDS, then runs the flow gate, the scan shift
-# simulation and the sign-off command. make signoff does every level, partitions first, and
-# the four-state reset check.
-signoff: $(foreach level,$(LEVELS),signoff-$(level)) xcheck
+# A level's sign-off rebuilds its layout to GDS and views, then runs the flow gate, the scan
+# shift simulation, the sign-off command and the target checks. The target checks read the
+# sign-off run's IR report, so they follow it even when it fails, and the level fails with
+# either. The command has a line of its own, where make -n only prints it. make signoff does
+# every level, partitions first, the four-state reset check and the flat timing.
+signoff: $(foreach level,$(LEVELS),signoff-$(level)) xcheck flat-timing
 signoff-raja_das: $(foreach level,$(PARTITIONS),signoff-$(level))
-$(foreach level,$(LEVELS),signoff-$(level)): signoff-%: $(BUILD)/%/8_final.odb
-	python3 scripts/flow_gate.py --goal 8_final $*
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%: layout-%
+	python3 scripts/flow_gate.py $* --goal 8_final --build $(BUILD) $(call ci_lefs,$*)
 	$(MAKE) scan-shift-$*
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_$*
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_$*; echo $$? > $(BUILD)/signoff_$*.status
+	$(MAKE) targets-$*
+	exit $$(cat $(BUILD)/signoff_$*.status)
+
+# TARGET CHECKS
+# The targets that sign-off does not measure, on each level's final layout. A partition's clock
+# report comes from its final DEF and SPEF. The top reads its own flow's report and those of its
+# partitions, and every level reads the IR report of its own sign-off run.
+.PHONY: targets $(foreach level,$(LEVELS),targets-$(level))
+targets: $(foreach level,$(LEVELS),targets-$(level))
+
+$(BUILD)/targets/%/clock_ports.rpt: $(BUILD)/%/8_final.odb $(BUILD)/%/views.sdc scripts/clock_ports.tcl
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(CHECK_PLATFORM) DEF=$(BUILD)/$*/final.def SPEF=$(BUILD)/$*/final_slow.spef \
+	  SDC=$(BUILD)/$*/views.sdc REPORT=$@ $(NETLIST_CMD) scripts/clock_ports.tcl > $(@D)/clock_ports.log 2>&1
+
+$(foreach level,$(PARTITIONS),targets-$(level)): targets-%: $(BUILD)/targets/%/clock_ports.rpt
+	python3 scripts/check_targets.py $* --build $(BUILD)
+
+targets-raja_das: $(foreach level,$(PARTITIONS),$(BUILD)/targets/$(level)/clock_ports.rpt)
+	python3 scripts/check_targets.py raja_das --build $(BUILD)
+
+# FLAT TIMING
+# The top with each partition instance linked as its final netlist and read with its own
+# parasitics, in both modes at the slow and fast corners, beside the block view that sign-off
+# times. The inputs are copied first, since a level rebuilt meanwhile would mix two builds. The
+# level target brings every level up to date first, partitions before the top.
+FLAT_TIMING := $(BUILD)/flat_timing
+.PHONY: flat-timing
+
+flat-timing: layout-raja_das scripts/flat_timing.py scripts/flat_timing.tcl
+	FLAT_TIMER_SETUP=$(FLAT_TIMER_SETUP) python3 scripts/flat_timing.py --command '$(FLAT_TIMING_CMD)' \
+	  --platform $(PLATFORM_DIR) \
+	  --top raja_das --partition cor=u_cor0,u_cor1,u_cor2,u_cor3 --partition pkr=u_pkr \
+	  $(foreach mode,$(MODES),--mode $(mode)=constraints/raja_das_$(mode).sdc) \
+	  --corners slow fast --snapshot $(BUILD) --inputs $(FLAT_TIMING)/inputs --work $(FLAT_TIMING)
 
 # CONTINUOUS INTEGRATION
 # Every step leaves its log and a result line in build/ci, and a failed step stops none of the

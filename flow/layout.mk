@@ -1,24 +1,32 @@
 # LAYOUT
 # Each stage reads the database of the one before and writes build/LEVEL/N_stage.odb with its
-# DEF. Partitions also write their views for the top, which reads them as blocks.
+# DEF. Every level also writes its views, which the top reads as blocks and the hand-off takes.
 PARTITIONS := cor pkr
 STAGES := 1_floorplan 2_scan 3_place 4_cts 5_grt 6_route 7_eco 8_final
-FLOORPLAN_SCRIPTS := $(addprefix flow/common/,setup.tcl procs.tcl parasitics.tcl floorplan.tcl partition_grid.tcl)
+CORNERS := slow typical fast
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PRECIOUS: $(foreach stage,$(STAGES),$(BUILD)/%/$(stage).odb)
+.PRECIOUS: $(foreach stage,$(STAGES),$(BUILD)/%/$(stage).inputs $(BUILD)/%/$(stage).odb)
 .PHONY: layout images $(foreach level,$(LEVELS),layout-$(level) images-$(level))
 
 layout: layout-$(LEVEL)
 images: images-$(LEVEL)
 
-$(foreach level,$(PARTITIONS),layout-$(level)): layout-%: $(BUILD)/%/placed.def $(BUILD)/%/final.gds \
-  $$(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(BUILD)/$$*/views/$$*$$(view))
-layout-raja_das: $(BUILD)/raja_das/placed.def
+level_results = $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/final.gds $(call level_views,$(1))
+$(foreach level,$(PARTITIONS),layout-$(level)): layout-%: $$(call level_results,$$*)
 
-# The top reads each partition's abstract and timing views
+# PARTITIONS IN THE TOP
+# The top reads each partition's abstract, timing views and layout as files, by their sums, and
+# builds a partition only where they are missing, so that a change to a common script never
+# builds a signed-off partition again from the top's stages. The level targets (layout, signoff,
+# handoff) bring the partitions up to date first.
 BLOCKS_raja_das := $(PARTITIONS)
 block_views = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block)$(2))
+level_views = $(foreach view,.lef $(foreach corner,$(CORNERS),_$(corner).lib),$(BUILD)/$(1)/views/$(1)$(view))
+missing = $(filter-out $(wildcard $(1)),$(1))
+
+layout-raja_das: $(foreach level,$(PARTITIONS),layout-$(level))
+	$(MAKE) $(call level_results,raja_das)
 
 layout_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
   NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(1)_flow.sdc \
@@ -27,60 +35,119 @@ layout_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATF
   BLOCK_LIBS_TYPICAL="$(call block_views,$(1),_typical.lib)" \
   BLOCK_LIBS_FAST="$(call block_views,$(1),_fast.lib)"
 
+# STAGE INPUTS
+# Every session reads the common setup and procedures, the level's setup, the flow constraints
+# and the partitions' views at the slow and fast corners. The level's floorplan and clock
+# scripts go to their own stage.
+STAGE_SCRIPTS := $(addprefix flow/common/,setup.tcl procs.tcl parasitics.tcl)
+FLOORPLAN_SCRIPTS := flow/common/floorplan.tcl flow/common/partition_grid.tcl
+level_floorplan_scripts = $(wildcard $(addprefix flow/$(1)/,floorplan.tcl grid.tcl pins.tcl regions.tcl))
+level_scripts = $(filter-out $(call level_floorplan_scripts,$(1)) flow/$(1)/clock.tcl,$(sort $(wildcard flow/$(1)/*.tcl)))
+stage_inputs = $(STAGE_SCRIPTS) $(call level_scripts,$(1)) constraints/$(1)_flow.sdc
+stage_blocks = $(call block_views,$(1),.lef) $(call block_views,$(1),_slow.lib) $(call block_views,$(1),_fast.lib)
+
 # STAGES
+# Each stage depends on its stamp alone, N_stage.inputs (CONTENT STAMPS in the Makefile), which
+# also holds the sums of the partitions' views
+layout_stamp = $(call input_stamp,$(call stage_blocks,$*))
 run_stage = mkdir -p $(BUILD)/$(1)/logs && \
   $(call layout_env,$(1)) $(PNR_CMD) flow/common/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1
 
-$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth.v constraints/%_flow.sdc $(FLOORPLAN_SCRIPTS) \
-  $$(filter-out %/clock.tcl,$$(wildcard flow/$$*/*.tcl)) $$(call block_views,$$*,.lef) $$(call block_views,$$*,_slow.lib)
+$(BUILD)/%/1_floorplan.inputs: $(BUILD)/%/synth.v $(FLOORPLAN_SCRIPTS) $$(call level_floorplan_scripts,$$*) \
+  $$(call stage_inputs,$$*) FORCE | $$(call missing,$$(call stage_blocks,$$*))
+	$(layout_stamp)
+
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.inputs
 	$(call run_stage,$*,floorplan,1_floorplan)
 
-$(BUILD)/%/2_scan.odb: $(BUILD)/%/1_floorplan.odb flow/common/scan.tcl
+$(BUILD)/%/2_scan.inputs: $(BUILD)/%/1_floorplan.odb flow/common/scan.tcl $$(call stage_inputs,$$*) FORCE
+	$(layout_stamp)
+
+$(BUILD)/%/2_scan.odb: $(BUILD)/%/2_scan.inputs
 	$(call run_stage,$*,scan,2_scan)
 
-$(BUILD)/%/3_place.odb: $(BUILD)/%/2_scan.odb flow/common/place.tcl
+$(BUILD)/%/3_place.inputs: $(BUILD)/%/2_scan.odb flow/common/place.tcl $$(call stage_inputs,$$*) FORCE
+	$(layout_stamp)
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.inputs
 	$(call run_stage,$*,place,3_place)
 
-$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/common/cts.tcl $$(wildcard flow/$$*/clock.tcl)
+$(BUILD)/%/4_cts.inputs: $(BUILD)/%/3_place.odb flow/common/cts.tcl $$(wildcard flow/$$*/clock.tcl) \
+  $$(call stage_inputs,$$*) FORCE
+	$(layout_stamp)
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.inputs
 	$(call run_stage,$*,cts,4_cts)
 
-$(BUILD)/%/5_grt.odb: $(BUILD)/%/4_cts.odb flow/common/grt.tcl
+$(BUILD)/%/5_grt.inputs: $(BUILD)/%/4_cts.odb flow/common/grt.tcl $$(call stage_inputs,$$*) FORCE
+	$(layout_stamp)
+
+$(BUILD)/%/5_grt.odb: $(BUILD)/%/5_grt.inputs
 	$(call run_stage,$*,grt,5_grt)
 
-$(BUILD)/%/6_route.odb: $(BUILD)/%/5_grt.odb flow/common/route.tcl
+$(BUILD)/%/6_route.inputs: $(BUILD)/%/5_grt.odb flow/common/route.tcl $$(call stage_inputs,$$*) FORCE
+	$(layout_stamp)
+
+$(BUILD)/%/6_route.odb: $(BUILD)/%/6_route.inputs
 	$(call run_stage,$*,route,6_route)
 
-$(BUILD)/%/7_eco.odb: $(BUILD)/%/6_route.odb flow/common/eco.tcl
+$(BUILD)/%/7_eco.inputs: $(BUILD)/%/6_route.odb flow/common/eco.tcl $$(call stage_inputs,$$*) FORCE
+	$(layout_stamp)
+
+$(BUILD)/%/7_eco.odb: $(BUILD)/%/7_eco.inputs
 	$(call run_stage,$*,eco,7_eco)
 
-# The final stage writes the DEF, GDS, netlist and each corner's SPEF with its database
-$(BUILD)/%/8_final.odb: $(BUILD)/%/7_eco.odb flow/common/final.tcl
+# The final stage writes the DEF, GDS, netlist and each corner's SPEF with its database. The
+# top's GDS takes in the partitions' own.
+final_blocks = $(call stage_blocks,$(1)) $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/final.gds)
+$(BUILD)/%/8_final.inputs: $(BUILD)/%/7_eco.odb flow/common/final.tcl $$(call stage_inputs,$$*) FORCE \
+  | $$(call missing,$$(call final_blocks,$$*))
+	$(call input_stamp,$(call final_blocks,$*))
+
+$(BUILD)/%/8_final.odb: $(BUILD)/%/8_final.inputs
 	$(call run_stage,$*,final,8_final)
 
-$(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/final.v: $(BUILD)/%/8_final.odb
+$(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/final.v $(foreach corner,$(CORNERS),$(BUILD)/%/final_$(corner).spef): \
+  $(BUILD)/%/8_final.odb
 	test -f $@
 
 $(BUILD)/%/placed.def: $(BUILD)/%/3_place.odb
 	cp $(BUILD)/$*/3_place.def $@
 
-# PARTITION VIEWS
+# Every stage writes its DEF with its database
+$(BUILD)/%.def: $(BUILD)/%.odb
+	test -f $@
+
+# VIEWS
 # Views come from the final stage with its extracted parasitics, so that the top balances
 # against the partitions' routed insertion delay. Each corner's timing view comes from a session
 # with that corner alone, and from constraints without the input driver, which would otherwise be
-# counted into every arc.
+# counted into every arc. The top's views read the partitions' views at the same corner.
 VIEW_STAGE := 8_final
+view_parasitics = $(if $(filter 8_final,$(VIEW_STAGE)),$(BUILD)/$(1)/final_$(2).spef)
 
-define partition_views
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/common/abstract.tcl
+define view_rules
+$(BUILD)/$(1)/views/$(1).lef.inputs: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/common/abstract.tcl \
+  $(call stage_inputs,$(1)) FORCE | $$$$(call missing,$(call stage_blocks,$(1)))
+	$$(call input_stamp,$(call stage_blocks,$(1)))
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1).lef.inputs
 	mkdir -p $$(@D)
 	$$(call layout_env,$(1)) VIEW_STAGE=$(VIEW_STAGE) $(PNR_CMD) flow/common/abstract.tcl > $(BUILD)/$(1)/logs/abstract.log 2>&1
 
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/$(VIEW_STAGE).odb $(BUILD)/$(1)/views.sdc flow/common/timing_view.tcl
+$(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib.inputs): $(BUILD)/$(1)/views/$(1)_%.lib.inputs: \
+  $(BUILD)/$(1)/$(VIEW_STAGE).odb $$$$(call view_parasitics,$(1),$$$$*) $(BUILD)/$(1)/views.sdc \
+  flow/common/timing_view.tcl $(STAGE_SCRIPTS) $(call level_scripts,$(1)) FORCE \
+  | $$$$(call missing,$(call block_views,$(1),.lef) $(call block_views,$(1),_$$$$*.lib))
+	$$(call input_stamp,$(call block_views,$(1),.lef) $(call block_views,$(1),_$$*.lib))
+
+$(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1)_%.lib: \
+  $(BUILD)/$(1)/views/$(1)_%.lib.inputs
 	mkdir -p $$(@D)
 	$$(call layout_env,$(1)) LAYOUT_CORNERS=$$* VIEW_STAGE=$(VIEW_STAGE) VIEW_SDC=$(BUILD)/$(1)/views.sdc \
 	  $(PNR_CMD) flow/common/timing_view.tcl > $(BUILD)/$(1)/logs/view_$$*.log 2>&1
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call partition_views,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 # PICTURES
 # The viewer reads DEF, since it can't open the router's databases
