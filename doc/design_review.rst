@@ -54,8 +54,11 @@ plan, and they get the same review as the plan did.
        sign-off at FF
      - serious
      - the flow times with ``scan_en`` free, and only the sign-off
-       constraints of ``shift`` hold it at 1
-     - flow timing of ``shift`` at FF, sign-off in ``shift``
+       constraints of ``shift`` hold it at 1. The ECO and final stages
+       report hold in ``shift`` at SS and FF, and the top repairs a miss
+       there in its ECO
+     - the stages' shift hold reports (``7_eco_shift_hold.rpt``,
+       ``8_final_shift_hold.rpt``), sign-off in ``shift``, flat timing
    * - DR5
      - One reduction per stage allowed six full-adder levels. Sixteen rows
        give 6 x 83 ps plus overhead, 678 of 709 ps before any wire, and would
@@ -72,7 +75,9 @@ plan, and they get the same review as the plan did.
      - serious
      - M7 straps at most 30 um apart over partitions, each partition's IR
        run fed only at the crossings
-     - COR and PKR IR runs with those sources, top IR run
+     - COR and PKR IR runs with those sources (*COR: supply feed at the
+       M7 crossings and the first whole sign-off*, *PKR: supply fed at the
+       top's strap crossings*), top IR run, the target check's IR split
    * - DR7
      - COR synthesizes to 75,000 cells at L = 2, the sizing rule picks L = 1
        and a reading takes 8,192 cycles (5.8 us)

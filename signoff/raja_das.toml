@@ -79,3 +79,9 @@ reason = "acknowledge and busy levels back to the register port, through u_regis
 scheme = "qualified"
 from = ["u_register_file.core_rdata"]
 reason = "read data held while the acknowledge is high, and sampled by the register port on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "scan data reach the partitions' chains, whose scan multiplexers scan_en = 0 holds on their functional inputs in this mode; the partitions' timing views do not show the multiplexer, and the testbench drives scan_in with noise in every functional run"
