@@ -15,15 +15,15 @@ cor,timed_endpoints,43334
 cor,wire_length_um,414597
 pkr,bench_reading_cycles,4225
 pkr,bench_slowlinks_reading_cycles,4223
-pkr,cell_area_um2,5055.32
+pkr,cell_area_um2,5038.66
 pkr,core_area_um2,15749.9
 pkr,die_area_um2,16858.4
 pkr,excepted_endpoints,0
 pkr,exceptions,2
-pkr,hold_slack_ns,0.010363
+pkr,hold_slack_ns,0.010516
 pkr,period_ns,0.709
-pkr,power_mw,49.1806
-pkr,setup_slack_ns,0.029888
+pkr,power_mw,49.0149
+pkr,setup_slack_ns,0.027509
 pkr,synth_cells,22336
 pkr,timed_endpoints,31058
-pkr,wire_length_um,285446
+pkr,wire_length_um,278715
