@@ -99,6 +99,15 @@ typical-only views are estimates.
      - n/a
      - 0
      - 8,674 (cells)
+   * - 011_cor_signoff_rebuilt
+     - cor
+     - sign-off, SIGNOFF PASS
+     - +8.6 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - n/a
+     - 0
+     - 8,674 (cells)
    * - 040_top_control_region
      - raja_das
      - placement
@@ -189,6 +198,24 @@ typical-only views are estimates.
      - 0 (cut capacity)
      - 0
      - 5,055 (cells)
+   * - 024_pkr_supply_at_crossings
+     - pkr
+     - final, sign-off IR fed at the top's strap crossings
+     - +25.8 (flow)
+     - 0
+     - +10.6 (flow, FF)
+     - n/a
+     - n/a
+     - n/a
+   * - 025_pkr_signoff_at_crossings
+     - pkr
+     - sign-off, SIGNOFF PASS
+     - +27.5 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - n/a
+     - 0
+     - 5,039 (cells)
    * - 045_top_middle_channel
      - raja_das
      - global route, repaired
@@ -225,3 +252,30 @@ typical-only views are estimates.
      - 1 (cut capacity)
      - 0
      - n/a
+   * - 049_top_eco_balance
+     - raja_das
+     - final with GDS, sign-off slack, clocks and electrical
+     - +3.4 (sign-off), +9.4 (flow)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 7 (cut capacity)
+     - 0
+     - 7,784 (cells and taps)
+   * - 050_flat_timing
+     - raja_das
+     - flat timing of every level's final netlist and SPEF (top builds of 16:10 and 16:57 UTC)
+     - +1.9 (flat, SS, first run), +11.1 (second run)
+     - 0
+     - -2.5 (flat, FF, inside COR, router's delay model), +4.8 (sign-off's model)
+     - n/a
+     - n/a
+     - n/a
+   * - 051_top_margins
+     - raja_das
+     - final with GDS, sign-off timing checks
+     - +13.9 (sign-off), +19.5 (flow)
+     - 0
+     - +4.7 (sign-off, FF)
+     - 5 (cut capacity)
+     - 0
+     - 7,654 (cells and taps)

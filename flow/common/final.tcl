@@ -53,10 +53,23 @@ foreach corner {slow typical fast} {
 }
 
 # REPORTS
-time_with_wires read_spef $results/final_slow.spef
+# Each corner reads its own file; one file read for all left hold at the
+# fast corner 6 ps off sign-off's
+proc read_corner_parasitics {} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::results/final_$corner.spef
+  }
+}
+time_with_wires read_corner_parasitics
 report_stage_timing 8_final
+report_shift_hold 8_final
 report_checks -path_delay max -group_path_count 10 -format end > $results/8_final_ends.rpt
 report_checks -path_delay min -group_path_count 10 -format end >> $results/8_final_ends.rpt
 report_clock_skew -digits 1
 report_design_area
 report_stage_checks 8_final 1
+
+# A level may add reports of its own
+if {[llength [info procs stage_reports]] > 0} {
+  stage_reports 8_final
+}

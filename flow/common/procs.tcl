@@ -251,3 +251,63 @@ proc report_stage_checks {stage routed} {
   }
   close $checks
 }
+
+# Shift mode, as sign-off times it, except that scan_en stays free: the
+# timer passes no edge through a clock gate whose test enable is held at 1,
+# which would leave every register behind a gate untimed. Reading the flow
+# constraints again restores the stage's own timing.
+proc read_shift_constraints {} {
+  read_sdc [string map {_flow.sdc _shift.sdc} $::env(SDC)]
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+}
+
+proc read_flow_constraints {} {
+  unset_case_analysis [get_ports scan_mode]
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# Hold in shift mode at every corner, for the stage's report
+proc report_shift_hold {name} {
+  read_shift_constraints
+  set report [open $::results/${name}_shift_hold.rpt w]
+  foreach corner $::corners {
+    puts $report [format "%s shift hold worst %.1f ps total %.0f ps" $corner \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  puts $report "[sta::endpoint_violation_count min] endpoints miss at some corner"
+  close $report
+  report_checks -path_delay min -group_path_count 10 -format end >> $::results/${name}_shift_hold.rpt
+  read_flow_constraints
+  puts "SHIFT HOLD $name"
+  puts [exec cat $::results/${name}_shift_hold.rpt]
+}
+
+# Inputs left without a port buffer, which sign-off wants on every switching
+# port, get one at their pin
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach port [all_inputs -no_clocks] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      lassign [$bterm getFirstPinLocation] found x y
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
+        -location [list [microns $x] [microns $y]] -buffer_name input_restored -net_name input_restored
+      incr buffered
+    }
+  }
+  puts "PORTS $buffered inputs buffered again"
+  return $buffered
+}

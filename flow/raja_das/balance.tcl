@@ -19,14 +19,19 @@ proc register_mean {corner} {
   return [expr {$sum / $count}]
 }
 
-proc insertion_delay {master} {
-  foreach lib $::env(BLOCK_LIBS_SLOW) {
+# Delay inside a partition from its clock pin to its port registers, taken
+# as the middle of the earliest and latest insertion that its timing view
+# gives for a 40 ps edge. The port registers' own mean lies within 4 ps of
+# it in COR and PKR, where the latest insertion was 20 ps beyond.
+proc insertion_delay {master {corner slow}} {
+  foreach lib $::env(BLOCK_LIBS_[string toupper $corner]) {
     set stream [open $lib]
     set text [read $stream]
     close $stream
     if {[regexp [format {cell \("?%s"?\)} $master] $text] &&
-        [regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"} $text -> values]} {
-      return [lindex [split $values ,] 4]
+        [regexp {min_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"} $text -> earliest] &&
+        [regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"} $text -> latest]} {
+      return [expr {([lindex [split $earliest ,] 4] + [lindex [split $latest ,] 4]) / 2.0}]
     }
   }
   error "no insertion delay for $master"
@@ -233,4 +238,170 @@ proc place_clock_pads {} {
     }
   }
   detailed_placement -report_file_name $::results/5_grt_unplaced.rpt
+}
+
+# EXTRACTED WIRES
+# The balance above is struck on global-route estimates, which put the top's
+# registers 60 to 70 ps later than extraction does and the partitions' pins
+# only 10 to 20 ps later, so every partition came 25 to 60 ps late against
+# the top's registers once routed. Here each pin's pads are taken off or
+# added on extracted wires, for the count that leaves the smaller error at
+# the worse of the slow and fast corners.
+
+# Error of a partition's registers against the top's mean at a corner
+proc partition_error {name corner mean} {
+  set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  return [expr {[clock_arrival [get_pins $name/clk] $corner] - $mean + [insertion_delay $master $corner]}]
+}
+
+# Pads that drive a partition's clock pin one after the other, the one at
+# the pin first; the branch's repeaters are no pads
+proc pin_pads {name} {
+  set pads {}
+  set net [[[[ord::get_db_block] findInst $name] findITerm clk] getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp "^${name}_clock_(late|pad|routed)_" [$driver getName]]} {
+      break
+    }
+    lappend pads $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $pads
+}
+
+proc pad_delay {pad corner} {
+  set name [$pad getName]
+  return [expr {[clock_arrival [get_pins $name/Y] $corner] - [clock_arrival [get_pins $name/A] $corner]}]
+}
+
+proc remove_pad {pad} {
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $pad} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $pad
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+set routed_pads 0
+
+# Chooses the change of pads at each partition pin and makes it; returns
+# the number of pins changed and writes what it found to a report
+proc balance_on_extracted_wires {report} {
+  set block [ord::get_db_block]
+  set means [dict create slow [register_mean slow] fast [register_mean fast]]
+  puts $report [format "top registers %.1f ps slow, %.1f ps fast" [dict get $means slow] [dict get $means fast]]
+
+  # A pad that drives a partition's pin carries its load, and the pad before
+  # it takes over that load once it goes, so a change of pads at the pin
+  # adds or takes off what a pad takes between two pads. That is the mean
+  # of the pads standing away from the pins.
+  set standing {}
+  foreach name [concat [instances_of cor] [instances_of pkr]] {
+    lappend standing {*}[lrange [pin_pads $name] 1 end]
+  }
+  foreach corner {slow fast} {
+    set sum 0.0
+    foreach pad $standing {
+      set sum [expr {$sum + [pad_delay $pad $corner]}]
+    }
+    dict set new_pad $corner [expr {[llength $standing] > 0 ? $sum / [llength $standing] : 0.0}]
+  }
+
+  set changed 0
+  foreach name [concat [instances_of cor] [instances_of pkr]] {
+    set pads [pin_pads $name]
+    foreach corner {slow fast} {
+      set error($corner) [partition_error $name $corner [dict get $means $corner]]
+      set removed($corner) [list 0.0]
+      foreach pad [lrange $pads 1 end] {
+        lappend removed($corner) [expr {[lindex $removed($corner) end] + [pad_delay $pad $corner]}]
+      }
+      if {[llength $pads] > 0} {
+        lappend removed($corner) [expr {[lindex $removed($corner) end] + [dict get $new_pad $corner]}]
+      }
+    }
+    set best 0
+    set best_error [expr {max(abs($error(slow)), abs($error(fast)))}]
+    for {set count [expr {-[llength $pads]}]} {$count <= 4} {incr count} {
+      set worst 0.0
+      foreach corner {slow fast} {
+        if {$count < 0} {
+          set shift [expr {-[lindex $removed($corner) [expr {-$count}]]}]
+        } else {
+          set shift [expr {$count * [dict get $new_pad $corner]}]
+        }
+        set worst [expr {max($worst, abs($error($corner) + $shift))}]
+      }
+      if {$worst < $best_error - 2.0} {
+        set best $count
+        set best_error $worst
+      }
+    }
+    puts $report [format "%s registers %+.1f ps slow, %+.1f ps fast, %d pads, change %+d, foreseen worst %.1f ps" \
+      $name $error(slow) $error(fast) [llength $pads] $best $best_error]
+    if {$best < 0} {
+      foreach pad [lrange $pads 0 [expr {-$best - 1}]] {
+        remove_pad $pad
+      }
+    }
+    for {set count 1} {$count <= $best} {incr count} {
+      set iterm [[$block findInst $name] findITerm clk]
+      clock_pad ${name}_clock_routed_[incr ::routed_pads] [$iterm getNet] [list $iterm]
+    }
+    if {$best != 0} {
+      incr changed
+    }
+  }
+  return $changed
+}
+
+# Latency of the registers on each group of core ports against the mean of
+# the top's registers, and of each partition's clock pin, at both corners.
+# Clock gates on port paths are left out, as in the balance.
+proc report_clock_ports {name} {
+  set report [open $::results/${name}_clock_ports.rpt w]
+  foreach corner {slow fast} {
+    set latencies {}
+    set index 0
+    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+      if {[incr index] % 10 == 0 && ![get_property [$pin instance] is_macro]} {
+        lappend latencies [clock_arrival $pin $corner]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    puts $report [format "%s mean of the top's registers %.1f ps (min %.1f, max %.1f, %d sampled)" $corner $mean \
+      [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [llength $latencies]]
+    foreach {label pins} [list \
+      "link inputs" [get_fanout -from [get_ports {lnk*_tdata* lnk*_tvalid lnk*_tlast}] -endpoints_only -flat] \
+      "link ready" [get_fanin -to [get_ports lnk*_tready] -startpoints_only -flat] \
+      "strobe and angle" [get_fanout -from [get_ports rdg_*] -endpoints_only -flat]] {
+      set group {}
+      foreach pin $pins {
+        set inst [$pin instance]
+        set clock_pin [get_pins -quiet -of_objects $inst -filter "is_clock"]
+        if {[get_property $inst is_macro] || $clock_pin eq "" ||
+            [string match ICG* [get_property [get_property $inst liberty_cell] name]]} {
+          continue
+        }
+        lappend group [clock_arrival [lindex $clock_pin 0] $corner]
+      }
+      set group [lsort -unique -real $group]
+      puts $report [format "%s %-18s %4d registers, latency %.1f to %.1f ps, off the mean %+.1f to %+.1f ps" $corner $label \
+        [llength $group] [lindex $group 0] [lindex $group end] [expr {[lindex $group 0] - $mean}] [expr {[lindex $group end] - $mean}]]
+    }
+    foreach name [concat [instances_of cor] [instances_of pkr]] {
+      puts $report [format "%s %-18s pin latency %.1f ps" $corner $name [clock_arrival [get_pins $name/clk] $corner]]
+    }
+  }
+  close $report
 }

@@ -38,7 +38,8 @@ proc register_latency {} {
 }
 
 # Earliest or latest delay inside a partition from its clock pin to its
-# registers, as its slow timing view gives it for a 40 ps edge at the pin
+# registers, as its slow timing view gives it for a 40 ps edge at the pin.
+# The port registers lie near the middle of the two.
 proc insertion_delay {master kind} {
   foreach lib $::env(BLOCK_LIBS_SLOW) {
     set stream [open $lib]
@@ -138,7 +139,8 @@ proc after_clock_tree {} {
   set target [register_latency]
   dict for {name branch} $branches {
     lassign $branch iterm
-    set inside [insertion_delay [[[$iterm getInst] getMaster] getName] max]
+    set master [[[$iterm getInst] getMaster] getName]
+    set inside [expr {([insertion_delay $master min] + [insertion_delay $master max]) / 2.0}]
     dict set inside_delay $name $inside
     set target [expr {max($target, [clock_arrival [get_pins $name/clk]] + $inside)}]
   }

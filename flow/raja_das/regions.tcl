@@ -106,7 +106,8 @@ set cor0_box [[$block findInst [lindex $cors 0]] getBBox]
 set cor0_west [microns [$cor0_box xMin]]
 set top_edge [expr {$height - $core_margin}]
 keep_in_region control [list $core_margin $north_y [expr {$cor0_west - 1.0}] $top_edge] \
-  {u_register_file.* u_register_front.* u_sequencer.* u_header_tracker.* u_reset_sync_cfg.* u_reset_tree_cfg.*}
+  {u_register_file.* u_register_front.* u_sequencer.* u_header_tracker.* u_reset_sync_cfg.* u_reset_tree_cfg.*
+   u_reset_tree_core.branch_n\[13\]*}
 set control_corner [list [expr {$cor0_west - 1.0}] $north_y]
 
 # INGRESS UNITS
@@ -319,9 +320,11 @@ proc station {route share patterns} {
   error "no room for a station of [llength $insts] registers along $route"
 }
 
-# The registers of one stage of a valid pipeline
+# The registers of one stage of a valid pipeline, with the reset copy that
+# clears its valid bit
 proc pipe_stage {pipe stage} {
-  return [list "$pipe.stage_data\\\[$stage\\\]*" "$pipe.stage_valid\\\[$stage\\\]*" "$pipe.g_stage\\\[[expr {$stage - 1}]\\\].u_gate.*"]
+  return [list "$pipe.stage_data\\\[$stage\\\]*" "$pipe.stage_valid\\\[$stage\\\]*" "$pipe.stage_rst_n\\\[$stage\\\]*" \
+    "$pipe.g_stage\\\[[expr {$stage - 1}]\\\].u_gate.*"]
 }
 
 # A hop that ends or starts at a partition's pin is 0.6 of the others, since
@@ -354,7 +357,7 @@ for {set cor 0} {$cor < 4} {incr cor} {
   }
   set input_box($cor) [list [expr {$west - 5.0}] $south [expr {$east + 5.0}] $north]
   keep_in_region cor${cor}_input $input_box($cor) \
-    [list "cor_in\\\[$cor\\\]*" "cor_in_valid\\\[$cor\\\]*" "g_cor_input\\\[$cor\\\].u_gate.*"]
+    [list "cor_in\\\[$cor\\\]*" "cor_in_valid\\\[$cor\\\]*" "g_cor_input\\\[$cor\\\].u_gate.*" "g_cor_input\\\[$cor\\\].input_rst_n*"]
 }
 set reset_pin [list $core_margin [microns [[[$block findBTerm rst_n] getBBox] yMin]]]
 keep_in_region reset_trunk [list $core_margin [expr {[lindex $reset_pin 1] - 5.0}] 12.0 [expr {[lindex $reset_pin 1] + 5.0}]] \
@@ -378,8 +381,10 @@ for {set link 0} {$link < 8} {incr link} {
 for {set link 0} {$link < 8} {incr link} {
   set bit "\\\[$link\\\]*"
   set route [strip_route $link_point($link) $control_corner]
-  station $route [expr {1.0 / 3}] [list push_relay$bit status_valid_relay$bit status_error_relay$bit error_relay$bit owing_relay$bit]
-  station $route [expr {2.0 / 3}] [list push_report$bit status_report_valid$bit status_report_error$bit error_report$bit owing_report$bit]
+  station $route [expr {1.0 / 3}] [list push_relay$bit status_valid_relay$bit status_error_relay$bit error_relay$bit owing_relay$bit \
+    timeout_relay$bit event_relay_rst_n$bit]
+  station $route [expr {2.0 / 3}] [list push_report$bit status_report_valid$bit status_report_error$bit error_report$bit owing_report$bit \
+    timeout_report$bit event_report_rst_n$bit]
 }
 
 # Slots to each COR
@@ -426,14 +431,19 @@ for {set cor 1} {$cor < 4} {incr cor} {
 }
 
 # Slot release from PKR to the sequencer, one register
-station [middle_route [pin_centre $packer_name release_*] $control_corner] 0.5 {release_seen*}
+station [middle_route [pin_centre $packer_name release_*] $control_corner] 0.5 {release_seen* release_rst_n*}
 
-# The reset branch of the control region also resets every valid bit of the
-# top's pipelines, which span the die, so its last register stands in the
-# middle of the middle channel and the one before half way from the trunk
-set centre [list [expr {($core_margin + $notch_x) / 2}] $middle_y]
-station [middle_route $reset_pin $centre] 0.5 {{u_reset_tree_core.branch_n\[13\]\[0\]*}}
-station [middle_route $reset_pin $centre] 1.0 {{u_reset_tree_core.branch_n\[13\]\[1\]*}}
+# Each COR's outgoing pipelines (edges, answers and outputs to the packer)
+# take their reset from a branch of their own, whose last register stands by
+# the COR's register bus pins and the one before half way from the trunk.
+# The channel beside the output pins of the south CORs is full of stations.
+for {set cor 0} {$cor < 4} {incr cor} {
+  set pins [pin_centre [lindex $cors $cor] reg_*]
+  set route [expr {$cor == 0 ? [middle_route $reset_pin $pins] : [strip_route $reset_pin $pins]}]
+  set branch [expr {14 + $cor}]
+  station $route 0.5 [list "u_reset_tree_core.branch_n\\\[$branch\\\]\\\[0\\\]*"]
+  station $route 1.0 [list "u_reset_tree_core.branch_n\\\[$branch\\\]\\\[1\\\]*"]
+}
 
 # LOGIC
 foreach inst [$block getInsts] {

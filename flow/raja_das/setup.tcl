@@ -18,6 +18,7 @@ proc after_placement {} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 5
   uplink_port_buffers
+  buffer_bare_inputs
 }
 
 # The uplink's port buffers stand in the rows between PKR and the notch
@@ -69,4 +70,57 @@ proc after_global_route {} {
     file delete $report
     global_route -congestion_iterations 100 -congestion_report_file $report
   }
+}
+
+# ECO
+# Setup aims 20 ps over: the binding path, from upl_tready into PKR's 136 ps
+# setup window, read 6 ps worse in sign-off than here, and 1.5 ps worse again
+# in flat timing
+set eco_setup_margin 20
+
+# Hold keeps 8 ps: sign-off read hold at the fast corner 2.6 ps below the
+# flow, on link inputs into the held beats
+set eco_hold_margin 8
+
+# Shift hold is repaired under the shift constraints too, after the flow's
+# own repair
+set shift_hold_repair 1
+
+# The balance is struck again on extracted wires, and its few pads are
+# routed and extracted before the repair sees them. A second round mends
+# what the first one foresaw wrongly.
+proc before_eco_repair {} {
+  source $::flow_dir/$::level/balance.tcl
+  set report [open $::results/7_eco_balance.rpt w]
+  for {set round 1} {$round <= 2} {incr round} {
+    puts $report "round $round"
+    global_route -start_incremental
+    set changed [balance_on_extracted_wires $report]
+    if {$round == 1} {
+      incr changed [buffer_bare_inputs]
+    }
+    if {$changed > 0} {
+      detailed_placement
+      check_placement -verbose
+    }
+    global_route -end_incremental
+    if {$changed == 0} {
+      break
+    }
+    detailed_route -top_routing_layer $::top_routing_layer -droute_time_limit $::route_time_limit -verbose 1
+    if {[finish_route] > 0} {
+      error "the routed clock pads leave violations"
+    }
+    time_with_wires extract_parasitics -for_timing
+  }
+  close $report
+  puts [exec cat $::results/7_eco_balance.rpt]
+}
+
+# REPORTS
+# The clock at the port registers and at the partitions' pins, after the
+# ECO and the final stage, for the floorplan and target checks
+proc stage_reports {stage} {
+  source $::flow_dir/$::level/balance.tcl
+  report_clock_ports $stage
 }
