@@ -136,20 +136,25 @@ for 64 more shifts.
      - 642 and 643, odd ones inverting
      - pass, all 16
      - 5
-   * - raja_das
-     - 12 own (11 on ``clk``, 1 on ``cfg_clk``) and 64 through the four CORs
-     - 613 and 614 own, 94 on ``cfg_clk``
-     - pass, all 76
-     - 11
    * - pkr
-     - not placed
-     - n/a
-     - not run
-     - n/a
+     - 8 on ``clk``
+     - 917 and 918
+     - pass, all 8
+     - 4
+   * - raja_das
+     - 12 own (11 on ``clk``, 1 on ``cfg_clk``), 64 through the four CORs and 8 through PKR
+     - 849 and 850 own, 94 on ``cfg_clk``
+     - pass, all 84
+     - 7
 
-No chain path holds an inverter, so every chain inverts exactly when its length is odd. The four
-top ports that pass through PKR (``scan_in[64]`` to ``scan_in[67]``) were not checked, since
-PKR's synthesized netlist stands in for it until it is placed.
+These are the runs that ``make signoff-cor`` and ``make signoff-pkr`` made before their
+sign-off runs of this session (runs 011 and 025), and the top's on its final build of 18:06 UTC.
+
+The top's first walk on that build stopped in seven chains, for example ``scan_in[51]: the chain
+stops after 643 flops at net net2227``. Timing repair had put pairs of inverters on the scan
+paths between the partitions and the ports, one of them a ``CKINVDCx20``, which the walk took
+for logic. It now takes ``CKINV`` cells as inverters too, and every chain passes. Some chain
+paths therefore hold inverters, and the walk counts them.
 
 Two bad inputs failed as they should. A copy of COR's placed netlist with ``SE`` of one flop of
 chain 1 tied low (``correction_lane[1].u_linearity.stage1_linear[42]``) traced cleanly and
@@ -161,7 +166,6 @@ list (642 flops) at position 8``.
 Not done
 --------
 
-- PKR's chains and the top's four ports through PKR wait for PKR's placement.
 - The runs are zero-delay with specify blocks off, so hold on the shift paths is left to timing
   sign-off, and capture through the scan flops' ``D`` was not simulated.
 - The reset check ran on the synthesized netlists, not on placed or routed ones.

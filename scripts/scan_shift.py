@@ -52,7 +52,7 @@ def cell_kind(cell, blocks):
         return "block"
     if re.match(r"(BUF|HB)", cell):
         return "buffer"
-    if cell.startswith("INV"):
+    if cell.startswith(("INV", "CKINV")):
         return "inverter"
     if cell.startswith("SDF"):
         return "scan flop"
