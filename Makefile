@@ -138,8 +138,10 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/synth.v
 # shift simulation, the sign-off command and the target checks. The target checks read the
 # sign-off run's IR report, so they follow it even when it fails, and the level fails with
 # either. The command has a line of its own, where make -n only prints it. make signoff does
-# every level, partitions first, the four-state reset check and the flat timing.
+# every level, partitions first, the four-state reset check, the flat timing and, once every
+# level's sign-off power is there, the top's strap drop.
 signoff: $(foreach level,$(LEVELS),signoff-$(level)) xcheck flat-timing
+	$(MAKE) strap-drop
 signoff-raja_das: $(foreach level,$(PARTITIONS),signoff-$(level))
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: layout-%
 	python3 scripts/flow_gate.py $* --goal 8_final --build $(BUILD) $(call ci_lefs,$*)
@@ -180,6 +182,18 @@ flat-timing: layout-raja_das scripts/flat_timing.py scripts/flat_timing.tcl
 	  --top raja_das --partition cor=u_cor0,u_cor1,u_cor2,u_cor3 --partition pkr=u_pkr \
 	  $(foreach mode,$(MODES),--mode $(mode)=constraints/raja_das_$(mode).sdc) \
 	  --corners slow fast --snapshot $(BUILD) --inputs $(FLAT_TIMING)/inputs --work $(FLAT_TIMING)
+
+# STRAP DROP
+# The top's share of the static drop, with each partition's current drawn where the top's M7
+# straps cross its supply pins. Sign-off's ir check puts a partition's whole current on one node
+# of the top, so this stands in for the top's share. It reads every level's sign-off power.
+.PHONY: strap-drop
+
+strap-drop:
+	python3 scripts/strap_drop.py $(BUILD)/raja_das/final.def \
+	  $(foreach level,$(PARTITIONS),--block $(level)=$(BUILD)/$(level)/final.def:$(BUILD)/signoff_$(level)/report.json) \
+	  --instances $(BUILD)/signoff_raja_das/power/instances.tsv \
+	  --set-rc $(PLATFORM_DIR)/setRC.tcl --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # CONTINUOUS INTEGRATION
 # Every step leaves its log and a result line in build/ci, and a failed step stops none of the
