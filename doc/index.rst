@@ -13,3 +13,4 @@ packer (PKR) and the top level, in two steppings.
    design_review
    protocol_models
    verification
+   integration

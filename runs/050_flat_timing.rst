@@ -174,6 +174,16 @@ the same partitions, passed in every mode and corner (``build/ft_test``)::
    flat shift fast: setup 384.77 ps, hold 4.77 ps, 13 s
    FLAT TIMING PASS
 
+A third run, through ``make flat-timing`` on the top's final build of 18:06 UTC (the layout of
+run 052, on PKR's views with its straps run to the die edges, COR rebuilt unchanged), passed
+too::
+
+   func   slow   setup      9.79       0.00      0     18.65       0.00      0
+   func   fast   hold       7.86       0.00      0      7.86       0.00      0
+   shift  slow   setup    172.32       0.00      0    181.18       0.00      0
+   shift  fast   hold       7.86       0.00      0      7.86       0.00      0
+   FLAT TIMING PASS
+
 The router's own model is still the one that the flow repairs with, so the flow sees these
 adders 12 ps tighter in hold than sign-off does, which costs hold buffers and no failure.
 

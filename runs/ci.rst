@@ -242,8 +242,13 @@ environment (PATH, FLOW_HOME, PDK, PDK_ROOT and PYTHON_EXE).
      - 27 passed, 0 failed, exit 0
      - 19 minutes (14:44 to 15:03 UTC)
      - nothing; the top's flow reached 7_eco at -6.0 ps, listed in the pending file
+   * - 8618449
+     - 27 passed, 0 failed, exit 0
+     - 15 minutes (18:38 to 18:53 UTC)
+     - nothing; a fresh clone with an empty build folder and ``HOME`` unset, beside a
+       sign-off run of the top
 
-The whole run took 19 minutes, inside the aim of 30, with the mutant checks the longest steps
+The whole run took 15 to 19 minutes, inside the aim of 30, with the mutant checks the longest steps
 (about 4 to 5 minutes a level).
 
 Not run here

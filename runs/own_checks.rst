@@ -4,9 +4,11 @@ Reset from X and scan shift
 Two checks of our own complement sign-off, which neither starts the design from an unknown
 state nor traces the scan chains. Both run in the simulator in four states, so every register
 starts at X, and both come from ``tb/checks/checks.mk`` (``make xcheck`` and
-``make scan-shift-LEVEL``). The runs below read the netlists and layouts in ``build`` as they
-stood on 25 December at 10:23 (synthesis of every level, placement of COR and the top). PKR had
-no placement yet.
+``make scan-shift-LEVEL``). The first runs read the netlists and layouts in ``build`` as they
+stood on 25 December at 10:23 (synthesis of every level, placement of COR and the top), when PKR
+had no placement yet. At RTL freeze both ran again on the frozen netlists and final layouts of
+every level: the reset check passed its nine runs (``reset check: 9 passed, 0 failed``) and the
+scan walk its 108 chains (the table below).
 
 Reset check
 -----------
