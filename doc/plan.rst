@@ -1205,6 +1205,45 @@ south pins on the top's M5 tracks. PKR's width is the slot that the top
 leaves between COR 0 and the notch, which its netlist fills to about 60%,
 and its height holds two rows of row banks (84 um) with logic below them.
 
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit 292d52d. The floorplan stage derives each
+partition's core from its synthesized netlist at that commit, and the
+outlines below are the ones it gives. COR's holds for both steppings, since
+rev B reuses it unchanged. PKR's rev B outline comes from the same netlist
+at 66% and stays an estimate until it is drawn (see the table above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die width x height
+     - Die area
+     - Cells and macros
+     - Starting utilization
+   * - COR
+     - 217.08 x 147.96 um
+     - 32,119 um\ :sup:`2`
+     - 7,119 and 11,798 um\ :sup:`2` in a 212.76 x 143.64 um core
+     - 61.9% (target 62%)
+   * - PKR
+     - 143.208 x 117.72 um
+     - 16,858 um\ :sup:`2`
+     - 3,862 and 5,618 um\ :sup:`2` in a 138.888 x 113.4 um core
+     - 60.2% (target 60%)
+   * - Top, rev A
+     - 715.5 x 357.75 um box, notch 250.425 x 178.875 um at the north-east
+       corner from (465.075, 178.875)
+     - 211,175 um\ :sup:`2`
+     - four COR, one PKR and the top's own cells
+     -
+   * - Top, rev B
+     - west edge at x = 28.62 um, otherwise as rev A
+     - 200,937 um\ :sup:`2`
+     - as rev A
+     -
+
 Outline
 ~~~~~~~
 
