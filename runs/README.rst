@@ -263,10 +263,10 @@ typical-only views are estimates.
      - 7,784 (cells and taps)
    * - 050_flat_timing
      - raja_das
-     - flat timing of every level's final netlist and SPEF (top builds of 16:10 and 16:57 UTC)
-     - +1.9 (flat, SS, first run), +11.1 (second run)
+     - flat timing of every level's final netlist and SPEF (top builds of 16:10, 16:57 and 18:06 UTC)
+     - +1.9 (flat, SS, first run), +11.1 (second), +9.8 (third)
      - 0
-     - -2.5 (flat, FF, inside COR, router's delay model), +4.8 (sign-off's model)
+     - -2.5 (flat, FF, inside COR, router's delay model), +4.8 and +7.9 (sign-off's model)
      - n/a
      - n/a
      - n/a
@@ -279,3 +279,12 @@ typical-only views are estimates.
      - 5 (cut capacity)
      - 0
      - 7,654 (cells and taps)
+   * - 052_top_signoff
+     - raja_das
+     - sign-off, SIGNOFF FAIL (ir, record), rtl open
+     - +13.9 (sign-off)
+     - 0
+     - +4.7 (sign-off, FF)
+     - n/a
+     - 0
+     - 7,343 (cells)

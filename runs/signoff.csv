@@ -27,3 +27,18 @@ pkr,setup_slack_ns,0.027509
 pkr,synth_cells,22336
 pkr,timed_endpoints,31058
 pkr,wire_length_um,278715
+raja_das,bench_reading_cycles,4225
+raja_das,bench_slowlinks_reading_cycles,4223
+raja_das,cell_area_um2,7343.11
+raja_das,core_area_um2,251352
+raja_das,die_area_um2,255970
+raja_das,excepted_endpoints,512
+raja_das,exceptions,16
+raja_das,hold_slack_ns,0.004666
+raja_das,max_delays_ns,0.709
+raja_das,period_ns,0.709
+raja_das,power_mw,380.223
+raja_das,setup_slack_ns,0.013878
+raja_das,synth_cells,28850
+raja_das,timed_endpoints,40618
+raja_das,wire_length_um,806809
