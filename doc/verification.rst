@@ -575,9 +575,9 @@ Not run
   (*Raja-DAS ports and registers*, Link ingress). An earlier text had them
   dropped at once, which the RTL never did, and the text was brought to the
   RTL at freeze. No run checks the cycle in which they leave.
-- PKR's sign-off ran its timing items only (slack, clocks, electrical), on
-  the layout of *PKR: the uplink master back on the balanced tree*. The top
-  has had only the early check, coverage and mutants, and has not been
-  timed on routed wires.
-- The reset check, scan shift and equivalence have not been repeated on the
-  top's and PKR's present netlists.
+- Gate-level runs of the bench come from sign-off's gatesim check alone,
+  on the synthesized and final netlists of every level. No bench run was
+  made with the routed delays.
+- The top's rtl check does not run, since its reader stops on the top's RTL
+  (*Top: whole sign-off run*). The equivalence run covers the same
+  comparison.
