@@ -956,7 +956,7 @@ and 1.0% at the top, because the drops of the levels add.
   will cross them. Until the chip's grid is known we assume a crossing every
   30 um along each strap (estimate). With each partition's current drawn at
   its crossings, the top's straps then drop 2.31%, over the top's 1.0%,
-  mostly where the straps over COR 3 end at the notch beyond their last
+  worst where the straps over COR 3 end at the notch beyond their last
   feed. A crossing every 15 um gives 0.42%, so the chip grid must cross each
   strap at least that often (*Top: whole sign-off run*).
 - IR runs use 2.5 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram_256x64``
