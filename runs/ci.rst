@@ -247,6 +247,11 @@ environment (PATH, FLOW_HOME, PDK, PDK_ROOT and PYTHON_EXE).
      - 15 minutes (18:38 to 18:53 UTC)
      - nothing; a fresh clone with an empty build folder and ``HOME`` unset, beside a
        sign-off run of the top
+   * - 8189ee1
+     - 27 passed, 0 failed, exit 0
+     - 14 minutes (20:19 to 20:34 UTC)
+     - nothing; a fresh clone after the top's sign-off records, the pending rows and the
+       strap drop
 
 The whole run took 15 to 19 minutes, inside the aim of 30, with the mutant checks the longest steps
 (about 4 to 5 minutes a level).
