@@ -25,3 +25,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# Outline: 217.08 x 147.96 um at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 32120

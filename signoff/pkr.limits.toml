@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# Outline: 143.208 x 117.72 um at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 16859

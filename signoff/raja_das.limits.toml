@@ -65,3 +65,8 @@ output_pct = [0.0, 45.0]
 [[goal]]
 figure = "bench_reading_cycles"
 max = 4230
+
+# Outline: 715.5 x 357.75 um bounding box of the L at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 255971
