@@ -28,6 +28,9 @@ PNR := laypnr
 PNR_THREADS := 8
 PNR_CMD = $(PNR) -threads $(PNR_THREADS) -exit -no_init
 
+# The router's own commands and options, behind procs that the layout and flat timing scripts call
+ROUTER_PROCS := tools/router.tcl
+
 # Flat timing runs the router's timer at four threads, with the delay model that sign-off's
 # timer uses
 FLAT_TIMING_CMD = $(PNR) -threads 4 -exit -no_init
