@@ -176,8 +176,8 @@ targets-raja_das: $(foreach level,$(PARTITIONS),$(BUILD)/targets/$(level)/clock_
 FLAT_TIMING := $(BUILD)/flat_timing
 .PHONY: flat-timing
 
-flat-timing: layout-raja_das scripts/flat_timing.py scripts/flat_timing.tcl
-	FLAT_TIMER_SETUP=$(FLAT_TIMER_SETUP) python3 scripts/flat_timing.py --command '$(FLAT_TIMING_CMD)' \
+flat-timing: layout-raja_das scripts/flat_timing.py scripts/flat_timing.tcl $(ROUTER_PROCS)
+	ROUTER_PROCS=$(ROUTER_PROCS) FLAT_TIMER_SETUP=$(FLAT_TIMER_SETUP) python3 scripts/flat_timing.py --command '$(FLAT_TIMING_CMD)' \
 	  --platform $(PLATFORM_DIR) \
 	  --top raja_das --partition cor=u_cor0,u_cor1,u_cor2,u_cor3 --partition pkr=u_pkr \
 	  $(foreach mode,$(MODES),--mode $(mode)=constraints/raja_das_$(mode).sdc) \

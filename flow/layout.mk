@@ -28,7 +28,7 @@ missing = $(filter-out $(wildcard $(1)),$(1))
 layout-raja_das: $(foreach level,$(PARTITIONS),layout-$(level))
 	$(MAKE) $(call level_results,raja_das)
 
-layout_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+layout_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) ROUTER_PROCS=$(ROUTER_PROCS) \
   NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(1)_flow.sdc \
   BLOCK_LEFS="$(call block_views,$(1),.lef)" \
   BLOCK_LIBS_SLOW="$(call block_views,$(1),_slow.lib)" \
@@ -36,10 +36,10 @@ layout_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATF
   BLOCK_LIBS_FAST="$(call block_views,$(1),_fast.lib)"
 
 # STAGE INPUTS
-# Every session reads the common setup and procedures, the level's setup, the flow constraints
-# and the partitions' views at the slow and fast corners. The level's floorplan and clock
-# scripts go to their own stage.
-STAGE_SCRIPTS := $(addprefix flow/common/,setup.tcl procs.tcl parasitics.tcl)
+# Every session reads the common setup and procedures, the router's procedures, the level's
+# setup, the flow constraints and the partitions' views at the slow and fast corners. The level's
+# floorplan and clock scripts go to their own stage.
+STAGE_SCRIPTS := $(addprefix flow/common/,setup.tcl procs.tcl parasitics.tcl) $(ROUTER_PROCS)
 FLOORPLAN_SCRIPTS := flow/common/floorplan.tcl flow/common/partition_grid.tcl
 level_floorplan_scripts = $(wildcard $(addprefix flow/$(1)/,floorplan.tcl grid.tcl pins.tcl regions.tcl))
 level_scripts = $(filter-out $(call level_floorplan_scripts,$(1)) flow/$(1)/clock.tcl,$(sort $(wildcard flow/$(1)/*.tcl)))

@@ -1,3 +1,5 @@
+source $::env(ROUTER_PROCS)
+
 # LIBRARIES
 # One corner a session, as sign-off times them. The macros ship a typical view only,
 # so both corners read it.
@@ -34,7 +36,7 @@ dict for {partition instances} $partitions {
     read_liberty $inputs/$partition/${partition}_$corner.lib
   }
 }
-if {![link_design -hier -no_black_boxes $top]} {
+if {![link_design_complete $top]} {
   error "$top does not link: a module or cell of its netlists is missing"
 }
 

@@ -6,8 +6,8 @@ load_stage 3_place
 # The slew limit is met at the slow corner, which leaves room at the others
 source $flow_dir/$level/clock.tcl
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size -apply_ndr half
+build_clock_tree $clock_max_slew -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -apply_ndr half
 if {[llength [info procs after_clock_tree]] > 0} {
   after_clock_tree
 }

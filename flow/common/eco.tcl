@@ -3,8 +3,8 @@ source $flow_dir/common/procs.tcl
 load_stage 6_route
 
 # EXTRACTED TIMING
-set_extraction_rules_file $platform/rcx_patterns.rules
-time_with_wires extract_parasitics -for_timing
+set_extraction_rules $platform/rcx_patterns.rules
+time_with_wires extract_timing_parasitics
 report_stage_timing 7_eco_before
 
 # A level may strike its clock balance again on the extracted wires
@@ -18,7 +18,7 @@ if {[llength [info procs before_eco_repair]] > 0} {
 # few ps that it loses in the top's flat timing.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -few_cells
+repair_eco_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Shift mode shares the clocks and nearly all paths with the flow's
@@ -38,10 +38,10 @@ check_placement -verbose
 # Nets whose pins moved lose their wires here and are routed again from
 # fresh guides; every other wire stays
 global_route -end_incremental
-detailed_route -top_routing_layer $top_routing_layer -droute_time_limit $route_time_limit \
+detailed_route_limited $route_time_limit -top_routing_layer $top_routing_layer \
   -output_drc $results/7_eco_drc.rpt -verbose 1
-set violations [finish_route]
-check_wiring
+set violations [route_finish]
+report_wiring
 if {$violations > 0} {
   write_db $results/7_eco_failed.odb
   error "the rerouted ECO leaves $violations violations, see $results/7_eco_drc.rpt"
@@ -50,7 +50,7 @@ if {$violations > 0} {
 save_stage 7_eco
 
 # REPORTS
-extract_parasitics -for_timing
+extract_timing_parasitics
 report_stage_timing 7_eco
 report_shift_hold 7_eco
 report_checks -path_delay max -group_path_count 10 -format end > $results/7_eco_ends.rpt

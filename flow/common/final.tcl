@@ -8,7 +8,7 @@ load_stage 7_eco
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-detailed_route -check_only -output_drc $results/8_final_drc.rpt
+check_routing_rules $results/8_final_drc.rpt
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   error "fill leaves $violations violations, see $results/8_final_drc.rpt"
@@ -27,7 +27,7 @@ foreach lef [split [string trim $::env(BLOCK_LEFS)]] {
     lappend cell_layouts [file join [file dirname [file dirname $lef]] final.gds]
   }
 }
-write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_layouts -allow_empty {^fake.*} $results/final.gds
+write_merged_gds $platform/KLayout/asap7.lyt $cell_layouts {^fake.*} $results/final.gds
 
 # NETLIST
 # Fill and taps have no logic and stay out
@@ -46,7 +46,7 @@ write_verilog -remove_cells $physical_masters $results/final.v
 
 # PARASITICS
 # The kit has one set of extraction rules, so every corner's file holds the same values
-set_extraction_rules_file $platform/rcx_patterns.rules
+set_extraction_rules $platform/rcx_patterns.rules
 extract_parasitics
 foreach corner {slow typical fast} {
   write_spef $results/final_$corner.spef

@@ -4,7 +4,7 @@ load_stage 2_scan
 
 # REPAIR SETTINGS
 # The fanout limit also gives scan_en its buffer tree
-set_opt_config -default_max_fanout 24
+set_repair_max_fanout 24
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density

@@ -247,7 +247,7 @@ proc report_stage_checks {stage routed} {
     }
   }
   if {$routed} {
-    puts $checks "wiring [check_wiring]"
+    puts $checks "wiring [report_wiring]"
   }
   close $checks
 }

@@ -3,6 +3,7 @@ set level $::env(LEVEL)
 set results $::env(RESULTS)
 set flow_dir $::env(FLOW_DIR)
 file mkdir $results
+source $::env(ROUTER_PROCS)
 
 # TECHNOLOGY AND CELLS
 read_lef $platform/lef/asap7_tech_1x_201209.lef

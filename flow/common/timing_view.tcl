@@ -13,4 +13,4 @@ if {$::env(VIEW_STAGE) eq "8_final"} {
   estimate_parasitics -placement
 }
 
-write_timing_model -corner $corner -library_name ${level}_$corner $results/views/${level}_$corner.lib
+write_corner_timing_model $corner -library_name ${level}_$corner $results/views/${level}_$corner.lib

@@ -26,7 +26,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+snap_tracks
 
 # CALIBRATION BANKS
 # Pairs stand back to back, the left bank of each pair mirrored, so that both

@@ -13,7 +13,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+snap_tracks
 
 # ROW BANKS
 # Two rows of two mirrored pairs against the north edge, each pair's pins

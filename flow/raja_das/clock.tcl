@@ -96,7 +96,7 @@ proc clock_branch {name driver_net corners} {
         continue
       }
       set net [clock_buffer BUFx12f_ASAP7_75t_L ${name}_[incr count] $net $x $y]
-      set_net_routing -layers M6-M7 [get_nets [$net getName]]
+      set_net_layers M6-M7 [get_nets [$net getName]]
     }
   }
   return $net

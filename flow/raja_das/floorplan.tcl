@@ -16,13 +16,10 @@ initialize_floorplan -site asap7sc7p5t \
     [expr {$notch_x - $core_margin}] [expr {$height - $core_margin}] \
     $core_margin [expr {$height - $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+snap_tracks
 
 # REPAIR SETTINGS
-# The top's long wires cross the partitions on M7, and the router's own
-# cure for noise from switching neighbours buffered 12,000 of them at global
-# route, in the channels, where they overflowed. No sign-off limit asks for it.
-set_signoff_parts -noise_cures 0
+disable_noise_repair
 
 # PARTITIONS
 # The M7 straps of the top repeat every strap_pitch for each rail, and the

@@ -107,11 +107,11 @@ proc before_eco_repair {} {
     if {$changed == 0} {
       break
     }
-    detailed_route -top_routing_layer $::top_routing_layer -droute_time_limit $::route_time_limit -verbose 1
-    if {[finish_route] > 0} {
+    detailed_route_limited $::route_time_limit -top_routing_layer $::top_routing_layer -verbose 1
+    if {[route_finish] > 0} {
       error "the routed clock pads leave violations"
     }
-    time_with_wires extract_parasitics -for_timing
+    time_with_wires extract_timing_parasitics
   }
   close $report
   puts [exec cat $::results/7_eco_balance.rpt]
