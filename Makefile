@@ -183,6 +183,20 @@ flat-timing: layout-raja_das scripts/flat_timing.py scripts/flat_timing.tcl $(RO
 	  $(foreach mode,$(MODES),--mode $(mode)=constraints/raja_das_$(mode).sdc) \
 	  --corners slow fast --snapshot $(BUILD) --inputs $(FLAT_TIMING)/inputs --work $(FLAT_TIMING)
 
+# PORT BUDGETS
+# The top's share of every COR interface, measured in the flat session of the flat timing, from
+# which COR's port budgets are set (plan, Partition ports)
+PORT_BUDGETS := $(BUILD)/port_budgets
+COR_INTERFACES := in_* nbr_w_* nbr_e_* edge_w_* edge_e_* out_* reg_* scan_in* scan_out*
+.PHONY: port-budgets
+
+port-budgets: layout-raja_das scripts/port_budgets.py scripts/port_budgets.tcl scripts/flat_timing.tcl
+	ROUTER_PROCS=$(ROUTER_PROCS) FLAT_TIMER_SETUP=$(FLAT_TIMER_SETUP) python3 scripts/port_budgets.py \
+	  --command '$(FLAT_TIMING_CMD)' --platform $(PLATFORM_DIR) \
+	  --top raja_das --partition cor=u_cor0,u_cor1,u_cor2,u_cor3 --partition pkr=u_pkr --measure cor \
+	  $(foreach mode,$(MODES),--mode $(mode)=constraints/raja_das_$(mode).sdc) \
+	  $(foreach group,$(COR_INTERFACES),--group '$(group)') --inputs $(BUILD) --work $(PORT_BUDGETS)
+
 # STRAP DROP
 # The top's share of the static drop, with each partition's current drawn where the top's M7
 # straps cross its supply pins. Sign-off's ir check puts a partition's whole current on one node

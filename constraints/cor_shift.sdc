@@ -24,9 +24,22 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
 # PORTS
+# The scan data pass straight between the top's pins and the partition, so they take the top's
+# own budget and its wire. Every other port keeps 45%.
 set outside [at_mean_arrival clk]
-set port_budget [expr {0.45 * 10000}]
-set_input_delay {*}$outside -max $port_budget [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max $port_budget [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_input_delay {*}$outside -max [expr {0.60 * 10000}] [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max [expr {0.61 * 10000}] [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+set other_inputs [delete_from_list [all_inputs -no_clocks] [get_ports scan_in*]]
+set_input_delay {*}$outside -max [expr {0.45 * 10000}] $other_inputs
+set_input_delay {*}$outside -min 0 $other_inputs
+
+# The west edge and the samples hold past the clock edge, as in functional mode
+set other_outputs [delete_from_list [all_outputs] [get_ports {scan_out* edge_w_* out_*}]]
+set_output_delay {*}$outside -max [expr {0.45 * 10000}] [get_ports {edge_w_* out_*}]
+set_output_delay {*}$outside -min [expr {-0.005 * 10000}] [get_ports edge_w_*]
+set_output_delay {*}$outside -min [expr {-0.002 * 10000}] [get_ports out_*]
+set_output_delay {*}$outside -max [expr {0.45 * 10000}] $other_outputs
+set_output_delay {*}$outside -min 0 $other_outputs

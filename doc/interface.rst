@@ -542,10 +542,9 @@ Partition ports
 ---------------
 
 All partition ports are in the ``clk`` domain. Widths follow from ``L`` in
-``raja_pkg``. Data ports have the partition budget of the plan (Timing
-budget): a top register on the other side of each port, 425 ps of the period
-outside the partition and 263 ps inside it, counted from the partition's
-mean clock arrival. COR 0's ``out_*`` meet PKR's ``cor0_*`` with no top
+``raja_pkg``. Data ports have a top register on the other side, and each
+interface has the budget that the plan gives it (Partition ports), counted
+from the partition's mean clock arrival. COR 0's ``out_*`` meet PKR's ``cor0_*`` with no top
 register between them, and PKR's uplink ports take 295 ps outside. Lane
 ``j`` of a multi-lane port sits in the ``j``-th field from bit 0.
 

@@ -1075,34 +1075,130 @@ Partition ports
 Every partition input goes straight into a register and every partition
 output leaves from one. The partition's budgets count from its own mean
 clock arrival, and the balance of the partition pins puts the top register
-on the other side at the same arrival. Each path across a partition boundary
-then gets 425 ps (60% of the period) outside the partition, for the top
-register's clock to output, up to 300 um of wire and repeaters, and setup,
-and the remaining 263 ps inside it. COR 0's ``out_*`` meet PKR's ``cor0_*``
-across their channel with no top register between, and the two inside
-budgets together leave 162 ps of the 688 ps for the wire.
+on the other side at the same arrival. A budget is the share of the period
+that the top takes outside the partition, for the top register's clock to
+output, the wire and repeaters, and setup. The partition keeps the rest.
 
-.. list-table::
+COR's budgets come from the top's final layout. We timed the top with every
+COR instance as its final netlist and parasitics and took, for each pin of
+the four instances, the worst path through it (*COR port budgets from the
+top's paths*). The top's share runs from the launching register's clock pin
+to the first cell inside COR for an input, and from the last cell inside COR
+to the capturing register's setup for an output, counted from the
+instance's mean clock arrival. The mean over only the registers on a pin's
+own paths moves a figure by up to 18 ps, and we take the longer of the two. COR's largest budget is the one at which COR as built still has no
+negative slack at SS, from its sign-off at 60% (*COR: sign-off on the
+rebuilt layout*).
+
+Each budget covers the top's worst path at SS with a margin of at least 5%
+of the period (35 ps), rounded up to a whole percent. The margin holds the
+5% derate on the top's share of COR's clock latency (about 230 ps at SS),
+which COR's own timing does not see, and room for the top's layout to move.
+``nbr_w_*`` is the exception. The top's path from COR 0's east edge into
+COR 1 comes within 1% of the period of COR's largest budget, so the budget
+sits between the two. In flat timing the path itself keeps ample slack, because
+the pin that takes longest outside is not the one that takes longest inside
+COR, and the measure counts the wire inside COR from its pin on both sides.
+
+.. list-table:: COR port budgets, ``func`` at SS, in ps and percent of 709 ps
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Top's worst path
+     - COR's largest budget
+     - ``func`` budget
+   * - Link samples in
+     - ``in_*``
+     - 315.6 (44.5%)
+     - 438.4 (61.8%)
+     - 50%
+   * - Edge samples from the west
+     - ``nbr_w_*``
+     - 441.2 (62.2%)
+     - 446.1 (62.9%)
+     - 62.5%
+   * - Edge samples from the east
+     - ``nbr_e_*``
+     - 289.5 (40.8%)
+     - 439.5 (62.0%)
+     - 46%
+   * - Edge samples to the west
+     - ``edge_w_*``
+     - 298.1 (42.0%)
+     - 489.8 (69.1%)
+     - 48%
+   * - Edge samples to the east
+     - ``edge_e_*``
+     - 286.8 (40.4%)
+     - 516.3 (72.8%)
+     - 46%
+   * - Samples to PKR
+     - ``out_*``
+     - 361.6 (51.0%)
+     - 512.5 (72.3%)
+     - 57%
+   * - Register requests
+     - ``reg_valid``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - 411.0 (58.0%)
+     - 463.9 (65.4%)
+     - 63%
+   * - Register answers
+     - ``reg_done``, ``reg_rdata``
+     - 380.0 (53.6%)
+     - 496.3 (70.0%)
+     - 59%
+   * - Reset
+     - ``rst_n``
+     - 271.7 (38.3%)
+     - 493.1 (69.5%)
+     - 44%
+   * - Scan data
+     - ``scan_in``, ``scan_out``
+     - none, the top times scan data in ``shift`` only
+     - 434.0 (61.2%)
+     - 60%
+   * - Scan controls and static ties
+     - ``scan_en``, ``scan_mode``, ``outer_w``, ``outer_e``
+     - none, constant at the top
+     - 455.1 (64.2%)
+     - 60%
+
+COR 0's ``out_*`` meet PKR's ``cor0_*`` across their channel with no top
+register between, so there the top's share is the channel wire and PKR's
+input path. It is not the worst of the ``out_*``, which is COR 3's path into
+its packer pipe register.
+
+In ``shift`` the scan data run straight between the top's pins and COR. The
+top's own 45% of the 10 ns period and its wire take up to 5,418 ps in and
+5,530 ps out (54.2% and 55.3%), so ``scan_in`` gets 60% and ``scan_out`` 61%.
+Every other port keeps 45%, against at most 441 ps (4.4%) outside. COR as
+built needs at most 3% of the shift period at any port.
+
+The hold side counts the same way. Every input has a minimum delay of 0 ps,
+and the top's shortest input path is 0.5 ps at FF (``scan_in``, into COR 1).
+Two outputs reach top registers that are clocked after COR's mean arrival,
+so COR must hold them past the clock edge. The west edge into the relay
+beside COR 1 takes -35.9 ps at SS and gets -7% (-50 ps in ``shift``), and
+COR 2's samples into its packer pipe take -4.1 ps and get -2% (-20 ps in
+``shift``). Every other output keeps 0 ps, against a shortest 23.8 ps.
+
+PKR keeps the budgets planned before the top's layout, except at the uplink.
+
+.. list-table:: PKR port budgets
    :header-rows: 1
 
    * - Ports
      - ``func`` budget
      - ``shift`` budget
-   * - COR and PKR data ports (``in_*``, ``out_*``, ``edge_*``, ``nbr_*``,
-       ``reg_*``, ``cor*_``, ``hdr_*``, ``release_*``)
-     - 425 ps outside, 263 ps inside
+   * - Data ports (``cor*_``, ``hdr_*``, ``release_*``) and ``rst_n``
+     - 425 ps (60%) outside, 263 ps inside
      - 45% of the period
-   * - ``rst_n`` of a partition
-     - as the data ports
-     - 45% of the period
-   * - PKR ``upl_*`` outputs and ``upl_tready``
+   * - ``upl_*`` outputs and ``upl_tready``
      - 295 ps outside, the top's 250 ps and 45 ps for the top's port buffer
        and wire, measured in the top's placement at SS (41 ps in, 44 to
        45 ps out)
      - 45% of the period
-   * - ``outer_w``, ``outer_e``
-     - static ties, constant in timing
-     -
 
 PKR's uplink pins lie a few micrometres from the top's, so the uplink takes
 the top's budget less only the port buffer and the wire (*PKR: the uplink

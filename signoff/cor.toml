@@ -16,18 +16,76 @@ name = "shift"
 sdc = ["constraints/cor_shift.sdc"]
 
 # PORT BUDGETS
-# Each partition port leaves 40% of the period inside and 60% to the top's wire and pipeline
-# register, until the top's floorplan gives measured budgets.
+# The top's share of the period at each interface, from the top's measured paths with a margin
+# (*Raja-DAS plan*, Partition ports). Named entries come first, since the first that matches binds.
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
+name = ["in_*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["nbr_w_*"]
+modes = ["func"]
+input_pct = [0.0, 62.5]
+
+[[timing.port]]
+name = ["nbr_e_*"]
+modes = ["func"]
+input_pct = [0.0, 46.0]
+
+[[timing.port]]
+name = ["edge_w_*"]
+modes = ["func"]
+output_pct = [-7.0, 48.0]
+
+[[timing.port]]
+name = ["edge_e_*"]
+modes = ["func"]
+output_pct = [0.0, 46.0]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+output_pct = [-2.0, 57.0]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func"]
+input_pct = [0.0, 63.0]
+output_pct = [0.0, 59.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_pct = [0.0, 44.0]
+
+# Scan data, scan controls and the static ties outer_w and outer_e
+[[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 61.0]
+
+[[timing.port]]
+name = ["edge_w_*"]
+modes = ["shift"]
+output_pct = [-0.5, 45.0]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+output_pct = [-0.2, 45.0]
 
 [[timing.port]]
 name = ["*"]
