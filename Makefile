@@ -100,6 +100,15 @@ $(foreach level,$(PARTITIONS),handoff-$(level)): handoff-%: $$(call handoff_set,
 handoff-raja_das: $(foreach level,$(PARTITIONS),layout-$(level))
 	$(MAKE) $(call handoff_set,raja_das)
 
+# HAND-OFF CONSTRAINTS
+# The source constraints count port delays from the register nearest the mean clock arrival,
+# through the sign-off command's helper. The hand-off constraints carry that register's early and
+# late arrival as numbers instead, measured on the final layout at the slow corner, so that they
+# need no helper. The measurement reads a copy with every reference at 0 ps.
+HANDOFF_CORNER := slow
+handoff_timing_env = PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(BUILD)/$(1)/final_$(2).spef \
+  BLOCK_LEFS="$(call block_views,$(1),.lef)" BLOCK_LIBS="$(call block_views,$(1),_$(2).lib)"
+
 define handoff_rules
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
 	$$(handoff_copy)
@@ -116,10 +125,46 @@ $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib): $(HANDOFF)/$(1)
 $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final_%.spef
 	$$(handoff_copy)
 
-$(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc): $(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
-	$$(handoff_copy)
+$(foreach mode,$(MODES),$(BUILD)/$(1)/handoff/$(mode)_ideal.sdc): $(BUILD)/$(1)/handoff/%_ideal.sdc: \
+  constraints/$(1)_%.sdc scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py $$< --ideal --out $$@
+
+$(foreach mode,$(MODES),$(BUILD)/$(1)/handoff/$(mode)_clock.rpt): $(BUILD)/$(1)/handoff/%_clock.rpt: \
+  $(BUILD)/$(1)/handoff/%_ideal.sdc $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final_$(HANDOFF_CORNER).spef \
+  scripts/handoff_clock.tcl $(call block_views,$(1),.lef) $(call block_views,$(1),_$(HANDOFF_CORNER).lib)
+	rm -f $$@
+	$(call handoff_timing_env,$(1),$(HANDOFF_CORNER)) CORNER=$(HANDOFF_CORNER) DEF=$(BUILD)/$(1)/final.def \
+	  SDC=$$< CONSTRAINTS=constraints/$(1)_$$*.sdc REPORT=$$@ \
+	  $$(NETLIST_CMD) scripts/handoff_clock.tcl > $(BUILD)/$(1)/handoff/$$*_clock.log 2>&1
+
+$(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc): $(HANDOFF)/$(1)/$(1)_%.sdc: \
+  constraints/$(1)_%.sdc $(BUILD)/$(1)/handoff/%_clock.rpt scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py $$< --arrivals $(BUILD)/$(1)/handoff/$$*_clock.rpt --out $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# Each hand-off SDC against its source on the final netlist and parasitics: every port's worst
+# setup and hold slack must agree within 1 ps, and the hand-off SDC must read without a message.
+.PHONY: handoff-check $(foreach level,$(LEVELS),handoff-check-$(level))
+handoff-check: $(foreach level,$(LEVELS),handoff-check-$(level))
+$(foreach level,$(LEVELS),handoff-check-$(level)): handoff-check-%: \
+  $$(foreach mode,$$(MODES),$$(HANDOFF)/$$*/$$*_$$(mode).sdc) scripts/handoff_check.py scripts/handoff_check.tcl
+	$(foreach mode,$(MODES),python3 scripts/handoff_check.py --command '$(NETLIST_CMD)' --level $* --mode $(mode) \
+	  --original constraints/$*_$(mode).sdc --standalone $(HANDOFF)/$*/$*_$(mode).sdc \
+	  --netlist $(BUILD)/$*/final.v --spef $(BUILD)/$*/final_$(HANDOFF_CORNER).spef --platform $(PLATFORM_DIR) \
+	  $(foreach view,$(call block_views,$*,.lef),--lef $(view)) \
+	  $(foreach view,$(call block_views,$*,_$(HANDOFF_CORNER).lib),--lib $(view)) \
+	  --work $(BUILD)/$*/handoff/check &&) true
+
+# PIN ACCESS
+# A small top routes a wire from the notch to each uplink pin of the top's abstract, as the chip
+# will, and fails on any violation that the router leaves.
+.PHONY: pin-access
+pin-access: $(BUILD)/raja_das/views/raja_das.lef $(BUILD)/raja_das/views/raja_das_slow.lib \
+  scripts/pin_access.py scripts/pin_access.tcl
+	python3 scripts/pin_access.py --command '$(PNR_CMD)' --abstract $(BUILD)/raja_das/views/raja_das.lef \
+	  --liberty $(BUILD)/raja_das/views/raja_das_slow.lib --block raja_das --pins 'upl_*' --notch-x 465.075 \
+	  --platform $(PLATFORM_DIR) --work $(BUILD)/raja_das/pin_access
 
 # SIGN-OFF
 SIGNOFF := signoff

@@ -31,12 +31,149 @@ flat check of their own.
    * - ``raja_das_slow.spef`` and the other corners
      - the top's own parasitics. The partitions' are in their own sets.
    * - ``raja_das_func.sdc``, ``raja_das_shift.sdc``
-     - the constraints of each mode
+     - the constraints of each mode, standalone (below)
 
-The constraints take the mean clock arrival at the port registers from a
-helper of the sign-off command (``at_mean_arrival``), so they need that
-command installed. The timing views leave out path exceptions with
-``-through`` or ``-to``, which makes them conservative on the scan ports.
+The timing views leave out path exceptions with ``-through`` or ``-to``,
+which makes them conservative on the scan ports.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+Our own constraints count every port budget from the register nearest the
+mean clock arrival, which a helper of the sign-off command finds on the
+built tree. The hand-off SDCs need no such helper. ``make handoff``
+generates them from our constraints and writes that register's early and
+late clock arrival into them as numbers, so that every delay counts from the
+clock port. An input delay adds the late arrival for setup and the early one
+for hold, and an output delay subtracts them. The timer takes no pessimism
+removal between such a reference register and the capturing one, so the two
+forms time alike. Each file says that it is generated, from which
+constraints, and from which layout.
+
+The numbers come from the final layout of each level at the slow corner (SS
+libraries, the slow SPEF, clocks propagated, the constraints' own 5%
+derates). The mean is taken over the rising-edge flops of the clock, without
+SRAMs, partitions and clock gates.
+
+.. list-table:: Clock references of the hand-off SDCs, slow corner (``make handoff``)
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Clock
+     - Registers
+     - Mean (ps)
+     - Early (ps)
+     - Late (ps)
+   * - ``cor``
+     - func
+     - ``clk``
+     - 10,282
+     - 212.058
+     - 194.312
+     - 229.800
+   * - ``cor``
+     - shift
+     - ``clk``
+     - 1,436
+     - 213.499
+     - 195.949
+     - 231.130
+   * - ``pkr``
+     - func
+     - ``clk``
+     - 7,343
+     - 196.216
+     - 177.844
+     - 214.590
+   * - ``pkr``
+     - shift
+     - ``clk``
+     - 663
+     - 191.599
+     - 174.797
+     - 208.437
+   * - ``raja_das``
+     - func
+     - ``clk``
+     - 9,348
+     - 440.911
+     - 405.410
+     - 476.405
+   * - ``raja_das``
+     - func and shift
+     - ``cfg_clk``
+     - 94
+     - 68.286
+     - 59.977
+     - 71.942
+   * - ``raja_das``
+     - shift
+     - ``clk``
+     - 2,511
+     - 432.040
+     - 400.661
+     - 463.462
+
+In shift mode the timer passes no edge through a clock gate whose test
+enable is held, so the registers behind such gates have no arrival and are
+left out of the mean, as sign-off leaves them. An integrator should note
+what the files assume:
+
+- The numbers hold at the slow corner of this layout only. At the typical
+  and fast corners, and on any new layout, they must be measured again
+  (``make handoff`` does it at the slow corner) or replaced by that corner's
+  arrivals at the reference register, which each file names.
+- Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
+  5 fF. The chip replaces both with its own drivers and loads.
+- The budgets are the block's own (*Raja-DAS plan*, Timing budget). The
+  reset bounds of the top (``set_max_delay -ignore_clock_latency``) still
+  count from the reference arrival, as in our constraints, since the input
+  delay holds it.
+
+``make handoff-check`` times each hand-off SDC against our own constraints
+on the final netlist and slow SPEF of its level. Every port's worst setup
+and hold slack must agree within 1 ps, and the hand-off SDC must read
+without a message. All six passed, with no port more than 0.001 ps apart:
+
+.. list-table:: Worst port slacks, our constraints against the hand-off SDC, SS (``make handoff-check``)
+   :header-rows: 1
+
+   * - Level and mode
+     - Input setup (ps)
+     - Input hold (ps)
+     - Output setup (ps)
+     - Output hold (ps)
+   * - ``cor`` func
+     - 12.330 / 12.330
+     - 26.254 / 26.254
+     - 67.798 / 67.798
+     - 101.485 / 101.485
+   * - ``cor`` shift
+     - 5228.691 / 5228.690
+     - 27.891 / 27.891
+     - 5285.528 / 5285.528
+     - 100.371 / 100.372
+   * - ``pkr`` func
+     - 25.997 / 25.997
+     - 39.117 / 39.117
+     - 69.387 / 69.387
+     - 95.808 / 95.808
+   * - ``pkr`` shift
+     - 5159.232 / 5159.232
+     - 39.198 / 39.198
+     - 5250.741 / 5250.741
+     - 110.978 / 110.977
+   * - ``raja_das`` func
+     - 17.639 / 17.638
+     - 34.111 / 34.110
+     - 88.837 / 88.837
+     - 166.446 / 166.446
+   * - ``raja_das`` shift
+     - 193.253 / 193.252
+     - 29.361 / 29.361
+     - 4304.379 / 4304.380
+     - 171.195 / 171.195
 
 Placement
 ---------
@@ -50,9 +187,44 @@ Placement
   between links 3 and 4. The register port and the reading strobe enter on
   the west edge. The uplink leaves on the notch edges. The north and east
   edges carry no signals.
-- The uplink pins sit 0.144 um inside the notch edges, because the router
-  takes the die edge there as an obstruction. A wire from the framer must
-  reach 0.144 um into the block's outline.
+- The uplink pins sit 0.144 um inside the notch's west edge (x = 465.075 um),
+  which the router takes for an obstruction. This is not yet resolved for
+  chip integration (below).
+
+Uplink pins
+~~~~~~~~~~~
+
+Each uplink pin is an M4 rectangle 0.084 x 0.024 um on an M4 track, and
+ends 0.144 um short of the notch edge. The abstract blocks M1 to M7 over the
+whole L, these 0.144 um included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Layer
+     - x (um)
+     - y of the centre lines (um)
+   * - ``upl_tready``, ``upl_tvalid``, ``upl_tlast``, then ``upl_tdata[0]``
+       to ``upl_tdata[127]``, from south to north
+     - M4
+     - 464.847 to 464.931
+     - 189.756 to 283.740, 0.72 um apart
+
+We tried both ways of closing the gap, and neither passes yet:
+
+- Pins on the edge. With each pin drawn from x = 464.847 to 465.075 um in
+  the top's final layout, the router counted 262 violations against the
+  notch (131 end-of-line spacing and 131 shorts on M4), with its edge
+  spacing turned off as well. The pins therefore stay where they are.
+- Pin access on the abstract. ``make pin-access`` routes a wire from the
+  notch to each of the 131 pins in a small top that holds only the
+  abstract. The router leaves 393 shorts against the abstract's blockage,
+  131 each on M2, M3 and M4, all at the pins. A copy of the abstract with
+  M4 opened from each pin to the edge still left 524 violations.
+
+Until this is closed, the chip's wires cannot reach the uplink pins from
+the notch on the abstract as delivered.
 
 Supply
 ------
@@ -62,14 +234,31 @@ every 28.368 um. The chip grid must join them from M8. The static drop
 limit of 3% per rail is shared out as 2.0% inside a partition and 1.0% in the
 top. COR drops 1.45% and PKR 1.22% when fed only at the top's crossings.
 
-The top's share depends on how often the chip grid crosses each M7 strap.
-Our strap drop (``make strap-drop``) draws each partition's current at its
-crossings and reads 2.3% with a feed every 30 um along each strap, the plan's
-first estimate, and 0.42% with one every 15 um. The chip grid should therefore
-cross every M7 strap at least every 15 um, and feed the north ends of the
-straps over COR 3, which stop at the notch. Sign-off's own ir check loads each
-partition at one node of the top's grid and reads 5.1%, which says little of
-either level.
+The top is signed off against this chip grid on M8:
+
+- Each row holds a VDD and a VSS strap, 1.6 um wide and 1.04 um apart, and
+  the rows repeat every 21.6 um.
+- In the block's coordinates (origin at the south-west corner of the
+  bounding box) the VDD centre lines lie at y = 2.56 + 21.6k um and the VSS
+  centre lines at y = 5.2 + 21.6k um, k = 0 to 16. The chip places the block
+  so that its grid has this phase.
+- A row joins every M7 strap of its net that it crosses, with vias over the
+  whole overlap. Row 0 then feeds the south end of every strap, row 8 the
+  ends of the straps over COR 3 at the notch edge, and row 16 lies 4 to 7 um
+  short of the north ends, where only the top's own cells load the straps.
+- With the 1.0 um that a signal wire must keep from a 1.6 um strap, a row
+  takes a band of 6.28 um, 78 of the 270 M8 tracks in each pitch (29%) over
+  the block.
+
+On this grid our strap drop (``make strap-drop``) reads 0.79% (VDD) and
+0.78% (VSS) with each partition's current drawn at its crossings, within the
+top's 1.0% (*Top: chip grid contract and IR share*). The drop between rows
+grows with the square of the pitch, and a 30 um pitch would give about 1.5%
+over PKR. Sign-off's own ir check puts each partition's whole current on one
+node at its centre and reads 4.19% (VDD) there, which says little of either
+level. Apart from those nodes it reads 1.49% (VDD) and 1.45% (VSS) on the
+top's own row of leaf clock buffers in the middle channel, which is a miss
+of the top's own grid and does not depend on the chip grid.
 
 Clocks, resets and scan
 -----------------------
