@@ -3,10 +3,11 @@ COR: congestion at the bank channel mouths
 
 A trial global route of COR after its clock tree (M2 to M6, every layer's capacity cut by 25%)
 left 368 tracks of overflow on 0.9% of the die. The tightest spot was the bottom of the third bank
-channel, where the wires of two banks leave the channel::
-
-   [INFO GRT-9011] Tightest area (128.8, 61.6) (131.1, 63.8) um: 114% of what detailed routing can fill
-   M6   499974   189658   37.93%   2 / 0 / 202
+channel, where the wires of two banks leave the channel. The global router's tightest area read
+114% of what detailed routing can fill, from (128.8, 61.6) to (131.1, 63.8) um. On M6 the demand
+was 189,658 of 499,974 tracks (37.93%), with 202 tracks over in total and at most 2 on one
+horizontal edge. Both lines are in the router's log excerpts in tools/ (section *COR: congestion
+at the bank channel mouths*).
 
 We tried soft placement blockages at a density of 50% over the mouth of each bank channel, from
 4 um below the bank row to 8 um into the channel. Overflow fell, but the placement lost the

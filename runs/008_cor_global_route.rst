@@ -81,14 +81,12 @@ per-layer cuts), and a hold margin of 5 ps instead of 10 in the stage's repair, 
 What is left
 ------------
 
-The global route ends with 3 tracks over the cut capacity on 3 gcell edges, where the router
-reports free tracks::
-
-   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
-
-Two are on the pin edge of the east line buffer, where a gcell lies half over the buffer, and one
-at the mouth of the second channel. No gcell edge is short of real tracks, and the detailed route
-closes with no violation, so we let these stand. No setting that we tried took them to zero:
-more rounds of the global router, a second full route after repair, and cuts from 0.05 to 0.3 on
-single layers all left 2 to 13. The congestion picture (``build/cor/images/5_grt_congestion.png``)
+The global route ends with 3 tracks over the cut capacity on 3 gcell edges, and the router
+reports free tracks on every one of them (the router's log excerpts in tools/, section *COR: a
+lane for the read crossbar and line buffers off the M5 tracks*). Two are on the pin edge of the
+east line buffer, where a gcell lies half over the buffer, and one at the mouth of the second
+channel. No gcell edge is short of real tracks, and the detailed route closes with no violation,
+so we let these stand. No setting that we tried took them to zero: more rounds of the global
+router, a second full route after repair, and cuts from 0.05 to 0.3 on single layers all left 2
+to 13. The congestion picture (``build/cor/images/5_grt_congestion.png``)
 comes from the viewer's own global route in ten rounds, whose counts differ from the router's.

@@ -57,10 +57,8 @@ corners, on extracted wires from 6_route on.
 
 Area counts cells and the ten macros (11,798 um2) in a core of 30,561 um2, 67%. The overflow is
 against the cut capacity, with free tracks on every edge (run 008). The detailed route took
-eight rounds and ended clean::
-
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO DRT-9905] check_wiring: 0 faults.
+eight rounds and ended clean, with no violation and no wiring fault (the router's log excerpts in
+tools/, section *COR: detailed route, ECO and the first sign-off timing*).
 
 Nothing missed at 6_route, so the ECO only padded hold up to its 5 ps margin with 219 buffers and
 rerouted those nets, clean after six rounds.

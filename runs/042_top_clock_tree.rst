@@ -111,5 +111,5 @@ are not met. The causes are the partitions' insertion delay of 225 to
 balanced latency about 510 ps instead of the 250 ps that the review assumed.
 
 What was not run: the fast corner's balance was not struck separately,
-``repair_clock_tree`` was not tried, and no tree was extracted after
-detailed routing.
+the router's repair that evens out a built tree was not tried, and no tree
+was extracted after detailed routing.

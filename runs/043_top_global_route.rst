@@ -51,9 +51,9 @@ We made four changes, and the overflow fell step by step:
 
 Two traps came up on the way. The router's cure of noise from switching
 neighbours put 12,881 buffers on wires that cross the partitions on M7, in the
-channels beside them, and the route after repair failed (GRT-0232). No
-sign-off limit asks for it, so the floorplan turns it off
-(``set_signoff_parts -noise_cures 0``). The uplink's 131 port buffers were
+channels beside them, and the route after repair stopped on congestion
+that was too high. No sign-off limit asks for it, so the floorplan turns it
+off (``disable_noise_repair``). The uplink's 131 port buffers were
 placed 40 um down the channel between COR2 and COR3, and their wires ran
 twice through the 3 um gap at the notch. They now stand in rows between PKR
 and the notch edge.

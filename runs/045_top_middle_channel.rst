@@ -3,9 +3,10 @@ Top global route without overflow
 
 After run 043 the top's global route left 282 tracks over the layer cuts,
 all of them horizontal and all in the middle channel, on M2 (159), M4 (64)
-and M6 (23). They sat in two spots::
-
-   [INFO GRT-9011] Tightest area (264.5, 177.8) (266.8, 180.1) um: 115% of what detailed routing can fill
+and M6 (23). The tightest area, from (264.5, 177.8) to (266.8, 180.1) um,
+read 115% of what detailed routing can fill (the router's log excerpts in
+tools/, section *Top global route without overflow*). The tracks over sat in
+two spots::
 
    x = 264 to 267 um     246 tracks   where the channel between COR1 and COR2 meets it
    x = 479 to 482 um      36 tracks   the low part beside the notch, east of its corner

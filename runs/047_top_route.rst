@@ -10,19 +10,20 @@ Uplink pins at the notch
 ------------------------
 
 The first route ended with 1,033 markers, after eight rounds in which the
-count no longer fell, all of them at x = 465 um on the uplink's pins::
-
-   [WARNING DRT-9950] 131 violations lie between ports or fixed metal and a notch of the die, which counts as an obstruction (first: upl_tdata[0]). No wire mends them.
-   [WARNING DRT-9630] Metal reaches past the die's edge in 254 place(s), which count as violations.
+count no longer fell, all of them at x = 465 um on the uplink's pins. The
+router found 131 of them between ports or fixed metal and the notch, which
+it counts as an obstruction (the first at ``upl_tdata[0]``), and no wire
+mends them. Metal reached past the die's edge in 254 places, which it
+counts as violations too.
 
 The pin placer takes the notch's edge for no die boundary, so each uplink
 pin stood half beyond it and between M4 tracks. With the pins moved wholly
 inside, 262 markers stayed (end-of-line spacing and shorts to the notch,
 which the router takes for an obstruction). The pins now lie on M4 tracks
-and end three tracks (0.144 um) inside the edge, and the route closed::
-
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO DRT-9905] check_wiring: 0 faults.
+and end three tracks (0.144 um) inside the edge, and the route closed
+with no violation and no wiring fault. The router's lines of both routes
+are in its log excerpts in tools/ (section *Top detailed route, ECO and
+final*).
 
 Timing
 ------
@@ -62,10 +63,10 @@ Timing
      - -35.4
 
 In the final run the hook's pads went unrepaired until the ECO, which
-mends setup with few cells and could not pad hold to its margin
-(RSZ-0064 after 92 buffers). The run before it, with the repair in the hook,
-met timing after its ECO, but the repair there left a region 3 sites short
-once the pins had moved, and we had no time to find which one.
+mends setup with few cells and could not pad hold to its margin (its hold
+repair gave up after 92 buffers). The run before it, with the repair in the
+hook, met timing after its ECO, but the repair there left a region 3 sites
+short once the pins had moved, and we had no time to find which one.
 
 Final stage
 -----------
@@ -73,10 +74,7 @@ Final stage
 ``8_final.def`` and ``final.def`` were written, with fill placed and
 checked clean. The GDS was not: the stage streams only the kit's cells and
 leaves the fakeram cells empty, and it has no layouts for ``cor`` and
-``pkr``::
-
-   [ERROR GDS-0014] These cells have no layout: pkr cor.
-
+``pkr``. The GDS writer stopped with an error that names both cells.
 So ``final.gds``, ``final.v`` and the SPEF files of the top are missing.
 The final stage needs the partitions' GDS (``build/cor/final.gds`` and
 ``build/pkr/final.gds``) among its cells.

@@ -2,11 +2,9 @@ Top: supply pins and the flow in CI
 ===================================
 
 The first end-to-end CI run from a fresh clone stopped the top's flow at global route, and its
-gate failed on the supply check::
-
-   [ERROR PSM-0025] VDD does not contain any terminals
-   [ERROR PSM-0025] VSS does not contain any terminals
-   5_grt: [ERROR GRT-0232] Routing congestion too high.
+gate failed on the supply check. The check found no terminal on VDD or on VSS, and the global
+route stopped on congestion that was too high (the router's log excerpts in tools/, section *Top:
+supply pins and the flow in CI*).
 
 The top's supply nets had no terminal, since the chip's grid lands on its M7 straps and nothing
 made them pins. ``define_pdn_grid -pins M7`` now promotes the M7 straps to supply pins. With that

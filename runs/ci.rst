@@ -131,7 +131,8 @@ The flow gate
 ``scripts/flow_gate.py LEVEL --goal STAGE`` judges the flow in ``build/LEVEL`` up to the goal. A
 stage counts as reached when its database exists and is newer than the one before it, and only
 the reports of stages reached are judged. A report or log that should be there and is not fails
-the gate.
+the gate. The patterns of the router's messages come from ``tools/messages.toml``, and a gate
+that can't read them fails.
 
 .. list-table::
    :header-rows: 1

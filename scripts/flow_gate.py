@@ -4,6 +4,7 @@ import glob
 import os
 import re
 import sys
+import tomllib
 
 STAGES = ["1_floorplan", "2_scan", "3_place", "4_cts", "5_grt", "6_route", "7_eco", "8_final"]
 ROUTED = ("6_route", "7_eco", "8_final")
@@ -22,8 +23,8 @@ REPORTS = {
 ITEMS = ("stage", "drc", "setup", "hold")
 
 TIMING = re.compile(r"^(\w+) setup worst (\S+) ps total (\S+) ps(?:, hold worst (\S+) ps total (\S+) ps)?\s*$")
-UNMATCHED = re.compile(r"^\[WARNING STA-\d+\] .*\bnot found\b")
-ERROR = re.compile(r"^(\[ERROR [A-Z]+-\d+\]|Error:)")
+MESSAGES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tools", "messages.toml")
+MESSAGE_KINDS = ("unmatched", "error", "message")
 LEFT_VIOLATIONS = re.compile(r"leaves (\d+) violations")
 
 
@@ -61,6 +62,15 @@ def read_pending(path, level):
 
 
 # REPORTS AND LOGS
+def read_messages(path):
+    with open(path, "rb") as stream:
+        patterns = tomllib.load(stream).get("router", {})
+    missing = [kind for kind in MESSAGE_KINDS if not isinstance(patterns.get(kind), str)]
+    if missing:
+        raise ValueError(f"{path} gives no pattern for {', '.join(missing)}")
+    return {kind: re.compile(patterns[kind]) for kind in MESSAGE_KINDS}
+
+
 def report_path(folder, stage, kind):
     return os.path.join(folder, f"{stage}_{kind}.rpt")
 
@@ -276,7 +286,15 @@ def main():
     parser.add_argument("--build", default="build", help="folder that holds LEVEL/")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files of hardened blocks placed in this level")
+    parser.add_argument("--messages", default=MESSAGES, help="patterns of the router's messages")
     args = parser.parse_args()
+
+    try:
+        messages = read_messages(args.messages)
+    except (OSError, ValueError, re.error) as problem:
+        print(f"FAIL the router's message patterns can't be read: {problem}")
+        print(f"FLOW GATE FAIL {args.level}")
+        return 1
 
     folder = os.path.join(args.build, args.level)
     failures, notes = [], []
@@ -295,7 +313,7 @@ def main():
     if stopped:
         log = os.path.join(folder, "logs", f"{stopped}.log")
         if os.path.exists(log):
-            for line in log_lines(log, ERROR)[:5]:
+            for line in log_lines(log, messages["error"])[:5]:
                 notes.append(f"{stopped}: {line[:200]}")
         else:
             notes.append(f"{stopped} did not start")
@@ -310,7 +328,7 @@ def main():
         elif stage in reached and os.path.getmtime(log) < os.path.getmtime(database) - 1:
             failures.append(f"{log} is older than {database}")
         elif os.path.exists(log):
-            unmatched.update(log_lines(log, UNMATCHED))
+            unmatched.update(log_lines(log, messages["unmatched"]))
     for line in sorted(unmatched)[:10]:
         failures.append(f"constraint matches nothing: {line}")
     if len(unmatched) > 10:
@@ -332,7 +350,7 @@ def main():
             elif kind == "check_setup":
                 # Messages that a timing update prints on the way are no findings
                 with open(path) as stream:
-                    lines = [line.strip() for line in stream if line.strip() and not line.startswith("[")]
+                    lines = [line.strip() for line in stream if line.strip() and not messages["message"].match(line)]
                 if lines:
                     failures.append(f"unconstrained endpoints at {stage}: {' '.join(lines[:6])[:300]}")
             elif kind == "checks":
