@@ -46,3 +46,12 @@ SIM_CMD = $(SIM) sim
 # EQUIVALENCE
 EQUIV := eqcheck
 EQUIV_CMD = $(EQUIV) --config
+
+# INSTALLED TOOLS
+# The machine brings these and no registry serves them, so CI only checks that they are there
+INSTALLED_TOOLS := signoff $(SYNTH) $(PNR) $(EQUIV) openroad
+.PHONY: installed-tools
+installed-tools:
+	@for command in $(INSTALLED_TOOLS); do \
+	  command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
+	done
