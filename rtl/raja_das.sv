@@ -392,6 +392,7 @@ module raja_das
     logic       slot_valid;
     slot_t      slot;
     cor_input_t next_input;
+    cor_input_t stored_input;
     logic       gated_clk;
     logic       slot_rst_n;
     logic       input_rst_n;
@@ -449,8 +450,10 @@ module raja_das
     );
 
     always_ff @(posedge gated_clk) begin
-      cor_in[k] <= next_input;
+      stored_input <= next_input;
     end
+
+    assign cor_in[k] = stored_input;
   end
 
   // EDGE EXCHANGE

@@ -140,7 +140,8 @@ module link_ingress
   end
 
   for (genvar e = 0; e < HELD; e++) begin : g_held
-    logic gated_clk;
+    logic        gated_clk;
+    logic [48:0] stored_beat;
 
     clock_gate u_gate (
       .clk       (clk),
@@ -150,8 +151,10 @@ module link_ingress
     );
 
     always_ff @(posedge gated_clk) begin
-      held_beat[e] <= {lnk_tlast, lnk_tdata};
+      stored_beat <= {lnk_tlast, lnk_tdata};
     end
+
+    assign held_beat[e] = stored_beat;
   end
 
   logic       head_valid;
@@ -549,7 +552,8 @@ module link_ingress
   assign freed = seen_admit ? {1'b0, consumed[2:1]} : 3'd0;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic gated_clk;
+    logic                  gated_clk;
+    logic [ENTRY_BITS-1:0] stored_entry;
 
     clock_gate u_gate (
       .clk       (clk),
@@ -559,8 +563,10 @@ module link_ingress
     );
 
     always_ff @(posedge gated_clk) begin
-      entries[e] <= write_entry;
+      stored_entry <= write_entry;
     end
+
+    assign entries[e] = stored_entry;
   end
 
   always_ff @(posedge clk) begin

@@ -25,17 +25,20 @@ module valid_pipe #(
   // reset wire is longer than the hop it sits beside. Stage s therefore
   // enters and leaves reset s cycles after rst_n.
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    logic gated_clk;
+    logic             gated_clk;
+    logic             reset_n;
+    logic             valid;
+    logic [WIDTH-1:0] data;
 
     always_ff @(posedge clk) begin
-      stage_rst_n[s+1] <= stage_rst_n[s];
+      reset_n <= stage_rst_n[s];
     end
 
     always_ff @(posedge clk) begin
-      if (!stage_rst_n[s+1]) begin
-        stage_valid[s+1] <= 1'b0;
+      if (!reset_n) begin
+        valid <= 1'b0;
       end else begin
-        stage_valid[s+1] <= stage_valid[s];
+        valid <= stage_valid[s];
       end
     end
 
@@ -47,8 +50,12 @@ module valid_pipe #(
     );
 
     always_ff @(posedge gated_clk) begin
-      stage_data[s+1] <= stage_data[s];
+      data <= stage_data[s];
     end
+
+    assign stage_rst_n[s+1] = reset_n;
+    assign stage_valid[s+1] = valid;
+    assign stage_data[s+1] = data;
   end
 
   assign out_valid = stage_valid[STAGES];
