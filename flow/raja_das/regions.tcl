@@ -10,20 +10,27 @@ set block [ord::get_db_block]
 set region_boxes {}
 set packer_name [lindex [instances_of pkr] 0]
 
-# Instances whose names match one of the patterns and that no region holds yet
+# Instances whose names match one of the patterns and that no region holds yet.
+# A pattern that matches no instance at all stops the floorplan, since a
+# renamed register would otherwise leave its region without a message.
 proc matching_instances {patterns} {
   set found {}
+  set unmatched $patterns
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getGroup] ne "NULL"} {
-      continue
-    }
     set inst_name [string map {\\ ""} [$inst getName]]
+    set matched 0
     foreach pattern $patterns {
       if {[string match $pattern $inst_name]} {
-        lappend found $inst
-        break
+        set unmatched [lsearch -all -inline -not -exact $unmatched $pattern]
+        set matched 1
       }
     }
+    if {$matched && [$inst getGroup] eq "NULL"} {
+      lappend found $inst
+    }
+  }
+  if {[llength $unmatched] > 0} {
+    error "region patterns match no instance: $unmatched"
   }
   return $found
 }
@@ -323,8 +330,7 @@ proc station {route share patterns} {
 # The registers of one stage of a valid pipeline, with the reset copy that
 # clears its valid bit
 proc pipe_stage {pipe stage} {
-  return [list "$pipe.stage_data\\\[$stage\\\]*" "$pipe.stage_valid\\\[$stage\\\]*" "$pipe.stage_rst_n\\\[$stage\\\]*" \
-    "$pipe.g_stage\\\[[expr {$stage - 1}]\\\].u_gate.*"]
+  return [list "$pipe.g_stage\\\[[expr {$stage - 1}]\\\].*"]
 }
 
 # A hop that ends or starts at a partition's pin is 0.6 of the others, since
@@ -340,8 +346,8 @@ proc pipe_stations {pipe stages route {partition_end ""}} {
 proc pipe_stages {pipe} {
   set stages 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(.*)\.stage_valid\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> name stage] && $name eq $pipe} {
-      set stages [expr {max($stages, $stage)}]
+    if {[regexp {^(.*)\.g_stage\[(\d+)\]\.valid} [string map {\\ ""} [$inst getName]] -> name stage] && $name eq $pipe} {
+      set stages [expr {max($stages, $stage + 1)}]
     }
   }
   return $stages
@@ -357,7 +363,7 @@ for {set cor 0} {$cor < 4} {incr cor} {
   }
   set input_box($cor) [list [expr {$west - 5.0}] $south [expr {$east + 5.0}] $north]
   keep_in_region cor${cor}_input $input_box($cor) \
-    [list "cor_in\\\[$cor\\\]*" "cor_in_valid\\\[$cor\\\]*" "g_cor_input\\\[$cor\\\].u_gate.*" "g_cor_input\\\[$cor\\\].input_rst_n*"]
+    [list "g_cor_input\\\[$cor\\\].stored_input*" "cor_in_valid\\\[$cor\\\]*" "g_cor_input\\\[$cor\\\].u_gate.*" "g_cor_input\\\[$cor\\\].input_rst_n*"]
 }
 set reset_pin [list $core_margin [microns [[[$block findBTerm rst_n] getBBox] yMin]]]
 keep_in_region reset_trunk [list $core_margin [expr {[lindex $reset_pin 1] - 5.0}] 12.0 [expr {[lindex $reset_pin 1] + 5.0}]] \
