@@ -254,6 +254,27 @@ strap-drop:
 	  --instances $(BUILD)/signoff_raja_das/power/instances.tsv \
 	  --set-rc $(PLATFORM_DIR)/setRC.tcl --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
+# REV B AGAINST REV A
+# Both tops must merge the one COR GDS and hold its cell unchanged, and only the west pins may
+# move, by the strip width. The tables go to $(BUILD)/steppings. The GDS check needs KLayout's
+# Python module, which PYTHON_EXE has.
+STEPPINGS := $(BUILD)/steppings
+STRIP_WIDTH := 28.62
+LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+.PHONY: steppings cor-identity pin-compare
+steppings: cor-identity pin-compare
+
+cor-identity: layout-raja_das layout-raja_das_b scripts/cor_identity.py
+	mkdir -p $(STEPPINGS)
+	$(LAYOUT_PYTHON) scripts/cor_identity.py --cor $(BUILD)/cor/final.gds --cell cor --entry cor/final.gds \
+	  $(foreach top,raja_das raja_das_b,--top $(top)=$(BUILD)/$(top)/final.gds:$(BUILD)/$(top)/8_final.inputs) \
+	  > $(STEPPINGS)/cor_identity.txt; status=$$?; cat $(STEPPINGS)/cor_identity.txt; exit $$status
+
+pin-compare: layout-raja_das layout-raja_das_b scripts/pin_compare.py
+	mkdir -p $(STEPPINGS)
+	python3 scripts/pin_compare.py $(BUILD)/raja_das/final.def $(BUILD)/raja_das_b/final.def \
+	  --strip $(STRIP_WIDTH) --table $(STEPPINGS)/pins.txt
+
 # CONTINUOUS INTEGRATION
 # Every step leaves its log and a result line in build/ci, and a failed step stops none of the
 # others. The RTL checks run one at a time beside the layouts. Partitions run to 8_final, whose

@@ -404,3 +404,144 @@ Not run
   their final SPEF with no driver on ``clk``. The slew that the top's clock buffer gives at a
   partition pin is therefore not in the partition's figure.
 - Rev B (``pkr_b``, ``raja_das_b``) has no layout, and was not checked.
+
+Rev B against rev A
+-------------------
+
+Two checks hold rev B's top to rev A's where the two steppings must agree. They come from the
+Makefile as ``make cor-identity`` and ``make pin-compare`` (both as ``make steppings``), which
+build the final layouts of ``raja_das`` and ``raja_das_b`` first and write their output to
+``build/steppings``. Each exits nonzero on a difference, on a missing file, cell or stamp line,
+and on a line that it cannot read.
+
+COR identity
+^^^^^^^^^^^^
+
+``scripts/cor_identity.py`` runs in KLayout's Python module. It first reads each top's final
+stage stamp (``build/TOP/8_final.inputs``), which holds the SHA-1 sum of every partition GDS that
+the top's GDS takes in, and requires the entry ``cor/final.gds`` in both to carry the sum of
+``build/cor/final.gds``. It then reads the COR GDS and both merged top GDS files and compares the
+tree under the cell ``cor`` cell by cell. Every object is compared as text with its properties
+(box, polygon, path, text with its size, font and alignment, and every instance with its cell,
+transformation and array), per layer and datatype, with repeats counted. Each top is compared
+with the COR GDS, and rev B's top with rev A's. It prints one row per layer and a row each for
+instances, cells and the database unit.
+
+In the merged top every kit cell and via under COR holds each of its objects two or three
+times (220 cells three times and 39 twice in rev A). The top's GDS has one cell per name, and
+that cell holds the objects of every layout that the final stage read it from: the kit's, COR's
+and PKR's GDS, and for a via the top's own. The cell ``cor``
+itself must therefore match object for object, while a cell below it passes when every one of
+its objects is repeated by the same factor. The repeats are printed as notes. A change that
+repeats every object of a kit cell evenly would pass, which we accept because such a cell has
+the same geometry.
+
+The check failed on each bad input made from rev A's builds in ``build/revb_checks/bad`` (the
+doctored files stay outside the repository):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second top
+     - Result
+   * - rev A's top GDS again
+     - pass, 269 cells and 551,775 shapes, 660,138 instances
+   * - a copy of rev A's top GDS written again by KLayout, unchanged
+     - pass
+   * - the same copy with one M3 box of ``cor`` (30/0) 1 database unit (0.25 nm) wider
+     - **FAIL** ``layer 30/0 differs in cor``, against the COR GDS and against rev A
+   * - the same copy with one of the three copies of a 1/0 box of ``AND2x2_ASAP7_75t_L`` moved
+       by 4 database units
+     - **FAIL** ``layer 1/0 differs in AND2x2_ASAP7_75t_L``
+   * - rev A's top GDS with a stamp whose ``cor/final.gds`` sum differs in its last digit
+     - **FAIL** ``merged cor/final.gds with sum ...f8, not ...f7``
+   * - a missing top GDS, and the PKR GDS given as the COR GDS
+     - **FAIL** ``Unable to open file``, ``has no cell cor``
+
+A run takes about 25 s. On rev A's top (final GDS of 18:09) against rev B's first final top
+(22:10, 25 December) the check passed. Both stamps carry the COR GDS's sum
+(``2b07543361ef...``), and COR's cell and its 660,138 instances match in both. The repeats
+differ between the tops, because PKR's rev B layout uses other kit cells:
+
+::
+
+   NOTE raja_das_b : COR: 34 cells hold every object 2 times, such as AO222x2_ASAP7_75t_L, ...
+   NOTE raja_das_b : COR: 225 cells hold every object 3 times, such as AND2x2_ASAP7_75t_L, ...
+   NOTE raja_das_b : raja_das: 10 cells hold every object 2/3 times, such as AO222x2_ASAP7_75t_L, ...
+   COR IDENTITY PASS: cell cor, 269 cells, 551775 shapes, in raja_das and raja_das_b
+
+A comparison of the two tops object for object would therefore fail on 25 kit cells whose
+geometry is the same.
+
+Pin comparison
+^^^^^^^^^^^^^^
+
+``scripts/pin_compare.py`` reads the PINS section and the die of both final DEF files, with
+coordinates kept exact, and places every pin shape in rev A's frame. Rev B's die may be drawn in
+that frame, with its west edge at the strip width, or from x = 0, and the script takes the shift
+from the die (``--shift`` sets it instead). Rev B's die must be rev A's with the west edge moved
+by the strip width (28.62 um). Each pin is given an edge by the die edge that it lies within
+0.5 um of (west, south, notch west, notch south, east, north). The rules are:
+
+- a west pin of rev A must be a west pin of rev B, on the same layer, with the same direction and
+  shapes, moved by exactly the strip width in x and not in y, in the same place along the edge
+  (counted among the west pins of both tops);
+- every other signal pin must keep its edge, layer, direction, shapes and position;
+- every strap of the supply pins ``VDD`` and ``VSS`` must stay as it is, except those that lay
+  wholly in the strip, which must be gone, and rev B may add none;
+- a pin present in one top only fails.
+
+The full table (pin, edge, layer, shape, position in each top, status and the reason of a fault)
+goes to ``build/steppings/pins.txt``, and the script prints per edge how many pins are the same,
+moved as required and faulty.
+
+Rev A against itself with a strip of 0 passed (281 west, 409 south, 131 notch west and 2 supply
+pins, all the same). The other inputs were copies of rev A's final DEF in
+``build/revb_checks/bad``, compared with rev A at a strip of 28.62 um. The passing copy has the
+die's west edge at 28.62 um, every west pin moved by 28.62 um and the VDD strap at
+x = 19.204 um removed. Each bad copy is that one with one fault added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rev B input
+     - Result
+   * - the passing copy
+     - pass, 281 west pins moved as required, every south and notch pin the same
+   * - the passing copy drawn from x = 0
+     - pass
+   * - rev A itself, shift 0
+     - **FAIL** on the die and on all 281 west pins (``moved 0.000, 0.000 um, expected 28.620,
+       0.000``)
+   * - ``lnk3_tdata[5]`` moved 0.864 um east
+     - **FAIL** ``lnk3_tdata[5] (south): moved 0.864, 0.000 um, expected 0.000, 0.000``
+   * - ``cfg_addr[3]`` moved by 28.56 um
+     - **FAIL** ``cfg_addr[3] (west): moved 28.560, 0.000 um, expected 28.620, 0.000``
+   * - ``cfg_wdata[4]`` and ``cfg_wdata[5]`` swapped
+     - **FAIL** on both, ``place 221 along the west edge in rev A, 222 in rev B``
+   * - ``rdg_strobe`` on M6, and ``upl_tvalid`` on M5
+     - **FAIL** ``layer M4 in rev A, M6 in rev B``, ``layer M4 in rev A, M5 in rev B``
+   * - ``cfg_we`` removed
+     - **FAIL** ``cfg_we (west): only in rev A``
+   * - the VDD strap in the strip kept
+     - **FAIL** ``rev B has 1 straps west of its die``
+   * - a pin with an unknown keyword, a missing file
+     - **FAIL** ``keyword 'WEIRD' is not read``, ``No such file or directory``
+
+On rev A's final DEF against rev B's first final DEF (22:10, 25 December) every signal pin
+passed, and ``VDD`` failed. The placed DEF of rev B had given the same result.
+
+::
+
+   west              0                281       0
+   south           409                  0       0
+   notch_west      131                  0       0
+   supply            1                  0       1
+   FAIL VDD (supply): rev B lacks 1 of rev A's straps east of the strip, such as M7 (462.016,
+   181.113) (462.560, 305.601); rev B has 2 straps that rev A lacks, such as M7 (34.368, 24.513)
+   (34.912, 176.001)
+
+The VDD strap over PKR at x = 462.016 um ends at y = 294.801 um instead of 305.601 um, and a new
+VDD strap at x = 34.368 um runs over the south band from y = 24.513 to 176.001 um. ``VSS`` is
+unchanged. The check holds the supply pins to the rule for every other pin, so these two straps
+must either go or be listed as allowed with their reason.
