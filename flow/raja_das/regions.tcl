@@ -114,7 +114,7 @@ set cor0_west [microns [$cor0_box xMin]]
 set top_edge [expr {$height - $core_margin}]
 keep_in_region control [list $core_margin $north_y [expr {$cor0_west - 1.0}] $top_edge] \
   {u_register_file.* u_register_front.* u_sequencer.* u_header_tracker.* u_reset_sync_cfg.* u_reset_tree_cfg.*
-   u_reset_tree_core.branch_n\[13\]*}
+   u_reset_tree_core.branch_n\\\[13\\\]*}
 set control_corner [list [expr {$cor0_west - 1.0}] $north_y]
 
 # INGRESS UNITS
