@@ -288,3 +288,21 @@ typical-only views are estimates.
      - n/a
      - 0
      - 7,343 (cells)
+   * - 053_cor_port_budgets
+     - cor
+     - flat timing measurement of the top's share of each COR interface
+     - +9.8 (flat, SS)
+     - n/a
+     - +7.9 (flat, FF)
+     - n/a
+     - n/a
+     - n/a
+   * - 054_top_rtl_check
+     - raja_das
+     - 8_final and sign-off's rtl check, PASS
+     - +19.9 (flow)
+     - 0
+     - +8.1 (flow, FF)
+     - n/a
+     - 0
+     - 28,855 (cells)
