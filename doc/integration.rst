@@ -187,16 +187,14 @@ Placement
   between links 3 and 4. The register port and the reading strobe enter on
   the west edge. The uplink leaves on the notch edges. The north and east
   edges carry no signals.
-- The uplink pins sit 0.144 um inside the notch's west edge (x = 465.075 um),
-  which the router takes for an obstruction. This is not yet resolved for
-  chip integration (below).
+- The uplink pins sit 0.144 um inside the notch's west edge (x = 465.075 um).
+  The abstract opens an M4 channel from each of them to the edge (below).
 
 Uplink pins
 ~~~~~~~~~~~
 
 Each uplink pin is an M4 rectangle 0.084 x 0.024 um on an M4 track, and
-ends 0.144 um short of the notch edge. The abstract blocks M1 to M7 over the
-whole L, these 0.144 um included.
+ends 0.144 um short of the notch edge (x = 465.075 um).
 
 .. list-table::
    :header-rows: 1
@@ -211,20 +209,37 @@ whole L, these 0.144 um included.
      - 464.847 to 464.931
      - 189.756 to 283.740, 0.72 um apart
 
-We tried both ways of closing the gap, and neither passes yet:
+The abstract blocks M1 to M7 over the whole L, except for one channel on
+M4 in front of each uplink pin. A channel runs from the pin's east end
+(x = 464.931 um) to the notch edge, and spans the pin's width plus 0.072 um
+on each side (0.168 um in all). The 0.072 um is M4's spacing to a wide
+shape, which the router applies to the blockage. Pins on the die edge get
+no channel, and the partitions' abstracts are unchanged by this.
 
-- Pins on the edge. With each pin drawn from x = 464.847 to 465.075 um in
-  the top's final layout, the router counted 262 violations against the
-  notch (131 end-of-line spacing and 131 shorts on M4), with its edge
-  spacing turned off as well. The pins therefore stay where they are.
-- Pin access on the abstract. ``make pin-access`` routes a wire from the
-  notch to each of the 131 pins in a small top that holds only the
-  abstract. The router leaves 393 shorts against the abstract's blockage,
-  131 each on M2, M3 and M4, all at the pins. A copy of the abstract with
-  M4 opened from each pin to the edge still left 524 violations.
+The abstract script opens a channel only where the final layout has no
+metal of another net in it. In the top's final layout the 131 channels
+hold no wire, via, supply wire or cell on M2, M3 or M4, and the top's GDS
+has no shape there on M2 to M4 or V1 to V4. Each pin rectangle is covered
+by drawn M4 in the GDS. With a foreign M4 stub added to one channel, the
+script kept that channel closed and opened the other 130.
 
-Until this is closed, the chip's wires cannot reach the uplink pins from
-the notch on the abstract as delivered.
+``make pin-access`` routes a wire from the notch to each of the 131 pins in
+a small top that holds only the abstract. The router reaches every pin
+straight along M4 through its channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract
+     - Router violations
+   * - Closed over the whole L
+     - 393 shorts (131 each on M2, M3 and M4, at the pins)
+   * - M4 channels
+     - 0
+
+The pins stay inside the edge. Drawn onto the edge in the top's final
+layout, they gave 262 router violations against the notch (131 end-of-line
+spacing and 131 shorts on M4).
 
 Supply
 ------
