@@ -28,8 +28,9 @@ equiv-layout: equiv-layout-$(LEVEL)
 # Writes the reference, the copy of netlist $(2) and the job into folder $(3), with the synthesis
 # stages $(4) as hints, and runs it. Only exit 0 passes: a real fault can also end as 2, no answer.
 equivalence = mkdir -p $(3) && \
-  EQUIV_TOP=$(1) EQUIV_RTL="$(RTL_$(1))" EQUIV_BLACKBOXES="$(BLACKBOXES_$(1))" \
-  EQUIV_LIBS="$(EQUIV_LIBS)" EQUIV_CLOCKS="$(EQUIV_CLOCKS_$(1))" EQUIV_STAGES=$(4) EQUIV_SCAN=$(5) \
+  EQUIV_TOP=$(call design_of,$(1)) EQUIV_RTL="$(RTL_$(call design_of,$(1)))" \
+  EQUIV_BLACKBOXES="$(BLACKBOXES_$(call design_of,$(1)))" \
+  EQUIV_LIBS="$(EQUIV_LIBS)" EQUIV_CLOCKS="$(EQUIV_CLOCKS_$(call design_of,$(1)))" EQUIV_STAGES=$(4) EQUIV_SCAN=$(5) \
   EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) EQUIV_SYNTH=$(SYNTH) \
   tools/equiv/job.sh $(2) $(3) && \
   cd $(3) && { \
@@ -54,10 +55,10 @@ equiv_def = $(or $(EQUIV_DEF),$(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*
 layout_netlist = test -n "$(2)" || { echo "no layout DEF for $(1)"; exit 1; }; \
   mkdir -p $(EQUIV_ROOT)/$(1)_layout && \
   PLATFORM_DIR=$(EQUIV_PLATFORM) DEF=$(2) NETLIST=$(EQUIV_ROOT)/$(1)_layout/layout.v \
-  BLOCK_LEFS="$(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$(block)/views/$(block).lef)" \
+  BLOCK_LEFS="$(call block_views,$(1),.lef)" \
   openroad -threads $(EQUIV_THREADS) -no_init -no_splash -exit scripts/placed_netlist.tcl \
   > $(EQUIV_ROOT)/$(1)_layout/netlist.log 2>&1
 
 $(foreach level,$(LEVELS),equiv-layout-$(level)): equiv-layout-%:
 	$(if $(EQUIV_LAYOUT_NETLIST),,$(call layout_netlist,$*,$(call equiv_def,$*)))
-	$(call equivalence,$*,$(or $(EQUIV_LAYOUT_NETLIST),$(EQUIV_ROOT)/$*_layout/layout.v),$(EQUIV_ROOT)/$*_layout/job,$(BUILD)/$*/stages,scan)
+	$(call equivalence,$*,$(or $(EQUIV_LAYOUT_NETLIST),$(EQUIV_ROOT)/$*_layout/layout.v),$(EQUIV_ROOT)/$*_layout/job,$(BUILD)/$(call design_of,$*)/stages,scan)
