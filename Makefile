@@ -1,4 +1,10 @@
-LEVELS := cor pkr raja_das
+# Rev B lays out the frozen netlists of rev A again, so each of its levels names the rev A
+# level whose netlist, constraints and flow scripts it takes
+REV_B := pkr_b raja_das_b
+DESIGN_pkr_b := pkr
+DESIGN_raja_das_b := raja_das
+design_of = $(or $(DESIGN_$(1)),$(1))
+LEVELS := cor pkr raja_das $(REV_B)
 LEVEL ?= raja_das
 BUILD := build
 
@@ -57,6 +63,14 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 	mkdir -p $(@D)
 	$(call synthesize,$*,$(@D),$(RTL_$*),$(BLACKBOXES_$*),constraints/$*_flow.sdc)
 
+# A rev B level copies the synthesized netlist of its rev A level, by its sum
+$(foreach level,$(REV_B),$(BUILD)/$(level)/synth.inputs): $(BUILD)/%/synth.inputs: \
+  $(BUILD)/$$(call design_of,$$*)/synth.v FORCE
+	$(input_stamp)
+
+$(foreach level,$(REV_B),$(BUILD)/$(level)/synth.v): $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
+	cp $(BUILD)/$(call design_of,$*)/synth.v $@
+
 $(BUILD)/%/slvt_share.txt: $(BUILD)/%/synth.v scripts/slvt_share.py
 	python3 scripts/slvt_share.py --max 35 $< > $@
 
@@ -69,7 +83,7 @@ $(BUILD)/cor_L%/synth.v: $(RTL_cor) constraints/cor_flow.sdc $(SYNTH_SCRIPT) too
 
 # Views are written from a copy of the functional constraints without the input driver, which
 # the timing model would otherwise count into every arc.
-$(BUILD)/%/views.sdc: constraints/%_func.sdc
+$(BUILD)/%/views.sdc: constraints/$$(call design_of,$$*)_func.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -96,9 +110,9 @@ handoff_copy = mkdir -p $(@D) && cp $< $@
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 $(foreach level,$(PARTITIONS),handoff-$(level)): handoff-%: $$(call handoff_set,$$*)
 
-# The top's set follows its partitions' layouts
-handoff-raja_das: $(foreach level,$(PARTITIONS),layout-$(level))
-	$(MAKE) $(call handoff_set,raja_das)
+# A top's set follows its partitions' layouts
+$(foreach level,$(TOPS),handoff-$(level)): handoff-%: $$(foreach block,$$(BLOCKS_$$*),layout-$$(block))
+	$(MAKE) $(call handoff_set,$*)
 
 # HAND-OFF CONSTRAINTS
 # The source constraints count port delays from the register nearest the mean clock arrival,
@@ -126,7 +140,7 @@ $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(HANDOFF)/$(1
 	$$(handoff_copy)
 
 $(foreach mode,$(MODES),$(BUILD)/$(1)/handoff/$(mode)_ideal.sdc): $(BUILD)/$(1)/handoff/%_ideal.sdc: \
-  constraints/$(1)_%.sdc scripts/handoff_sdc.py
+  constraints/$(call design_of,$(1))_%.sdc scripts/handoff_sdc.py
 	python3 scripts/handoff_sdc.py $$< --ideal --out $$@
 
 $(foreach mode,$(MODES),$(BUILD)/$(1)/handoff/$(mode)_clock.rpt): $(BUILD)/$(1)/handoff/%_clock.rpt: \
@@ -134,11 +148,11 @@ $(foreach mode,$(MODES),$(BUILD)/$(1)/handoff/$(mode)_clock.rpt): $(BUILD)/$(1)/
   scripts/handoff_clock.tcl $(call block_views,$(1),.lef) $(call block_views,$(1),_$(HANDOFF_CORNER).lib)
 	rm -f $$@
 	$(call handoff_timing_env,$(1),$(HANDOFF_CORNER)) CORNER=$(HANDOFF_CORNER) DEF=$(BUILD)/$(1)/final.def \
-	  SDC=$$< CONSTRAINTS=constraints/$(1)_$$*.sdc REPORT=$$@ \
+	  SDC=$$< CONSTRAINTS=constraints/$(call design_of,$(1))_$$*.sdc REPORT=$$@ \
 	  $$(NETLIST_CMD) scripts/handoff_clock.tcl > $(BUILD)/$(1)/handoff/$$*_clock.log 2>&1
 
 $(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc): $(HANDOFF)/$(1)/$(1)_%.sdc: \
-  constraints/$(1)_%.sdc $(BUILD)/$(1)/handoff/%_clock.rpt scripts/handoff_sdc.py
+  constraints/$(call design_of,$(1))_%.sdc $(BUILD)/$(1)/handoff/%_clock.rpt scripts/handoff_sdc.py
 	python3 scripts/handoff_sdc.py $$< --arrivals $(BUILD)/$(1)/handoff/$$*_clock.rpt --out $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
@@ -187,7 +201,7 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/synth.v
 # level's sign-off power is there, the top's strap drop.
 signoff: $(foreach level,$(LEVELS),signoff-$(level)) xcheck flat-timing
 	$(MAKE) strap-drop
-signoff-raja_das: $(foreach level,$(PARTITIONS),signoff-$(level))
+$(foreach level,$(TOPS),signoff-$(level)): signoff-%: $$(foreach block,$$(BLOCKS_$$*),signoff-$$(block))
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: layout-%
 	python3 scripts/flow_gate.py $* --goal 8_final --build $(BUILD) $(call ci_lefs,$*)
 	$(MAKE) scan-shift-$*
@@ -210,8 +224,8 @@ $(BUILD)/targets/%/clock_ports.rpt: $(BUILD)/%/8_final.odb $(BUILD)/%/views.sdc 
 $(foreach level,$(PARTITIONS),targets-$(level)): targets-%: $(BUILD)/targets/%/clock_ports.rpt
 	python3 scripts/check_targets.py $* --build $(BUILD)
 
-targets-raja_das: $(foreach level,$(PARTITIONS),$(BUILD)/targets/$(level)/clock_ports.rpt)
-	python3 scripts/check_targets.py raja_das --build $(BUILD)
+$(foreach level,$(TOPS),targets-$(level)): targets-%: $$(foreach block,$$(BLOCKS_$$*),$(BUILD)/targets/$$(block)/clock_ports.rpt)
+	python3 scripts/check_targets.py $* --build $(BUILD)
 
 # FLAT TIMING
 # The top with each partition instance linked as its final netlist and read with its own
@@ -277,19 +291,24 @@ pin-compare: layout-raja_das layout-raja_das_b scripts/pin_compare.py
 
 # CONTINUOUS INTEGRATION
 # Every step leaves its log and a result line in build/ci, and a failed step stops none of the
-# others. The RTL checks run one at a time beside the layouts. Partitions run to 8_final, whose
-# views the top reads, and the top stops after the ECO's detailed route.
+# others. The RTL checks run one at a time beside the layouts, on rev A's levels alone, since rev B
+# has the same RTL. Partitions run to 8_final, whose views the tops read, and the tops stop after
+# the ECO's detailed route.
 CI := $(BUILD)/ci
 CI_JOBS := 3
 CI_SIGNOFF_JOBS := 6
 CI_GOAL_cor := 8_final
 CI_GOAL_pkr := 8_final
 CI_GOAL_raja_das := 7_eco
+CI_GOAL_pkr_b := 8_final
+CI_GOAL_raja_das_b := 7_eco
 CI_THREADS_cor := 4
 CI_THREADS_pkr := 4
 CI_THREADS_raja_das := 8
+CI_THREADS_pkr_b := 4
+CI_THREADS_raja_das_b := 8
 
-CI_RTL_STEPS := model $(foreach group,check coverage mutants,$(foreach level,$(LEVELS),$(group)-$(level)))
+CI_RTL_STEPS := model $(foreach group,check coverage mutants,$(foreach level,$(filter-out $(REV_B),$(LEVELS)),$(group)-$(level)))
 CI_LAYOUT_STEPS := $(foreach level,$(LEVELS),synth-$(level) gate-$(level) equiv-$(level) early-$(level) \
   floorplan-$(level)) $(foreach level,$(PARTITIONS),views-$(level))
 CI_STEPS := $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
@@ -348,6 +367,9 @@ $(call ci_chain,$(CI_RTL_STEPS))
 $(foreach level,$(LEVELS),$(CI)/synth-$(level).result): $(CI)/synth-%.result:
 	$(call ci_step,synth-$*,20,$(CI_MAKE) synth-$* SYNTH_THREADS=4)
 
+# Rev B copies rev A's netlist once rev A's synthesis is done
+$(foreach level,$(REV_B),$(CI)/synth-$(level).result): $(CI)/synth-%.result: $(CI)/synth-$$(call design_of,$$*).result
+
 $(foreach level,$(PARTITIONS),$(CI)/flow-$(level).result): $(CI)/flow-%.result: $(CI)/synth-%.result
 	$(call ci_flow,flow-$*,60,$(CI_MAKE) -k $(BUILD)/$*/placed.def $(BUILD)/$*/$(CI_GOAL_$*).odb \
 	  PNR_THREADS=$(CI_THREADS_$*))
@@ -355,10 +377,11 @@ $(foreach level,$(PARTITIONS),$(CI)/flow-$(level).result): $(CI)/flow-%.result: 
 $(foreach level,$(PARTITIONS),$(CI)/views-$(level).result): $(CI)/views-%.result: $(CI)/flow-%.result
 	$(call ci_step,views-$*,20,$(CI_MAKE) layout-$* PNR_THREADS=$(CI_THREADS_$*))
 
-# The top starts only on views that its partitions wrote, so that it never runs their flows again
-$(CI)/flow-raja_das.result: $(CI)/synth-raja_das.result $(foreach level,$(PARTITIONS),$(CI)/views-$(level).result)
-	$(call ci_flow,flow-raja_das,90,ls $(call ci_views,raja_das) && $(CI_MAKE) -k $(BUILD)/raja_das/placed.def \
-	  $(BUILD)/raja_das/$(CI_GOAL_raja_das).odb PNR_THREADS=$(CI_THREADS_raja_das))
+# A top starts only on views that its partitions wrote, so that it never runs their flows again
+$(foreach level,$(TOPS),$(CI)/flow-$(level).result): $(CI)/flow-%.result: $(CI)/synth-%.result \
+  $$(foreach block,$$(BLOCKS_$$*),$(CI)/views-$$(block).result)
+	$(call ci_flow,flow-$*,90,ls $(call ci_views,$*) && $(CI_MAKE) -k $(BUILD)/$*/placed.def \
+	  $(BUILD)/$*/$(CI_GOAL_$*).odb PNR_THREADS=$(CI_THREADS_$*))
 
 $(foreach level,$(LEVELS),$(CI)/gate-$(level).result): $(CI)/gate-%.result: $(CI)/flow-%.result
 	$(call ci_step,gate-$*,10,python3 scripts/flow_gate.py $* --goal $(CI_GOAL_$*) --build $(BUILD) $(call ci_lefs,$*))

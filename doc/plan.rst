@@ -1287,10 +1287,9 @@ the estimates. PKR's rev B outline has no layout yet and stays an estimate.
      - 60.2%, 68% at the final stage
    * - PKR rev B
      - 92 x 140 um at 66%
-     - not drawn, same width and a core about 103 um high at 66%
-       (estimate)
+     - 143.208 x 108.0 um (core 138.888 x 103.68 um)
      - as rev A
-     - 66% (estimate)
+     - 65.8%, 75% at the final stage
    * - Top own cells
      - 30,000 cells, 4,800 um\ :sup:`2`
      - in the strips, channels and control region
@@ -1517,3 +1516,58 @@ GDS. PKR is drawn again at 66%, and the top is placed again from the frozen
 netlist with the same clock pin and strap offsets over every COR. Both
 steppings must pass sign-off at every level, the COR GDS must be the same
 file in both, and a pin comparison must show that only west pins moved.
+
+We draw rev B in rev A's frame, so that only the west edge and its pins
+move. The die runs from x = 28.62 to 715.5 um, and CTL, the rows and the
+ingress strip start at x = 30.78 um. The strip is a whole number of sites
+and of the M1 to M4 pitches, but not of the M5 to M9 pitches, so the
+floorplan lays the tracks again in step with x = 0, where the partitions'
+pins meet them. Every rev B track is then a rev A track. The abstract
+writer gives such a die the size of its far corner (715.5 um), so the rev B
+abstract is written with ``ORIGIN -28.62 0`` and ``SIZE 686.88 BY 357.75``,
+in the coordinates that its GDS has.
+
+- PKR keeps its width, its place and every pin, none of which is on its
+  north edge. Its core takes the whole number of row pairs nearest 66%,
+  384 rows (103.68 um), for 65.8% at the start.
+- The top's M7 straps are rev A's straps over the rev B core, so every COR
+  sees them at the same offsets. The first is the VSS strap at
+  x = 33.66 um. The grid generator adds a VDD strap at x = 34.64 um in the west
+  channel, beside COR 1.
+- The west channel is 9.972 um wide from the die edge. In rev A it carried
+  the pipelines from CTL to the south band, and in rev B these asked 1,022
+  tracks of its 956 at global route. The wide ones (slots and register
+  buses) therefore drop to the strip over the west end of COR 1 on M7, and
+  their stations stand at the ends of that leg. The link events and reset
+  branches keep the channel.
+
+The first build reached the final stage with the figures below (flow
+reports of ``pkr_b`` and ``raja_das_b``, no run recorded yet). The top
+routes clean but misses setup. Its own registers see the clock from 340 to
+682 ps at SS, where rev A's lie between 436 and 560 ps. The tree after
+clock tree synthesis is as good as rev A's, and the spread comes from the
+port balance at global route, which added 348 pads and moved 105 gates up
+the tree (rev A 105 and 36). That balance and the stations of the moved
+pipelines are the open work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Utilization, final
+     - Setup SS
+     - Hold FF
+     - Router violations
+   * - ``pkr_b``
+     - 143.208 x 108.0 um
+     - 75%
+     - +39.8 ps (sign-off +41.6 ps)
+     - +10.5 ps (sign-off +10.4 ps)
+     - 0
+   * - ``raja_das_b``
+     - 686.88 x 357.75 um box from x = 28.62 um
+     - 63%
+     - -736.4 ps (sign-off -716.7 ps)
+     - +7.5 ps (sign-off -17.1 ps)
+     - 0

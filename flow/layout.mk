@@ -1,7 +1,8 @@
 # LAYOUT
 # Each stage reads the database of the one before and writes build/LEVEL/N_stage.odb with its
 # DEF. Every level also writes its views, which the top reads as blocks and the hand-off takes.
-PARTITIONS := cor pkr
+PARTITIONS := cor pkr pkr_b
+TOPS := raja_das raja_das_b
 STAGES := 1_floorplan 2_scan 3_place 4_cts 5_grt 6_route 7_eco 8_final
 CORNERS := slow typical fast
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -20,16 +21,17 @@ $(foreach level,$(PARTITIONS),layout-$(level)): layout-%: $$(call level_results,
 # builds a partition only where they are missing, so that a change to a common script never
 # builds a signed-off partition again from the top's stages. The level targets (layout, signoff,
 # handoff) bring the partitions up to date first.
-BLOCKS_raja_das := $(PARTITIONS)
+BLOCKS_raja_das := cor pkr
+BLOCKS_raja_das_b := cor pkr_b
 block_views = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block)$(2))
 level_views = $(foreach view,.lef $(foreach corner,$(CORNERS),_$(corner).lib),$(BUILD)/$(1)/views/$(1)$(view))
 missing = $(filter-out $(wildcard $(1)),$(1))
 
-layout-raja_das: $(foreach level,$(PARTITIONS),layout-$(level))
-	$(MAKE) $(call level_results,raja_das)
+$(foreach level,$(TOPS),layout-$(level)): layout-%: $$(foreach block,$$(BLOCKS_$$*),layout-$$(block))
+	$(MAKE) $(call level_results,$*)
 
 layout_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) ROUTER_PROCS=$(ROUTER_PROCS) \
-  NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(1)_flow.sdc \
+  NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(call design_of,$(1))_flow.sdc \
   BLOCK_LEFS="$(call block_views,$(1),.lef)" \
   BLOCK_LIBS_SLOW="$(call block_views,$(1),_slow.lib)" \
   BLOCK_LIBS_TYPICAL="$(call block_views,$(1),_typical.lib)" \
@@ -38,12 +40,16 @@ layout_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATF
 # STAGE INPUTS
 # Every session reads the common setup and procedures, the router's procedures, the level's
 # setup, the flow constraints and the partitions' views at the slow and fast corners. The level's
-# floorplan and clock scripts go to their own stage.
+# floorplan and clock scripts go to their own stage. A rev B level's scripts source those of its
+# rev A level, which count as its own.
 STAGE_SCRIPTS := $(addprefix flow/common/,setup.tcl procs.tcl parasitics.tcl) $(ROUTER_PROCS)
 FLOORPLAN_SCRIPTS := flow/common/floorplan.tcl flow/common/partition_grid.tcl
-level_floorplan_scripts = $(wildcard $(addprefix flow/$(1)/,floorplan.tcl grid.tcl pins.tcl regions.tcl))
-level_scripts = $(filter-out $(call level_floorplan_scripts,$(1)) flow/$(1)/clock.tcl,$(sort $(wildcard flow/$(1)/*.tcl)))
-stage_inputs = $(STAGE_SCRIPTS) $(call level_scripts,$(1)) constraints/$(1)_flow.sdc
+level_dirs = $(sort flow/$(1) flow/$(call design_of,$(1)))
+level_floorplan_scripts = $(wildcard $(foreach dir,$(call level_dirs,$(1)),$(addprefix $(dir)/,floorplan.tcl grid.tcl pins.tcl regions.tcl)))
+level_clock_scripts = $(wildcard $(addsuffix /clock.tcl,$(call level_dirs,$(1))))
+level_scripts = $(filter-out $(call level_floorplan_scripts,$(1)) $(call level_clock_scripts,$(1)), \
+  $(sort $(wildcard $(addsuffix /*.tcl,$(call level_dirs,$(1))))))
+stage_inputs = $(STAGE_SCRIPTS) $(call level_scripts,$(1)) constraints/$(call design_of,$(1))_flow.sdc
 stage_blocks = $(call block_views,$(1),.lef) $(call block_views,$(1),_slow.lib) $(call block_views,$(1),_fast.lib)
 
 # STAGES
@@ -72,7 +78,7 @@ $(BUILD)/%/3_place.inputs: $(BUILD)/%/2_scan.odb flow/common/place.tcl $$(call s
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.inputs
 	$(call run_stage,$*,place,3_place)
 
-$(BUILD)/%/4_cts.inputs: $(BUILD)/%/3_place.odb flow/common/cts.tcl $$(wildcard flow/$$*/clock.tcl) \
+$(BUILD)/%/4_cts.inputs: $(BUILD)/%/3_place.odb flow/common/cts.tcl $$(call level_clock_scripts,$$*) \
   $$(call stage_inputs,$$*) FORCE
 	$(layout_stamp)
 

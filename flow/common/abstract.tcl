@@ -248,3 +248,21 @@ if {![$die isRect] || [dict size $openings] > 0} {
   puts $file [join $written \n]
   close $file
 }
+
+# A die whose box starts off the origin (rev B, drawn in rev A's frame) keeps
+# the coordinates that its GDS has. Its ORIGIN puts the placement point at the
+# box's south-west corner, and SIZE is that box, not its far corner.
+set box [[ord::get_db_block] getDieArea]
+if {[$box xMin] != 0 || [$box yMin] != 0} {
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set shape [format "  ORIGIN %s %s ;\n  SIZE %s BY %s ;" \
+    [microns [expr {-[$box xMin]}]] [microns [expr {-[$box yMin]}]] [microns [$box dx]] [microns [$box dy]]]
+  if {[regsub -line {^  SIZE .*$} $text $shape text] != 1} {
+    error "no SIZE line in $lef"
+  }
+  set file [open $lef w]
+  puts -nonewline $file $text
+  close $file
+}

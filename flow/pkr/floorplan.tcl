@@ -1,11 +1,17 @@
 # OUTLINE
 # The height fits the north band of the top with room for its channels. The
 # width is the slot the top leaves between COR0 and the notch, which the
-# netlist fills to about 60 %
+# netlist fills to about 60 %. Rev B sets a utilization instead, and its core
+# takes the nearest whole number of row pairs for it.
 set die_width 143.208
-set core_height 113.4
 set core_margin 2.16
+set core_width [expr {$die_width - 2 * $core_margin}]
 lassign [netlist_area] cell_area macro_area
+if {[info exists utilization]} {
+  set core_height [expr {0.54 * round(($cell_area + $macro_area) / $utilization / $core_width / 0.54)}]
+} else {
+  set core_height 113.4
+}
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_right [expr {$die_width - $core_margin}]
 set core_top [expr {$die_height - $core_margin}]
@@ -39,7 +45,6 @@ foreach row {0 1} {
   set row_bottom [snap_down [expr {$row_bottom - $bank_height}] 0.27]
 }
 
-set core_width [expr {$die_width - 2 * $core_margin}]
-puts [format "FLOORPLAN pkr die %.3f x %.3f um, core %.3f x %.3f um, cells %.0f um2, macros %.0f um2, utilization %.1f %%" \
+puts [format "FLOORPLAN $level die %.3f x %.3f um, core %.3f x %.3f um, cells %.0f um2, macros %.0f um2, utilization %.1f %%" \
   $die_width $die_height $core_width $core_height $cell_area $macro_area \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -1,21 +1,61 @@
 # OUTLINE
 # An L: the bounding box is twice as wide as high, and the north-east corner,
 # 35 % of the width and half the height, is cut out. The width is set by the
-# south band of rev B, three CORs with 10 um channels in 0.96 W.
+# south band of rev B, three CORs with 10 um channels in 0.96 W. Rev B gives
+# a west strip of that box away and keeps this frame, so its die starts at
+# west_edge.
 set width 715.5
 set height [expr {$width / 2}]
 set notch_x [expr {0.65 * $width}]
 set notch_y [expr {0.5 * $height}]
 set core_margin 2.16
+if {![info exists west_strip]} {
+  set west_strip 0.0
+}
+set west_edge [expr {$west_strip * $width}]
+set core_west [expr {$west_edge + $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height] \
-  -core_area [list $core_margin $core_margin \
+  -die_area [list $west_edge 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height $west_edge $height] \
+  -core_area [list $core_west $core_margin \
     [expr {$width - $core_margin}] $core_margin \
     [expr {$width - $core_margin}] [expr {$notch_y - $core_margin}] \
     [expr {$notch_x - $core_margin}] [expr {$notch_y - $core_margin}] \
     [expr {$notch_x - $core_margin}] [expr {$height - $core_margin}] \
-    $core_margin [expr {$height - $core_margin}]]
+    $core_west [expr {$height - $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
+
+# The platform lays tracks from the die's west edge, which in rev B lies off
+# the pitches of M5 and above. They are laid again in step with x = 0 of the
+# frame, where the partitions' pins meet them, over the same span.
+if {$west_edge > 0} {
+  set block [ord::get_db_block]
+  set west [expr {round($west_edge * [$block getDbUnitsPerMicron])}]
+  set east [[$block getDieArea] xMax]
+  foreach grid [$block getTrackGrids] {
+    set layer [$grid getTechLayer]
+    set patterns_x {}
+    for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} {
+      lassign [$grid getGridPatternX $index] origin count step
+      set origin [expr {$origin - $west % $step}]
+      if {$origin <= $west} {
+        incr origin $step
+      }
+      lappend patterns_x [list $origin [expr {($east - $origin + $step - 1) / $step}] $step]
+    }
+    set patterns_y {}
+    for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
+      lappend patterns_y [$grid getGridPatternY $index]
+    }
+    odb::dbTrackGrid_destroy $grid
+    set grid [odb::dbTrackGrid_create $block $layer]
+    foreach pattern $patterns_x {
+      $grid addGridPatternX {*}$pattern
+    }
+    foreach pattern $patterns_y {
+      $grid addGridPatternY {*}$pattern
+    }
+  }
+}
 snap_tracks
 
 # REPAIR SETTINGS
@@ -61,10 +101,11 @@ set packer_x [snap_down [expr {$notch_x - $core_margin - 4.0 - $packer_width}] 0
 place_macro -macro_name $packer -location [list $packer_x $north_y] -orientation R0
 
 # The first VDD strap lies strap_offset into COR1
-set strap_start [expr {fmod($cor1_x + $strap_offset - $core_margin, $strap_pitch)}]
+set strap_start [expr {fmod($cor1_x + $strap_offset - $core_west, $strap_pitch)}]
+set strap_first POWER
 
-puts [format "FLOORPLAN raja_das die %.3f x %.3f um, notch %.3f x %.3f um from x %.3f y %.3f" \
-  $width $height [expr {$width - $notch_x}] [expr {$height - $notch_y}] $notch_x $notch_y]
+puts [format "FLOORPLAN $level die %.3f x %.3f um from x %.3f, notch %.3f x %.3f um from x %.3f y %.3f" \
+  [expr {$width - $west_edge}] $height $west_edge [expr {$width - $notch_x}] [expr {$height - $notch_y}] $notch_x $notch_y]
 puts [format "STRAPS M7 every %.3f um for each rail, VDD %.3f um and VSS %.3f um into each COR" \
   $strap_pitch $strap_offset [expr {$strap_offset + $strap_pitch / 2}]]
 foreach name [concat $cors $packer] {

@@ -112,7 +112,7 @@ proc pin_centre {inst_name pattern} {
 set cor0_box [[$block findInst [lindex $cors 0]] getBBox]
 set cor0_west [microns [$cor0_box xMin]]
 set top_edge [expr {$height - $core_margin}]
-keep_in_region control [list $core_margin $north_y [expr {$cor0_west - 1.0}] $top_edge] \
+keep_in_region control [list $core_west $north_y [expr {$cor0_west - 1.0}] $top_edge] \
   {u_register_file.* u_register_front.* u_sequencer.* u_header_tracker.* u_reset_sync_cfg.* u_reset_tree_cfg.*
    u_reset_tree_core.branch_n\\\[13\\\]*}
 set control_corner [list [expr {$cor0_west - 1.0}] $north_y]
@@ -148,6 +148,19 @@ set partition_boxes [lmap name [concat $cors $packer_name] {
 }]
 set west_x [expr {[lindex [lindex $partition_boxes 1] 0] - 5.0}]
 
+# Rev B's west channel, under 10 um wide, took 1,022 nets where global
+# routing found 956 tracks. There the wide pipelines (slots and register
+# buses) drop to the strip over COR1's west end on M7 instead, and the
+# stations of that leg stand at its ends, where they need a wider search.
+set wide_x $west_x
+set station_shifts {0 1 -1 2 -2}
+if {$west_edge > 0} {
+  set wide_x [expr {[lindex [lindex $partition_boxes 1] 0] + 10.0}]
+  for {set shift 3} {$shift <= 16} {incr shift} {
+    lappend station_shifts $shift -$shift
+  }
+}
+
 proc over_partition {x y} {
   foreach box $::partition_boxes {
     lassign $box x0 y0 x1 y1
@@ -176,9 +189,12 @@ proc notch_route {from to} {
 
 # Corner points of a path from the control region down the west channel and
 # along the ingress strip, either way
-proc strip_route {from to} {
+proc strip_route {from to {drop_x ""}} {
+  if {$drop_x eq ""} {
+    set drop_x $::west_x
+  }
   if {[lindex $from 1] < [lindex $to 1]} {
-    set points [strip_route $to $from]
+    set points [strip_route $to $from $drop_x]
     set reversed {}
     foreach {x y} $points {
       set reversed [linsert $reversed 0 $x $y]
@@ -187,7 +203,11 @@ proc strip_route {from to} {
   }
   lassign $from x0 y0
   lassign $to x1 y1
-  return [list $x0 $y0 $x0 $::middle_y $::west_x $::middle_y $::west_x $::strip_y $x1 $::strip_y $x1 $y1]
+  return [list $x0 $y0 $x0 $::middle_y $drop_x $::middle_y $drop_x $::strip_y $x1 $::strip_y $x1 $y1]
+}
+
+proc wide_route {from to} {
+  return [strip_route $from $to $::wide_x]
 }
 
 # A point at a given share of the way along a path; a point over a partition
@@ -233,15 +253,15 @@ proc station_band {point} {
   set notch_corner [expr {$::notch_x - $::core_margin}]
   if {$y >= $::channel_bottom - 1.0 && $y <= $::north_y + 1.0} {
     if {$x <= $notch_corner} {
-      return [list x $::channel_bottom $::middle_y $::core_margin $notch_corner [expr {$::middle_y - $::channel_bottom - $::halo}]]
+      return [list x $::channel_bottom $::middle_y $::core_west $notch_corner [expr {$::middle_y - $::channel_bottom - $::halo}]]
     }
     set x [lindex [lindex $::partition_boxes 3] 0]
     set y [expr {$::channel_bottom - 1.0}]
   }
   if {$y <= $::south_y + 1.0} {
-    return [list x $::ingress_top $::south_y $::core_margin $core_east [expr {$::south_y - $::ingress_top - $::halo}]]
+    return [list x $::ingress_top $::south_y $::core_west $core_east [expr {$::south_y - $::ingress_top - $::halo}]]
   }
-  set west $::core_margin
+  set west $::core_west
   set east $core_east
   set south $::core_margin
   set north [expr {$::height - $::core_margin}]
@@ -271,7 +291,7 @@ proc station_band {point} {
     set north [expr {min($north, $::notch_y - $::core_margin)}]
   }
   set west [expr {max($west, $east - 10.0)}]
-  set usable [expr {$east - $west - ($west > $::core_margin ? 2 : 1) * $::halo}]
+  set usable [expr {$east - $west - ($west > $::core_west ? 2 : 1) * $::halo}]
   return [list y $west $east $south $north $usable]
 }
 
@@ -304,7 +324,7 @@ proc station {route share patterns} {
     lassign [station_band $point] along low high first last usable
     set length [expr {max(6.0, 4.5 * $area / $usable)}]
     set centre [lindex $point [expr {$along eq "x" ? 0 : 1}]]
-    foreach shift {0 1 -1 2 -2} {
+    foreach shift $::station_shifts {
       set start [expr {max($first, min($last - $length, $centre + ($shift - 0.5) * $length))}]
       if {$along eq "x"} {
         set box [list $start $low [expr {$start + $length}] $high]
@@ -365,8 +385,9 @@ for {set cor 0} {$cor < 4} {incr cor} {
   keep_in_region cor${cor}_input $input_box($cor) \
     [list "g_cor_input\\\[$cor\\\].stored_input*" "cor_in_valid\\\[$cor\\\]*" "g_cor_input\\\[$cor\\\].u_gate.*" "g_cor_input\\\[$cor\\\].input_rst_n*"]
 }
-set reset_pin [list $core_margin [microns [[[$block findBTerm rst_n] getBBox] yMin]]]
-keep_in_region reset_trunk [list $core_margin [expr {[lindex $reset_pin 1] - 5.0}] 12.0 [expr {[lindex $reset_pin 1] + 5.0}]] \
+set reset_pin [list $core_west [microns [[[$block findBTerm rst_n] getBBox] yMin]]]
+keep_in_region reset_trunk [list $core_west [expr {[lindex $reset_pin 1] - 5.0}] [expr {$core_west + 9.84}] \
+  [expr {[lindex $reset_pin 1] + 5.0}]] \
   {u_reset_sync_core.* u_reset_tree_core.trunk_n*}
 
 # The middle channel is the only way east for what joins the control region,
@@ -396,7 +417,7 @@ for {set link 0} {$link < 8} {incr link} {
 # Slots to each COR
 for {set cor 0} {$cor < 4} {incr cor} {
   set pins [pin_centre [lindex $cors $cor] in_*]
-  set route [expr {$cor == 0 ? [middle_route $control_corner $pins] : [strip_route $control_corner $pins]}]
+  set route [expr {$cor == 0 ? [middle_route $control_corner $pins] : [wide_route $control_corner $pins]}]
   pipe_stations "g_cor_input\\\[$cor\\\].u_slot_pipe" [pipe_stages "g_cor_input\[$cor\].u_slot_pipe"] $route
 }
 
@@ -407,7 +428,7 @@ for {set cor 0} {$cor < 4} {incr cor} {
 # and takes the strip from there, which keeps it out of the strip's west end.
 for {set cor 0} {$cor < 4} {incr cor} {
   set pins [pin_centre [lindex $cors $cor] reg_*]
-  set route_of [dict get {0 middle_route 1 strip_route 2 strip_route 3 notch_route} $cor]
+  set route_of [dict get {0 middle_route 1 wide_route 2 wide_route 3 notch_route} $cor]
   set out [$route_of $control_corner $pins]
   set back [$route_of $pins $control_corner]
   pipe_stations "g_register_bus\\\[$cor\\\].u_request_pipe" [pipe_stages "g_register_bus\[$cor\].u_request_pipe"] $out to

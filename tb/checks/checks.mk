@@ -16,7 +16,7 @@ $(CELL_MODELS): scripts/asap7_cell_models.py
 # not there yet is listed as not run.
 RTL_CHECK_MODELS := $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv
 NETLIST_CHECK_MODELS := $(CELL_MODELS) $(MACRO_MODELS) rtl/raja_pkg.sv
-CHIP_NETLISTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+CHIP_NETLISTS := $(foreach level,$(filter-out $(REV_B),$(LEVELS)),$(BUILD)/$(level)/synth.v)
 
 xcheck: $(CELL_MODELS)
 	python3 scripts/reset_x_check.py --simulate '$(RESET_X_SIM)' --work $(CHECKS)/xcheck \

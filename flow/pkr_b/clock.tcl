@@ -1,0 +1,1 @@
+source $::flow_dir/pkr/clock.tcl
