@@ -91,6 +91,9 @@ lint:
 	$(LINT) --top $(LEVEL) $(RTL_$(LEVEL))
 
 # LAYOUT
+# The top's GDS merge and the GDS checks need KLayout's Python module, which PYTHON_EXE has
+LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+
 # flow/layout.mk takes $(BUILD)/LEVEL/synth.v and constraints/LEVEL_flow.sdc, and builds the
 # layout stages of LEVEL under the target layout. The early check reads its placed DEF,
 # $(BUILD)/LEVEL/placed.def, once it is there.
@@ -270,11 +273,9 @@ strap-drop:
 
 # REV B AGAINST REV A
 # Both tops must merge the one COR GDS and hold its cell unchanged, and only the west pins may
-# move, by the strip width. The tables go to $(BUILD)/steppings. The GDS check needs KLayout's
-# Python module, which PYTHON_EXE has.
+# move, by the strip width. The tables go to $(BUILD)/steppings.
 STEPPINGS := $(BUILD)/steppings
 STRIP_WIDTH := 28.62
-LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 .PHONY: steppings cor-identity pin-compare
 steppings: cor-identity pin-compare
 

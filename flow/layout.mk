@@ -31,6 +31,7 @@ $(foreach level,$(TOPS),layout-$(level)): layout-%: $$(foreach block,$$(BLOCKS_$
 	$(MAKE) $(call level_results,$*)
 
 layout_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) ROUTER_PROCS=$(ROUTER_PROCS) \
+  LAYOUT_PYTHON=$(LAYOUT_PYTHON) \
   NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(call design_of,$(1))_flow.sdc \
   BLOCK_LEFS="$(call block_views,$(1),.lef)" \
   BLOCK_LIBS_SLOW="$(call block_views,$(1),_slow.lib)" \
@@ -104,9 +105,11 @@ $(BUILD)/%/7_eco.odb: $(BUILD)/%/7_eco.inputs
 	$(call run_stage,$*,eco,7_eco)
 
 # The final stage writes the DEF, GDS, netlist and each corner's SPEF with its database. The
-# top's GDS takes in the partitions' own.
+# top's GDS takes in the partitions' own through scripts/merge_gds.py.
 final_blocks = $(call stage_blocks,$(1)) $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/final.gds)
-$(BUILD)/%/8_final.inputs: $(BUILD)/%/7_eco.odb flow/common/final.tcl $$(call stage_inputs,$$*) FORCE \
+final_scripts = $(if $(BLOCKS_$(1)),scripts/merge_gds.py)
+$(BUILD)/%/8_final.inputs: $(BUILD)/%/7_eco.odb flow/common/final.tcl $$(call final_scripts,$$*) \
+  $$(call stage_inputs,$$*) FORCE \
   | $$(call missing,$$(call final_blocks,$$*))
 	$(call input_stamp,$(call final_blocks,$*))
 

@@ -306,3 +306,12 @@ typical-only views are estimates.
      - n/a
      - 0
      - 28,855 (cells)
+   * - 055_top_gds_merge
+     - raja_das
+     - final GDS merged a cell at a time; lvs and levels only
+     - +19.9 (flow)
+     - 0
+     - +8.1 (flow, FF)
+     - n/a
+     - 0
+     - n/a

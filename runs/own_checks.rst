@@ -405,6 +405,40 @@ Not run
   partition pin is therefore not in the partition's figure.
 - Rev B (``pkr_b``, ``raja_das_b``) has no layout, and was not checked.
 
+Top GDS merge
+-------------
+
+``scripts/merge_gds.py`` runs in the top's final stage, after the router has written the top's
+own layout with the kit's cells and with an empty cell for each partition
+(``build/raja_das/8_final_own.gds``). It reads that file and each partition's final GDS with
+KLayout's Python module. Each partition's top cell fills the empty cell of its name, and every
+cell below it that the top already holds must match it object for object (shapes per layer and
+datatype with their properties, and instances by cell name, transformation and array). Such a
+cell is then taken once. A cell that the top does not hold is copied. The merge stops, and the
+final stage with it, on a cell that differs, a partition cell that is not empty in the top, a
+partition GDS with more than one top cell or a database unit of its own, and on a file that it
+cannot read. The output carries no date, so a rerun writes the same bytes.
+
+It failed on each bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - a COR GDS with one 1/0 box of ``AND2x2_ASAP7_75t_L`` moved by 4 database units
+     - **FAIL** ``cell AND2x2_ASAP7_75t_L of ... differs from the top's (1 objects only in ...,
+       1 only in the top)``
+   * - the router's merged top as the top's own layout, whose ``cor`` cell is full
+     - **FAIL** ``the top's cell cor is not empty``
+   * - a missing partition GDS
+     - **FAIL** ``Unable to open file``
+   * - the kit's LVT GDS given as a partition
+     - **FAIL** ``has 212 top cells``
+
+The final stage stops with the script's message when it exits nonzero, which we saw with a
+missing input.
+
 Rev B against rev A
 -------------------
 
@@ -427,51 +461,40 @@ transformation and array), per layer and datatype, with repeats counted. Each to
 with the COR GDS, and rev B's top with rev A's. It prints one row per layer and a row each for
 instances, cells and the database unit.
 
-In the merged top every kit cell and via under COR holds each of its objects two or three
-times (220 cells three times and 39 twice in rev A). The top's GDS has one cell per name, and
-that cell holds the objects of every layout that the final stage read it from: the kit's, COR's
-and PKR's GDS, and for a via the top's own. The cell ``cor``
-itself must therefore match object for object, while a cell below it passes when every one of
-its objects is repeated by the same factor. The repeats are printed as notes. A change that
-repeats every object of a kit cell evenly would pass, which we accept because such a cell has
-the same geometry.
+Every cell under COR, COR's own cell among them, must match the COR GDS object for object. The
+kit's own layouts hold a few shapes twice (58 of the 212 cells of the LVT file), and those
+repeats are the same in the COR GDS and in the top, so they are counted like any other object.
 
-The check failed on each bad input made from rev A's builds in ``build/revb_checks/bad`` (the
-doctored files stay outside the repository):
+Until the top's GDS was merged one cell at a time (*Top: GDS merge, each cell once*), the check
+let a cell under COR pass when every one of its objects was repeated by the same factor, since
+the router's merge gave each kit cell and via under COR its objects two or three times. That
+allowance is gone. The check was seen to fail on each bad input below, made from the new top's
+GDS with ``klayout.db`` in ``build/revb_checks/bad`` (the doctored files stay outside the
+repository). The second top in the first row is a copy of the new top written again by KLayout.
 
 .. list-table::
    :header-rows: 1
 
    * - Second top
      - Result
-   * - rev A's top GDS again
-     - pass, 269 cells and 551,775 shapes, 660,138 instances
-   * - a copy of rev A's top GDS written again by KLayout, unchanged
-     - pass
-   * - the same copy with one M3 box of ``cor`` (30/0) 1 database unit (0.25 nm) wider
-     - **FAIL** ``layer 30/0 differs in cor``, against the COR GDS and against rev A
-   * - the same copy with one of the three copies of a 1/0 box of ``AND2x2_ASAP7_75t_L`` moved
-       by 4 database units
+   * - the new top's GDS written again, unchanged
+     - pass, 269 cells and 551,775 shapes, 660,138 instances, against the COR GDS and the top
+   * - the top's GDS of the router's merge (rev A before the fix)
+     - **FAIL** ``layer 1/0 differs in AND2x2_ASAP7_75t_L, ... and 245 more``, on every layer of
+       the kit cells
+   * - one 1/0 box of ``AND2x2_ASAP7_75t_L`` drawn twice
      - **FAIL** ``layer 1/0 differs in AND2x2_ASAP7_75t_L``
-   * - rev A's top GDS with a stamp whose ``cor/final.gds`` sum differs in its last digit
+   * - every shape of ``INVx1_ASAP7_75t_R`` drawn twice, which the old check passed with a note
+     - **FAIL** ``layer 1/0 differs in INVx1_ASAP7_75t_R``, and on each of its layers
+   * - one M3 box of ``cor`` (30/0) 1 database unit wider
+     - **FAIL** ``layer 30/0 differs in cor``
+   * - a stamp whose ``cor/final.gds`` sum differs in its last digit
      - **FAIL** ``merged cor/final.gds with sum ...f8, not ...f7``
    * - a missing top GDS, and the PKR GDS given as the COR GDS
      - **FAIL** ``Unable to open file``, ``has no cell cor``
 
-A run takes about 25 s. On rev A's top (final GDS of 18:09) against rev B's first final top
-(22:10, 25 December) the check passed. Both stamps carry the COR GDS's sum
-(``2b07543361ef...``), and COR's cell and its 660,138 instances match in both. The repeats
-differ between the tops, because PKR's rev B layout uses other kit cells:
-
-::
-
-   NOTE raja_das_b : COR: 34 cells hold every object 2 times, such as AO222x2_ASAP7_75t_L, ...
-   NOTE raja_das_b : COR: 225 cells hold every object 3 times, such as AND2x2_ASAP7_75t_L, ...
-   NOTE raja_das_b : raja_das: 10 cells hold every object 2/3 times, such as AO222x2_ASAP7_75t_L, ...
-   COR IDENTITY PASS: cell cor, 269 cells, 551775 shapes, in raja_das and raja_das_b
-
-A comparison of the two tops object for object would therefore fail on 25 kit cells whose
-geometry is the same.
+A run takes about 25 s. Rev B's top was not checked against the new rev A top, because rev B
+has not yet been built with the new merge.
 
 Pin comparison
 ^^^^^^^^^^^^^^

@@ -2,7 +2,6 @@
 import argparse
 import hashlib
 import sys
-from fractions import Fraction
 
 import klayout.db as db
 
@@ -36,10 +35,9 @@ def file_sum(path):
 
 
 # CELL TREE
-# The top's GDS holds one cell per name, so a kit cell or via that the top reads from several
-# layouts (the kit's, its own and each partition's) carries the shapes of every copy. A cell
-# under COR other than COR itself therefore passes when every object of it is repeated the same
-# number of times, and the repeats are reported. COR's own cell must match object for object.
+# The merged top holds each cell once, with the objects of one copy, so every cell under COR must
+# match the COR GDS object for object, repeats counted. The kit's own layouts hold a few shapes
+# twice, and those repeats are the same in both.
 def tree_objects(path, cell_name):
     """Per cell of the tree: how often each object occurs, keyed by layer (or 'instances') and a
     digest of its text with properties."""
@@ -75,18 +73,9 @@ def count(objects, key, text):
     objects[digest] = objects.get(digest, 0) + 1
 
 
-def repeat_factor(mine, theirs):
-    """The one factor by which every object of a cell is repeated, or None"""
-    if set(mine) != set(theirs):
-        return None
-    factors = {Fraction(theirs[key], mine[key]) for key in mine}
-    return factors.pop() if len(factors) == 1 else None
-
-
-def differences(reference, other, own_cell):
-    """Per layer (and 'instances', 'cells', 'dbu'): the cells that differ, and the cells whose
-    objects are all repeated by one factor"""
-    found, repeated = {}, {}
+def differences(reference, other):
+    """Per layer (and 'instances', 'cells', 'dbu'): the cells that differ"""
+    found = {}
     for name in sorted(set(reference["cells"]) | set(other["cells"])):
         if name not in reference["cells"] or name not in other["cells"]:
             found.setdefault("cells", []).append(name)
@@ -94,20 +83,13 @@ def differences(reference, other, own_cell):
         mine, theirs = reference["cells"][name], other["cells"][name]
         if mine == theirs:
             continue
-        keys = {key for key, _ in mine} | {key for key, _ in theirs}
-        split = {key: ({item: number for item, number in mine.items() if item[0] == key},
-                       {item: number for item, number in theirs.items() if item[0] == key}) for key in keys}
-        factors = {key: repeat_factor(*pair) for key, pair in split.items() if pair[0] != pair[1]}
-        common = [factor for factor in factors.values() if factor is not None]
-        factor = max(set(common), key=common.count) if common and name != own_cell else None
-        for key, layer_factor in factors.items():
-            if factor is not None and layer_factor == factor:
-                repeated.setdefault(key, {})[name] = factor
-            else:
+        for key in {key for key, _ in mine} | {key for key, _ in theirs}:
+            if {item: number for item, number in mine.items() if item[0] == key} != \
+                    {item: number for item, number in theirs.items() if item[0] == key}:
                 found.setdefault(key, []).append(name)
     if reference["dbu"] != other["dbu"]:
         found["dbu"] = [f"{reference['dbu']} against {other['dbu']}"]
-    return found, repeated
+    return found
 
 
 def totals(tree):
@@ -160,39 +142,30 @@ def main():
     # Each top against the COR GDS, and every further top against the first
     comparisons = [(f"{name} : COR", reference, tree) for name, tree in merged]
     comparisons += [(f"{name} : {merged[0][0]}", merged[0][1], tree) for name, tree in merged[1:]]
-    results = [(label, *differences(left, right, args.cell)) for label, left, right in comparisons]
+    results = [(label, differences(left, right)) for label, left, right in comparisons]
     counts = totals(reference)
-    width = max(14, max(len(label) for label, _, _ in results))
+    width = max(14, max(len(label) for label, _ in results))
 
-    def verdict(key, found, repeated):
-        if key in found:
-            return f"DIFF {len(found[key])}"
-        return f"same, {len(repeated[key])} rep" if key in repeated else "same"
+    def verdict(key, found):
+        return f"DIFF {len(found[key])}" if key in found else "same"
 
     print()
-    print(f"{'layer':<9} {'shapes':>8}  " + "  ".join(f"{label:>{width}}" for label, _, _ in results))
-    keys = set(counts) | {key for _, found, repeated in results for key in list(found) + list(repeated)}
+    print(f"{'layer':<9} {'shapes':>8}  " + "  ".join(f"{label:>{width}}" for label, _ in results))
+    keys = set(counts) | {key for _, found in results for key in found}
     keys.discard("instances")
     for layer in sorted(key for key in keys if isinstance(key, tuple)):
         print(f"{layer[0]:>4}/{layer[1]:<4} {counts.get(layer, 0):>8}  "
-              + "  ".join(f"{verdict(layer, found, repeated):>{width}}" for _, found, repeated in results))
+              + "  ".join(f"{verdict(layer, found):>{width}}" for _, found in results))
     for key, figure in (("instances", counts.get("instances", 0)), ("cells", len(reference["cells"])),
                         ("dbu", reference["dbu"])):
         print(f"{key:<9} {figure:>8}  "
-              + "  ".join(f"{verdict(key, found, repeated):>{width}}" for _, found, repeated in results))
+              + "  ".join(f"{verdict(key, found):>{width}}" for _, found in results))
 
-    for label, found, repeated in results:
+    for label, found in results:
         for key, cells in sorted(found.items(), key=str):
             name = f"layer {key[0]}/{key[1]}" if isinstance(key, tuple) else key
             failures.append(f"{label}: {name} differs in {', '.join(cells[:5])}"
                             + (f" and {len(cells) - 5} more" if len(cells) > 5 else ""))
-        factors = {}
-        for names in repeated.values():
-            for cell, factor in names.items():
-                factors.setdefault(factor, set()).add(cell)
-        for factor, cells in sorted(factors.items()):
-            print(f"NOTE {label}: {len(cells)} cells hold every object {factor} times, such as "
-                  f"{', '.join(sorted(cells)[:3])}")
     print()
     for failure in failures:
         print(f"FAIL {failure}")

@@ -18,16 +18,29 @@ save_stage 8_final
 file copy -force $results/8_final.def $results/final.def
 
 # GDS
-# Cells stay instances of the kit's layouts, and a partition of its own final
-# stage, found beside its views. The macros have LEF views alone, so their
-# cells may stay empty.
+# Cells stay instances of the kit's layouts. The macros have LEF views alone,
+# so their cells may stay empty.
 set cell_layouts [lsort [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds]]
+set blocks {}
+set block_layouts {}
 foreach lef [split [string trim $::env(BLOCK_LEFS)]] {
   if {$lef ne ""} {
-    lappend cell_layouts [file join [file dirname [file dirname $lef]] final.gds]
+    lappend blocks [file rootname [file tail $lef]]
+    lappend block_layouts [file join [file dirname [file dirname $lef]] final.gds]
   }
 }
-write_merged_gds $platform/KLayout/asap7.lyt $cell_layouts {^fake.*} $results/final.gds
+
+# A partition's layout is its own final stage's GDS, found beside its views.
+# The router would add the shapes of every file that holds a kit cell into
+# that one cell, so it writes the partitions' cells empty here, and the merge
+# takes each partition's tree once, failing on a cell that differs.
+if {[llength $blocks] == 0} {
+  write_merged_gds $platform/KLayout/asap7.lyt $cell_layouts {^fake.*} $results/final.gds
+} else {
+  write_merged_gds $platform/KLayout/asap7.lyt $cell_layouts "^(fake.*|[join $blocks |])\$" $results/8_final_own.gds
+  puts [exec $::env(LAYOUT_PYTHON) scripts/merge_gds.py --out $results/final.gds $results/8_final_own.gds \
+    {*}$block_layouts 2>@1]
+}
 
 # NETLIST
 # Fill and taps have no logic and stay out
