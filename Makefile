@@ -271,6 +271,19 @@ strap-drop:
 	  --instances $(BUILD)/signoff_raja_das/power/instances.tsv \
 	  --set-rc $(PLATFORM_DIR)/setRC.tcl --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
+# PICTURES
+# The README's picture of each top: its merged GDS with every partition's outline and every
+# macro's box, which the kit's empty SRAM cells would not show. The picture fails unless all
+# 48 macros are found.
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_COUNTS := fakeram_256x128=32 fakeregfile_128x64=8 fakeram_256x64=8
+.PHONY: pictures
+pictures: $(foreach level,$(TOPS),doc/images/$(level)_layout.png)
+
+$(foreach level,$(TOPS),doc/images/$(level)_layout.png): doc/images/%_layout.png: $(BUILD)/%/final.gds scripts/layout_picture.py
+	$(LAYOUT_PYTHON) scripts/layout_picture.py $< $@ $(addprefix --lef ,$(MACRO_LEFS)) \
+	  $(addprefix --partition ,cor pkr) $(addprefix --expect ,$(MACRO_COUNTS)) --width 800
+
 # REV B AGAINST REV A
 # Both tops must merge the one COR GDS and hold its cell unchanged, and only the west pins may
 # move, by the strip width. The tables go to $(BUILD)/steppings.
