@@ -215,7 +215,9 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: layout-%
 # TARGET CHECKS
 # The targets that sign-off does not measure, on each level's final layout. A partition's clock
 # report comes from its final DEF and SPEF. The top reads its own flow's report and those of its
-# partitions, and every level reads the IR report of its own sign-off run.
+# partitions. Every level reads the IR report of its own sign-off run, and the top takes its own
+# IR share from the strap drop, which runs first. A miss of the strap drop does not stop the
+# target check, which judges its figures.
 .PHONY: targets $(foreach level,$(LEVELS),targets-$(level))
 targets: $(foreach level,$(LEVELS),targets-$(level))
 
@@ -228,6 +230,7 @@ $(foreach level,$(PARTITIONS),targets-$(level)): targets-%: $(BUILD)/targets/%/c
 	python3 scripts/check_targets.py $* --build $(BUILD)
 
 $(foreach level,$(TOPS),targets-$(level)): targets-%: $$(foreach block,$$(BLOCKS_$$*),$(BUILD)/targets/$$(block)/clock_ports.rpt)
+	-$(MAKE) strap-drop-$*
 	python3 scripts/check_targets.py $* --build $(BUILD)
 
 # FLAT TIMING
@@ -260,16 +263,22 @@ port-budgets: layout-raja_das scripts/port_budgets.py scripts/port_budgets.tcl s
 	  $(foreach group,$(COR_INTERFACES),--group '$(group)') --inputs $(BUILD) --work $(PORT_BUDGETS)
 
 # STRAP DROP
-# The top's share of the static drop, with each partition's current drawn where the top's M7
-# straps cross its supply pins. Sign-off's ir check puts a partition's whole current on one node
-# of the top, so this stands in for the top's share. It reads every level's sign-off power.
-.PHONY: strap-drop
+# The top's share of the static drop, fed where the chip grid's M8 rows cross the top's M7
+# straps, with each partition's current drawn where those straps cross its supply pins.
+# Sign-off's ir check puts a partition's whole current on one node of the top, so this stands in
+# for the top's share. It reads every level's sign-off power.
+.PHONY: strap-drop $(foreach level,$(TOPS),strap-drop-$(level))
+strap-drop: $(foreach level,$(TOPS),strap-drop-$(level))
+strap_drop_report = $(BUILD)/targets/$(1)/strap_drop.json
 
-strap-drop:
-	python3 scripts/strap_drop.py $(BUILD)/raja_das/final.def \
-	  $(foreach level,$(PARTITIONS),--block $(level)=$(BUILD)/$(level)/final.def:$(BUILD)/signoff_$(level)/report.json) \
-	  --instances $(BUILD)/signoff_raja_das/power/instances.tsv \
-	  --set-rc $(PLATFORM_DIR)/setRC.tcl --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+$(foreach level,$(TOPS),strap-drop-$(level)): strap-drop-%:
+	mkdir -p $(BUILD)/targets/$*
+	rm -f $(call strap_drop_report,$*)
+	python3 scripts/strap_drop.py $(BUILD)/$*/final.def \
+	  $(foreach block,$(BLOCKS_$*),--block $(call design_of,$(block))=$(BUILD)/$(block)/final.def:$(BUILD)/signoff_$(block)/report.json) \
+	  --instances $(BUILD)/signoff_$*/power/instances.tsv \
+	  --set-rc $(PLATFORM_DIR)/setRC.tcl --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --report $(call strap_drop_report,$*)
 
 # PICTURES
 # The README's picture of each top: its merged GDS with every partition's outline and every

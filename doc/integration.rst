@@ -245,35 +245,41 @@ Supply
 ------
 
 The top's supply pins are its M7 straps, VDD and VSS in turn, one of each
-every 28.368 um. The chip grid must join them from M8. The static drop
+rail every 14.184 um. The chip grid must join them from M8. The static drop
 limit of 3% per rail is shared out as 2.0% inside a partition and 1.0% in the
-top. COR drops 1.45% and PKR 1.22% when fed only at the top's crossings.
+top. Fed only at the top's crossings, COR drops 0.71% (VDD) and 0.75% (VSS)
+and PKR 0.55% and 1.02% (*Top: chip grid contract and IR share*).
 
 The top is signed off against this chip grid on M8:
 
 - Each row holds a VDD and a VSS strap, 1.6 um wide and 1.04 um apart, and
-  the rows repeat every 21.6 um.
+  the rows repeat every 28.8 um.
 - In the block's coordinates (origin at the south-west corner of the
-  bounding box) the VDD centre lines lie at y = 2.56 + 21.6k um and the VSS
-  centre lines at y = 5.2 + 21.6k um, k = 0 to 16. The chip places the block
+  bounding box) the VDD centre lines lie at y = 2.56 + 28.8k um and the VSS
+  centre lines at y = 5.2 + 28.8k um, k = 0 to 12. The chip places the block
   so that its grid has this phase.
 - A row joins every M7 strap of its net that it crosses, with vias over the
-  whole overlap. Row 0 then feeds the south end of every strap, row 8 the
-  ends of the straps over COR 3 at the notch edge, and row 16 lies 4 to 7 um
-  short of the north ends, where only the top's own cells load the straps.
+  whole overlap. Row 0 then feeds the south end of every strap, row 6 the
+  ends of the straps over COR 3 at the notch edge (y = 178.875 um), and row
+  12 lies 4.8 um (VSS) and 7.4 um (VDD) short of the north ends, where only
+  the top's own cells load the straps.
+- The top's M7 straps, which are its supply pins, are 0.544 um wide and run
+  north to south at x = 5.292 + 14.184k um (VDD) and x = 12.384 + 14.184k um
+  (VSS), with short straps of their own in the channels between partitions.
 - With the 1.0 um that a signal wire must keep from a 1.6 um strap, a row
-  takes a band of 6.28 um, 78 of the 270 M8 tracks in each pitch (29%) over
+  takes a band of 6.28 um, 78 of the 360 M8 tracks in each pitch (22%) over
   the block.
 
-On this grid our strap drop (``make strap-drop``) reads 0.79% (VDD) and
-0.78% (VSS) with each partition's current drawn at its crossings, within the
-top's 1.0% (*Top: chip grid contract and IR share*). The drop between rows
-grows with the square of the pitch, and a 30 um pitch would give about 1.5%
-over PKR. Sign-off's own ir check puts each partition's whole current on one
-node at its centre and reads 4.19% (VDD) there, which says little of either
-level. Apart from those nodes it reads 1.49% (VDD) and 1.45% (VSS) on the
-top's own row of leaf clock buffers in the middle channel, which is a miss
-of the top's own grid and does not depend on the chip grid.
+On this grid our strap drop (``make strap-drop``) reads 0.71% on both rails
+with each partition's current drawn at its crossings, within the top's 1.0%
+(*Top: chip grid contract and IR share*). The drop between rows grows with
+the square of the pitch, and the pitch for 1.0% is 34 um over PKR and 36 um
+over COR. A row phase that misses the notch edge leaves the straps over
+COR 3 running up to 26 um past their last row. Sign-off's own ir check puts
+each partition's whole current on one node at its centre, which says little
+of either level. Apart from those nodes it reads 1.19% (VDD) and 1.07% (VSS)
+at one leaf clock buffer at the end of a channel row between COR 2 and
+COR 3, a miss of the top's own grid that does not depend on the chip grid.
 
 Clocks, resets and scan
 -----------------------

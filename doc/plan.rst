@@ -937,37 +937,50 @@ and 1.0% at the top, because the drops of the levels add.
   lie at y = 2.673 + 5.4k um (VSS) and y = 3.313 + 5.4k um (VDD), k = 0 to
   26, from x = 2.16 to 214.92 um.
 - The top adds vertical M7 straps over everything and is fed through them
-  from the chip grid. Each rail has one strap every 28.368 um and the other
-  rail lies half way between, so the straps are 14.184 um apart. Over the
-  top's own regions the top has rails and M5 and M6 straps of its own up to
-  M7.
+  from the chip grid. Each rail has one strap every 14.184 um (half the
+  28.368 um strap pitch that places the CORs) and the other rail lies half
+  way between, so the straps are 7.092 um apart and take about 10% of the M7
+  tracks. Over the top's own regions the top has rails and M5 and M6 straps
+  of its own up to M7.
 - The south CORs stand eight strap pitches apart (226.944 um) and COR 0 two
   pitches east of COR 1, so every COR instance sees the straps at the same
-  offsets from its origin: VDD at x = 9.252 + 28.368k um (k = 0 to 7) and
-  VSS at x = 23.436 + 28.368k um (k = 0 to 6). The offsets are symmetric
-  about the middle of the COR, so COR 0, placed mirrored (MY), sees them
-  too. Rev B moves no partition, so the offsets hold in both steppings.
+  offsets from its origin: VDD at x = 9.252 + 14.184k um (k = 0 to 14) and
+  VSS at x = 2.16 + 14.184k um (k = 0 to 15). A set of offsets ``a + 14.184k``
+  is symmetric about the middle of the COR when ``2a + 14.184m`` equals its
+  width (217.08 um), which holds for both rails (m = 14 and 15). So COR 0,
+  placed mirrored (MY) four M7 pitches east of COR 1, sees the same offsets.
+  Rev B moves no partition and keeps the straps' x positions, so the offsets
+  hold in both steppings.
 - COR's own IR run is fed only at the points where those straps cross its M6
-  supply pins, 216 points for VDD and 189 for VSS. Its result then covers
+  supply pins, 405 points for VDD and 378 for VSS. The VSS straps at 2.16
+  and 214.92 um lie on the ends of COR's M6 pins, which run from x = 2.16 to
+  214.92 um, and are not counted, so the run sees less feed than the layout
+  has. Its result then covers
   the M6 between crossings for all eight placements (four instances, two
   steppings). PKR is drawn separately in each stepping, and each PKR run is
   fed at that stepping's crossings.
-- The top's run takes its sources along the M7 straps where the chip grid
-  will cross them. Until the chip's grid is known we assume a crossing every
-  30 um along each strap (estimate). With each partition's current drawn at
-  its crossings, the top's straps then drop 2.31%, over the top's 1.0%,
-  worst where the straps over COR 3 end at the notch beyond their last
-  feed. A crossing every 15 um gives 0.42%, so the chip grid must cross each
-  strap at least that often (*Top: whole sign-off run*).
+- The top is fed where the chip grid's M8 rows cross its M7 straps (Chip
+  grid, below). Sign-off's ir run of the top and our strap drop take their
+  sources at exactly those crossings, with each partition's current drawn at its own
+  crossings.
+- The control region keeps other cells out, so the tree builder would put
+  its whole clock tree in the free row under the region. Tree buffers that
+  clock only the region's cells join the region instead, at the centre of
+  their loads, which spreads their 0.8 mW over its rows.
+- The channels between the south CORs hold rows 5.8 um long, and the core
+  grid's 5.4 um M5 pitch gives each rail one via stack in such a row. A leaf
+  clock buffer at a row's far end reads 1.19% of drop, over the top's 1.0%
+  (*Top: chip grid contract and IR share*).
 - IR runs use 2.5 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram_256x64``
   and 1.0 mW per ``fakeregfile_128x64``, with the bench's workload activity
   for the logic.
 
 An end segment fed from one side drops as ``l^2/2`` against ``s^2/8`` for a
 segment of pitch ``s`` fed from both ends, so an end segment is no worse than
-the middle when ``l <= s/2``. VDD's outer straps lie 9.252 um inside each
-COR edge and meet this. VSS's lie 23.436 um inside and do not, and we leave
-them to COR's IR run, whose worst VSS drop is not at the ends.
+the middle when ``l <= s/2``. VDD's outer straps lie 7.092 um (``s/2``) from
+the ends of COR's M6 pins and meet this. VSS's outer counted straps lie
+14.184 um from them and do not, and we leave them to COR's IR run, whose
+worst VSS drop is not at the ends.
 
 .. list-table:: COR IR run fed at the M7 crossings
    :header-rows: 1
@@ -984,11 +997,65 @@ them to COR's IR run, whose worst VSS drop is not at the ends.
      - 0.81%
      - 1.45% (10.2 mV)
      - west line buffer
+   * - The same, with the top's M7 straps every 14.184 um for each rail
+     - 0.71%
+     - 0.75% (5.25 mV)
+     - west line buffer
 
 The line buffers draw more current than any other instance, and a single M5
 pair of the core grid crossed each of them, with the VSS feeds 13 um to
 either side (*COR: supply feed at the M7 crossings and the first whole
-sign-off*). The second grid is the one built, and it meets the 2.0%.
+sign-off*). The second grid is the one built, and it meets the 2.0%. The
+third row is the same COR fed at the top's doubled straps (*Top: chip grid
+contract and IR share*).
+
+Chip grid
+~~~~~~~~~
+
+Between two M8 rows a strap is fed at both ends and carries the current of
+the crossings under it. With ``j`` the current per um of strap, ``r`` its
+resistance per um and ``P`` the row pitch, the drop midway is
+``j r P^2 / 8``. The straps are 0.544 um wide, the widest M7 in the
+technology LEF's width table, so ``r`` = 0.737 ohm/um. No wider M7 is
+legal, so ``j`` comes down instead: each rail has two straps in every
+28.368 um strap pitch, which halves the current per strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Straps over
+     - Current per strap
+     - ``j``
+     - Drop at 28.8 um
+     - Pitch for 1.0%
+   * - PKR
+     - 70 mA / 10 straps over 108 um
+     - 0.065 mA/um
+     - 0.71%
+     - 34.2 um
+   * - COR (VSS)
+     - 114 mA / 14 straps over 140 um
+     - 0.058 mA/um
+     - 0.64%
+     - 36.1 um
+
+With one strap per rail in each strap pitch the same figures were 1.5%
+(PKR) and 1.4% (COR) at a 30 um pitch, and the chip grid would have needed
+21.6 um.
+
+The pitch is 28.8 um, so that six pitches span the straps over COR 3 from
+the south edge to the notch edge (2.151 to 178.803 um) with a row on each
+end. A 30 um pitch would leave those straps 26 um past their last row. Each
+row holds a VDD and a VSS strap, 1.6 um wide and 1.04 um apart, with centre
+lines at y = 2.56 + 28.8k um (VDD) and y = 5.2 + 28.8k um (VSS) from the
+block's origin, k = 0 to 12. Rows 0 and 6 lie on the south ends and on the
+ends at the notch. Row 12 lies 4.8 um (VSS) and 7.4 um (VDD) short of the
+north ends, where only the top's own cells load the straps. Our strap drop
+then reads 0.71% on both rails, worst on the straps over PKR (*Top: chip
+grid contract and IR share*).
+
+A signal wire beside a 1.6 um M8 strap must keep 1.0 um away, so a row takes
+a band of 6.28 um, 78 of the 360 M8 tracks in a pitch (22%).
 
 
 Timing budget

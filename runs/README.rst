@@ -315,3 +315,12 @@ typical-only views are estimates.
      - n/a
      - 0
      - n/a
+   * - 056_top_chip_grid_ir
+     - raja_das
+     - 8_final with doubled M7 straps, sign-off ir only
+     - +9.8 (flow)
+     - 0
+     - +7.9 (flow, FF)
+     - n/a
+     - 0
+     - n/a

@@ -183,6 +183,29 @@ def read_ir(path, def_path):
     return drops, feeds
 
 
+def read_strap_drop(path, def_path, level):
+    """Drop per rail, in percent, and the feed count, from the strap drop's report."""
+    with open(need(path, "strap drop report")) as stream:
+        report = json.load(stream)
+    if sha256(need(def_path, "layout")) != report.get("sha256"):
+        raise InputError(f"{path} was made from another layout than {def_path} (the digests differ)")
+    with open(need(f"signoff/{level}.toml", "configuration"), "rb") as stream:
+        sources = tomllib.load(stream).get("power", {}).get("sources", {})
+    drops, feeds = {}, {}
+    for rail in ("VDD", "VSS"):
+        figures = report.get("rails", {}).get(rail)
+        if not figures or "percent" not in figures or not figures.get("feeds"):
+            raise InputError(f"{path} has no figure or feeds for {rail}")
+        listed = {(round(x, 3), round(y, 3)) for _, x, y in sources.get(rail, [])}
+        fed = {(round(x, 3), round(y, 3)) for x, y in figures["feeds"]}
+        if fed != listed:
+            raise InputError(f"{path} feeds {rail} at {len(fed)} points and power.sources in signoff/{level}.toml "
+                             f"at {len(listed)}, {len(fed ^ listed)} of them differ")
+        drops[rail] = float(figures["percent"])
+        feeds[rail] = len(fed)
+    return drops, feeds
+
+
 def ir_share(level):
     with open(need(f"signoff/{level}.limits.toml", "limits"), "rb") as stream:
         share = tomllib.load(stream).get("limits", {}).get("ir_drop_pct")
@@ -381,14 +404,41 @@ def check_ir(table, level, args):
     for part in PARTITIONS[level].values():
         table.measure(f"IR drop of {part}", "its share", lambda: partition(part, args.partition_def[part]))
 
+    # The top's share comes from the strap drop, since sign-off's ir check puts each partition's
+    # whole current on one node of the top's grid, a fault of the check listed in signoff/pending
+    def commands_figure():
+        target, limit = f"IR drop of {level}, sign-off's ir check", "not judged (one node per partition)"
+        try:
+            top_drops, top_feeds = read_ir(args.ir_report[level], args.def_file)
+        except (InputError, OSError, KeyError, ValueError, json.JSONDecodeError) as error:
+            table.add(target, limit, f"unread: {error}", "info")
+            return
+        expected = source_counts(level)
+        table.add(target, limit, ", ".join(
+            f"{rail} {top_drops[rail]:.2f}% at {top_feeds[rail][1]} {top_feeds[rail][0]}"
+            + ("" if top_feeds[rail][1] == expected.get(rail) else f" (signoff/{level}.toml lists {expected.get(rail, 0)})")
+            for rail in sorted(top_drops)), "info")
+
+    def stand_in():
+        share = ir_share(level)
+        stand_in_drops, feeds = read_strap_drop(args.strap_drop, args.def_file, level)
+        over = [f"{rail} over {share:.1f}%" for rail in sorted(stand_in_drops) if stand_in_drops[rail] > share]
+        measured = ", ".join(f"{rail} {stand_in_drops[rail]:.2f}% at {feeds[rail]} chip grid feeds"
+                             for rail in sorted(stand_in_drops))
+        table.add(f"IR drop of {level}, strap drop", f"its share, {share:.1f}%", "; ".join([measured] + over),
+                  "FAIL" if over else "pass")
+        return stand_in_drops
+
     def sums():
-        top_drops = level_drops(level, args.def_file)
+        top_drops = stand_in()
         for part, part_drops in drops.items():
             total = {rail: drop + top_drops.get(rail, float("nan")) for rail, drop in part_drops.items()}
             table.add(f"IR drop of {part} and the top", f"at most {IR_TOTAL_PERCENT:g}% per rail",
                       ", ".join(f"{rail} {value:.2f}%" for rail, value in sorted(total.items())),
                       "pass" if all(value <= IR_TOTAL_PERCENT for value in total.values()) else "FAIL")
 
+    print(f"The IR share of {level} is read from the strap drop ({args.strap_drop}), not from sign-off's ir check")
+    commands_figure()
     table.measure(f"IR drop of {level} and the sums", f"{IR_TOTAL_PERCENT:g}% per rail in all", sums)
 
 
@@ -412,6 +462,8 @@ def main():
                         "at the top BUILD/LEVEL/7_eco_clock_ports.rpt)")
     parser.add_argument("--ir-report", action="append", default=[], metavar="LEVEL=PATH",
                         help="sign-off report with the ir check (default BUILD/signoff_LEVEL/report.json)")
+    parser.add_argument("--strap-drop", help="a top's strap drop report, its IR share (default "
+                        "BUILD/targets/LEVEL/strap_drop.json)")
     parser.add_argument("--partition-def", action="append", default=[], metavar="LEVEL=PATH")
     parser.add_argument("--partition-clock", action="append", default=[], metavar="LEVEL=PATH")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files beyond the kit's cells, memories and partition views")
@@ -424,6 +476,7 @@ def main():
     if not args.clock_report:
         args.clock_report = f"{build}/{level}/7_eco_clock_ports.rpt" if parts else f"{build}/targets/{level}/clock_ports.rpt"
     args.ir_report = {name: f"{build}/signoff_{name}/report.json" for name in [level] + parts} | pairs(args.ir_report, "--ir-report")
+    args.strap_drop = args.strap_drop or f"{build}/targets/{level}/strap_drop.json"
     args.partition_def = {name: f"{build}/{name}/final.def" for name in parts} | pairs(args.partition_def, "--partition-def")
     args.partition_clock = ({name: f"{build}/targets/{name}/clock_ports.rpt" for name in parts}
                             | pairs(args.partition_clock, "--partition-clock"))

@@ -65,20 +65,29 @@ def crossings(top, block, instance, net, top_layer, block_layer):
     return sorted(set(points))
 
 
-# FEEDS ALONG THE STRAPS
-# The chip's grid above is not known yet, so a feed is assumed every step
-# along each strap, from its south end
-def along(top, net, layer, step):
-    _, units, _, _, stripes = top
+# CHIP GRID
+# The chip's M8 straps that the top is signed off against, 1.6 um wide, a VDD and a VSS strap
+# in each row, rows every 28.8 um. Centre lines are in um from the top's origin.
+CHIP_PITCH = 28.8
+CHIP_ROWS = {"VDD": 2.56, "VSS": 5.2}
+CHIP_WIDTH = 1.6
+
+
+# A row feeds a strap where the two overlap by at least the strap's width, so that a square
+# via array fits, at the middle of the overlap
+def chip_feeds(top, net, layer):
+    _, units, die, _, stripes = top
+    pitch, width = round(CHIP_PITCH * units), round(CHIP_WIDTH * units)
+    rows = range(round(CHIP_ROWS[net] * units), max(die[1::2]) + width, pitch)
     points = []
-    for stripe_layer, _, x1, y1, x2, y2 in stripes.get(net, []):
+    for stripe_layer, stripe_width, x1, y1, x2, y2 in stripes.get(net, []):
         if stripe_layer != layer or x1 != x2:
             continue
         low, high = sorted((y1, y2))
-        y = low
-        while y <= high:
-            points.append((x1 / units, y / units))
-            y += round(step * units)
+        for centre in rows:
+            bottom, top_edge = max(low, centre - width // 2), min(high, centre + width // 2)
+            if top_edge - bottom >= stripe_width:
+                points.append((x1 / units, (bottom + top_edge) // 2 / units))
     return sorted(set(points))
 
 
@@ -87,27 +96,29 @@ def main():
     parser.add_argument("top_def")
     parser.add_argument("block_def", nargs="?")
     parser.add_argument("--instance")
-    parser.add_argument("--step", type=float, help="feed the top's own straps every STEP um instead")
+    parser.add_argument("--chip-grid", action="store_true",
+                        help="feed the top's own straps where the chip grid's M8 rows cross them instead")
     parser.add_argument("--top-layer", default="M7")
     parser.add_argument("--block-layer", default="M6")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     arguments = parser.parse_args()
 
     top = read_def(arguments.top_def)
-    if arguments.step:
+    if arguments.chip_grid:
         layer = arguments.top_layer
-        title = f"# Written by scripts/power_sources.py from the top's final DEF, a feed every {arguments.step:g} um"
+        title = (f"# Written by scripts/power_sources.py --chip-grid from the top's final DEF, M8 rows every "
+                 f"{CHIP_PITCH:g} um")
     elif arguments.block_def and arguments.instance:
         block = read_def(arguments.block_def)
         layer = arguments.block_layer
         title = f"# Written by scripts/power_sources.py from the top's final DEF ({arguments.instance}) and the partition's"
     else:
-        parser.error("give a partition's DEF and --instance, or --step")
+        parser.error("give a partition's DEF and --instance, or --chip-grid")
 
     feeds = {}
     for net in arguments.nets:
-        if arguments.step:
-            feeds[net] = along(top, net, layer, arguments.step)
+        if arguments.chip_grid:
+            feeds[net] = chip_feeds(top, net, layer)
         else:
             feeds[net] = crossings(top, block, arguments.instance, net, arguments.top_layer, layer)
         if not feeds[net]:

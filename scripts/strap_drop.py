@@ -1,10 +1,11 @@
 import argparse
 import csv
+import hashlib
 import json
 import re
 import sys
 
-from power_sources import crossings, read_def
+from power_sources import CHIP_PITCH, chip_feeds, crossings, read_def
 
 
 # KIT DATA
@@ -82,12 +83,12 @@ def main():
                         help="a partition's final DEF and its sign-off report, whose power figure it draws")
     parser.add_argument("--instances", required=True,
                         help="the top's sign-off power by instance; its own cells are spread along every strap")
-    parser.add_argument("--step", type=float, default=30.0, help="feed spacing along each strap, um")
     parser.add_argument("--volts", type=float, default=0.7)
     parser.add_argument("--limit", type=float, default=1.0, help="percent of the supply")
     parser.add_argument("--layer", default="M7")
     parser.add_argument("--set-rc", required=True)
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--report", help="also write the figures and feeds as JSON here")
     arguments = parser.parse_args()
 
     top = read_def(arguments.top_def)
@@ -101,7 +102,8 @@ def main():
     own_mw = own_power_mw(arguments.instances, blocks)
 
     failures = 0
-    print(f"{arguments.layer} sheet resistance {ohms:.3f} ohm, feeds every {arguments.step:g} um, "
+    rails = {}
+    print(f"{arguments.layer} sheet resistance {ohms:.3f} ohm, fed by the chip grid's M8 rows every {CHIP_PITCH:g} um, "
           f"limit {arguments.limit:g}% of {arguments.volts:g} V")
     print("power " + ", ".join(f"{name} {milliwatts:.1f} mW" for name, (_, milliwatts) in blocks.items())
           + f", the top's own cells {own_mw:.1f} mW")
@@ -132,10 +134,16 @@ def main():
         length = sum(high - low for segments in straps.values() for low, high, _ in segments)
         own_per_unit = own_mw / 1000 / arguments.volts / length
 
+        feed_points = chip_feeds(top, net, arguments.layer)
+        rows = {}
+        for x, y in feed_points:
+            rows.setdefault(round(x * units), []).append(round(y * units))
         worst, place = 0.0, None
         for x, segments in sorted(straps.items()):
             for low, high, width in segments:
-                feeds = list(range(low, high + 1, round(arguments.step * units)))
+                feeds = [y for y in rows.get(x, []) if low <= y <= high]
+                if not feeds:
+                    sys.exit(f"{net}: the strap at x = {x / units:.3f} um has no feed")
                 strap_loads = {y: current for y, current in loads.get(x, {}).items() if low <= y <= high}
                 spacing = round(units)
                 for y in range(low, high + 1, spacing):
@@ -148,8 +156,15 @@ def main():
         result = "pass" if percent <= arguments.limit else "FAIL"
         failures += result == "FAIL"
         print(f"{result} {net}: {percent:.3f}% ({1000 * worst:.2f} mV) on the strap at x = {place[0]:.3f} um "
-              f"({place[1]:.3f} to {place[2]:.3f} um)")
+              f"({place[1]:.3f} to {place[2]:.3f} um), {len(feed_points)} feeds")
+        rails[net] = {"percent": percent, "millivolts": 1000 * worst, "strap_x": place[0], "feeds": feed_points}
     print("STRAP DROP " + ("FAIL" if failures else "PASS"))
+    if arguments.report:
+        with open(arguments.top_def, "rb") as handle:
+            digest = hashlib.sha256(handle.read()).hexdigest()
+        with open(arguments.report, "w") as handle:
+            json.dump({"layout": arguments.top_def, "sha256": digest, "limit_percent": arguments.limit,
+                       "pitch_um": CHIP_PITCH, "rails": rails}, handle, indent=1)
     sys.exit(1 if failures else 0)
 
 

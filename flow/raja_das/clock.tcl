@@ -104,6 +104,53 @@ proc clock_branch {name driver_net corners} {
 
 proc after_clock_tree {} {
   set block [ord::get_db_block]
+
+  # CONTROL TREE
+  # The control region runs from COR0 to the core's west and north edges and
+  # keeps other cells out, so the tree builder put its whole tree in the free
+  # row under the region's south edge. There about 70 buffers drew 0.8 mW from
+  # 40 um of rail and read 1.5% of drop at the rail's via stacks. A tree buffer
+  # that clocks only the region's cells joins the region and moves to the
+  # centre of its loads, leaves first.
+  set control [$block findGroup control]
+  if {$control eq "NULL"} {
+    error "no control region"
+  }
+  set joined 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set loads [lsearch -all -inline -not [[[$inst findITerm Y] getNet] getITerms] [$inst findITerm Y]]
+      if {[llength $loads] == 0} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      set outside 0
+      foreach iterm $loads {
+        if {[[$iterm getInst] getGroup] ne $control} {
+          set outside 1
+          break
+        }
+        lassign [$iterm getAvgXY] ok x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      if {$outside} {
+        continue
+      }
+      $control addInst $inst
+      $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+      incr joined
+      set found 1
+    }
+  }
+  puts "CLOCK $joined tree buffers join the control region"
+
   set port_net [[$block findBTerm clk] getNet]
   set pin_x [microns [[[$block findBTerm clk] getBBox] xMin]]
   set south_box [[$block findInst [lindex [instances_of cor] 1]] getBBox]

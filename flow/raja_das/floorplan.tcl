@@ -62,12 +62,12 @@ snap_tracks
 disable_noise_repair
 
 # PARTITIONS
-# The M7 straps of the top repeat every strap_pitch for each rail, and the
-# south band repeats every eight pitches, so every COR sees the straps at the
-# same offsets from its origin. The offsets are symmetric about the middle of
-# a COR, so the mirrored COR0 sees them too when it sits an even number of
-# pitches from COR1. Positions are on the 0.048 um grid, where the M4 and M5
-# pins of the partitions meet the tracks.
+# The south band repeats every eight strap pitches, and the top's M7 straps
+# repeat every half pitch for each rail (grid.tcl), so every COR sees the
+# straps at the same offsets from its origin. The offsets are symmetric about
+# the middle of a COR, so the mirrored COR0 sees them too when it sits a whole
+# number of pitches from COR1. Positions are on the 0.048 um grid, where the
+# M4 and M5 pins of the partitions meet the tracks.
 set cors [instances_of cor]
 set packer [lindex [instances_of pkr] 0]
 set cor_master [[[ord::get_db_block] findInst [lindex $cors 0]] getMaster]
@@ -102,12 +102,11 @@ place_macro -macro_name $packer -location [list $packer_x $north_y] -orientation
 
 # The first VDD strap lies strap_offset into COR1
 set strap_start [expr {fmod($cor1_x + $strap_offset - $core_west, $strap_pitch)}]
-set strap_first POWER
 
 puts [format "FLOORPLAN $level die %.3f x %.3f um from x %.3f, notch %.3f x %.3f um from x %.3f y %.3f" \
   [expr {$width - $west_edge}] $height $west_edge [expr {$width - $notch_x}] [expr {$height - $notch_y}] $notch_x $notch_y]
 puts [format "STRAPS M7 every %.3f um for each rail, VDD %.3f um and VSS %.3f um into each COR" \
-  $strap_pitch $strap_offset [expr {$strap_offset + $strap_pitch / 2}]]
+  [expr {$strap_pitch / 2}] $strap_offset [expr {$strap_offset + $strap_pitch / 4}]]
 foreach name [concat $cors $packer] {
   set inst [[ord::get_db_block] findInst $name]
   set box [$inst getBBox]
