@@ -32,6 +32,7 @@ $(foreach level,$(TOPS),layout-$(level)): layout-%: $$(foreach block,$$(BLOCKS_$
 
 layout_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) ROUTER_PROCS=$(ROUTER_PROCS) \
   LAYOUT_PYTHON=$(LAYOUT_PYTHON) \
+  SCAN_ORDER=$(call scan_order,$(1)) \
   NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(call design_of,$(1))_flow.sdc \
   BLOCK_LEFS="$(call block_views,$(1),.lef)" \
   BLOCK_LIBS_SLOW="$(call block_views,$(1),_slow.lib)" \
@@ -67,7 +68,13 @@ $(BUILD)/%/1_floorplan.inputs: $(BUILD)/%/synth.v $(FLOORPLAN_SCRIPTS) $$(call l
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.inputs
 	$(call run_stage,$*,floorplan,1_floorplan)
 
-$(BUILD)/%/2_scan.inputs: $(BUILD)/%/1_floorplan.odb flow/common/scan.tcl $$(call stage_inputs,$$*) FORCE
+# A rev B level stitches its scan chains in the order of its rev A level's
+scan_order = $(if $(filter $(1),$(REV_B)),$(BUILD)/$(call design_of,$(1))/scan_chains.txt)
+
+$(BUILD)/%/scan_chains.txt: $(BUILD)/%/2_scan.odb
+	test -f $@
+
+$(BUILD)/%/2_scan.inputs: $(BUILD)/%/1_floorplan.odb flow/common/scan.tcl $$(call scan_order,$$*) $$(call stage_inputs,$$*) FORCE
 	$(layout_stamp)
 
 $(BUILD)/%/2_scan.odb: $(BUILD)/%/2_scan.inputs

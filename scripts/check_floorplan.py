@@ -59,8 +59,10 @@ TARGETS = {
         "chains": 12,
     },
 }
-TARGETS["raja_das_b"] = dict(TARGETS["raja_das"], channel_um=10.0)
-TARGETS["pkr_b"] = dict(TARGETS["pkr"], utilization=66.0)
+# Rev B is drawn in rev A's frame: its die starts at the strip's east end, and its outline is
+# its own target (bounding box width and height, and the die's west edge)
+TARGETS["raja_das_b"] = dict(TARGETS["raja_das"], channel_um=10.0, outline=(686.88, 357.75, 28.62))
+TARGETS["pkr_b"] = dict(TARGETS["pkr"], utilization=66.0, outline=(143.208, 108.0, 0.0))
 
 MAX_CHAIN = 1000
 HALO_UM = 1.0
@@ -343,12 +345,24 @@ def check_pins(design, targets, failures, notes):
         if name not in claimed and edge_of(pin, die) in targets["pins"] and not targets["pins"][edge_of(pin, die)]:
             failures.append(f"pin {name} is on the {edge_of(pin, die)} edge, which carries no signals")
     if "west_strip" in targets:
-        width = max(x for x, _ in die) - min(x for x, _ in die)
-        strip_end = min(x for x, _ in die) + targets["west_strip"] * width
+        # The strip is a share of rev A's box, which starts at x = 0 of the frame
+        strip_end = targets["west_strip"] * max(x for x, _ in die)
         for name, pin in by_name.items():
             if name.startswith("lnk") and pin["x"] < strip_end:
                 failures.append(f"link pin {name} lies in the west strip (x {pin['x']:.2f} < {strip_end:.2f})")
     notes.append(f"{len(claimed)} of {len(signal_pins)} signal pins checked for edge and order")
+
+
+def check_outline(design, targets, failures, notes):
+    xs = [x for x, _ in design["die"]]
+    ys = [y for _, y in design["die"]]
+    width, height, west = targets["outline"]
+    box = (max(xs) - min(xs), max(ys) - min(ys))
+    notes.append(f"bounding box {box[0]:.3f} x {box[1]:.3f} um from x {min(xs):.3f}, "
+                 f"{box[0] * box[1]:,.0f} um2")
+    if abs(box[0] - width) > 1e-3 or abs(box[1] - height) > 1e-3 or abs(min(xs) - west) > 1e-3:
+        failures.append(f"bounding box {box[0]:.3f} x {box[1]:.3f} um from x {min(xs):.3f}, "
+                        f"target {width} x {height} um from x {west}")
 
 
 def check_layers(level, design, targets, failures, notes):
@@ -420,6 +434,8 @@ def main():
         check_channels(design, sizes, targets, failures, notes)
     if "packer_notch_gap_um" in targets:
         check_packer(design, sizes, targets, failures, notes)
+    if "outline" in targets:
+        check_outline(design, targets, failures, notes)
     check_pins(design, targets, failures, notes)
     check_layers(args.level, design, targets, failures, notes)
     if args.chains:

@@ -183,6 +183,11 @@ def read_ir(path, def_path):
     return drops, feeds
 
 
+# A rev B level's configuration includes its rev A level's limits
+def limits_of(level):
+    return f"signoff/{level.removesuffix('_b')}.limits.toml"
+
+
 def read_strap_drop(path, def_path, level):
     """Drop per rail, in percent, and the feed count, from the strap drop's report."""
     with open(need(path, "strap drop report")) as stream:
@@ -207,20 +212,20 @@ def read_strap_drop(path, def_path, level):
 
 
 def ir_share(level):
-    with open(need(f"signoff/{level}.limits.toml", "limits"), "rb") as stream:
+    with open(need(limits_of(level), "limits"), "rb") as stream:
         share = tomllib.load(stream).get("limits", {}).get("ir_drop_pct")
     if share is None:
-        raise InputError(f"signoff/{level}.limits.toml sets no ir_drop_pct")
+        raise InputError(f"{limits_of(level)} sets no ir_drop_pct")
     return float(share)
 
 
 def core_period_ps(level):
-    with open(need(f"signoff/{level}.limits.toml", "limits"), "rb") as stream:
+    with open(need(limits_of(level), "limits"), "rb") as stream:
         clocks = tomllib.load(stream).get("timing", {}).get("clock", [])
     for clock in clocks:
         if "clk" in clock.get("name", []) and "func" in clock.get("modes", ["func"]):
             return 1000 * float(clock["period_ns"])
-    raise InputError(f"signoff/{level}.limits.toml gives no func period of clk")
+    raise InputError(f"{limits_of(level)} gives no func period of clk")
 
 
 def source_counts(level):
@@ -271,6 +276,19 @@ def check_channels(table, level, design, sizes):
         table.add("channels between partitions", limit, "; ".join([measured] + failures), "FAIL" if failures else "pass")
 
     table.measure("channels between partitions", limit, measure)
+
+
+def check_outline(table, level, design):
+    width, height, west = floorplan.TARGETS[level]["outline"]
+    limit = f"{width:g} x {height:g} um from x = {west:g} um ({width * height:,.0f} um2)"
+
+    def measure():
+        failures, notes = run_floorplan_check(floorplan.check_outline, design, floorplan.TARGETS[level])
+        if not notes:
+            raise InputError("no outline measured")
+        table.add("outline", limit, "; ".join(notes + failures), "FAIL" if failures else "pass")
+
+    table.measure("outline", limit, measure)
 
 
 def check_slvt(table, level, args, design):
@@ -489,7 +507,7 @@ def main():
         return 1
     kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(kit, name) for name in os.listdir(kit) if name.endswith(".lef") and "tech" not in name]
-    views = [f"{build}/{part}/views/{part.removesuffix('_b')}.lef" for part in parts]
+    views = [f"{build}/{part}/views/{part}.lef" for part in parts]
     for path in views:
         if not os.path.isfile(path):
             table.add("partition view", "", f"{path} is missing", "FAIL")
@@ -503,6 +521,8 @@ def main():
         print(f"TARGETS FAIL {level}")
         return 1
 
+    if "outline" in floorplan.TARGETS[level]:
+        check_outline(table, level, design)
     check_utilization(table, level, args, design, sizes)
     if "channel_um" in floorplan.TARGETS[level]:
         check_channels(table, level, design, sizes)

@@ -10,9 +10,9 @@ gds = "build/raja_das_b/final.gds"
 # Rev B lays out the frozen netlist of rev A in an outline without the west strip of 0.04 W:
 # 686.88 x 357.75 um, drawn in rev A's frame from x = 28.62 um. Its bounding box is its own target.
 [frozen]
-start = "build/raja_das/synth.v"
+start = "build/raja_das/final.def"
 keep = ["ports", "logic", "pin_order"]
-reason = "the RTL and the synthesized netlists are frozen for rev B, so the layout may add only what the flow adds to rev A's netlist (scan, sizes, buffers, the clock tree), and the pins keep their edges and order: the west ones move with the edge, every other one stays where it is"
+reason = "the RTL and the synthesized netlists are frozen for rev B, so against rev A's final layout only what the flow adds may differ (sizes, buffers, the clock tree), and the scan chains are stitched in rev A's order; every pin keeps its edge and order, since the west pins move with the edge by the strip width and every other pin stays where it is"
 
 [[goal]]
 figure = "die_area_um2"

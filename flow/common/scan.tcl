@@ -122,9 +122,29 @@ proc synchronizer_first_stage {name} {
   return [string match $::synchronizer_pattern $name]
 }
 
+# Chains of another layout of the same netlist, as its scan_chains.txt lists
+# them: clock, port bit and flops in order
+proc read_chains {path} {
+  set stream [open $path]
+  set chains {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^chain \d+ clock (\S+) length (\d+) scan_in\[(\d+)\]} $line -> clock length bit]} {
+      lappend chains [list $clock $bit $length {}]
+    } elseif {$line ne ""} {
+      if {[llength $chains] == 0} {
+        close $stream
+        error "$path: flop before the first chain"
+      }
+      set chain [lindex $chains end]
+      lset chains end 3 [concat [lindex $chain 3] [list $line]]
+    }
+  }
+  close $stream
+  return $chains
+}
+
 set free_ports [free_scan_ports]
-set report [open $results/scan_chains.txt w]
-set chain_index 0
+set chains {}
 foreach {clock count} $scan_chains_per_clock {
   set flops {}
   foreach inst [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
@@ -133,6 +153,7 @@ foreach {clock count} $scan_chains_per_clock {
       lappend flops $name
     }
   }
+  set chain_index [llength $chains]
   foreach order [chain_orders $flops $count] {
     if {[llength $order] > 1000} {
       error "chain of [llength $order] flops on $clock; more ports are needed"
@@ -147,39 +168,78 @@ foreach {clock count} $scan_chains_per_clock {
       }
       set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     }
-
-    set bit [lindex $free_ports $chain_index]
-    set scan_in [$block findBTerm "scan_in\[$bit\]"]
-    set scan_out [$block findBTerm "scan_out\[$bit\]"]
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in\[$bit\]"]
-      $scan_in connect $previous
-    }
-    foreach name $order {
-      set inst [$block findInst $name]
-      [$inst findITerm SI] connect $previous
-      [$inst findITerm SE] connect $scan_enable
-      set previous [[$inst findITerm QN] getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "${name}_scan"]
-        [$inst findITerm QN] connect $previous
-      }
-    }
-
-    # The constant that held the output low goes with its buffers
-    set tied [$scan_out getNet]
-    if {$tied ne "NULL"} {
-      $scan_out disconnect
-      remove_dangling $tied
-    }
-    $scan_out connect $previous
-
-    puts $report "chain $chain_index clock $clock length [llength $order] scan_in\[$bit\] scan_out\[$bit\]"
-    puts $report [join $order "\n"]
-    puts "SCAN chain $chain_index on $clock: [llength $order] flops, port bit $bit"
+    lappend chains [list $clock [lindex $free_ports $chain_index] $order]
     incr chain_index
   }
+  dict set clock_flops $clock [lsort $flops]
+}
+
+# A rev B level stitches its chains in the order of its rev A level's, on the
+# same ports, so that both steppings shift the same patterns. Every chain must
+# be on the same clock and every flop must be found, or the stage stops.
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne ""} {
+  set chains {}
+  set listed [dict create]
+  foreach chain [read_chains $::env(SCAN_ORDER)] {
+    lassign $chain clock bit length order
+    if {[llength $order] != $length} {
+      error "$::env(SCAN_ORDER): chain on scan_in\[$bit\] lists [llength $order] flops for $length"
+    }
+    if {$bit ni $free_ports} {
+      error "$::env(SCAN_ORDER): scan_in\[$bit\] is not free in this netlist"
+    }
+    dict lappend listed $clock {*}$order
+    lappend chains [list $clock $bit $order]
+  }
+  dict for {clock flops} $clock_flops {
+    if {![dict exists $listed $clock] || [lsort [dict get $listed $clock]] ne $flops} {
+      error "$::env(SCAN_ORDER): the chains on $clock do not hold exactly its [llength $flops] scan flops"
+    }
+  }
+  puts "SCAN chains in the order of $::env(SCAN_ORDER)"
+}
+
+set report [open $results/scan_chains.txt w]
+set chain_index 0
+foreach chain $chains {
+  lassign $chain clock bit order
+  foreach name $order {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+      error "no scan flop $name for chain $chain_index"
+    }
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$bit\]"]
+  set scan_out [$block findBTerm "scan_out\[$bit\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$bit\]"]
+    $scan_in connect $previous
+  }
+  foreach name $order {
+    set inst [$block findInst $name]
+    [$inst findITerm SI] connect $previous
+    [$inst findITerm SE] connect $scan_enable
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "${name}_scan"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # The constant that held the output low goes with its buffers
+  set tied [$scan_out getNet]
+  if {$tied ne "NULL"} {
+    $scan_out disconnect
+    remove_dangling $tied
+  }
+  $scan_out connect $previous
+
+  puts $report "chain $chain_index clock $clock length [llength $order] scan_in\[$bit\] scan_out\[$bit\]"
+  puts $report [join $order "\n"]
+  puts "SCAN chain $chain_index on $clock: [llength $order] flops, port bit $bit"
+  incr chain_index
 }
 close $report
 
