@@ -197,13 +197,19 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/synth.v
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $$database
 
 # A level's sign-off rebuilds its layout to GDS and views, then runs the flow gate, the scan
-# shift simulation, the sign-off command and the target checks. The target checks read the
-# sign-off run's IR report, so they follow it even when it fails, and the level fails with
-# either. The command has a line of its own, where make -n only prints it. make signoff does
-# every level, partitions first, the four-state reset check, the flat timing and, once every
-# level's sign-off power is there, the top's strap drop.
-signoff: $(foreach level,$(LEVELS),signoff-$(level)) xcheck flat-timing
-	$(MAKE) strap-drop
+# shift simulation, the sign-off command and the target checks, which include a top's strap
+# drop. The target checks read the sign-off run's IR report, so they follow it even when it
+# fails, and the level fails with either. The command has a line of its own, where make -n only
+# prints it. Each stepping's sign-off does its levels, partitions first, and the own checks that
+# span them: rev A the four-state reset check, the flat timing, the hand-off constraints and the
+# uplink pins' access; rev B its flat timing, the hand-off constraints and the comparison with
+# rev A. Run it as make -k signoff, so that a failed level stops only what depends on it.
+REV_A := $(filter-out $(REV_B),$(LEVELS))
+.PHONY: signoff-rev-a signoff-rev-b
+signoff: signoff-rev-a signoff-rev-b
+signoff-rev-a: $(foreach level,$(REV_A),signoff-$(level)) xcheck flat-timing \
+  $(foreach level,$(REV_A),handoff-check-$(level)) pin-access
+signoff-rev-b: $(foreach level,$(REV_B),signoff-$(level)) $(foreach level,$(REV_B),handoff-check-$(level)) steppings
 $(foreach level,$(TOPS),signoff-$(level)): signoff-%: $$(foreach block,$$(BLOCKS_$$*),signoff-$$(block))
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: layout-%
 	python3 scripts/flow_gate.py $* --goal 8_final --build $(BUILD) $(call ci_lefs,$*)
