@@ -187,6 +187,11 @@ pin-access: $(BUILD)/raja_das/views/raja_das.lef $(BUILD)/raja_das/views/raja_da
 SIGNOFF := signoff
 SIGNOFF_JOBS := 8
 
+# A top's whole run is mostly its DRC, one window to a job, and runs when its partitions' runs
+# are done, so it takes more jobs
+$(foreach level,$(TOPS),$(eval SIGNOFF_JOBS_$(level) := 12))
+signoff_jobs = $(or $(SIGNOFF_JOBS_$(1)),$(SIGNOFF_JOBS))
+
 check: check-$(LEVEL)
 $(foreach level,$(LEVELS),check-$(level)): check-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff_$*_check
@@ -214,7 +219,7 @@ $(foreach level,$(TOPS),signoff-$(level)): signoff-%: $$(foreach block,$$(BLOCKS
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: layout-%
 	python3 scripts/flow_gate.py $* --goal 8_final --build $(BUILD) $(call ci_lefs,$*)
 	$(MAKE) scan-shift-$*
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_$*; echo $$? > $(BUILD)/signoff_$*.status
+	$(SIGNOFF) run signoff/$*.toml -j $(call signoff_jobs,$*) --out $(BUILD)/signoff_$*; echo $$? > $(BUILD)/signoff_$*.status
 	$(MAKE) targets-$*
 	exit $$(cat $(BUILD)/signoff_$*.status)
 
