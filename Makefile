@@ -404,6 +404,9 @@ $(foreach level,$(LEVELS),$(CI)/synth-$(level).result): $(CI)/synth-%.result:
 # Rev B copies rev A's netlist once rev A's synthesis is done
 $(foreach level,$(REV_B),$(CI)/synth-$(level).result): $(CI)/synth-%.result: $(CI)/synth-$$(call design_of,$$*).result
 
+# Rev B stitches its scan chains in the order of rev A's, so its flow waits for rev A's
+$(foreach level,$(REV_B),$(CI)/flow-$(level).result): $(CI)/flow-%.result: $(CI)/flow-$$(call design_of,$$*).result
+
 $(foreach level,$(PARTITIONS),$(CI)/flow-$(level).result): $(CI)/flow-%.result: $(CI)/synth-%.result
 	$(call ci_flow,flow-$*,60,$(CI_MAKE) -k $(BUILD)/$*/placed.def $(BUILD)/$*/$(CI_GOAL_$*).odb \
 	  PNR_THREADS=$(CI_THREADS_$*))

@@ -71,7 +71,10 @@ $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.inputs
 # A rev B level stitches its scan chains in the order of its rev A level's
 scan_order = $(if $(filter $(1),$(REV_B)),$(BUILD)/$(call design_of,$(1))/scan_chains.txt)
 
-$(BUILD)/%/scan_chains.txt: $(BUILD)/%/2_scan.odb
+# An explicit rule, since make uses a pattern rule only once in a chain, and the rev A level's
+# stages are the same patterns as the rev B level's that wait for them
+$(foreach level,$(sort $(foreach level,$(REV_B),$(call design_of,$(level)))),$(BUILD)/$(level)/scan_chains.txt): \
+  $(BUILD)/%/scan_chains.txt: $(BUILD)/%/2_scan.odb
 	test -f $@
 
 $(BUILD)/%/2_scan.inputs: $(BUILD)/%/1_floorplan.odb flow/common/scan.tcl $$(call scan_order,$$*) $$(call stage_inputs,$$*) FORCE
