@@ -169,11 +169,100 @@ Results
 The flow gate passes on the rebuilt layout (no router violations, 46,905
 nets routed). The target check passes 18 of 18 rows with the runs above,
 with the sums of COR and the top at 1.41% (VDD) and 1.46% (VSS) and of PKR
-and the top at 1.25% and 1.72%. The row ``raja_das:ir`` in
-``signoff/pending`` now lists the channel buffer as a true miss beside the
-check's fault.
+and the top at 1.25% and 1.72%. The channel buffer was a true miss at this point; the next section mends
+it.
 
 Not run: the top's whole sign-off run on this layout (DRC among it, which
 must confirm the vias where COR's outer VSS straps end on its pins and the
-new straps' spacing), flat timing, COR's and PKR's whole runs on the new
-sources, and a fix for the channel rows.
+new straps' spacing), flat timing, and COR's and PKR's whole runs on the new
+sources.
+
+Channel straps
+--------------
+
+The layout was rebuilt after the RTL and regions changed, so we ran the ir
+check again on the layout at main before changing anything (``--only ir``,
+606 s). The partitions' nodes read as before, 1.57% (VDD) and 2.97% (VSS)
+at ``u_cor0``. The worst own cell had moved but had the same cause. It is
+the leaf of the clock tree ``clkbuf_4_11__f_clk`` at the west end of a
+channel row between COR 2 and COR 3, where the row's only stacks lie 3.4 um
+(VDD) and 3.2 um (VSS) to the east::
+
+   clkbuf_4_11__f_clk,VDD,M1,485.2440,55.8900,0.692679
+   clkbuf_4_11__f_clk,VSS,M1,485.2440,55.6200,0.007514
+
+That is 1.05% (VDD) and 1.07% (VSS). The channel between COR 1 and COR 2
+read 0.86% at ``clkbuf_1_0_0_clk`` (258.282, 68.31), also at a row's west
+end. The rows in both channels are 5.8 um long and start 2 um east of one
+COR and end 2 um west of the next. With the core grid's 5.4 um M5 pitch each
+row crosses one pair, 3.8 to 4.2 um from the row's west end and 1.7 to 2.0
+um from its east end. The next pair west lies in the COR's halo, where no
+rail reaches it.
+
+``grid.tcl`` now adds one more M5 pair in each channel between two south
+CORs, drawn as special wires once pdngen has laid the core grid (the call
+heads ``pins.tcl``). The pair splits the larger end gap in thirds on the M5
+tracks. It takes the straps' width, the via stacks to every rail of its net
+and the M5 to M6 vias from the channel's own pair, so no new via is
+defined. It runs over the CORs' height only, from y = 25.92 to 173.88 um,
+and leaves the ingress strip's tracks alone. The floorplan log reads::
+
+   GRID channel at x = 255.672 um, M5 pair moved -2.784 um from x = 261.660 um, 547 via stacks
+   GRID channel at x = 482.616 um, M5 pair moved -2.688 um from x = 488.460 um, 547 via stacks
+
+The new VSS straps lie at x = 258.876 and 485.772 um, each with its VDD
+strap 0.192 um east. Every point of a channel row now lies within 1.4 um
+of a stack of each rail, except the rows' east ends, which stay up to 2.0 um
+from one as before. The script stops
+the floorplan if a channel has no rails or no strap over them, or if the
+pair it copies from lacks a whole stack. We took the M2 to M3 vias off the
+VSS strap at x = 488.46 um in a copy of the floorplan, and the script
+stopped with ``no whole VSS via stack at 488.46 173.34 um to copy``.
+
+After the change the worst own cells lie in the ingress strip under COR 1,
+where rows run the whole width and a stack stands every 5.4 um::
+
+   clkbuf_6_7__f_clk,VDD,M1,145.4220,15.9300,0.693645
+   clkbuf_6_7__f_clk,VSS,M1,145.4220,15.6600,0.005862
+
+The channels' worst cells read 0.44% (VDD) and 0.39% (VSS), at
+``clkbuf_7_7__f_clk`` (485.244, 60.75). The ir check (665 s) still fails
+on the partitions' nodes, which the pair doesn't change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout at main
+     - Channel straps added
+   * - Sign-off ir, partition node, VDD / VSS
+     - 1.57% / 2.97% (``u_cor0``)
+     - 1.57% / 2.97% (``u_cor0``)
+   * - Sign-off ir, the top's own cells, VDD
+     - 1.05% at (485.244, 55.89), ``clkbuf_4_11__f_clk``
+     - 0.91% at (145.422, 15.93), ``clkbuf_6_7__f_clk``
+   * - Sign-off ir, the top's own cells, VSS
+     - 1.07% at (485.244, 55.62), ``clkbuf_4_11__f_clk``
+     - 0.84% at (145.422, 15.66), ``clkbuf_6_7__f_clk``
+   * - Sign-off ir, worst cell in a south channel, VDD / VSS
+     - 1.05% / 1.07%
+     - 0.44% / 0.39%
+   * - Strap drop, VDD / VSS
+     - 0.71% / 0.71%
+     - 0.71% / 0.71%
+   * - Slow setup / slow hold / fast hold
+     - +16.0 / +8.4 / +7.1 ps
+     - +19.7 / +17.6 / +7.9 ps
+
+The flow gate passes on the rebuilt layout (no router violations, 46,961
+nets routed). The strap drop passes with the power of the earlier whole
+run, and with the power of this change's ir run it reads the same 0.71%.
+The placement and the clock tree moved with the new straps. The mean
+latency of the top's registers fell from 467.4 to 454.0 ps at the slow
+corner (``7_eco_balance.rpt``), and we did not split the slack changes
+between the two.
+
+Not run: the top's whole sign-off run (DRC among it, which must confirm the
+copied stacks and the straps' spacing to the routing in the channels), the
+target check, flat timing, and rev B, whose top sources the same scripts and
+will get a pair in each of its south channels when it is next laid out.

@@ -37,3 +37,139 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # No grid of their own: the core grid's M7 crosses them
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {cor pkr}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# CHANNEL STRAPS
+# A row in a channel between two south CORs is under 6 um long, and the M5
+# pitch of 5.4 um leaves it one via stack of each rail, up to 4 um from the
+# row's end, where a leaf clock buffer read 1.1% of drop. Each such channel
+# gets one more M5 pair over the larger of its end gaps, with the core grid's
+# own vias copied from its nearest pair. pdngen can't confine a strap to part
+# of the core, and a pair of full height took the ingress strip's tracks and
+# missed setup on the link ingress, so the pair spans the CORs' height only.
+proc net_boxes {net} {
+  return [[lindex [[[ord::get_db_block] findNet $net] getSWires] 0] getWires]
+}
+
+proc box_centre {box} {
+  if {[$box isVia]} {
+    return [$box getViaXY]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Copy of every via and patch of a net centred on one point onto another;
+# returns the bottom layers of the vias copied
+proc copy_stack {net from_x from_y to_x to_y} {
+  set swire [lindex [[[ord::get_db_block] findNet $net] getSWires] 0]
+  set copied {}
+  foreach box [net_boxes $net] {
+    lassign [box_centre $box] x y
+    if {$x != $from_x || $y != $from_y} {
+      continue
+    }
+    if {[$box isVia]} {
+      odb::dbSBox_create $swire [$box getBlockVia] $to_x $to_y [$box getWireShapeType]
+      lappend copied [[[$box getBlockVia] getBottomLayer] getName]
+    } elseif {[[$box getTechLayer] getName] ni {M1 M2 M5 M6}} {
+      set dx [expr {$to_x - $from_x}]
+      set dy [expr {$to_y - $from_y}]
+      odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+        [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}] [$box getWireShapeType]
+    }
+  }
+  return $copied
+}
+
+proc add_channel_straps {} {
+  set block [ord::get_db_block]
+  set track [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
+  set south {}
+  foreach name [instances_of cor] {
+    set box [[$block findInst $name] getBBox]
+    lappend south [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set band_y [tcl::mathfunc::min {*}[lmap box $south {lindex $box 1}]]
+  set south [lsort -integer -index 0 [lsearch -all -inline -index 1 -integer $south $band_y]]
+  foreach west_cor [lrange $south 0 end-1] east_cor [lrange $south 1 end] {
+    set channel_west [lindex $west_cor 2]
+    set channel_east [lindex $east_cor 0]
+    set channel_south [expr {max([lindex $west_cor 1], [lindex $east_cor 1])}]
+    set channel_north [expr {min([lindex $west_cor 3], [lindex $east_cor 3])}]
+
+    # Rails and straps of each net in the channel
+    set west_gap 0
+    set east_gap 0
+    foreach net {VDD VSS} {
+      dict set rails $net {}
+      dict set straps $net {}
+      dict set m6 $net {}
+      foreach box [net_boxes $net] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        lassign [box_centre $box] x y
+        if {$layer eq "M2" && [$box xMin] >= $channel_west && [$box xMax] <= $channel_east &&
+            $y > $channel_south && $y < $channel_north} {
+          dict lappend rails $net $box
+        } elseif {$layer eq "M5" && $x > $channel_west && $x < $channel_east} {
+          dict lappend straps $net $x
+        } elseif {$layer eq "M6" && $y > $channel_south && $y < $channel_north} {
+          dict lappend m6 $net $box
+        }
+      }
+      if {[llength [dict get $rails $net]] == 0} {
+        error "no $net rails in the channel at x = [microns $channel_west] um"
+      }
+      set rail_west [tcl::mathfunc::min {*}[lmap box [dict get $rails $net] {$box xMin}]]
+      set rail_east [tcl::mathfunc::max {*}[lmap box [dict get $rails $net] {$box xMax}]]
+      set fed [lsort -integer [lmap x [dict get $straps $net] {expr {$x >= $rail_west && $x <= $rail_east ? $x : [continue]}}]]
+      if {[llength $fed] == 0} {
+        error "no $net strap over the channel's rails at x = [microns $channel_west] um"
+      }
+      dict set fed_straps $net $fed
+      set west_gap [expr {max($west_gap, [lindex $fed 0] - $rail_west)}]
+      set east_gap [expr {max($east_gap, $rail_east - [lindex $fed end])}]
+    }
+
+    # The new pair splits the larger end gap in thirds, on the M5 tracks
+    if {$west_gap >= $east_gap} {
+      set shift [expr {-round(2.0 * $west_gap / 3 / $track) * $track}]
+      set side 0
+    } else {
+      set shift [expr {round(2.0 * $east_gap / 3 / $track) * $track}]
+      set side end
+    }
+    set stacks 0
+    foreach net {VDD VSS} {
+      set swire [lindex [[$block findNet $net] getSWires] 0]
+      set from_x [lindex [dict get $fed_straps $net] $side]
+      set x [expr {$from_x + $shift}]
+      foreach box [net_boxes $net] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [lindex [box_centre $box] 0] == $from_x} {
+          set half_width [expr {([$box xMax] - [$box xMin]) / 2}]
+          odb::dbSBox_create $swire [$box getTechLayer] [expr {$x - $half_width}] $channel_south \
+            [expr {$x + $half_width}] $channel_north STRIPE
+          break
+        }
+      }
+      foreach box [dict get $rails $net] {
+        set y [lindex [box_centre $box] 1]
+        if {[lsort [copy_stack $net $from_x $y $x $y]] ne {M2 M3 M4}} {
+          error "no whole $net via stack at [microns $from_x] [microns $y] um to copy"
+        }
+        incr stacks
+      }
+      foreach box [dict get $m6 $net] {
+        set y [lindex [box_centre $box] 1]
+        if {[$box xMin] < $x - $half_width && [$box xMax] > $x + $half_width} {
+          if {"M5" ni [copy_stack $net $from_x $y $x $y]} {
+            error "no $net M5 to M6 via at [microns $from_x] [microns $y] um to copy"
+          }
+        }
+      }
+    }
+    puts [format "GRID channel at x = %.3f um, M5 pair moved %.3f um from x = %.3f um, %d via stacks" \
+      [microns $channel_west] [microns $shift] [microns [lindex [dict get $fed_straps VSS] $side]] $stacks]
+  }
+}
