@@ -578,6 +578,7 @@ Not run
 - Gate-level runs of the bench come from sign-off's gatesim check alone,
   on the synthesized and final netlists of every level. No bench run was
   made with the routed delays.
-- The top's rtl check does not run, since its reader stops on the top's RTL
-  (*Top: whole sign-off run*). The equivalence run covers the same
-  comparison.
+- The top's rtl check rests 201 of its 29,667 compare points (the ingress
+  units' CRC and terminal-count registers) on random cycles rather than a
+  proof (*Top: rtl check on registers of their own*). The equivalence run
+  proves them.
