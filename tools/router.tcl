@@ -20,6 +20,12 @@ proc set_repair_max_fanout {fanout} {
   set_opt_config -default_max_fanout $fanout
 }
 
+# Repairs size, buffer and clone cells, and leave the netlist's logic as it
+# is: no cone is built anew, no pin swapped and no inverter dropped
+proc keep_netlist_logic {} {
+  set_opt_config -keep_logic 1
+}
+
 # CLOCK TREE
 # Slew aim at the registers' clock pins
 proc build_clock_tree {max_slew args} {
