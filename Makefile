@@ -212,9 +212,10 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/synth.v
 REV_A := $(filter-out $(REV_B),$(LEVELS))
 .PHONY: signoff-rev-a signoff-rev-b
 signoff: signoff-rev-a signoff-rev-b
-signoff-rev-a: $(foreach level,$(REV_A),signoff-$(level)) xcheck flat-timing \
+signoff-rev-a: $(foreach level,$(REV_A),signoff-$(level)) xcheck flat-timing-raja_das \
   $(foreach level,$(REV_A),handoff-check-$(level)) pin-access
-signoff-rev-b: $(foreach level,$(REV_B),signoff-$(level)) $(foreach level,$(REV_B),handoff-check-$(level)) steppings
+signoff-rev-b: $(foreach level,$(REV_B),signoff-$(level)) flat-timing-raja_das_b \
+  $(foreach level,$(REV_B),handoff-check-$(level)) steppings
 $(foreach level,$(TOPS),signoff-$(level)): signoff-%: $$(foreach block,$$(BLOCKS_$$*),signoff-$$(block))
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: layout-%
 	python3 scripts/flow_gate.py $* --goal 8_final --build $(BUILD) $(call ci_lefs,$*)
@@ -248,16 +249,22 @@ $(foreach level,$(TOPS),targets-$(level)): targets-%: $$(foreach block,$$(BLOCKS
 # The top with each partition instance linked as its final netlist and read with its own
 # parasitics, in both modes at the slow and fast corners, beside the block view that sign-off
 # times. The inputs are copied first, since a level rebuilt meanwhile would mix two builds. The
-# level target brings every level up to date first, partitions before the top.
+# level target brings every level up to date first, partitions before the top. Inputs go by
+# design, and a rev B level gives the build folder of its design.
 FLAT_TIMING := $(BUILD)/flat_timing
-.PHONY: flat-timing
+INSTANCES_cor := u_cor0,u_cor1,u_cor2,u_cor3
+INSTANCES_pkr := u_pkr
+.PHONY: flat-timing $(foreach level,$(TOPS),flat-timing-$(level))
+flat-timing: $(foreach level,$(TOPS),flat-timing-$(level))
 
-flat-timing: layout-raja_das scripts/flat_timing.py scripts/flat_timing.tcl $(ROUTER_PROCS)
+$(foreach level,$(TOPS),flat-timing-$(level)): flat-timing-%: layout-% scripts/flat_timing.py scripts/flat_timing.tcl \
+  $(ROUTER_PROCS)
 	ROUTER_PROCS=$(ROUTER_PROCS) FLAT_TIMER_SETUP=$(FLAT_TIMER_SETUP) python3 scripts/flat_timing.py --command '$(FLAT_TIMING_CMD)' \
-	  --platform $(PLATFORM_DIR) \
-	  --top raja_das --partition cor=u_cor0,u_cor1,u_cor2,u_cor3 --partition pkr=u_pkr \
-	  $(foreach mode,$(MODES),--mode $(mode)=constraints/raja_das_$(mode).sdc) \
-	  --corners slow fast --snapshot $(BUILD) --inputs $(FLAT_TIMING)/inputs --work $(FLAT_TIMING)
+	  --platform $(PLATFORM_DIR) --top $(call design_of,$*) \
+	  $(foreach block,$(BLOCKS_$*),--partition $(call design_of,$(block))=$(INSTANCES_$(call design_of,$(block)))) \
+	  $(foreach level,$* $(BLOCKS_$*),$(if $(DESIGN_$(level)),--level $(DESIGN_$(level))=$(level))) \
+	  $(foreach mode,$(MODES),--mode $(mode)=constraints/$(call design_of,$*)_$(mode).sdc) \
+	  --corners slow fast --snapshot $(BUILD) --inputs $(FLAT_TIMING)/$*/inputs --work $(FLAT_TIMING)/$*
 
 # PORT BUDGETS
 # The top's share of every COR interface, measured in the flat session of the flat timing, from

@@ -59,10 +59,23 @@ def input_files(top, partitions, corners):
     return files
 
 
-def source_path(build, name):
-    level, file = name.split("/")
+def parse_levels(texts):
+    levels = {}
+    for text in texts:
+        design, _, level = text.partition("=")
+        if not design or not level:
+            raise CheckError(f"level '{text}' is not DESIGN=LEVEL")
+        levels[design] = level
+    return levels
+
+
+# Inputs are named by design. A design laid out as another level (rev B's pkr as pkr_b) is
+# copied from that level's build, its views renamed after the design.
+def source_path(build, name, levels):
+    design, file = name.split("/")
+    level = levels.get(design, design)
     if file.endswith(".lib"):
-        return build / level / "views" / file
+        return build / level / "views" / file.replace(design, level, 1)
     return build / level / file
 
 
@@ -80,8 +93,8 @@ def digest(path):
 
 # A level rebuilt during the copy would leave files of two builds, so every source must
 # keep its time and size until the last file is copied.
-def snapshot(build, inputs, names):
-    sources = {name: source_path(build, name) for name in names}
+def snapshot(build, inputs, names, levels):
+    sources = {name: source_path(build, name, levels) for name in names}
     missing = [str(source) for source in sources.values() if not source.is_file()]
     if missing:
         raise CheckError(f"missing input {missing[0]}" + (f" and {len(missing) - 1} more" if len(missing) > 1 else ""))
@@ -380,6 +393,8 @@ def main():
     parser.add_argument("--views", nargs="+", default=list(VIEWS), choices=VIEWS)
     parser.add_argument("--snapshot", type=pathlib.Path,
                         help="build folder whose final netlists, parasitics and views are copied into the inputs first")
+    parser.add_argument("--level", action="append", default=[],
+                        help="DESIGN=LEVEL: the build folder of --snapshot that holds a design's files")
     parser.add_argument("--inputs", required=True, type=pathlib.Path, help="folder LEVEL/final.v and so on")
     parser.add_argument("--work", required=True, type=pathlib.Path)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for one session")
@@ -395,9 +410,10 @@ def main():
         for sdc in modes.values():
             if not sdc.is_file():
                 raise CheckError(f"missing constraints {sdc}")
+        levels = parse_levels(arguments.level)
         names = input_files(arguments.top, partitions, arguments.corners)
         if arguments.snapshot:
-            snapshot(arguments.snapshot, arguments.inputs, names)
+            snapshot(arguments.snapshot, arguments.inputs, names, levels)
         missing = [name for name in names if not (arguments.inputs / name).is_file()]
         if missing:
             raise CheckError(f"missing input {arguments.inputs / missing[0]}")

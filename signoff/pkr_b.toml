@@ -58,24 +58,33 @@ output_pct = [0.0, 45.0]
 
 # POWER
 # The top's M7 straps cross the partition's M6 pins at these points alone, so the supply is fed
-# only there: VDD at x = 15.828 + 28.368k (k = 0 to 4) and VSS at x = 1.644 + 28.368k (k = 0 to 4),
+# only there: VDD at x = 1.644 + 14.184k (k = 0 to 9) and VSS at x = 8.736 + 14.184k (k = 0 to 9),
 # as in rev A, on the centre line of each of the 20 M6 straps of the net. The list is written by
-# scripts/power_sources.py from the rev B top's placed DEF, whose straps are those of its
-# floorplan, and the partition's final DEF.
+# scripts/power_sources.py from the rev B top's and the partition's final DEF.
 [power]
 sources.VDD = [
+  ["M6", 1.644, 3.057], ["M6", 1.644, 8.457], ["M6", 1.644, 13.857], ["M6", 1.644, 19.257], ["M6", 1.644, 24.657], ["M6", 1.644, 30.057], ["M6", 1.644, 35.457], ["M6", 1.644, 40.857], ["M6", 1.644, 46.257], ["M6", 1.644, 51.657], ["M6", 1.644, 57.057], ["M6", 1.644, 62.457], ["M6", 1.644, 67.857], ["M6", 1.644, 73.257], ["M6", 1.644, 78.657], ["M6", 1.644, 84.057], ["M6", 1.644, 89.457], ["M6", 1.644, 94.857], ["M6", 1.644, 100.257], ["M6", 1.644, 105.657],
   ["M6", 15.828, 3.057], ["M6", 15.828, 8.457], ["M6", 15.828, 13.857], ["M6", 15.828, 19.257], ["M6", 15.828, 24.657], ["M6", 15.828, 30.057], ["M6", 15.828, 35.457], ["M6", 15.828, 40.857], ["M6", 15.828, 46.257], ["M6", 15.828, 51.657], ["M6", 15.828, 57.057], ["M6", 15.828, 62.457], ["M6", 15.828, 67.857], ["M6", 15.828, 73.257], ["M6", 15.828, 78.657], ["M6", 15.828, 84.057], ["M6", 15.828, 89.457], ["M6", 15.828, 94.857], ["M6", 15.828, 100.257], ["M6", 15.828, 105.657],
+  ["M6", 30.012, 3.057], ["M6", 30.012, 8.457], ["M6", 30.012, 13.857], ["M6", 30.012, 19.257], ["M6", 30.012, 24.657], ["M6", 30.012, 30.057], ["M6", 30.012, 35.457], ["M6", 30.012, 40.857], ["M6", 30.012, 46.257], ["M6", 30.012, 51.657], ["M6", 30.012, 57.057], ["M6", 30.012, 62.457], ["M6", 30.012, 67.857], ["M6", 30.012, 73.257], ["M6", 30.012, 78.657], ["M6", 30.012, 84.057], ["M6", 30.012, 89.457], ["M6", 30.012, 94.857], ["M6", 30.012, 100.257], ["M6", 30.012, 105.657],
   ["M6", 44.196, 3.057], ["M6", 44.196, 8.457], ["M6", 44.196, 13.857], ["M6", 44.196, 19.257], ["M6", 44.196, 24.657], ["M6", 44.196, 30.057], ["M6", 44.196, 35.457], ["M6", 44.196, 40.857], ["M6", 44.196, 46.257], ["M6", 44.196, 51.657], ["M6", 44.196, 57.057], ["M6", 44.196, 62.457], ["M6", 44.196, 67.857], ["M6", 44.196, 73.257], ["M6", 44.196, 78.657], ["M6", 44.196, 84.057], ["M6", 44.196, 89.457], ["M6", 44.196, 94.857], ["M6", 44.196, 100.257], ["M6", 44.196, 105.657],
+  ["M6", 58.380, 3.057], ["M6", 58.380, 8.457], ["M6", 58.380, 13.857], ["M6", 58.380, 19.257], ["M6", 58.380, 24.657], ["M6", 58.380, 30.057], ["M6", 58.380, 35.457], ["M6", 58.380, 40.857], ["M6", 58.380, 46.257], ["M6", 58.380, 51.657], ["M6", 58.380, 57.057], ["M6", 58.380, 62.457], ["M6", 58.380, 67.857], ["M6", 58.380, 73.257], ["M6", 58.380, 78.657], ["M6", 58.380, 84.057], ["M6", 58.380, 89.457], ["M6", 58.380, 94.857], ["M6", 58.380, 100.257], ["M6", 58.380, 105.657],
   ["M6", 72.564, 3.057], ["M6", 72.564, 8.457], ["M6", 72.564, 13.857], ["M6", 72.564, 19.257], ["M6", 72.564, 24.657], ["M6", 72.564, 30.057], ["M6", 72.564, 35.457], ["M6", 72.564, 40.857], ["M6", 72.564, 46.257], ["M6", 72.564, 51.657], ["M6", 72.564, 57.057], ["M6", 72.564, 62.457], ["M6", 72.564, 67.857], ["M6", 72.564, 73.257], ["M6", 72.564, 78.657], ["M6", 72.564, 84.057], ["M6", 72.564, 89.457], ["M6", 72.564, 94.857], ["M6", 72.564, 100.257], ["M6", 72.564, 105.657],
+  ["M6", 86.748, 3.057], ["M6", 86.748, 8.457], ["M6", 86.748, 13.857], ["M6", 86.748, 19.257], ["M6", 86.748, 24.657], ["M6", 86.748, 30.057], ["M6", 86.748, 35.457], ["M6", 86.748, 40.857], ["M6", 86.748, 46.257], ["M6", 86.748, 51.657], ["M6", 86.748, 57.057], ["M6", 86.748, 62.457], ["M6", 86.748, 67.857], ["M6", 86.748, 73.257], ["M6", 86.748, 78.657], ["M6", 86.748, 84.057], ["M6", 86.748, 89.457], ["M6", 86.748, 94.857], ["M6", 86.748, 100.257], ["M6", 86.748, 105.657],
   ["M6", 100.932, 3.057], ["M6", 100.932, 8.457], ["M6", 100.932, 13.857], ["M6", 100.932, 19.257], ["M6", 100.932, 24.657], ["M6", 100.932, 30.057], ["M6", 100.932, 35.457], ["M6", 100.932, 40.857], ["M6", 100.932, 46.257], ["M6", 100.932, 51.657], ["M6", 100.932, 57.057], ["M6", 100.932, 62.457], ["M6", 100.932, 67.857], ["M6", 100.932, 73.257], ["M6", 100.932, 78.657], ["M6", 100.932, 84.057], ["M6", 100.932, 89.457], ["M6", 100.932, 94.857], ["M6", 100.932, 100.257], ["M6", 100.932, 105.657],
+  ["M6", 115.116, 3.057], ["M6", 115.116, 8.457], ["M6", 115.116, 13.857], ["M6", 115.116, 19.257], ["M6", 115.116, 24.657], ["M6", 115.116, 30.057], ["M6", 115.116, 35.457], ["M6", 115.116, 40.857], ["M6", 115.116, 46.257], ["M6", 115.116, 51.657], ["M6", 115.116, 57.057], ["M6", 115.116, 62.457], ["M6", 115.116, 67.857], ["M6", 115.116, 73.257], ["M6", 115.116, 78.657], ["M6", 115.116, 84.057], ["M6", 115.116, 89.457], ["M6", 115.116, 94.857], ["M6", 115.116, 100.257], ["M6", 115.116, 105.657],
   ["M6", 129.300, 3.057], ["M6", 129.300, 8.457], ["M6", 129.300, 13.857], ["M6", 129.300, 19.257], ["M6", 129.300, 24.657], ["M6", 129.300, 30.057], ["M6", 129.300, 35.457], ["M6", 129.300, 40.857], ["M6", 129.300, 46.257], ["M6", 129.300, 51.657], ["M6", 129.300, 57.057], ["M6", 129.300, 62.457], ["M6", 129.300, 67.857], ["M6", 129.300, 73.257], ["M6", 129.300, 78.657], ["M6", 129.300, 84.057], ["M6", 129.300, 89.457], ["M6", 129.300, 94.857], ["M6", 129.300, 100.257], ["M6", 129.300, 105.657],
 ]
 sources.VSS = [
-  ["M6", 1.644, 2.673], ["M6", 1.644, 8.073], ["M6", 1.644, 13.473], ["M6", 1.644, 18.873], ["M6", 1.644, 24.273], ["M6", 1.644, 29.673], ["M6", 1.644, 35.073], ["M6", 1.644, 40.473], ["M6", 1.644, 45.873], ["M6", 1.644, 51.273], ["M6", 1.644, 56.673], ["M6", 1.644, 62.073], ["M6", 1.644, 67.473], ["M6", 1.644, 72.873], ["M6", 1.644, 78.273], ["M6", 1.644, 83.673], ["M6", 1.644, 89.073], ["M6", 1.644, 94.473], ["M6", 1.644, 99.873], ["M6", 1.644, 105.273],
-  ["M6", 30.012, 2.673], ["M6", 30.012, 8.073], ["M6", 30.012, 13.473], ["M6", 30.012, 18.873], ["M6", 30.012, 24.273], ["M6", 30.012, 29.673], ["M6", 30.012, 35.073], ["M6", 30.012, 40.473], ["M6", 30.012, 45.873], ["M6", 30.012, 51.273], ["M6", 30.012, 56.673], ["M6", 30.012, 62.073], ["M6", 30.012, 67.473], ["M6", 30.012, 72.873], ["M6", 30.012, 78.273], ["M6", 30.012, 83.673], ["M6", 30.012, 89.073], ["M6", 30.012, 94.473], ["M6", 30.012, 99.873], ["M6", 30.012, 105.273],
-  ["M6", 58.380, 2.673], ["M6", 58.380, 8.073], ["M6", 58.380, 13.473], ["M6", 58.380, 18.873], ["M6", 58.380, 24.273], ["M6", 58.380, 29.673], ["M6", 58.380, 35.073], ["M6", 58.380, 40.473], ["M6", 58.380, 45.873], ["M6", 58.380, 51.273], ["M6", 58.380, 56.673], ["M6", 58.380, 62.073], ["M6", 58.380, 67.473], ["M6", 58.380, 72.873], ["M6", 58.380, 78.273], ["M6", 58.380, 83.673], ["M6", 58.380, 89.073], ["M6", 58.380, 94.473], ["M6", 58.380, 99.873], ["M6", 58.380, 105.273],
-  ["M6", 86.748, 2.673], ["M6", 86.748, 8.073], ["M6", 86.748, 13.473], ["M6", 86.748, 18.873], ["M6", 86.748, 24.273], ["M6", 86.748, 29.673], ["M6", 86.748, 35.073], ["M6", 86.748, 40.473], ["M6", 86.748, 45.873], ["M6", 86.748, 51.273], ["M6", 86.748, 56.673], ["M6", 86.748, 62.073], ["M6", 86.748, 67.473], ["M6", 86.748, 72.873], ["M6", 86.748, 78.273], ["M6", 86.748, 83.673], ["M6", 86.748, 89.073], ["M6", 86.748, 94.473], ["M6", 86.748, 99.873], ["M6", 86.748, 105.273],
-  ["M6", 115.116, 2.673], ["M6", 115.116, 8.073], ["M6", 115.116, 13.473], ["M6", 115.116, 18.873], ["M6", 115.116, 24.273], ["M6", 115.116, 29.673], ["M6", 115.116, 35.073], ["M6", 115.116, 40.473], ["M6", 115.116, 45.873], ["M6", 115.116, 51.273], ["M6", 115.116, 56.673], ["M6", 115.116, 62.073], ["M6", 115.116, 67.473], ["M6", 115.116, 72.873], ["M6", 115.116, 78.273], ["M6", 115.116, 83.673], ["M6", 115.116, 89.073], ["M6", 115.116, 94.473], ["M6", 115.116, 99.873], ["M6", 115.116, 105.273],
+  ["M6", 8.736, 2.673], ["M6", 8.736, 8.073], ["M6", 8.736, 13.473], ["M6", 8.736, 18.873], ["M6", 8.736, 24.273], ["M6", 8.736, 29.673], ["M6", 8.736, 35.073], ["M6", 8.736, 40.473], ["M6", 8.736, 45.873], ["M6", 8.736, 51.273], ["M6", 8.736, 56.673], ["M6", 8.736, 62.073], ["M6", 8.736, 67.473], ["M6", 8.736, 72.873], ["M6", 8.736, 78.273], ["M6", 8.736, 83.673], ["M6", 8.736, 89.073], ["M6", 8.736, 94.473], ["M6", 8.736, 99.873], ["M6", 8.736, 105.273],
+  ["M6", 22.920, 2.673], ["M6", 22.920, 8.073], ["M6", 22.920, 13.473], ["M6", 22.920, 18.873], ["M6", 22.920, 24.273], ["M6", 22.920, 29.673], ["M6", 22.920, 35.073], ["M6", 22.920, 40.473], ["M6", 22.920, 45.873], ["M6", 22.920, 51.273], ["M6", 22.920, 56.673], ["M6", 22.920, 62.073], ["M6", 22.920, 67.473], ["M6", 22.920, 72.873], ["M6", 22.920, 78.273], ["M6", 22.920, 83.673], ["M6", 22.920, 89.073], ["M6", 22.920, 94.473], ["M6", 22.920, 99.873], ["M6", 22.920, 105.273],
+  ["M6", 37.104, 2.673], ["M6", 37.104, 8.073], ["M6", 37.104, 13.473], ["M6", 37.104, 18.873], ["M6", 37.104, 24.273], ["M6", 37.104, 29.673], ["M6", 37.104, 35.073], ["M6", 37.104, 40.473], ["M6", 37.104, 45.873], ["M6", 37.104, 51.273], ["M6", 37.104, 56.673], ["M6", 37.104, 62.073], ["M6", 37.104, 67.473], ["M6", 37.104, 72.873], ["M6", 37.104, 78.273], ["M6", 37.104, 83.673], ["M6", 37.104, 89.073], ["M6", 37.104, 94.473], ["M6", 37.104, 99.873], ["M6", 37.104, 105.273],
+  ["M6", 51.288, 2.673], ["M6", 51.288, 8.073], ["M6", 51.288, 13.473], ["M6", 51.288, 18.873], ["M6", 51.288, 24.273], ["M6", 51.288, 29.673], ["M6", 51.288, 35.073], ["M6", 51.288, 40.473], ["M6", 51.288, 45.873], ["M6", 51.288, 51.273], ["M6", 51.288, 56.673], ["M6", 51.288, 62.073], ["M6", 51.288, 67.473], ["M6", 51.288, 72.873], ["M6", 51.288, 78.273], ["M6", 51.288, 83.673], ["M6", 51.288, 89.073], ["M6", 51.288, 94.473], ["M6", 51.288, 99.873], ["M6", 51.288, 105.273],
+  ["M6", 65.472, 2.673], ["M6", 65.472, 8.073], ["M6", 65.472, 13.473], ["M6", 65.472, 18.873], ["M6", 65.472, 24.273], ["M6", 65.472, 29.673], ["M6", 65.472, 35.073], ["M6", 65.472, 40.473], ["M6", 65.472, 45.873], ["M6", 65.472, 51.273], ["M6", 65.472, 56.673], ["M6", 65.472, 62.073], ["M6", 65.472, 67.473], ["M6", 65.472, 72.873], ["M6", 65.472, 78.273], ["M6", 65.472, 83.673], ["M6", 65.472, 89.073], ["M6", 65.472, 94.473], ["M6", 65.472, 99.873], ["M6", 65.472, 105.273],
+  ["M6", 79.656, 2.673], ["M6", 79.656, 8.073], ["M6", 79.656, 13.473], ["M6", 79.656, 18.873], ["M6", 79.656, 24.273], ["M6", 79.656, 29.673], ["M6", 79.656, 35.073], ["M6", 79.656, 40.473], ["M6", 79.656, 45.873], ["M6", 79.656, 51.273], ["M6", 79.656, 56.673], ["M6", 79.656, 62.073], ["M6", 79.656, 67.473], ["M6", 79.656, 72.873], ["M6", 79.656, 78.273], ["M6", 79.656, 83.673], ["M6", 79.656, 89.073], ["M6", 79.656, 94.473], ["M6", 79.656, 99.873], ["M6", 79.656, 105.273],
+  ["M6", 93.840, 2.673], ["M6", 93.840, 8.073], ["M6", 93.840, 13.473], ["M6", 93.840, 18.873], ["M6", 93.840, 24.273], ["M6", 93.840, 29.673], ["M6", 93.840, 35.073], ["M6", 93.840, 40.473], ["M6", 93.840, 45.873], ["M6", 93.840, 51.273], ["M6", 93.840, 56.673], ["M6", 93.840, 62.073], ["M6", 93.840, 67.473], ["M6", 93.840, 72.873], ["M6", 93.840, 78.273], ["M6", 93.840, 83.673], ["M6", 93.840, 89.073], ["M6", 93.840, 94.473], ["M6", 93.840, 99.873], ["M6", 93.840, 105.273],
+  ["M6", 108.024, 2.673], ["M6", 108.024, 8.073], ["M6", 108.024, 13.473], ["M6", 108.024, 18.873], ["M6", 108.024, 24.273], ["M6", 108.024, 29.673], ["M6", 108.024, 35.073], ["M6", 108.024, 40.473], ["M6", 108.024, 45.873], ["M6", 108.024, 51.273], ["M6", 108.024, 56.673], ["M6", 108.024, 62.073], ["M6", 108.024, 67.473], ["M6", 108.024, 72.873], ["M6", 108.024, 78.273], ["M6", 108.024, 83.673], ["M6", 108.024, 89.073], ["M6", 108.024, 94.473], ["M6", 108.024, 99.873], ["M6", 108.024, 105.273],
+  ["M6", 122.208, 2.673], ["M6", 122.208, 8.073], ["M6", 122.208, 13.473], ["M6", 122.208, 18.873], ["M6", 122.208, 24.273], ["M6", 122.208, 29.673], ["M6", 122.208, 35.073], ["M6", 122.208, 40.473], ["M6", 122.208, 45.873], ["M6", 122.208, 51.273], ["M6", 122.208, 56.673], ["M6", 122.208, 62.073], ["M6", 122.208, 67.473], ["M6", 122.208, 72.873], ["M6", 122.208, 78.273], ["M6", 122.208, 83.673], ["M6", 122.208, 89.073], ["M6", 122.208, 94.473], ["M6", 122.208, 99.873], ["M6", 122.208, 105.273],
+  ["M6", 136.392, 2.673], ["M6", 136.392, 8.073], ["M6", 136.392, 13.473], ["M6", 136.392, 18.873], ["M6", 136.392, 24.273], ["M6", 136.392, 29.673], ["M6", 136.392, 35.073], ["M6", 136.392, 40.473], ["M6", 136.392, 45.873], ["M6", 136.392, 51.273], ["M6", 136.392, 56.673], ["M6", 136.392, 62.073], ["M6", 136.392, 67.473], ["M6", 136.392, 72.873], ["M6", 136.392, 78.273], ["M6", 136.392, 83.673], ["M6", 136.392, 89.073], ["M6", 136.392, 94.473], ["M6", 136.392, 99.873], ["M6", 136.392, 105.273],
 ]
 
 # MACROS

@@ -23,9 +23,12 @@ file copy -force $results/8_final.def $results/final.def
 set cell_layouts [lsort [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds]]
 set blocks {}
 set block_layouts {}
+# A rev B view is named after its level (pkr_b) and holds the design's cell (pkr)
 foreach lef [split [string trim $::env(BLOCK_LEFS)]] {
   if {$lef ne ""} {
-    lappend blocks [file rootname [file tail $lef]]
+    foreach master [[[ord::get_db] findLib [file rootname [file tail $lef]]] getMasters] {
+      lappend blocks [$master getName]
+    }
     lappend block_layouts [file join [file dirname [file dirname $lef]] final.gds]
   }
 }

@@ -63,6 +63,9 @@ set eco_setup_margin 10
 set eco_hold_margin 5
 set filler_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 
+# A level whose netlist is held to another's keeps its logic in every repair
+set keep_logic 0
+
 source $flow_dir/$level/setup.tcl
 
 # STAGE DATABASES
@@ -70,6 +73,9 @@ source $flow_dir/$level/setup.tcl
 # mean arrival, so they are read with the tree marked as built
 proc load_stage {stage} {
   read_db $::results/$stage.odb
+  if {$::keep_logic} {
+    keep_netlist_logic
+  }
   set built [expr {[scan $stage %d] >= 4}]
   set ::clock_tree_built $built
   read_sdc $::env(SDC)

@@ -12,7 +12,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# pdngen counts the M5 offset from the core's west edge. It is taken from x = 0
+# of the frame instead, so that rev B, whose edge moved by a strip that is no
+# whole number of pitches, keeps rev A's M5 straps in the channels.
+set m5_offset [expr {0.3 + 5.4 * ceil($west_edge / 5.4) - $west_edge}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+  -offset [expr {round($m5_offset * 1000) / 1000.0}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Two straps of each rail in every strap pitch, so that each strap carries half
