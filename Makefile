@@ -22,10 +22,13 @@ all: $(foreach level,$(LEVELS),synth-$(level))
 # call, which it reads without building them. The sums are taken at every call of make, under
 # make -n too, and the stamp is written only when one of them changes, so that the new dates of a
 # checkout or of a file touched without change rerun nothing. A result without a stamp is built
-# again, since its dates can't tell what it was built from.
-input_stamp = +@mkdir -p $(@D); sha1sum $(filter-out FORCE,$^) $(1) 2> /dev/null | sed 's| $(BUILD)/| |' | sort -k 2 > $@.new; \
-  if cmp -s $@.new $@; then rm $@.new; \
-  else echo "$@ changed:$$(diff $@ $@.new 2> /dev/null | sed -n 's/^> [0-9a-f]*  */ /p' | tr -d '\n')"; mv $@.new $@; fi
+# again, since its dates can't tell what it was built from. Each make writes its sums to a file
+# of its own first, so that makes that run side by side and find the sums unchanged leave the
+# stamp alone.
+input_stamp = +@mkdir -p $(@D); new=$@.$$$$.new; \
+  sha1sum $(filter-out FORCE,$^) $(1) 2> /dev/null | sed 's| $(BUILD)/| |' | sort -k 2 > $$new; \
+  if cmp -s $$new $@; then rm $$new; \
+  else echo "$@ changed:$$(diff $@ $$new 2> /dev/null | sed -n 's/^> [0-9a-f]*  */ /p' | tr -d '\n')"; mv $$new $@; fi
 
 # LIBRARIES
 # Synthesis and the slow corner read LVT first, so that flops and clock buffers are LVT, then
@@ -164,10 +167,12 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 # setup and hold slack must agree within 1 ps, and the hand-off SDC must read without a message.
 .PHONY: handoff-check $(foreach level,$(LEVELS),handoff-check-$(level))
 handoff-check: $(foreach level,$(LEVELS),handoff-check-$(level))
-$(foreach level,$(LEVELS),handoff-check-$(level)): handoff-check-%: \
-  $$(foreach mode,$$(MODES),$$(HANDOFF)/$$*/$$*_$$(mode).sdc) scripts/handoff_check.py scripts/handoff_check.tcl
+# The constraints are made by a make of their own once the level's layout is done, so that
+# under make -j no stage is built twice at once.
+$(foreach level,$(LEVELS),handoff-check-$(level)): handoff-check-%: layout-% scripts/handoff_check.py scripts/handoff_check.tcl
+	$(MAKE) $(foreach mode,$(MODES),$(HANDOFF)/$*/$*_$(mode).sdc)
 	$(foreach mode,$(MODES),python3 scripts/handoff_check.py --command '$(NETLIST_CMD)' --level $* --mode $(mode) \
-	  --original constraints/$*_$(mode).sdc --standalone $(HANDOFF)/$*/$*_$(mode).sdc \
+	  --original constraints/$(call design_of,$*)_$(mode).sdc --standalone $(HANDOFF)/$*/$*_$(mode).sdc \
 	  --netlist $(BUILD)/$*/final.v --spef $(BUILD)/$*/final_$(HANDOFF_CORNER).spef --platform $(PLATFORM_DIR) \
 	  $(foreach view,$(call block_views,$*,.lef),--lef $(view)) \
 	  $(foreach view,$(call block_views,$*,_$(HANDOFF_CORNER).lib),--lib $(view)) \
@@ -177,8 +182,7 @@ $(foreach level,$(LEVELS),handoff-check-$(level)): handoff-check-%: \
 # A small top routes a wire from the notch to each uplink pin of the top's abstract, as the chip
 # will, and fails on any violation that the router leaves.
 .PHONY: pin-access
-pin-access: $(BUILD)/raja_das/views/raja_das.lef $(BUILD)/raja_das/views/raja_das_slow.lib \
-  scripts/pin_access.py scripts/pin_access.tcl
+pin-access: layout-raja_das scripts/pin_access.py scripts/pin_access.tcl
 	python3 scripts/pin_access.py --command '$(PNR_CMD)' --abstract $(BUILD)/raja_das/views/raja_das.lef \
 	  --liberty $(BUILD)/raja_das/views/raja_das_slow.lib --block raja_das --pins 'upl_*' --notch-x 465.075 \
 	  --platform $(PLATFORM_DIR) --work $(BUILD)/raja_das/pin_access

@@ -30,6 +30,11 @@ missing = $(filter-out $(wildcard $(1)),$(1))
 $(foreach level,$(TOPS),layout-$(level)): layout-%: $$(foreach block,$$(BLOCKS_$$*),layout-$$(block))
 	$(MAKE) $(call level_results,$*)
 
+# A rev B level waits for its rev A level, whose netlist and scan chains it takes, so that under
+# make -j no stage of the rev A level is built twice at once
+layout-pkr_b: layout-pkr
+layout-raja_das_b: layout-raja_das
+
 layout_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) ROUTER_PROCS=$(ROUTER_PROCS) \
   LAYOUT_PYTHON=$(LAYOUT_PYTHON) \
   SCAN_ORDER=$(call scan_order,$(1)) \

@@ -18,7 +18,8 @@ RTL_CHECK_MODELS := $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv
 NETLIST_CHECK_MODELS := $(CELL_MODELS) $(MACRO_MODELS) rtl/raja_pkg.sv
 CHIP_NETLISTS := $(foreach level,$(filter-out $(REV_B),$(LEVELS)),$(BUILD)/$(level)/synth.v)
 
-xcheck: $(CELL_MODELS)
+# The netlists come from the layout targets, so that under make -j nothing is synthesized twice
+xcheck: $(CELL_MODELS) | layout-raja_das
 	python3 scripts/reset_x_check.py --simulate '$(RESET_X_SIM)' --work $(CHECKS)/xcheck \
 	  --run rtl_top reset_x_top_tb "$(RTL_raja_das) $(RTL_CHECK_MODELS) tb/checks/reset_x_top_tb.sv" "" \
 	  --run rtl_cor reset_x_cor_tb "$(RTL_cor) $(RTL_CHECK_MODELS) tb/checks/reset_x_cor_tb.sv" "" \
