@@ -191,6 +191,10 @@ pin-access: layout-raja_das scripts/pin_access.py scripts/pin_access.tcl
 SIGNOFF := signoff
 SIGNOFF_JOBS := 8
 
+# A level's first whole run, or the first after its figures were meant to change, writes them to
+# runs/signoff.csv for later runs to be held to: make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_FLAGS :=
+
 # A top's whole run is mostly its DRC, one window to a job, and runs when its partitions' runs
 # are done, so it takes more jobs
 $(foreach level,$(TOPS),$(eval SIGNOFF_JOBS_$(level) := 12))
@@ -224,7 +228,7 @@ $(foreach level,$(TOPS),signoff-$(level)): signoff-%: $$(foreach block,$$(BLOCKS
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: layout-%
 	python3 scripts/flow_gate.py $* --goal 8_final --build $(BUILD) $(call ci_lefs,$*)
 	$(MAKE) scan-shift-$*
-	$(SIGNOFF) run signoff/$*.toml -j $(call signoff_jobs,$*) --out $(BUILD)/signoff_$*; echo $$? > $(BUILD)/signoff_$*.status
+	$(SIGNOFF) run signoff/$*.toml -j $(call signoff_jobs,$*) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_$*; echo $$? > $(BUILD)/signoff_$*.status
 	$(MAKE) targets-$*
 	exit $$(cat $(BUILD)/signoff_$*.status)
 
