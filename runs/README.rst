@@ -324,3 +324,12 @@ typical-only views are estimates.
      - n/a
      - 0
      - n/a
+   * - 057_clean_signoff_first
+     - cor, pkr, raja_das
+     - clean make signoff-rev-a: COR and PKR SIGNOFF PASS, the top stopped by a make race
+     - +2.9 (COR), +27.5 (PKR)
+     - 0
+     - +9.9 (COR), +10.5 (PKR)
+     - n/a
+     - 0
+     - n/a
