@@ -9,8 +9,11 @@ Hand-off set
 ------------
 
 ``make handoff`` collects each level's set in ``build/handoff/LEVEL``. The
-chip takes the top's set, ``raja_das``, and the partitions' sets serve a
-flat check of their own.
+chip takes the top's set of its stepping, ``raja_das`` for rev A and
+``raja_das_b`` for rev B, and the partitions' sets (``cor``, ``pkr``,
+``pkr_b``) serve a flat check of their own. The files of a set are named
+after its level, so rev B's are ``raja_das_b.gds`` and so on, while the
+cells and modules inside keep the design's names (``raja_das``, ``pkr``).
 
 .. list-table::
    :header-rows: 1
@@ -277,9 +280,32 @@ the square of the pitch, and the pitch for 1.0% is 34 um over PKR and 36 um
 over COR. A row phase that misses the notch edge leaves the straps over
 COR 3 running up to 26 um past their last row. Sign-off's own ir check puts
 each partition's whole current on one node at its centre, which says little
-of either level. Apart from those nodes it reads 1.19% (VDD) and 1.07% (VSS)
-at one leaf clock buffer at the end of a channel row between COR 2 and
-COR 3, a miss of the top's own grid that does not depend on the chip grid.
+of either level. Apart from those nodes the top's own cells read 0.91% (VDD)
+and 0.84% (VSS), once the channel rows between the south CORs have an M5
+pair of their own.
+
+Second stepping
+---------------
+
+Rev B gives the gantry's timing block a full-height strip of 28.62 um (4%
+of the bounding box's width) along the west edge. Its RTL and synthesized
+netlists are rev A's.
+
+- The die is drawn in rev A's frame, from x = 28.62 to 715.5 um, so its box
+  is 686.88 x 357.75 um and the notch is rev A's. The abstract says
+  ``ORIGIN -28.62 0`` and ``SIZE 686.88 BY 357.75``, and the GDS keeps rev
+  A's coordinates, so the cell's origin lies 28.62 um west of its outline.
+- The west pins move by exactly 28.62 um, in the same order and on the same
+  layers. Every south and notch pin keeps its place, shape and layer, which
+  ``make pin-compare`` checks pin by pin against rev A.
+- The four COR instances are the one COR layout at rev A's places. PKR is
+  drawn again at 66% in a 143.208 x 108 um outline at rev A's place, with
+  every pin where rev A's are.
+- The M7 straps over the remaining outline are rev A's, so the chip grid
+  of Supply holds as it stands, rows and phase included. Two VSS straps
+  differ where the outline changed (*Raja-DAS plan*, Rev B).
+- Clocks, resets and modes are rev A's. The scan chains are stitched in rev
+  A's order, so the chains and their ports are the same.
 
 Clocks, resets and scan
 -----------------------

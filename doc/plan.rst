@@ -1332,7 +1332,7 @@ Sizes
 We sized the partitions from first estimates of the cell counts, at
 0.16 um\ :sup:`2` a cell, and from the macro areas, and drew them from the
 synthesized netlists at L = 3. The table gives the outlines as built beside
-the estimates. PKR's rev B outline has no layout yet and stays an estimate.
+the estimates. PKR's rev B outline is drawn at 66% (see Rev B).
 
 .. list-table::
    :header-rows: 1
@@ -1378,7 +1378,7 @@ The RTL was frozen at commit 292d52d. The floorplan stage derives each
 partition's core from its synthesized netlist at that commit, and the
 outlines below are the ones it gives. COR's holds for both steppings, since
 rev B reuses it unchanged. PKR's rev B outline comes from the same netlist
-at 66% and stays an estimate until it is drawn (see the table above).
+at 66% (see the table above).
 
 .. list-table::
    :header-rows: 1
@@ -1511,7 +1511,7 @@ Rev B's west edge is at x = 28.62.
   the strip and rise to PKR's south pins over COR 2. A horizontal top wire
   can only run in a channel or strip, because the partitions own M1 to M6
   and M7 is vertical.
-- In rev B CTL narrows from 95 to 67 um, and PKR is drawn again at its
+- In rev B CTL narrows from 92.2 to 63.6 um, and PKR is drawn again at its
   place (see Rev B). Every other partition keeps its place, and so does
   every south and notch pin.
 
@@ -1597,44 +1597,23 @@ in the coordinates that its GDS has.
 - PKR keeps its width, its place and every pin, none of which is on its
   north edge. Its core takes the whole number of row pairs nearest 66%,
   384 rows (103.68 um), for 65.8% at the start.
-- The top's M7 straps are rev A's straps over the rev B core, so every COR
-  sees them at the same offsets. The first is the VSS strap at
-  x = 33.66 um. The grid generator adds a VDD strap at x = 34.64 um in the west
-  channel, beside COR 1.
+- The top's grid counts every stripe offset from x = 0 of the frame, since
+  pdngen counts it from the core's west edge and the strip is no whole
+  number of M5 pitches. Every M5, M6 and M7 strap of rev B is then one of
+  rev A's, and every COR sees the M7 straps at the same offsets. The first
+  M7 strap is the VDD strap at x = 33.66 um. Where the outline changed, the
+  grid generator draws two VSS straps of its own that rev A lacks or draws
+  longer: one at x = 34.64 um in the west channel, whose rev A feed at
+  x = 26.568 um lies in the strip, and the one east of PKR, which ends with
+  PKR's shorter outline.
 - The west channel is 9.972 um wide from the die edge. In rev A it carried
   the pipelines from CTL to the south band, and in rev B these asked 1,022
   tracks of its 956 at global route. The wide ones (slots and register
   buses) therefore drop to the strip over the west end of COR 1 on M7, and
   their stations stand at the ends of that leg. The link events and reset
   branches keep the channel.
-
-The first build reached the final stage with the figures below (flow
-reports of ``pkr_b`` and ``raja_das_b``, no run recorded yet). The top
-routes clean but misses setup. Its own registers see the clock from 340 to
-682 ps at SS, where rev A's lie between 436 and 560 ps. The tree after
-clock tree synthesis is as good as rev A's, and the spread comes from the
-port balance at global route, which added 348 pads and moved 105 gates up
-the tree (rev A 105 and 36). That balance and the stations of the moved
-pipelines are the open work.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Die
-     - Utilization, final
-     - Setup SS
-     - Hold FF
-     - Router violations
-   * - ``pkr_b``
-     - 143.208 x 108.0 um
-     - 75%
-     - +39.8 ps (sign-off +41.6 ps)
-     - +10.5 ps (sign-off +10.4 ps)
-     - 0
-   * - ``raja_das_b``
-     - 686.88 x 357.75 um box from x = 28.62 um
-     - 63%
-     - -736.4 ps (sign-off -716.7 ps)
-     - +7.5 ps (sign-off -17.1 ps)
-     - 0
+- The netlists are frozen, so rev B stitches its scan chains in the order
+  that rev A's layout wrote, and its repairs size, buffer and clone cells
+  but rebuild no logic. PKR's frozen check then starts from rev A's final
+  layout. Rev A's own repair rebuilt some of the top's logic after scan
+  insertion, so the top's starts from rev A's layout after scan insertion.
