@@ -171,7 +171,7 @@ handoff-check: $(foreach level,$(LEVELS),handoff-check-$(level))
 # under make -j no stage is built twice at once.
 $(foreach level,$(LEVELS),handoff-check-$(level)): handoff-check-%: layout-% scripts/handoff_check.py scripts/handoff_check.tcl
 	$(MAKE) $(foreach mode,$(MODES),$(HANDOFF)/$*/$*_$(mode).sdc)
-	$(foreach mode,$(MODES),python3 scripts/handoff_check.py --command '$(NETLIST_CMD)' --level $* --mode $(mode) \
+	$(foreach mode,$(MODES),python3 scripts/handoff_check.py --command '$(NETLIST_CMD)' --level $(call design_of,$*) --mode $(mode) \
 	  --original constraints/$(call design_of,$*)_$(mode).sdc --standalone $(HANDOFF)/$*/$*_$(mode).sdc \
 	  --netlist $(BUILD)/$*/final.v --spef $(BUILD)/$*/final_$(HANDOFF_CORNER).spef --platform $(PLATFORM_DIR) \
 	  $(foreach view,$(call block_views,$*,.lef),--lef $(view)) \

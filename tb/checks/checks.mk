@@ -40,12 +40,12 @@ $(CHECKS)/%/placed.v: $(BUILD)/%/3_place.def scripts/placed_netlist.tcl
 	PLATFORM_DIR=$(CHECK_PLATFORM) DEF=$< NETLIST=$@ BLOCK_LEFS="$(call block_views,$*,.lef)" \
 	  $(NETLIST_CMD) scripts/placed_netlist.tcl > $(@D)/placed_netlist.log 2>&1
 
-scan_block = $(if $(wildcard $(BUILD)/$(1)/3_place.def),$(1)=$(CHECKS)/$(1)/placed.v:$(BUILD)/$(1)/scan_chains.txt,$(1)=$(BUILD)/$(1)/synth.v)
+scan_block = $(call design_of,$(1))=$(if $(wildcard $(BUILD)/$(1)/3_place.def),$(CHECKS)/$(1)/placed.v:$(BUILD)/$(1)/scan_chains.txt,$(BUILD)/$(1)/synth.v)
 scan_block_files = $(if $(wildcard $(BUILD)/$(1)/3_place.def),$(CHECKS)/$(1)/placed.v)
 
 $(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%: $(CELL_MODELS) $(CHECKS)/%/placed.v \
   $$(foreach block,$$(BLOCKS_$$*),$$(call scan_block_files,$$(block)))
-	python3 scripts/scan_shift.py --level $* --netlist $(CHECKS)/$*/placed.v --chains $(BUILD)/$*/scan_chains.txt \
+	python3 scripts/scan_shift.py --level $(call design_of,$*) --netlist $(CHECKS)/$*/placed.v --chains $(BUILD)/$*/scan_chains.txt \
 	  $(foreach block,$(BLOCKS_$*),--block $(call scan_block,$(block))) \
 	  --sources "$(CELL_MODELS) $(MACRO_MODELS) tb/checks/scan_shift_tb.sv" \
 	  --work $(CHECKS)/$*/scan_shift --simulate '$(SCAN_SHIFT_SIM)'
