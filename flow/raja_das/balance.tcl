@@ -365,6 +365,45 @@ proc balance_on_extracted_wires {report} {
   return $changed
 }
 
+# PORT REGISTERS ON EXTRACTED WIRES
+# Sign-off holds every port register within 5% of the period (35.45 ps) of
+# the port registers' own mean. The balance on the global route padded some
+# groups that it saw early, and on extracted wires a few of them came out up
+# to 37 ps late. A group more than 24 ps late loses the pad that drives it,
+# and one more than 24 ps early gets a pad of its own. Moving a late gate up
+# the tree instead overshot by as much again.
+proc balance_ports_on_extracted_wires {report} {
+  set groups [port_register_groups]
+  set sum 0.0
+  set count 0
+  set averages [dict create]
+  dict for {net iterms} $groups {
+    set average [group_offset $iterms 0.0]
+    dict set averages $net $average
+    set sum [expr {$sum + $average * [llength $iterms]}]
+    incr count [llength $iterms]
+  }
+  set mean [expr {$sum / $count}]
+  set changed 0
+  dict for {net iterms} $groups {
+    set offset [expr {[dict get $averages $net] - $mean}]
+    set driver [net_driver [[lindex $iterms 0] getNet]]
+    if {$offset > 24.0 && $driver ne "" && [string match port_clock_* [$driver getName]]} {
+      puts $report [format "port group %s %+.1f ps off the port mean %.1f ps, pad %s of %.1f ps taken off" \
+        $net $offset $mean [$driver getName] [pad_delay $driver slow]]
+      remove_pad $driver
+      incr changed
+    } elseif {$offset > 24.0} {
+      puts $report [format "port group %s %+.1f ps off the port mean %.1f ps, no pad to take off" $net $offset $mean]
+    } elseif {$offset < -24.0} {
+      clock_pad port_clock_extracted_[incr changed] [[lindex $iterms 0] getNet] $iterms
+      puts $report [format "port group %s %+.1f ps off the port mean %.1f ps, padded" $net $offset $mean]
+    }
+  }
+  puts $report [format "port registers %d in %d groups, mean %.1f ps, %d groups changed" $count [dict size $groups] $mean $changed]
+  return $changed
+}
+
 # Latency of the registers on each group of core ports against the mean of
 # the top's registers, and of each partition's clock pin, at both corners.
 # Clock gates on port paths are left out, as in the balance.

@@ -97,6 +97,7 @@ proc before_eco_repair {} {
     global_route -start_incremental
     set changed [balance_on_extracted_wires $report]
     if {$round == 1} {
+      incr changed [balance_ports_on_extracted_wires $report]
       incr changed [buffer_bare_inputs]
     }
     if {$changed > 0} {
