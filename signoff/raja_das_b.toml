@@ -14,9 +14,10 @@ start = "build/raja_das/2_scan.def"
 keep = ["ports", "logic", "pin_order"]
 reason = "the RTL and the synthesized netlists are frozen for rev B, so against rev A's layout after scan insertion, ahead of the timing repair that restructured some of rev A's logic, only what the flow adds may differ (sizes, buffers, the clock tree), and the scan chains are stitched in rev A's order; every pin keeps its edge and order, since the west pins move with the edge by the strip width and every other pin stays where it is"
 
+# 686.88 x 357.75 um is 245,731.32 um2
 [[goal]]
 figure = "die_area_um2"
-max = 245731
+max = 245732
 
 # MODES
 [[mode]]
