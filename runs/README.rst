@@ -333,3 +333,12 @@ typical-only views are estimates.
      - n/a
      - 0
      - n/a
+   * - 059_clean_signoff_rev_b
+     - cor, pkr_b, raja_das_b
+     - clean make signoff-rev-b: COR and pkr_b SIGNOFF PASS, raja_das_b FAIL (ir tool fault, area goal rounding)
+     - +24.7 (pkr_b), +12.1 (top)
+     - 0
+     - +6.5 (pkr_b), +4.4 (top)
+     - n/a
+     - 0
+     - 245,731 (top die)

@@ -253,9 +253,16 @@ environment (PATH, FLOW_HOME, PDK, PDK_ROOT and PYTHON_EXE).
      - 14 minutes (20:19 to 20:34 UTC)
      - nothing; a fresh clone after the top's sign-off records, the pending rows and the
        strap drop
+   * - c7f3c22
+     - 38 passed, 0 failed, exit 0
+     - 70 minutes (00:45 to 01:55 UTC)
+     - nothing; the first run with rev B's levels, a fresh clone beside the two clean
+       sign-off runs of both steppings, which loaded the machine past its 15 cores
 
-The whole run took 15 to 19 minutes, inside the aim of 30, with the mutant checks the longest steps
-(about 4 to 5 minutes a level).
+Until rev B joined, the whole run took 15 to 19 minutes, inside the aim of 30, with the mutant
+checks the longest steps (about 4 to 5 minutes a level). With rev B's two flows, which start
+after rev A's since they take rev A's scan chains, it has not yet been timed on an idle machine;
+the 70 minutes above were measured beside two whole sign-off runs.
 
 Not run here
 ------------
