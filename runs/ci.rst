@@ -253,6 +253,11 @@ environment (PATH, FLOW_HOME, PDK, PDK_ROOT and PYTHON_EXE).
      - 14 minutes (20:19 to 20:34 UTC)
      - nothing; a fresh clone after the top's sign-off records, the pending rows and the
        strap drop
+   * - dcaee57
+     - 37 passed, 1 failed, exit 1
+     - 30 minutes (23:22 to 23:52 UTC)
+     - rev B's top stopped at global route, its M5 straps 1.62 um off rev A's in the channels
+       (gate-raja_das_b); mended in cc3e561
    * - c7f3c22
      - 38 passed, 0 failed, exit 0
      - 70 minutes (00:45 to 01:55 UTC)
