@@ -1617,3 +1617,25 @@ in the coordinates that its GDS has.
   but rebuild no logic. PKR's frozen check then starts from rev A's final
   layout. Rev A's own repair rebuilt some of the top's logic after scan
   insertion, so the top's starts from rev A's layout after scan insertion.
+
+.. list-table:: Rev B as signed off (*Clean sign-off of rev B*)
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Utilization, start and final
+     - Setup SS
+     - Hold, worst corner
+     - Router violations
+   * - ``pkr_b``
+     - 143.208 x 108.0 um
+     - 65.8%, 74.0%
+     - +24.7 ps
+     - +6.5 ps
+     - 0
+   * - ``raja_das_b``
+     - 686.88 x 357.75 um box from x = 28.62 um
+     -
+     - +12.1 ps
+     - +4.4 ps
+     - 0
