@@ -342,3 +342,12 @@ typical-only views are estimates.
      - n/a
      - 0
      - 245,731 (top die)
+   * - 058_clean_signoff_rev_a
+     - cor, pkr, raja_das
+     - clean make signoff-rev-a at 1d07e2d: COR and PKR SIGNOFF PASS, top SIGNOFF OPEN (ir, tool)
+     - +2.9 (COR), +27.5 (PKR), +11.5 (top)
+     - 0
+     - +9.9 (COR), +10.5 (PKR), +2.8 (top)
+     - n/a
+     - 0
+     - 255,970 (top die)
