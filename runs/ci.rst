@@ -264,10 +264,16 @@ environment (PATH, FLOW_HOME, PDK, PDK_ROOT and PYTHON_EXE).
      - nothing; the first run with rev B's levels, a fresh clone beside the two clean
        sign-off runs of both steppings, which loaded the machine past its 15 cores
 
-Until rev B joined, the whole run took 15 to 19 minutes, inside the aim of 30, with the mutant
-checks the longest steps (about 4 to 5 minutes a level). With rev B's two flows, which start
-after rev A's since they take rev A's scan chains, it has not yet been timed on an idle machine;
-the 70 minutes above were measured beside two whole sign-off runs.
+   * - 09214b0
+     - 38 passed, 0 failed, exit 0
+     - 23 minutes (02:59 to 03:22 UTC)
+     - nothing; a fresh clone with an empty build folder and ``HOME`` unset, on an idle machine,
+       with the ECO's port register balance and both steppings' flows
+
+The whole run takes 15 to 23 minutes on an idle machine, inside the aim of 30, with the mutant
+checks the longest steps (about 4 to 10 minutes a level). Rev B's two flows start after rev A's,
+since they take rev A's scan chains. The 70 minutes above were measured beside two whole
+sign-off runs.
 
 Not run here
 ------------
