@@ -1639,3 +1639,9 @@ in the coordinates that its GDS has.
      - +12.1 ps
      - +4.4 ps
      - 0
+
+.. figure:: images/raja_das_b_layout.png
+   :width: 640
+
+   Rev B's routed top from its clean sign-off run (``make pictures``): the same COR places
+   as rev A, the shorter PKR, and the west edge at x = 28.62 um.
