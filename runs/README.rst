@@ -351,3 +351,12 @@ typical-only views are estimates.
      - n/a
      - 0
      - 255,970 (top die)
+   * - 060_top_ir_retry
+     - raja_das, raja_das_b
+     - 8_final of d3a02b0, sign-off 1.6d ir only: PASS on both tops
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
