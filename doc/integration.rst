@@ -269,6 +269,9 @@ The top is signed off against this chip grid on M8:
 - The top's M7 straps, which are its supply pins, are 0.544 um wide and run
   north to south at x = 5.292 + 14.184k um (VDD) and x = 12.384 + 14.184k um
   (VSS), with short straps of their own in the channels between partitions.
+  Two short VSS straps are added where rev B's outline differs, and both
+  steppings draw them: x = 34.64 um from y = 24.129 to 175.617 um, and
+  x = 462.288 um from y = 180.729 to 305.217 um.
 - With the 1.0 um that a signal wire must keep from a 1.6 um strap, a row
   takes a band of 6.28 um, 78 of the 360 M8 tracks in each pitch (22%) over
   the block.
@@ -302,8 +305,9 @@ netlists are rev A's.
   drawn again at 66% in a 143.208 x 108 um outline at rev A's place, with
   every pin where rev A's are.
 - The M7 straps over the remaining outline are rev A's, so the chip grid
-  of Supply holds as it stands, rows and phase included. Two VSS straps
-  differ where the outline changed (*Raja-DAS plan*, Rev B).
+  of Supply holds as it stands, rows and phase included. Both steppings
+  draw the same straps east of the strip, the two short VSS straps of
+  Supply included (*Raja-DAS plan*, Rev B).
 - Clocks, resets and modes are rev A's. The scan chains are stitched in rev
   A's order, so the chains and their ports are the same.
 

@@ -970,7 +970,13 @@ and 1.0% at the top, because the drops of the levels add.
 - The channels between the south CORs hold rows 5.8 um long, and the core
   grid's 5.4 um M5 pitch gives each rail one via stack in such a row. A leaf
   clock buffer at a row's far end reads 1.19% of drop, over the top's 1.0%
-  (*Top: chip grid contract and IR share*).
+  (*Top: chip grid contract and IR share*), so each channel gets an M5 pair
+  of its own.
+- The rows of the control region end at COR 0's west halo 4.3 um past
+  their last M5 strap, an end segment beyond ``s/2`` (below). Three leaf
+  clock buffers at those ends read 1.28% on VDD, so an M5 pair over the
+  rail ends is added once the cells are placed (*Shared straps and rail
+  ends*).
 - IR runs use 2.5 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram_256x64``
   and 1.0 mW per ``fakeregfile_128x64``, with the bench's workload activity
   for the logic.
@@ -1601,11 +1607,14 @@ in the coordinates that its GDS has.
   pdngen counts it from the core's west edge and the strip is no whole
   number of M5 pitches. Every M5, M6 and M7 strap of rev B is then one of
   rev A's, and every COR sees the M7 straps at the same offsets. The first
-  M7 strap is the VDD strap at x = 33.66 um. Where the outline changed, the
-  grid generator draws two VSS straps of its own that rev A lacks or draws
-  longer: one at x = 34.64 um in the west channel, whose rev A feed at
-  x = 26.568 um lies in the strip, and the one east of PKR, which ends with
-  PKR's shorter outline.
+  M7 strap is the VDD strap at x = 33.66 um. The grid generator adds a
+  strap of a rail to a channel that none of the rail's own straps crosses.
+  It adds a VSS strap at x = 34.64 um to rev B's west channel, whose rev A
+  feed at x = 26.568 um lies in the strip, and it ends the VSS strap east
+  of PKR with PKR's shorter outline. Both steppings therefore draw the two
+  straps at the same places, x = 34.64 um from y = 24.129 to 175.617 um and
+  x = 462.288 um from y = 180.729 to 305.217 um, and the supply pins east
+  of the strip agree.
 - The west channel is 9.972 um wide from the die edge. In rev A it carried
   the pipelines from CTL to the south band, and in rev B these asked 1,022
   tracks of its 956 at global route. The wide ones (slots and register

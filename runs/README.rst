@@ -360,3 +360,12 @@ typical-only views are estimates.
      - n/a
      - n/a
      - n/a
+   * - 061_shared_straps_rail_ends
+     - raja_das, raja_das_b
+     - 8_final with shared VSS straps and a rail-end pair; sign-off grid, routing, clocks, slack, ir, electrical: PASS
+     - +4.6 (top), +15.0 (top rev B)
+     - 0
+     - +5.9 (top), +1.9 (top rev B)
+     - n/a
+     - n/a
+     - n/a

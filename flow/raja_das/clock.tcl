@@ -1,3 +1,11 @@
+# RAIL ENDS WEST OF COR0
+# The rows west of COR0 end more than half an M5 pitch past their last strap,
+# and three leaf clock buffers there read 1.28% of drop on VDD. Placement
+# moves with any edit of the grid (a pair drawn with the floorplan gave one
+# that missed hold by 34 ps at the link ingress), so the pair over those rail
+# ends is drawn once the cells are placed and legal.
+feed_rail_ends_west_of [lindex [instances_of cor] 0] 2.0
+
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_slew 50

@@ -51,40 +51,6 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 # own vias copied from its nearest pair. pdngen can't confine a strap to part
 # of the core, and a pair of full height took the ingress strip's tracks and
 # missed setup on the link ingress, so the pair spans the CORs' height only.
-proc net_boxes {net} {
-  return [[lindex [[[ord::get_db_block] findNet $net] getSWires] 0] getWires]
-}
-
-proc box_centre {box} {
-  if {[$box isVia]} {
-    return [$box getViaXY]
-  }
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Copy of every via and patch of a net centred on one point onto another;
-# returns the bottom layers of the vias copied
-proc copy_stack {net from_x from_y to_x to_y} {
-  set swire [lindex [[[ord::get_db_block] findNet $net] getSWires] 0]
-  set copied {}
-  foreach box [net_boxes $net] {
-    lassign [box_centre $box] x y
-    if {$x != $from_x || $y != $from_y} {
-      continue
-    }
-    if {[$box isVia]} {
-      odb::dbSBox_create $swire [$box getBlockVia] $to_x $to_y [$box getWireShapeType]
-      lappend copied [[[$box getBlockVia] getBottomLayer] getName]
-    } elseif {[[$box getTechLayer] getName] ni {M1 M2 M5 M6}} {
-      set dx [expr {$to_x - $from_x}]
-      set dy [expr {$to_y - $from_y}]
-      odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-        [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}] [$box getWireShapeType]
-    }
-  }
-  return $copied
-}
-
 proc add_channel_straps {} {
   set block [ord::get_db_block]
   set track [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
@@ -176,5 +142,88 @@ proc add_channel_straps {} {
     }
     puts [format "GRID channel at x = %.3f um, M5 pair moved %.3f um from x = %.3f um, %d via stacks" \
       [microns $channel_west] [microns $shift] [microns [lindex [dict get $fed_straps VSS] $side]] $stacks]
+  }
+}
+
+# SHARED STRAPS
+# pdngen adds an M7 strap of a rail to a channel that none of the rail's own
+# straps crosses. It adds a VSS strap to rev B's west channel, which rev A
+# lacks, and one east of PKR that ends with PKR's north edge, 10.8 um lower in
+# rev B. The chip's grid lands on the same supply pins in both steppings, so
+# both draw the union of these straps, in rev A's frame, with M6 vias wherever
+# a strap of the rail crosses.
+set shared_straps {
+  {VSS 34.640 24.129 175.617}
+  {VSS 462.288 180.729 305.217}
+}
+
+proc add_shared_straps {straps} {
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set m7 [[$block getTech] findLayer M7]
+  foreach strap $straps {
+    lassign $strap net x south north
+    set x [expr {round($x * $scale)}]
+    set south [expr {round($south * $scale)}]
+    set north [expr {round($north * $scale)}]
+    set swire [lindex [[$block findNet $net] getSWires] 0]
+
+    # Any strap that pdngen drew here, and a via to copy
+    set drawn {}
+    set via ""
+    set crossings {}
+    foreach box [net_boxes $net] {
+      if {[$box isVia]} {
+        if {[[[$box getBlockVia] getBottomLayer] getName] eq "M6"} {
+          set via [$box getBlockVia]
+          dict set crossings [lindex [box_centre $box] 0],[lindex [box_centre $box] 1] 1
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M7" && [lindex [box_centre $box] 0] == $x} {
+        lappend drawn $box
+      }
+    }
+    if {$via eq ""} {
+      error "no $net M6 to M7 via to copy"
+    }
+    set half_width [expr {round(0.272 * $scale)}]
+    foreach box $drawn {
+      if {[$box yMin] < $south || [$box yMax] > $north} {
+        error "$net strap at x = [microns $x] um runs beyond its shared span"
+      }
+    }
+
+    # Strap, pin shape and vias over the whole span
+    if {[lsearch -exact [lmap box $drawn {expr {[$box yMin] == $south && [$box yMax] == $north}}] 1] < 0} {
+      odb::dbSBox_create $swire $m7 [expr {$x - $half_width}] $south [expr {$x + $half_width}] $north STRIPE
+    }
+    set bterm [$block findBTerm $net]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $m7 && [$box xMin] == $x - $half_width} {
+          odb::dbBPin_destroy $bpin
+          break
+        }
+      }
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    $bpin setPlacementStatus FIRM
+    odb::dbBox_create $bpin $m7 [expr {$x - $half_width}] $south [expr {$x + $half_width}] $north
+    set vias 0
+    foreach box [net_boxes $net] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box getWireShapeType] ne "STRIPE"} {
+        continue
+      }
+      set y [lindex [box_centre $box] 1]
+      if {[$box xMin] <= $x - $half_width && [$box xMax] >= $x + $half_width &&
+          $y > $south && $y < $north && ![dict exists $crossings $x,$y]} {
+        odb::dbSBox_create $swire $via $x $y STRIPE
+        incr vias
+      }
+    }
+    puts [format "GRID shared %s strap at x = %.3f um from y = %.3f to %.3f um, %d drawn by pdngen, %d vias added" \
+      $net [microns $x] [microns $south] [microns $north] [llength $drawn] $vias]
   }
 }

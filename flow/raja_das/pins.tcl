@@ -1,6 +1,7 @@
 # CHANNEL STRAPS
 # Drawn here because pdngen lays the core grid (grid.tcl) only after that file
 add_channel_straps
+add_shared_straps $shared_straps
 
 # West pins keep their order when the edge moves in rev B; every other pin
 # stays where it is in both steppings

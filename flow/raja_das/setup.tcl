@@ -1,6 +1,7 @@
 set top_module raja_das
 set top_routing_layer M7
 set place_density 0.60
+source $::flow_dir/raja_das/straps.tcl
 
 # SCAN
 # The top's own chains take the last scan ports; the very last one is on cfg_clk
