@@ -179,20 +179,25 @@ $(foreach level,$(LEVELS),handoff-check-$(level)): handoff-check-%: layout-% scr
 	  --work $(BUILD)/$*/handoff/check &&) true
 
 # PIN ACCESS
-# A small top routes a wire from the notch to each uplink pin of the top's abstract, as the chip
-# will, and fails on any violation that the router leaves.
-.PHONY: pin-access
-pin-access: layout-raja_das scripts/pin_access.py scripts/pin_access.tcl
-	python3 scripts/pin_access.py --command '$(PNR_CMD)' --abstract $(BUILD)/raja_das/views/raja_das.lef \
-	  --liberty $(BUILD)/raja_das/views/raja_das_slow.lib --block raja_das --pins 'upl_*' --notch-x 465.075 \
-	  --platform $(PLATFORM_DIR) --work $(BUILD)/raja_das/pin_access
+# A small top routes a wire from the notch to each uplink pin of a top's abstract, as the chip
+# will, and fails on any violation that the router leaves. Rev B's abstract counts from its own
+# west edge, so its notch lies the strip width further west.
+NOTCH_X_raja_das := 465.075
+NOTCH_X_raja_das_b := 436.455
+.PHONY: pin-access $(foreach level,$(TOPS),pin-access-$(level))
+pin-access: $(foreach level,$(TOPS),pin-access-$(level))
+$(foreach level,$(TOPS),pin-access-$(level)): pin-access-%: layout-% scripts/pin_access.py scripts/pin_access.tcl
+	python3 scripts/pin_access.py --command '$(PNR_CMD)' --abstract $(BUILD)/$*/views/$*.lef \
+	  --liberty $(BUILD)/$*/views/$*_slow.lib --block $(call design_of,$*) --pins 'upl_*' --notch-x $(NOTCH_X_$*) \
+	  --platform $(PLATFORM_DIR) --work $(BUILD)/$*/pin_access
 
 # SIGN-OFF
 SIGNOFF := signoff
 SIGNOFF_JOBS := 8
 
 # A level's first whole run, or the first after its figures were meant to change, writes them to
-# runs/signoff.csv for later runs to be held to: make signoff SIGNOFF_FLAGS=--record
+# runs/signoff.csv for later runs to be held to: make signoff SIGNOFF_FLAGS=--record, or for one
+# level alone SIGNOFF_FLAGS_raja_das=--record
 SIGNOFF_FLAGS :=
 
 # A top's whole run is mostly its DRC, one window to a job, and runs when its partitions' runs
@@ -215,20 +220,21 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/synth.v
 # fails, and the level fails with either. The command has a line of its own, where make -n only
 # prints it. Each stepping's sign-off does its levels, partitions first, and the own checks that
 # span them: rev A the four-state reset check, the flat timing, the hand-off constraints and the
-# uplink pins' access; rev B its flat timing, the hand-off constraints and the comparison with
-# rev A. Run it as make -k signoff, so that a failed level stops only what depends on it.
+# uplink pins' access; rev B its flat timing, the hand-off constraints, the uplink pins' access
+# and the comparison with rev A. Run it as make -k signoff, so that a failed level stops only
+# what depends on it.
 REV_A := $(filter-out $(REV_B),$(LEVELS))
 .PHONY: signoff-rev-a signoff-rev-b
 signoff: signoff-rev-a signoff-rev-b
 signoff-rev-a: $(foreach level,$(REV_A),signoff-$(level)) xcheck flat-timing-raja_das \
-  $(foreach level,$(REV_A),handoff-check-$(level)) pin-access
+  $(foreach level,$(REV_A),handoff-check-$(level)) pin-access-raja_das
 signoff-rev-b: $(foreach level,$(REV_B),signoff-$(level)) flat-timing-raja_das_b \
-  $(foreach level,$(REV_B),handoff-check-$(level)) steppings
+  $(foreach level,$(REV_B),handoff-check-$(level)) pin-access-raja_das_b steppings
 $(foreach level,$(TOPS),signoff-$(level)): signoff-%: $$(foreach block,$$(BLOCKS_$$*),signoff-$$(block))
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: layout-%
 	python3 scripts/flow_gate.py $* --goal 8_final --build $(BUILD) $(call ci_lefs,$*)
 	$(MAKE) scan-shift-$*
-	$(SIGNOFF) run signoff/$*.toml -j $(call signoff_jobs,$*) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_$*; echo $$? > $(BUILD)/signoff_$*.status
+	$(SIGNOFF) run signoff/$*.toml -j $(call signoff_jobs,$*) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$*) --out $(BUILD)/signoff_$*; echo $$? > $(BUILD)/signoff_$*.status
 	$(MAKE) targets-$*
 	exit $$(cat $(BUILD)/signoff_$*.status)
 
