@@ -263,12 +263,16 @@ environment (PATH, FLOW_HOME, PDK, PDK_ROOT and PYTHON_EXE).
      - 70 minutes (00:45 to 01:55 UTC)
      - nothing; the first run with rev B's levels, a fresh clone beside the two clean
        sign-off runs of both steppings, which loaded the machine past its 15 cores
-
    * - 09214b0
      - 38 passed, 0 failed, exit 0
      - 23 minutes (02:59 to 03:22 UTC)
      - nothing; a fresh clone with an empty build folder and ``HOME`` unset, on an idle machine,
        with the ECO's port register balance and both steppings' flows
+   * - ca844be
+     - 38 passed, 0 failed, exit 0
+     - 27 minutes (05:33 to 06:00 UTC)
+     - nothing; the release 1.0 commit, a fresh clone beside the release's sign-off run, with
+       the shared straps and the rail-end pair
 
 The whole run takes 15 to 23 minutes on an idle machine, inside the aim of 30, with the mutant
 checks the longest steps (about 4 to 10 minutes a level). Rev B's two flows start after rev A's,
