@@ -78,6 +78,7 @@ sources.VDD = [
 sources.VSS = [
   ["M7", 12.384, 5.200], ["M7", 12.384, 34.000], ["M7", 12.384, 62.800], ["M7", 12.384, 91.600], ["M7", 12.384, 120.400], ["M7", 12.384, 149.200], ["M7", 12.384, 178.000], ["M7", 12.384, 206.800], ["M7", 12.384, 235.600], ["M7", 12.384, 264.400], ["M7", 12.384, 293.200], ["M7", 12.384, 322.000], ["M7", 12.384, 350.800],
   ["M7", 26.568, 5.200], ["M7", 26.568, 34.000], ["M7", 26.568, 62.800], ["M7", 26.568, 91.600], ["M7", 26.568, 120.400], ["M7", 26.568, 149.200], ["M7", 26.568, 178.000], ["M7", 26.568, 206.800], ["M7", 26.568, 235.600], ["M7", 26.568, 264.400], ["M7", 26.568, 293.200], ["M7", 26.568, 322.000], ["M7", 26.568, 350.800],
+  ["M7", 34.640, 34.000], ["M7", 34.640, 62.800], ["M7", 34.640, 91.600], ["M7", 34.640, 120.400], ["M7", 34.640, 149.200],
   ["M7", 40.752, 5.200], ["M7", 40.752, 34.000], ["M7", 40.752, 62.800], ["M7", 40.752, 91.600], ["M7", 40.752, 120.400], ["M7", 40.752, 149.200], ["M7", 40.752, 178.000], ["M7", 40.752, 206.800], ["M7", 40.752, 235.600], ["M7", 40.752, 264.400], ["M7", 40.752, 293.200], ["M7", 40.752, 322.000], ["M7", 40.752, 350.800],
   ["M7", 54.936, 5.200], ["M7", 54.936, 34.000], ["M7", 54.936, 62.800], ["M7", 54.936, 91.600], ["M7", 54.936, 120.400], ["M7", 54.936, 149.200], ["M7", 54.936, 178.000], ["M7", 54.936, 206.800], ["M7", 54.936, 235.600], ["M7", 54.936, 264.400], ["M7", 54.936, 293.200], ["M7", 54.936, 322.000], ["M7", 54.936, 350.800],
   ["M7", 69.120, 5.200], ["M7", 69.120, 34.000], ["M7", 69.120, 62.800], ["M7", 69.120, 91.600], ["M7", 69.120, 120.400], ["M7", 69.120, 149.200], ["M7", 69.120, 178.000], ["M7", 69.120, 206.800], ["M7", 69.120, 235.600], ["M7", 69.120, 264.400], ["M7", 69.120, 293.200], ["M7", 69.120, 322.000], ["M7", 69.120, 350.800],
