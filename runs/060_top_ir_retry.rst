@@ -46,3 +46,8 @@ The worst nodes are now leaf clock buffers in the link ingress strip, where the 
 stand-in had put the top's share (0.71% on both rails). The two ``tool:`` rows were removed.
 The check took 612 s on rev A's top. The other checks were not run here. The whole sign-off
 runs that follow carry the figures.
+
+The whole sign-off run of a clean clone of commit ca844be, and ``--only ir`` on that clone's
+build folder, read 1.5674% (VDD) and 2.9719% (VSS) at u_cor0's centre again, on the same
+layout files (*Release sign-off, first attempt*). The pass above holds only for the developers'
+build folder, and the two rows were restored in commit aab26d9.

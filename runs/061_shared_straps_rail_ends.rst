@@ -110,3 +110,9 @@ at ``clkbuf_leaf_12_clk`` in the ingress strip, setup +15.0 ps at SS, hold
 +1.9 ps, port register skew 19.8 ps at SS. The variants were run on rev A
 alone, and the rest of sign-off (DRC, LVS and the function checks) was left
 to the whole runs that follow.
+
+The ir figures of this record were read in the developers' build folders. A clean clone's
+ir check reads the one-node fault instead (*Release sign-off, first attempt*), so the leaf clock
+buffers' drop west of COR 0 rests on these runs and on the strap drop. The chip grid also
+crosses the shared strap at x = 34.64 um, and rev A's power sources missed those five feeds
+until commit aab26d9.

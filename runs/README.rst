@@ -353,7 +353,7 @@ typical-only views are estimates.
      - 255,970 (top die)
    * - 060_top_ir_retry
      - raja_das, raja_das_b
-     - 8_final of d3a02b0, sign-off 1.6d ir only: PASS on both tops
+     - 8_final of d3a02b0, sign-off 1.6d ir only: PASS on both tops in the developers' build folder, not in a clean clone (062)
      - n/a
      - n/a
      - n/a
@@ -369,3 +369,12 @@ typical-only views are estimates.
      - n/a
      - n/a
      - n/a
+   * - 062_release_first_attempt
+     - cor, pkr, raja_das
+     - clean make signoff at ca844be: COR and PKR SIGNOFF PASS, top FAIL on ir (tool fault) and stale power sources; stopped in rev B
+     - +2.9 (COR), +27.5 (PKR), +4.6 (top)
+     - 0
+     - +9.9 (COR), +10.5 (PKR), +5.9 (top)
+     - n/a
+     - 0
+     - 255,970 (top die)
