@@ -1627,7 +1627,7 @@ in the coordinates that its GDS has.
   layout. Rev A's own repair rebuilt some of the top's logic after scan
   insertion, so the top's starts from rev A's layout after scan insertion.
 
-.. list-table:: Rev B as signed off (*Clean sign-off of rev B*)
+.. list-table:: Rev B as signed off at release 1.0 (*Release 1.0 sign-off run*)
    :header-rows: 1
 
    * - Level
@@ -1645,12 +1645,12 @@ in the coordinates that its GDS has.
    * - ``raja_das_b``
      - 686.88 x 357.75 um box from x = 28.62 um
      -
-     - +12.1 ps
-     - +4.4 ps
+     - +15.0 ps
+     - +1.9 ps
      - 0
 
 .. figure:: images/raja_das_b_layout.png
    :width: 640
 
-   Rev B's routed top from its clean sign-off run (``make pictures``): the same COR places
-   as rev A, the shorter PKR, and the west edge at x = 28.62 um.
+   Rev B's routed top from the release 1.0 sign-off run (``make pictures``): the same COR
+   places as rev A, the shorter PKR, and the west edge at x = 28.62 um.
