@@ -271,10 +271,15 @@ environment (PATH, FLOW_HOME, PDK, PDK_ROOT and PYTHON_EXE).
    * - ca844be
      - 38 passed, 0 failed, exit 0
      - 27 minutes (05:33 to 06:00 UTC)
-     - nothing; the release 1.0 commit, a fresh clone beside the release's sign-off run, with
+     - nothing; a fresh clone beside the release's sign-off run, with
        the shared straps and the rail-end pair
+   * - 8fef92a
+     - 38 passed, 0 failed, exit 0
+     - 25 minutes (08:33 to 08:58 UTC)
+     - nothing; a fresh clone on an idle machine, with the design and configuration files of
+       release 1.0 (aab26d9)
 
-The whole run takes 15 to 23 minutes on an idle machine, inside the aim of 30, with the mutant
+The whole run takes 15 to 25 minutes on an idle machine, inside the aim of 30, with the mutant
 checks the longest steps (about 4 to 10 minutes a level). Rev B's two flows start after rev A's,
 since they take rev A's scan chains. The 70 minutes above were measured beside two whole
 sign-off runs.
