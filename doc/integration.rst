@@ -283,11 +283,13 @@ the square of the pitch, and the pitch for 1.0% is 34 um over PKR and 36 um
 over COR. A row phase that misses the notch edge leaves the straps over
 COR 3 running up to 26 um past their last row. Sign-off's own ir check puts
 each partition's whole current on one node at its centre, which says little
-of either level, and reads 1.57% (VDD) and 2.97% (VSS) there in a clean
-checkout. The channel rows between the south CORs and the rows that end at
-COR 0's west halo have M5 pairs of their own, and with them the same check,
-run alone in our build folder, read 0.57% on both rails at a leaf clock
-buffer west of COR 0 (*Shared straps and rail ends*).
+of either level, and reads 1.57% (VDD) and 2.97% (VSS) there. The channel
+rows between the south CORs and the rows that end at COR 0's west halo have
+M5 pairs of their own (*Shared straps and rail ends*). The lower readings of
+that check that we quoted before (0.57% in rev A and 0.73% in rev B, at leaf
+clock buffers) came from runs that could not reach the partitions' own
+sign-off runs, and so gave the partitions no current. They count the top's
+own 12.6 mW alone (*Top: the two ir readings*).
 
 Second stepping
 ---------------

@@ -974,9 +974,10 @@ and 1.0% at the top, because the drops of the levels add.
   of its own.
 - The rows of the control region end at COR 0's west halo 4.3 um past
   their last M5 strap, an end segment beyond ``s/2`` (below). Three leaf
-  clock buffers at those ends read 1.28% on VDD, so an M5 pair over the
-  rail ends is added once the cells are placed (*Shared straps and rail
-  ends*).
+  clock buffers at those ends read 1.28% on VDD from the top's own cells
+  alone, in a run that gave the partitions no current (*Top: the two ir
+  readings*), so an M5 pair over the rail ends is added once the cells are
+  placed (*Shared straps and rail ends*).
 - IR runs use 2.5 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram_256x64``
   and 1.0 mW per ``fakeregfile_128x64``, with the bench's workload activity
   for the logic.
@@ -1135,6 +1136,43 @@ struck on estimated wires, the link input registers lay up to 103 ps and the
 ``tready`` registers up to 35 ps from the mean at SS (*Top clock tree*). The
 balance on routed wires is to bring them in, and the top has not yet been
 timed after it.
+
+One link input also reaches a clock gate. ``lnkN_tvalid`` enables the gate
+of the held-beat register that takes the beat, through two AND gates. The
+gate latches its enable at its own clock pin, which stands at the head of the
+branch that it gates and so sees the edge early. In rev A's sign-off run
+(*Release 1.0 sign-off run*) the gate of link 1's held beat 3 was clocked
+at 308 ps and the reference register at 473 ps, so the path at SS has
+709 - 21 - 280 - 165 - 76 = 167 ps for the input buffer, its wire and the two
+gates (76 ps is the gate's setup time). It takes 163 ps, and this is the
+top's worst setup path. We leave it at the link budget because the budget
+is the interface's and the path meets it at every corner. The RTL does not
+change for it.
+
+.. list-table:: ``lnkN_tvalid`` to a held-beat clock gate, sign-off runs of release 1.0
+   :header-rows: 1
+
+   * - Stepping
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - rev A (link 1, held beat 3)
+     - +4.6 ps
+     - +120.8 ps
+     - +180.5 ps
+     - +200.5 ps
+     - +146.5 ps
+     - +111.0 ps
+   * - rev B (link 2, held beat 1)
+     - +19.2 ps
+     - +133.2 ps
+     - +186.7 ps
+     - +170.5 ps
+     - +119.1 ps
+     - +87.4 ps
 
 The inputs have a minimum input delay of 0 ps from the mean arrival, so a
 capture register's hold requirement grows with its offset from the mean and

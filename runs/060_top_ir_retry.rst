@@ -51,3 +51,7 @@ The whole sign-off run of a clean clone of commit ca844be, and ``--only ir`` on 
 build folder, read 1.5674% (VDD) and 2.9719% (VSS) at u_cor0's centre again, on the same
 layout files (*Release sign-off, first attempt*). The pass above holds only for the developers'
 build folder, and the two rows were restored in commit aab26d9.
+
+The runs above could not reach the partitions' own sign-off runs, which in that build folder were
+made on an earlier RTL of the top, so the check gave ``u_cor0`` to ``u_pkr`` no current. The
+figures in the table are the top's own 12.6 mW alone (*Top: the two ir readings*).

@@ -116,3 +116,7 @@ ir check reads the one-node fault instead (*Release sign-off, first attempt*), s
 buffers' drop west of COR 0 rests on these runs and on the strap drop. The chip grid also
 crosses the shared strap at x = 34.64 um, and rev A's power sources missed those five feeds
 until commit aab26d9.
+
+Those ir runs gave the partitions no current, since they could not reach the partitions' own
+sign-off runs (*Top: the two ir readings*). The 1.28% at the rail ends and the pass after the
+fix count the top's own cells alone.

@@ -37,3 +37,7 @@ failed.
 We stopped the run at 06:19 UTC, during rev B's PKR sign-off, whose checks then failed as their
 tools were killed. Commit aab26d9 restores both rows and writes rev A's sources again from the
 final DEF (554 VDD and 566 VSS points). The strap drop read 0.706% on both rails here.
+
+The difference is now found (*Top: the two ir readings*): the developers' build folder held
+partition runs made on an earlier RTL of the top, so its ``--only ir`` runs gave the partitions
+no current. Both runs of this clone gave them their own runs' power.

@@ -353,7 +353,7 @@ typical-only views are estimates.
      - 255,970 (top die)
    * - 060_top_ir_retry
      - raja_das, raja_das_b
-     - 8_final of d3a02b0, sign-off 1.6d ir only: PASS on both tops in the developers' build folder, not in a clean clone (062)
+     - 8_final of d3a02b0, sign-off 1.6d ir only: PASS on both tops in the developers' build folder, without the partitions' current (064)
      - n/a
      - n/a
      - n/a
@@ -362,7 +362,7 @@ typical-only views are estimates.
      - n/a
    * - 061_shared_straps_rail_ends
      - raja_das, raja_das_b
-     - 8_final with shared VSS straps and a rail-end pair; sign-off grid, routing, clocks, slack, ir, electrical: PASS
+     - 8_final with shared VSS straps and a rail-end pair; sign-off grid, routing, clocks, slack, electrical: PASS; ir PASS without the partitions' current (064)
      - +4.6 (top), +15.0 (top rev B)
      - 0
      - +5.9 (top), +1.9 (top rev B)
@@ -387,3 +387,12 @@ typical-only views are estimates.
      - n/a
      - 0
      - 255,970 and 245,731 (top dies)
+   * - 064_top_ir_readings
+     - raja_das, raja_das_b
+     - 8_final of aab26d9, sign-off ir only with the partitions' runs in and out of reach: 1.57% and 2.97% with them, 0.57% (rev A) and 0.73% (rev B) without
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
