@@ -102,6 +102,7 @@ LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 # $(BUILD)/LEVEL/placed.def, once it is there.
 include flow/layout.mk
 include model/murphi.mk
+include model/queue.mk
 
 # HAND-OFF
 # Each level's set for chip integration goes to $(BUILD)/handoff/LEVEL: GDS, LEF abstract and

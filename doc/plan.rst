@@ -655,12 +655,24 @@ half holds only the column that completes the held first word.
 
 The first plan gave each COR a queue of four entries writing one word a
 cycle, and expected no queue to hold more than three words. That does not
-hold at L = 3. We checked the depth by exhaustive enumeration of the four
-queues at L = 3 against the uplink's patterns of reads and idle cycles. With
-four entries and one write a cycle a queue overflows after 33 cycles, with
-the uplink pattern ``000110111110001111101111100000100``. With eight entries
-and two writes a cycle (one even and one odd bank) no pattern overflows a
-queue, and these are the sizes we use.
+hold at L = 3.
+
+We checked the depth with a breadth-first search over the states of the four
+queues and the bank arbiter at L = 3 (``make queue-depth``, see *Reference
+model*, Write queue depth model). The search starts from reset and lets every
+cycle form a window slot or leave a gap, and issue the uplink's next token or
+not, for each of the 175 sets of COR-to-PKR delays that differ by at most three
+cycles. No queue then holds more than 5 of its 8 entries, counting the words
+held and the cycle's pushes as ``queue_room`` does, and at the top's delays
+(COR 0 a cycle ahead) no more than 3. With four entries a queue overflows in 47
+of the 175 delay sets (``--depth 4``). With one write a cycle it overflows four
+entries in the 26th cycle after reset at the top's delays, with the uplink
+pattern ``00111111011111011111011110``, and eight entries in every delay set
+(``--writes 1``). With eight entries and two writes a cycle (one even and one
+odd bank) no pattern overflows a queue, and these are the sizes we use. In the
+search, delays four cycles apart fill all 8 entries (``--spread 4``), and
+delays of 0, 4, 8 and 12 cycles overflow a queue in cycle 47
+(``make queue-depth-fault``).
 
 The top's registers between the CORs and PKR need not be the same for every
 COR. COR 0's ``out_*`` pins face PKR's ``cor0_*`` pins across a 3.288 um

@@ -101,11 +101,14 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 
 # PARTITION BENCH
 # The CORs reach the packer with a fixed delay each, which the top holds to one or two
-# cycles. This bench replays the model's rows with longer delays and a stalled uplink.
+# cycles. This bench replays the model's rows with longer delays and a stalled uplink. The
+# third run keeps its delays within three cycles of each other and holds the uplink until
+# every row slot is busy.
 [[extra_bench]]
 top = "pkr_port_tb"
 files = ["tb/pkr_port_tb.sv"]
-plusargs = ["+seed=1", "+seed=2 +case=badpackets +delays=0,3,6,9 +stall_pct=20 +bubble_pct=5"]
+plusargs = ["+seed=1", "+seed=2 +case=badpackets +delays=0,3,6,9 +stall_pct=20 +bubble_pct=5",
+            "+seed=3 +case=latecrc +delays=3,0,3,0 +stall_pct=10 +bubble_pct=5 +hold=200"]
 
 # STRUCTURE
 [[allow]]

@@ -18,6 +18,7 @@ module pkr_port_tb;
   string case_name = "workload";
   int    stall_pct = 0;
   int    bubble_pct = 0;
+  int    hold = 0;                      // cycles the uplink stays held with every row slot busy
   int    delay [CORS];
   longint cycle = 0;
   int    errors = 0;
@@ -308,12 +309,42 @@ module pkr_port_tb;
     end
   end
 
+  // UPLINK HOLD
+  // With a hold the uplink is not ready from reset until every row slot has
+  // been busy for that many cycles, so the sender must wait for a release.
+  logic holding = 1'b0;
+  int   full_cycles = 0;
+
+  always @(posedge clk) begin
+    if (holding && busy == '1) begin
+      full_cycles <= full_cycles + 1;
+      if (full_cycles + 1 >= hold) begin
+        holding <= 1'b0;
+        $display("uplink released at cycle %0d, after %0d cycles with every row slot busy", cycle, hold);
+      end
+    end
+  end
+
   // UPLINK
   int  expect_index = 0;
   logic pending = 1'b0;
   logic [128:0] held = '0;
+  logic [1:0] crc_taken = '0;
+  logic [3:0] crc_slot [2];
 
   always @(posedge clk) begin
+    // A row slot is released two cycles after the row's CRC beat is taken.
+    if (rst_n && crc_taken[1] && release_valid !== 1'b1) begin
+      fail("no row slot released two cycles after a CRC beat was taken");
+    end else if (rst_n && !crc_taken[1] && release_valid !== 1'b0) begin
+      fail("row slot released without a CRC beat taken two cycles before");
+    end else if (rst_n && crc_taken[1] && release_slot !== crc_slot[1]) begin
+      fail($sformatf("release of row slot %0d, expected %0d", release_slot, crc_slot[1]));
+    end
+    crc_taken <= {crc_taken[0], rst_n && upl_tvalid === 1'b1 && upl_tready && upl_tlast === 1'b1};
+    crc_slot[0] <= 4'(slot_of(expect_index / PACKET_BEATS));
+    crc_slot[1] <= crc_slot[0];
+
     ready_state = xorshift(ready_state);
     if (rst_n && upl_tvalid === 1'b1) begin
       if (pending && {upl_tlast, upl_tdata} != held) begin
@@ -335,7 +366,7 @@ module pkr_port_tb;
     end
     pending <= rst_n && upl_tvalid === 1'b1 && !upl_tready;
     held <= {upl_tlast, upl_tdata};
-    upl_tready <= (ready_state % 100) >= stall_pct;
+    upl_tready <= !holding && (ready_state % 100) >= stall_pct;
   end
 
   // RESET CHECKS
@@ -368,6 +399,8 @@ module pkr_port_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("stall_pct=%d", stall_pct));
     void'($value$plusargs("bubble_pct=%d", bubble_pct));
+    void'($value$plusargs("hold=%d", hold));
+    holding = (hold > 0);
     delay = '{2, 1, 1, 2};
     if ($value$plusargs("delays=%s", text)) begin
       void'($sscanf(text, "%d,%d,%d,%d", delay[0], delay[1], delay[2], delay[3]));
@@ -380,8 +413,8 @@ module pkr_port_tb;
     end
     random_state = xorshift(32'(seed) * 32'h9E3779B1 + 32'h7F4A7C15);
     ready_state = xorshift(random_state ^ 32'h5bd1e995);
-    $display("PKR port bench: case %s, seed %0d, delays %0d %0d %0d %0d, uplink stall %0d%%, bubbles %0d%%",
-             case_name, seed, delay[0], delay[1], delay[2], delay[3], stall_pct, bubble_pct);
+    $display("PKR port bench: case %s, seed %0d, delays %0d %0d %0d %0d, uplink stall %0d%%, bubbles %0d%%, hold %0d",
+             case_name, seed, delay[0], delay[1], delay[2], delay[3], stall_pct, bubble_pct, hold);
 
     $readmemh({"tests/cases/", case_name, "/counts.hex"}, counts);
     uplink_count = int'(counts[9]);
