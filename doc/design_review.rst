@@ -319,8 +319,9 @@ plan, and they get the same review as the plan did.
        which no strobe may be issued while a module still owes a packet of
        the fourth strobe before it. The timing block and the modules
        guarantee it
-     - link ingress protocol model, run with the limit. No bench run, since
-       such traffic is outside the specification
+     - link ingress protocol model, run with the limit. Bench runs
+       ``tagwrap`` and ``tagbehind`` send both cases against the chip's
+       outcome beyond the limit
    * - R6
      - With the ``tready`` registers on an early branch (S4 as first fixed),
        ``tready`` took the framer's state through about 450 ps of logic from

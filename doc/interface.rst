@@ -233,10 +233,26 @@ discarded for its tag.
 The tag tells readings apart only within four strobes. No strobe may be
 issued while any module still owes a packet of the fourth strobe before it,
 every pulse on ``rdg_strobe`` counting. The timing block and the modules
-must guarantee this, and the chip does not check it. Beyond this limit a
-link can fill a reading with the packets of the strobe four later, for
-example a link whose module was silent while the uplink held the reading
-open, or a module that has fallen four strobes behind.
+must guarantee this, and the chip does not check it. At the limit, with the
+strobe just after a module's last packet of the fourth strobe before it, the
+chip still gives every packet to the reading it was sent for, or discards it
+as a packet of a dropped strobe.
+
+Beyond the limit a link matches packets to readings by the tag modulo 4 and
+the pass alone (see Link ingress):
+
+- A link that still collects the reading of strobe n takes the packets of
+  strobe n+4 as that reading's own. This happens when its module sent
+  nothing for reading n and the reading stayed open while strobes n+1 to
+  n+4 came, queued or dropped.
+- A link that collects the reading of strobe n+4 takes late packets of
+  strobe n as that reading's own, once it has padded the readings it was
+  closed in before. This happens when a module falls four strobes behind.
+
+Such packets are checked as any others, so in pass order they count no
+error and set no flag. The reading they fill carries their samples in that
+module's columns under its own header, and the reading they were sent for
+gets none of them.
 
 
 Link ingress
@@ -356,7 +372,9 @@ Link ingress). The link then collects the next reading, if one is open or
 queued, with a full TIMEOUT before it can be closed again. Packets of the
 closed reading that arrive later are discarded for their tag. A closure that
 reaches a link after it has given the final status of its last pass of that
-reading is ignored, counts nothing and flags nothing.
+reading is ignored, counts nothing and flags nothing. One that reaches it
+while it pads the rest of a pass after a short packet closes it as above,
+so the error of that packet and the closure count once each.
 
 The last slot of a reading's second flush pass is not admitted while a link
 owes the CRC beat of row 31, layer 1, so a reading ends only once every link

@@ -266,9 +266,11 @@ that do not exist yet are proposals for the case generator.
      - ``cfg_reset``, a cfg reset while a calibration write waits for a fill,
        then a read of ID
    * - tag wrap, samples of strobe 4 taken into reading 0
-     - none. Such traffic breaks the system limit of *Raja-DAS ports and
-       registers* (Readings and the strobe), so the chip's outcome is not
-       specified
+     - ``tagwrap`` takes strobe 4's packets into reading 0 on a link whose
+       module sent nothing for it, and ``tagbehind`` takes a late module's
+       packets of strobe 0 into the reading of strobe 4. Such traffic breaks
+       the system limit, and *Raja-DAS ports and registers* (Readings and the
+       strobe) gives the chip's outcome beyond it
    * - FAULT 1 of the link model, last CRC beat never arrives
      - ``deadlink``: in the first of three readings link 3 sends the 32 data
        beats of row 31, layer 1 and then nothing for that reading. Link 3 is

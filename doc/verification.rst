@@ -20,14 +20,14 @@ The model works on samples, not cycles. Where cycle timing decides an
 outcome, such as a dropped strobe or a timeout closure, the case states it
 and the model checks that the traffic agrees. The outputs do not depend on
 ``L``, which appears only in the ID register, so one set of cases serves
-L = 1, 2 and 3. Eight cases are generated from the model and never edited by
-hand.
+L = 1, 2 and 3. Thirteen cases are generated from the model and never edited
+by hand.
 
 The model tests compare the CRC with zlib's, cover the arithmetic corners,
 the window at COR boundaries and outer edges, the ingress rules (padding,
 resynchronisation, closures, including one while the last CRC beat is due)
 and the error flags of rows r-1 to r+1, and check that every committed case
-matches the generator. All 45 pass in about 10 s.
+matches the generator. All 50 pass in about 17 s.
 
 The model frames a link's packets by ``tlast`` alone, as *Raja-DAS ports and
 registers* (Link ingress) does. A packet starts with the beat after a
@@ -170,15 +170,92 @@ Sign-off's own check of the bench (``signoff run signoff/raja_das.toml
 4,225 cycles for a reading's link beats in ``workload`` and 4,223 in
 ``slowlinks``.
 
+Sign-off's bench check takes at most twelve runs, all of them from the
+design's own list, so six more runs of the same testbench stand in the
+sign-off configurations of the top and of COR as a further bench. Coverage
+and mutants count them, but the bench check and a release do not.
+
+.. list-table:: Further runs
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Traffic and what it checks
+   * - ``longrun``
+     - ``longrun``
+     - 17 readings from one reading of link traffic played once a reading,
+       so that the header's reading number reaches 16. Reading 0 is compared
+       beat by beat and the others by header and CRC beat
+   * - ``tagwrap``
+     - ``tagwrap``
+     - strobe E issued while module 5 still owes every packet of strobe A,
+       four strobes before it. Link 5 fills reading A with E's packets, with
+       no error and no flag, D and E are dropped and counted, and the uplink
+       is stalled in 25% of cycles
+   * - ``tagbehind``
+     - ``tagbehind``
+     - module 5 four strobes behind. Link 5 is closed in readings A, B and C,
+       and its late packets of A fill reading E
+   * - ``padclose``
+     - ``padclose``
+     - a closure that reaches link 2 while it pads a short packet. One error
+       and one closure are counted, the rest of the reading is padded and the
+       link's next packet is discarded
+   * - ``calfill``
+     - ``calfill``
+     - a fill during the first of two readings, with crosstalk off and no bad
+       pixel. Every sample of the first reading must equal its value with the
+       old entry or with the fill value, and the second reading must use the
+       fill value throughout. Entries and CAL_FILL are read back
+   * - ``skew``
+     - ``workload``
+     - the three readings with a start offset of 0 to 600 cycles on each link
+       and gaps of 1 to 3 cycles before a quarter of its beats, links 1 and 6
+       held for 100 cycles inside each reading's last pass, and the uplink
+       stalled in 30% of cycles
+
+The six pass on the present RTL at L = 3 in sign-off's coverage and mutant
+runs. At L = 1 and 2 we ran them in Verilator outside sign-off, from copies
+of the RTL with ``L`` changed and the cases generated for each ``L``. Those
+copies also displayed every closure and error in the link ingress, which is
+how we placed the closure of ``padclose`` (*Testbench cases*). Together the
+six take about 15 s at L = 3, where the bench check gives the twelve 29 s.
+In the first pass of the top's mutant run, on a busy machine, they took
+23 s and the twelve 56 s. ``longrun`` alone takes 6 s.
+
+Each run was seen to fail once on a copy of its case with one expected value
+changed:
+
+- ``longrun`` with reading 16's header number written as 0, the value that
+  the survivor top 96 gives,
+- ``tagwrap`` with one sample of module 5's columns in reading A changed,
+- ``tagbehind`` with link 5's flag set in reading E's first header, as a
+  chip that discarded the late packets would give,
+- ``padclose`` expecting no error on link 2, as a closure before the
+  ``tlast`` beat would give. Gaps outside the window fail it too,
+- ``calfill`` with one sample changed in both outcomes, and again with the
+  CRC beat of a row of the second reading changed,
+- ``skew`` with one bit of a ``workload`` uplink beat changed.
+
 
 Partition port benches
 ----------------------
 
 The top's bench reads ``reg_rdata`` only with ``reg_done``, never sees a
-partition's outputs during its reset, and always gives the CORs the same
-delays to PKR. Two benches therefore drive the partitions alone. Sign-off
+partition's outputs during its reset, and cannot change the delays from the
+CORs to PKR. Two benches therefore drive the partitions alone. Sign-off
 counts them for coverage and mutants of their partition, but not at a
 release.
+
+The top admits each slot to all four CORs in the same cycle, and each COR's
+outputs reach PKR through a fixed number of top registers, so no traffic at
+the chip's ports moves one COR's outputs against another's. The ``skew`` run
+varies what the ports do reach, which is where admission stalls and for how
+long, and when PKR's uplink reads meet the CORs' writes. Over the three
+readings of ``workload`` with seed 7 it gives each link a start offset of 0
+to 600 cycles (213 to 561 in the run) and gaps of 1 to 3 cycles before a
+quarter of its beats, holds links 1 and 6 for 100 cycles inside each
+reading's last pass, and stalls the uplink in 30% of cycles.
 
 .. list-table::
    :header-rows: 1
@@ -201,11 +278,14 @@ release.
    * - ``pkr_port_tb``
      - seed 1 on ``workload`` with COR delays of 2, 1, 1 and 2 cycles, seed 2
        on ``badpackets`` with delays of 0, 3, 6 and 9, the uplink stalled in
-       20% of cycles and 5% bubbles
+       20% of cycles and 5% bubbles, and seed 3 on ``latecrc`` with delays of
+       3, 0, 3 and 0, the uplink held from reset until every row slot has been
+       busy for 200 cycles and then stalled in 10% of cycles, and 5% bubbles
      - the model's rows replayed as COR streams in window order with a fixed
        delay per COR and junk in invalid lanes, and the row records at random
        times after a row's first window slot. Every uplink beat is compared,
-       a release must name a busy row slot, an offered beat must stay until
+       a release must come exactly two cycles after its row's CRC beat is
+       taken and name that row's slot, an offered beat must stay until
        taken, and every row slot must be free at the end
 
 
@@ -292,10 +372,12 @@ Coverage
 
 Sign-off's coverage check counts the lines and branches of a level's RTL
 that its benches reach together, a module's instances counting once. We ran
-it on each level (``signoff run signoff/LEVEL.toml --only coverage``) with
-the RTL of commit 292d52d and the present cases and testbench. The top
-counts the whole RTL over the twelve runs. COR and PKR count their own RTL
-over the twelve runs and their port bench.
+it on each level (``signoff run signoff/LEVEL.toml --only coverage``). The
+rows of the top and of COR come from their runs on the RTL of release 1.0
+with the present cases and testbench. The top counts the whole RTL, and COR
+its own, over the twelve runs and the six further runs, and COR also over
+its port bench. The PKR row comes from its run on the RTL of commit 292d52d,
+in which PKR counted its own RTL over the twelve runs and its port bench.
 
 .. list-table::
    :header-rows: 1
@@ -305,38 +387,42 @@ over the twelve runs and their port bench.
      - Branches
      - Own bench alone
    * - COR
-     - 99.7% (642 of 644)
-     - 99.0% (208 of 210)
-     - the same
+     - 100% (644 of 644)
+     - 99.5% (209 of 210)
+     - lines 99.7%, branches 99.0%
    * - PKR
      - 100% (395 of 395)
      - 100% (141 of 141)
      - lines 99.5%, branches 99.3%
    * - top
-     - 99.7% (1,820 of 1,826)
-     - 99.2% (651 of 656)
-     - the same
+     - 99.9% (1,822 of 1,824)
+     - 99.7% (654 of 656)
+     - lines 99.7%, branches 99.2%
 
 Every level is above the limit of 90% for both. "Own bench alone" is what
-binds at a release, where the port benches do not count. The branches not
-reached at the top are these:
+binds at a release, where the further runs and the port benches do not
+count. Before the six further runs the top reached 1,818 lines and 651
+branches, and COR 642 lines and 208 branches. ``calfill`` adds COR's fill
+step that waits for the datapath, ``padclose`` the closure that reaches a
+link while it pads after an error, and ``skew`` a full sample FIFO at a
+reading's first beat. The branches not reached at the top are now these:
 
-- in COR's register block, a fill step that waits for the datapath, because
-  no run fills the calibration during a reading, and the saturation of a
-  COR's NOGOOD count, which needs more than 65,535 events in one COR (these
-  two are also the misses of COR's own run, and the fill step is its two
-  missed lines),
-- in the link ingress, a full FIFO at a reading's first beat, and a closure
-  that reaches a link while it pads after an error, which needs the timer
-  to run out within a few cycles of the error,
+- in COR's register block, the saturation of a COR's NOGOOD count, which
+  needs more than 65,535 events in one COR (also COR's one miss),
 - in PKR, one arm of a write queue's select of its oldest words, which the
   PKR port bench reaches.
 
 The register accesses that meet the datapath's reads of their bank come
 from ``both_resets``, which reads calibration entries and rewrites them
-with their own values during reading 0. *Raja-DAS ports and registers*
-(Where requests meet) makes a fill during a reading order free, word by
-word, so a case cannot predict its uplink, and no run makes one.
+with their own values during reading 0, and from the fill of ``calfill``.
+*Raja-DAS ports and registers* (Where requests meet) makes a fill during a
+reading order free word by word, so ``calfill`` checks what it defines. With
+crosstalk off and no bad pixel every output sample rests on its own entry,
+so each sample of the filled reading must take its value with the old entry
+or with the fill value, and every pass of the next reading must use the fill
+value. In our run 22,924 of the samples whose two values differ took the
+fill value and 9,639 the old one. Which of the two a sample takes is free,
+so the check does not judge it.
 
 
 Mutants
@@ -350,11 +436,12 @@ control mutants aside without proof and drew others in their place, because
 each changes only a RAM's idle pins, unused reads or the order of words. A
 port bench counts here but not at a release.
 
-The COR and PKR rows come from their runs on PKR's RTL of 61005c3 and COR's
-present RTL. The top's row comes from ``signoff run signoff/raja_das.toml
---only mutants`` on the RTL of commit 292d52d with the present cases and
-testbench. The same draw on the cases before the two ``deadlink`` links and
-the longer wait in ``badpackets`` caught 13 of 20 in control logic.
+We ran the draws of the top and of COR on the RTL of release 1.0 twice,
+first with the twelve runs and the port bench and then with the six further
+runs as well (``signoff run signoff/LEVEL.toml --only mutants -j 4``). The
+draw is the same in both, since the RTL did not change. PKR's draw on the
+same RTL, with its configuration as it stands, gave the figures of its
+earlier runs on PKR's RTL of 61005c3 and the same survivors.
 
 .. list-table::
    :header-rows: 1
@@ -364,29 +451,61 @@ the longer wait in ``badpackets`` caught 13 of 20 in control logic.
      - Control logic
      - Benches
      - Result
-   * - COR
+   * - COR, before
      - 30 of 30 (2 more proved equal)
      - 16 of 20, 15 without the port bench (1 more proved equal)
      - top and ``cor_port_tb``
      - pass
+   * - COR, after
+     - 30 of 30 (2 more proved equal)
+     - 16 of 20, 15 by the twelve runs alone (1 more proved equal)
+     - top with the further runs, and ``cor_port_tb``
+     - pass
    * - PKR
-     - 26 of 30 (25 without the port bench)
+     - 26 of 30 (25 without the port bench), the same with the port bench's
+       third run
      - 18 of 20 (3 set aside and redrawn)
      - top and ``pkr_port_tb``
      - pass
-   * - top
-     - 29 of 30
-     - 15 of 20
+   * - top, before
+     - 30 of 30 (1 more proved equal)
+     - 16 of 20 (2 more proved equal)
      - top
      - pass
+   * - top, after
+     - 30 of 30 (1 more proved equal)
+     - 17 of 20, 16 by the twelve runs alone (2 more proved equal)
+     - top with the further runs
+     - pass
+
+The runs took 875 s before and 920 s after for the top, and 402 s and
+403 s for COR, on a machine that other jobs kept busy, so they are longer
+than in CI. Each caught mutant stops at its first failing run, and the
+shortest runs go first, so the six further runs cost most on the survivors.
 
 At a release PKR stands at 25 of 30, under the bar, because its one extra
-catch (PKR 3) comes from the port bench alone. The top's control logic is
-one mutant over its bar. Two survivors of the earlier runs are now caught:
+catch (PKR 3) comes from the port bench alone. PKR's configuration does not
+list the six further runs. We ran PKR's draw once more from a copy of the
+project whose PKR configuration had them in place of the port bench, to see
+whether the top's bench now reaches PKR 3. It caught 25 of 30 and 18 of 20,
+the same as the twelve runs alone, with PKR 0, 1, 3, 12 and 29 and control
+mutants 92 and 107 surviving. The runs took 302 s for PKR's draw and 348 s
+for the copy.
+
+``longrun`` now catches top 96 (bit 4 of the header tracker's reading
+number stuck at 0). Reading 16's header carries 0 in place of 16 and the
+run fails on that beat. The further runs catch no other mutant that the
+twelve left, and none of COR's. At a release, where the further runs do not
+count, the top stays at 16 of 20.
+
+Earlier draws, on older RTL, had other numbers. There the Booth digit term of
+COR 2's reciprocal (top 6) and the clear of COR 0's fill progress (top 108)
+survived. In the present draw both are proved equal to the RTL, as mutants
+5 and 108. Two survivors of those draws were caught by better tests:
 
 - top 104 (link 3's copy of the queued reading's valid bit stuck at 1) makes
   link 3 look for the next reading's first packet with a stale tag as soon
-  as it has finished its reading. In ``badpackets`` links 1 to 7 now finish
+  as it has finished its reading. In ``badpackets`` links 1 to 7 finish
   the first reading some 250 cycles before the second strobe, so link 3
   discards the second reading's row 0, layer 0 packet and the run fails.
   The stale tag is the power-up content of the queue's second entry, which
@@ -429,35 +548,26 @@ one mutant over its bar. Two survivors of the earlier runs are now caught:
    * - PKR 1, 29
      - the read reservation ignores the token kind, or one bank always
        looks taken
-     - they only delay writes, and no queue held more than 6 of its 8
-       entries
-     - yes. No run fills a queue
+     - they only delay a write, and no traffic within the admission rule
+       fills a queue far enough to lose a word. The write queue depth model
+       (*Raja-DAS plan*, Memories and word formats), with every set of COR
+       delays within three cycles, any admission gaps and any uplink
+       pattern, finds at most five words in a queue, five with PKR 1 and six
+       with PKR 29. In the three port-bench runs the uplink beats and
+       releases came in the same cycles with either mutant
+     - no. The specification leaves PKR's latency free
    * - PKR 107
      - the reset of the header record's valid bit lost
      - it needs a header record in PKR's last reset cycle, which the top
        never sends
      - no
    * - PKR 3
-     - a change that only the port bench catches
-     - it needs COR delays that the top never produces
-     - yes, of the top's bench, which always gives the same delays
-   * - top 6
-     - a Booth digit term of COR 2's reciprocal stuck at 0
-     - no reciprocal R[n] contains that digit
-     - no
-   * - top 108
-     - the clear of COR 0's fill progress at the start of a fill lost
-     - the progress bits are cleared by reset and at the last step of every
-       fill, and set only during a fill, which ends only at that step or in
-       a reset. They are therefore 0 whenever a fill starts, and the mutant
-       is equal to the RTL in every state the chip can reach
-     - no
-   * - top 96
-     - bit 4 of the header tracker's reading number stuck at 0
-     - it needs 17 readings since the core reset, and no case has more than
-       four. Seventeen readings would add about 5 s to the bench and
-       2.4 MB of expected uplink beats
-     - yes, a long counter
+     - COR 0's first-word request inverted where the bank arbiter lets the
+       other write queues yield to it
+     - it needs COR delays that the top never produces. ``skew`` varies the
+       admission and the uplink stalls but not the delays, and does not
+       catch it
+     - yes, of the top's bench, which cannot change the delays
    * - top 90
      - link 0 takes the reading after its own as open whenever the
        sequencer's reading number is one ahead of its own, even with no
@@ -498,13 +608,12 @@ one mutant over its bar. Two survivors of the earlier runs are now caught:
      - no, at the chip's ports. The COR port bench checks every edge valid
        against its pass, but counts only in COR's own sign-off
 
-Four survivors show weaknesses of the tests. No run fills a PKR write queue
-(PKR 1 and 29), the top's bench never varies the COR delays (PKR 3), and no
-run counts past four readings (top 96). The other survivors change nothing
-that the specification defines, nothing at L = 3, nothing the chip can
-reach (top 90 and 108), or only partition outputs around a reset or a
-timing with slack to spare (top 106 and 109). The design was not changed for
-any of them.
+One survivor shows a weakness of the tests: the top's bench cannot vary the
+COR delays (PKR 3). PKR 1 and 29 only delay writes, which traffic within the
+admission rule cannot turn into a lost word. The other survivors change nothing that the specification defines, nothing at
+L = 3, nothing the chip can reach (top 90), or only partition outputs around
+a reset or a timing with slack to spare (top 106 and 109). The design was not
+changed for any of them.
 
 
 Sign-off of COR
@@ -564,11 +673,28 @@ Not run
 -------
 
 - The coverage and mutant runs were made at L = 3 only. At L = 1 and 2 the
-  twelve runs were made in Verilator outside sign-off.
-- No bench run sends traffic against the tag-wrap limit, since its outcome
-  is not specified.
-- No run fills the calibration during a reading, fills a PKR write queue,
-  counts past four readings, or closes a link while it pads after an error.
+  twelve runs and the six further runs were made in Verilator outside
+  sign-off.
+- The six further runs count for coverage and mutants in the sign-off
+  configurations of the top and of COR. The bench check and a release do not
+  count them, and PKR's configuration does not list them, so PKR's own
+  coverage and mutant runs do not include them.
+- ``longrun`` compares readings 1 to 16 by header and CRC beat, and
+  ``calfill`` does not judge which of its two values a sample of the filled
+  reading takes.
+- The closure of ``padclose`` lands in the padding only within a window of
+  seven cycles of one gap. A change to the timing of the link ingress or the
+  sequencer can move the window, and the gap is then swept again.
+- No run fills a PKR write queue, because traffic within the admission rule
+  cannot (see Survivors). A probe bound into a scratch copy read at most five
+  of eight words in the port bench and three in the top's bench, with any
+  uplink stall from 10% to 97%. In the depth model, delays four cycles apart
+  fill a queue's eight words, and delays of 0, 4, 8 and 12 overflow it. The
+  specification sets no outcome outside the rule.
+- The port bench's seed 2 run uses delays of 0, 3, 6 and 9, beyond the rule's
+  three cycles, so its pass rests on the RTL, not on the specification.
+- The depth model runs at L = 3 only against the RTL, which exists only at
+  that L.
 - The testbench checks that every link beat is taken in the end, not the
   cycle in which ``lnkN_tready`` lets it in. The beats of an abandoned
   reading leave the buffer only once the link has padded that reading
@@ -577,7 +703,10 @@ Not run
   RTL at freeze. No run checks the cycle in which they leave.
 - Gate-level runs of the bench come from sign-off's gatesim check alone,
   on the synthesized and final netlists of every level. No bench run was
-  made with the routed delays.
+  made with the routed delays. The testbench changed with the further
+  runs, and sign-off's bench check passes its twelve runs on the RTL, but
+  gatesim has not run the changed testbench, and it never runs the further
+  runs.
 - The top's rtl check rests 201 of its 29,667 compare points (the ingress
   units' CRC and terminal-count registers) on random cycles rather than a
   proof (*Top: rtl check on registers of their own*). The equivalence run

@@ -169,6 +169,14 @@ top = "cor_port_tb"
 files = ["tb/cor_port_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +outer=1"]
 
+# The top's bench runs beyond the twelve of designs/cor.json, with COR as u_cor0 to u_cor3
+[[extra_bench]]
+top = "raja_das_tb"
+files = ["rtl/common/reset_sync.sv", "rtl/common/row_ram.sv", "rtl/common/sync_bit.sv", "rtl/pkr/*.sv", "rtl/top/*.sv",
+         "rtl/raja_das.sv", "tb/link_driver.sv", "tb/raja_das_tb.sv"]
+plusargs = ["+test=longrun", "+test=tagwrap +seed=8", "+test=tagbehind +seed=10", "+test=padclose", "+test=calfill +seed=9",
+            "+test=skew +seed=7"]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -174,6 +174,14 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
 model = ["tb/macros/fakeram_256x64.sv"]
 
+# BENCH RUNS BEYOND THE TWELVE OF design.json
+# Sign-off counts these for coverage and mutants, but not for the bench check or at a release.
+[[extra_bench]]
+top = "raja_das_tb"
+files = ["tb/link_driver.sv", "tb/raja_das_tb.sv"]
+plusargs = ["+test=longrun", "+test=tagwrap +seed=8", "+test=tagbehind +seed=10", "+test=padclose", "+test=calfill +seed=9",
+            "+test=skew +seed=7"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

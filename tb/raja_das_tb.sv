@@ -83,17 +83,23 @@ module raja_das_tb;
   logic [SCAN_TOP_CHAINS-1:0] scan_out;
 
   // CASE DATA
-  logic [31:0]  counts [13];
+  logic [31:0]  counts [14];
+  logic [31:0]  options [16];
   logic [51:0]  setup_transfers [TRANSFER_DEPTH];
   logic [51:0]  check_transfers [TRANSFER_DEPTH];
   logic [39:0]  strobes [STROBE_DEPTH];
   logic [131:0] uplink_beats [UPLINK_DEPTH];
+  logic [127:0] uplink_other [UPLINK_DEPTH]; // second outcome of rows marked either
   int link_count [MODULES];
   int strobe_count = 0;
   int uplink_count = 0;
   int setup_count = 0;
   int check_count = 0;
   int cycle_bound = 0;
+  int option_count = 0;
+  int link_laps = 1;
+  int other_count = 0;
+  logic [127:0] lap_crc = '0;
   int reading0_link_end [MODULES];
   int reading0_uplink_end = 0;
   logic load_request = 1'b0;
@@ -142,6 +148,10 @@ module raja_das_tb;
   task automatic finish_run();
     $display("summary: test %s case %s, %0d errors, %0d uplink beats compared, %0d mismatched",
              test_name, case_name, errors, upl_expect_index_total, upl_mismatches);
+    if (other_count > 0) begin
+      $display("samples that differ between the two outcomes: %0d took the listed one, %0d the second",
+               either_first, either_second);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end
@@ -244,6 +254,10 @@ module raja_das_tb;
   logic [MODULES-1:0] link_restart = '0;
   int link_first [MODULES];
   int link_end [MODULES];
+  int link_lap_count [MODULES];
+  logic [MODULES-1:0] link_once = '0;      // links that play their beats once whatever the laps
+  int link_start_strobe [MODULES];        // strobes that must have fired before the link starts, 0 for none
+  logic [MODULES-1:0] link_held = '0;
   int link_accepted [MODULES];
   int link_position [MODULES];
   logic [MODULES-1:0] link_finished;
@@ -255,6 +269,8 @@ module raja_das_tb;
       .restart    (link_restart[m]),
       .first_beat (link_first[m]),
       .end_beat   (link_end[m]),
+      .laps       (link_lap_count[m]),
+      .lap_crc    (lap_crc),
       .tready     (link_tready[m]),
       .tvalid     (link_tvalid[m]),
       .tlast      (link_tlast[m]),
@@ -278,6 +294,34 @@ module raja_das_tb;
             reading0_link_end[m] = i + 1;
             break;
           end
+        end
+      end
+
+      // The case's readings with a start offset of up to 600 cycles and gaps
+      // of 1 to 3 cycles before a quarter of the beats, drawn for each link
+      // from its own generator. Links 1 and 6 also wait 100 cycles before the
+      // 25th data beat of each reading's last pass, so that the other links
+      // of their halves end the reading with a full sample FIFO.
+      if (test_name == "skew") begin
+        logic [31:0] state;
+        int gap;
+        int sent;                         // packets before this beat
+        int beat_in_packet;
+        state = xorshift(32'(seed) * 32'h2545F491 + 32'(m) * 32'h9E3779B9 + 32'h1);
+        sent = 0;
+        beat_in_packet = 0;
+        for (int i = 0; i < link_count[m]; i++) begin
+          state = xorshift(state);
+          gap = (i == 0) ? int'(state % 601) : ((state[7:0] < 8'd64) ? 1 + int'(state[9:8] % 3) : 0);
+          if (beat_in_packet == 24 && sent % PACKETS_PER_READING == PACKETS_PER_READING - 1 && (m == 1 || m == 6)) begin
+            gap = 100;
+          end
+          u_driver.beats[i][59:49] = {gap[7:0], gap[10:8]};
+          if (i == 0) begin
+            $display("link %0d: start offset %0d cycles", m, gap);
+          end
+          beat_in_packet = u_driver.beats[i][48] ? 0 : beat_in_packet + 1;
+          sent += u_driver.beats[i][48] ? 1 : 0;
         end
       end
       link_loaded[m] = 1'b1;
@@ -448,27 +492,78 @@ module raja_das_tb;
   end
 
   // UPLINK COMPARISON
+  // A header entry with bit 129 set lists no data beats for its row, and the
+  // CRC beat that follows it in the case covers them. One with bit 130 set
+  // lists them, and each sample may equal the entry or the second outcome.
   int upl_expect_index = 0;
   int upl_expect_end = 0;
+  int unlisted_left = 0;
+  logic either_row = 1'b0;
+  int either_first = 0;                   // samples of either rows equal to the entry alone
+  int either_second = 0;                  // and to the second outcome alone
+
+  task automatic report_mismatch(input logic [128:0] expected);
+    upl_mismatches++;
+    errors++;
+    if (upl_mismatches <= 5) begin
+      $display("ERROR %0t cycle %0d: uplink entry %0d mismatch: expected last=%0b data=%h, got last=%0b data=%h",
+               $realtime, cycle, upl_expect_index, expected[128], expected[127:0], upl_tlast, upl_tdata);
+    end
+  endtask
 
   always @(posedge clk) begin
     if (upl_tvalid && upl_tready && core_after_first_reset) begin
-      if (upl_expect_index >= upl_expect_end) begin
-        fail($sformatf("unexpected uplink beat %0d (expected %0d beats): last=%0b data=%h",
+      if (unlisted_left > 0) begin
+        if (upl_tlast) begin
+          report_mismatch({1'b0, upl_tdata});
+        end
+        unlisted_left--;
+      end
+      else if (upl_expect_index >= upl_expect_end) begin
+        fail($sformatf("unexpected uplink beat %0d (expected %0d entries): last=%0b data=%h",
                        upl_expect_index, upl_expect_end, upl_tlast, upl_tdata));
       end
-      else if (uplink_beats[upl_expect_index][128:0] != {upl_tlast, upl_tdata}) begin
-        upl_mismatches++;
-        errors++;
-        if (upl_mismatches <= 5) begin
-          $display("ERROR %0t cycle %0d: uplink beat %0d (row packet %0d, beat %0d) mismatch: expected last=%0b data=%h, got last=%0b data=%h",
-                   $realtime, cycle, upl_expect_index, upl_expect_index / (UPLINK_DATA_BEATS + 2),
-                   upl_expect_index % (UPLINK_DATA_BEATS + 2),
-                   uplink_beats[upl_expect_index][128], uplink_beats[upl_expect_index][127:0],
-                   upl_tlast, upl_tdata);
+      else begin
+        logic [131:0] expected;
+        expected = uplink_beats[upl_expect_index];
+        if (either_row && !expected[128]) begin
+          for (int i = 0; i < 8; i++) begin
+            logic [15:0] sample;
+            logic [15:0] first;
+            logic [15:0] second;
+            sample = upl_tdata[16 * i +: 16];
+            first = expected[16 * i +: 16];
+            second = uplink_other[upl_expect_index][16 * i +: 16];
+            if (sample != first && sample != second) begin
+              report_mismatch(expected[128:0]);
+              break;
+            end
+            if (first != second) begin
+              either_first += (sample == first) ? 1 : 0;
+              either_second += (sample == second) ? 1 : 0;
+            end
+          end
+          if (upl_tlast) begin
+            report_mismatch(expected[128:0]);
+          end
         end
+        else if (either_row) begin
+          if (!upl_tlast) begin
+            report_mismatch(expected[128:0]);
+          end
+          either_row = 1'b0;
+        end
+        else if (expected[128:0] != {upl_tlast, upl_tdata}) begin
+          report_mismatch(expected[128:0]);
+        end
+        if (expected[129]) begin
+          unlisted_left = UPLINK_DATA_BEATS;
+        end
+        if (expected[130]) begin
+          either_row = 1'b1;
+        end
+        upl_expect_index++;
       end
-      upl_expect_index++;
       upl_expect_index_total++;
     end
   end
@@ -760,7 +855,15 @@ module raja_das_tb;
   endtask
 
   task automatic run_transfer_list(input string list_name, input int count, input logic keep_calibration);
-    for (int i = 0; i < count; i++) begin
+    int stop;
+    run_transfer_span(list_name, 0, count, keep_calibration, stop);
+  endtask
+
+  // op 4 ends the span, and the transfers after it wait for traffic
+  task automatic run_transfer_span(input string list_name, input int first, input int count,
+                                   input logic keep_calibration, output int stop);
+    stop = count;
+    for (int i = first; i < count; i++) begin
       logic [51:0] entry;
       logic [3:0] op;
       logic [15:0] address;
@@ -791,6 +894,10 @@ module raja_das_tb;
           if (read_data[3]) begin
             fail($sformatf("%s transfer %0d: calibration fill still busy after %0d polls", list_name, i, polls));
           end
+        end
+        4'd4: begin
+          stop = i;
+          break;
         end
         default: fail($sformatf("%s transfer %0d: unknown op %0d", list_name, i, op));
       endcase
@@ -876,6 +983,8 @@ module raja_das_tb;
     for (int m = 0; m < MODULES; m++) begin
       link_first[m] = 0;
       link_end[m] = reading0_only ? reading0_link_end[m] : link_count[m];
+      link_lap_count[m] = (reading0_only || link_once[m]) ? 1 : link_laps;
+      link_held[m] = !reading0_only && link_start_strobe[m] > 0;
     end
     strobe_end = reading0_only ? ((strobe_count > 0) ? 1 : 0) : strobe_count;
     link_restart = '1;
@@ -887,8 +996,19 @@ module raja_das_tb;
     strobe_restart = 1'b0;
     strobe_run = 1'b1;
     repeat (link_lead) @(negedge clk);
-    link_enable = '1;
+    link_enable = ~link_held;
   endtask
+
+  // A held link starts once its strobe has fired, and its first gap counts
+  // from then.
+  always @(negedge clk) begin
+    for (int m = 0; m < MODULES; m++) begin
+      if (link_held[m] && strobe_run && strobe_next >= link_start_strobe[m]) begin
+        link_held[m] = 1'b0;
+        link_enable[m] = 1'b1;
+      end
+    end
+  end
 
   task automatic set_upl_mode(input int mode);
     @(negedge clk);
@@ -904,6 +1024,8 @@ module raja_das_tb;
   task automatic expect_uplink(input int first, input int last);
     upl_expect_index = first;
     upl_expect_end = last;
+    unlisted_left = 0;
+    either_row = 1'b0;
   endtask
 
   task automatic wait_uplink_done();
@@ -949,7 +1071,7 @@ module raja_das_tb;
     string path;
     case_dir = {cases_dir, "/", case_name};
     path = {case_dir, "/counts.hex"};
-    for (int i = 0; i < 13; i++) begin
+    for (int i = 0; i < 14; i++) begin
       counts[i] = '0;
     end
     $readmemh(path, counts);
@@ -961,6 +1083,20 @@ module raja_das_tb;
     setup_count = int'(counts[10]);
     check_count = int'(counts[11]);
     cycle_bound = int'(counts[12]);
+    option_count = int'(counts[13]);
+    for (int i = 0; i < 16; i++) begin
+      options[i] = '0;
+    end
+    if (option_count > 0) begin
+      $readmemh({case_dir, "/options.hex"}, options, 0, option_count - 1);
+    end
+    link_laps = (options[0] > 0) ? int'(options[0]) : 1;
+    other_count = int'(options[1]);
+    lap_crc = {options[4], options[3], options[2], 32'h0};
+    for (int m = 0; m < MODULES; m++) begin
+      link_once[m] = options[5][m];
+      link_start_strobe[m] = int'(options[6 + m]);
+    end
     for (int m = 0; m < MODULES; m++) begin
       if (link_count[m] > LINK_DEPTH) begin
         fatal($sformatf("case %s: link %0d has more beats than the bench takes", case_name, m));
@@ -981,6 +1117,9 @@ module raja_das_tb;
     end
     if (check_count > 0) begin
       $readmemh({case_dir, "/check.hex"}, check_transfers, 0, check_count - 1);
+    end
+    if (other_count > 0 && other_count <= UPLINK_DEPTH) begin
+      $readmemh({case_dir, "/uplink_other.hex"}, uplink_other, 0, other_count - 1);
     end
     reading0_uplink_end = uplink_count;
     begin
@@ -1007,19 +1146,39 @@ module raja_das_tb;
   // RUNS
   // Plain case: setup, traffic, uplink compared, check list.
   task automatic run_case(input string figure);
+    int stop;
     power_up_long();
-    run_transfers("setup", setup_count);
+    run_transfer_span("setup", 0, setup_count, 1'b0, stop);
     if (test_name == "regs") begin
       check_register_map();
     end
     expect_uplink(0, uplink_count);
     if (uplink_count > 0 || link_count[0] > 0 || strobe_count > 0) begin
       start_traffic(1'b0);
+      if (stop < setup_count) begin
+        run_during_traffic(stop);
+      end
       wait_uplink_done();
     end
     run_transfers("check", check_count);
     if (figure != "") begin
       report_reading_cycles(figure);
+    end
+  endtask
+
+  // Transfers after an op 4 start once link 0 has had its count of beats
+  // accepted. A fill among them must be over before the next reading's first
+  // beat on link 0, so that every pass of that reading uses the fill value.
+  task automatic run_during_traffic(input int marker);
+    int stop;
+    int after;
+    after = int'(setup_transfers[marker][31:0]);
+    wait (link0_count >= after);
+    $display("transfers during traffic from cycle %0d, link 0 beat %0d", cycle, link0_count);
+    run_transfer_span("setup", marker + 1, setup_count, 1'b0, stop);
+    $display("transfers during traffic done at cycle %0d, link 0 beat %0d", cycle, link0_count);
+    if (link0_count > reading0_link_end[0]) begin
+      fail($sformatf("transfers during traffic ended after link 0 began the next reading (beat %0d)", link0_count));
     end
   endtask
 
@@ -1065,6 +1224,16 @@ module raja_das_tb;
     set_upl_mode(UPL_READY);
     wait_uplink_done();
     run_transfers("check", check_count);
+  endtask
+
+  // The case with the links' own start offsets and gaps, under random uplink
+  // stalls
+  task automatic run_skew();
+    power_up_long();
+    run_transfers("setup", setup_count);
+    expect_uplink(0, uplink_count);
+    start_traffic(1'b0);
+    wait_uplink_done();
   endtask
 
   // Core reset alone in reading 0, then setup again and reading 0 compared.
@@ -1400,13 +1569,14 @@ module raja_das_tb;
     angle_random = xorshift(main_random ^ 32'hcc9e2d51);
 
     case (test_name)
-      "uplink_stall", "core_reset", "cfg_reset", "both_resets": case_name = "workload";
+      "uplink_stall", "core_reset", "cfg_reset", "both_resets", "skew": case_name = "workload";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
     if (upl_stall_pct < 0) begin
       case (test_name)
-        "badpackets", "badpixels", "both_resets": upl_stall_pct = 25;
+        "badpackets", "badpixels", "both_resets", "tagwrap": upl_stall_pct = 25;
+        "skew": upl_stall_pct = 30;
         default: upl_stall_pct = 0;
       endcase
     end
@@ -1416,6 +1586,8 @@ module raja_das_tb;
     for (int m = 0; m < MODULES; m++) begin
       link_first[m] = 0;
       link_end[m] = 0;
+      link_lap_count[m] = 1;
+      link_start_strobe[m] = 0;
       link_packets[m] = 0;
       reading0_link_end[m] = 0;
     end
@@ -1428,6 +1600,8 @@ module raja_das_tb;
       "workload": run_case("reading_cycles");
       "slowlinks": run_case("slowlinks_reading_cycles");
       "badpackets", "deadlink", "strobes", "badpixels", "latecrc", "regs": run_case("");
+      "longrun", "tagwrap", "tagbehind", "padclose", "calfill": run_case("");
+      "skew": run_skew();
       "uplink_stall": run_uplink_stall();
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();

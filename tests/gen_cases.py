@@ -15,7 +15,8 @@ from raja_model import OP_READ, OP_WAIT_FILL, OP_WRITE, Chip, encode_packet  # n
 from raja_model.arith import pack_entry  # noqa: E402
 from raja_model.crc import link_crc  # noqa: E402
 from raja_model.geometry import (CHIP_COLUMNS, CORS, LAYERS, LINK_DATA_BEATS, MODULE_COLUMNS,  # noqa: E402
-                                 MODULES, PASSES, ROWS, pass_index, pass_row_layer, pixel_index)
+                                 MODULES, PASSES, ROWS, UPLINK_DATA_BEATS, pass_index, pass_row_layer,
+                                 pixel_index)
 from raja_model.link import beat_header, header_bits  # noqa: E402
 from raja_model.registers import (CAL_FILL, CTRL, ID, LINK_ERRORS, LINK_TIMEOUTS, NOGOOD, READINGS,  # noqa: E402
                                   STATUS, STROBE_DROPS, TIMEOUT, XT_K, calibration_address, lin_address)
@@ -39,6 +40,24 @@ STRAY_GAP = 190
 # second is queued.
 EARLY_BEATS_GAP = 250
 
+# Transfers after this op in setup run during traffic, once link 0 has had the op's data count of
+# beats accepted.
+OP_TRAFFIC = 4
+
+# Bits of an uplink header entry: its row lists no data beats (the CRC beat that follows covers
+# them), or each of its samples may take the value of the second outcome.
+UNLISTED = 1 << 129
+EITHER = 1 << 130
+
+# Readings of longrun, enough to set bit 4 of the header's reading number
+LONG_READINGS = 17
+
+# Link 2 of padclose sends two data beats of pass 10 and its tlast beat this many idle cycles
+# later, so that the closure TIMEOUT after the sequencer starts to wait for it arrives while it pads
+# the short packet. The window is a few cycles wide and was found by sweeping the gap at each L.
+PAD_CLOSE_TIMEOUT = 150
+PAD_CLOSE_GAP = {1: 188, 2: 166, 3: 158}
+
 
 class Case:
     def __init__(self, name, bound=0):
@@ -49,6 +68,12 @@ class Case:
         self.links = [[] for _ in range(MODULES)]  # (gap, tlast, tdata)
         self.strobes = []  # (after_beats, angle, dropped)
         self.closures = []  # (reading, link, pass, data beats)
+        self.laps = 1
+        self.once = set()  # links that play their beats once whatever the laps
+        self.start_after = {}  # link: strobes that must have fired before the link starts
+        self.listed = None  # readings whose uplink data beats are listed, None for all
+        self.other = None  # case whose model run gives the second outcome of rows that may take either
+        self.either = ()  # readings whose samples may take either outcome
 
     def write(self, address, data, when="setup"):
         getattr(self, when).append((OP_WRITE, address, data & 0xFFFFFFFF))
@@ -597,25 +622,216 @@ def regs(lanes):
     return case
 
 
-CASES = (workload, slowlinks, badpackets, deadlink, strobes, badpixels, latecrc, regs)
+def longrun(lanes):
+    rng = random.Random(109)
+    case = Case("longrun")
+    calibration_fill(case, NOMINAL)
+    calibration_writes(case, rng, 16, 0.05)
+    coefficients(case, rng)
+    start(case)
+
+    # One reading of tag 0 played once a reading. Reading k's strobe fires once link 0 has begun
+    # reading k - 1, so that at most two strobes are queued.
+    case.laps = LONG_READINGS
+    for k in range(LONG_READINGS):
+        case.strobe(k if k < 2 else (k - 1) * BEATS_PER_READING + 1, rng.getrandbits(24))
+    for link, packets in enumerate(reading_packets(image(rng), 0)):
+        case.send(link, packets)
+
+    # Reading 0 is listed beat by beat, the others by header and CRC beat.
+    case.listed = {0}
+    common_checks(case)
+    return case
+
+
+def tagwrap(lanes):
+    rng = random.Random(110)
+    case = Case("tagwrap")
+    calibration_fill(case, NOMINAL)
+    calibration_writes(case, rng, 16, 0.05)
+    coefficients(case, rng)
+    case.write(TIMEOUT, 300)
+    start(case)
+
+    # A opens, B and C queue, D and E are dropped. E is issued while module 5 still owes every
+    # packet of A, four strobes before it, and module 5 then sends E's packets, whose tag is A's.
+    for k in range(5):
+        case.strobe(k, rng.getrandbits(24), dropped=k >= 3)
+    first = reading_packets(image(rng), 0)
+    later = reading_packets(image(rng), 0)
+    first[5] = later[5]
+    first[5][0][0].append(40)
+    for link, packets in enumerate(first):
+        case.send(link, packets)
+
+    # B and C find every link silent.
+    case.closures = [(reading, link, 0, 0) for reading in (1, 2) for link in range(MODULES)]
+    case.listed = {0}
+    common_checks(case)
+    return case
+
+
+def tagbehind(lanes):
+    rng = random.Random(114)
+    case = Case("tagbehind")
+    calibration_fill(case, NOMINAL)
+    calibration_writes(case, rng, 16, 0.05)
+    coefficients(case, rng)
+    case.write(TIMEOUT, 300)
+    start(case)
+
+    # Readings A, B and C from one image played as three laps, D dropped while B and C queue, and
+    # E queued once link 0 has begun C. Module 5 has fallen four strobes behind. It sends nothing
+    # until E has fired, and its packets of A then arrive while link 5 pads C after its closure, so
+    # that E takes them. Every other link is silent in E.
+    case.laps = 3
+    for k in range(4):
+        case.strobe(k, rng.getrandbits(24), dropped=k == 3)
+    case.strobe(2 * BEATS_PER_READING + 1, rng.getrandbits(24))
+    packets = reading_packets(image(rng), 0)
+    late = reading_packets(image(rng), 0)
+    packets[5] = late[5]
+    packets[5][0][0].append(900)
+    case.once = {5}
+    case.start_after = {5: 5}
+    for link, own in enumerate(packets):
+        case.send(link, own)
+    case.closures = [(reading, 5, 0, 0) for reading in range(3)]
+    case.closures += [(3, link, 0, 0) for link in range(MODULES) if link != 5]
+    case.listed = {0, 3}
+    common_checks(case)
+    return case
+
+
+def padclose(lanes):
+    rng = random.Random(111)
+    case = Case("padclose")
+    calibration_fill(case, NOMINAL)
+    calibration_writes(case, rng, 16, 0.05)
+    coefficients(case, rng)
+    case.write(TIMEOUT, PAD_CLOSE_TIMEOUT)
+    start(case)
+    case.strobe(0, rng.getrandbits(24))
+    case.strobe(1, rng.getrandbits(24))
+
+    # Link 2 sends a short packet of two data beats in pass 10, whose tlast beat meets the
+    # closure, and one more packet. The closure ends the reading for it, so that packet is
+    # discarded as late. Every link is silent in the second reading.
+    packets = reading_packets(image(rng), 0)
+    short = shortened(packets[2][10], 2)
+    short[-1].append(PAD_CLOSE_GAP[lanes])
+    packets[2] = packets[2][:10] + [short, packets[2][11]]
+    for link, own in enumerate(packets):
+        case.send(link, own)
+    case.closures = [(0, 2, 11, 0)] + [(1, link, 0, 0) for link in range(MODULES)]
+    case.listed = {0}
+    common_checks(case)
+    return case
+
+
+def calfill_setup(case, rng, during):
+    """Varied calibration without bad pixels, crosstalk off, and a fill during reading 0 if during."""
+    calibration_fill(case, pack_entry(0, 16000, 1800))
+    for _ in range(64):
+        entry = random_entry(rng, 0.0)
+        case.write(calibration_address(rng.randrange(CORS), rng.randrange(8192)), entry)
+    coefficients(case, rng, crosstalk=(16384, 0, 0, 0))
+    start(case)
+    if during:
+        case.setup.append((OP_TRAFFIC, 0, 300))
+    return case
+
+
+def calfill(lanes):
+    # Crosstalk is off and no pixel is bad, so every output sample rests on its own calibration
+    # entry, and a sample of reading 0 may come from the old entry or from the fill.
+    case = calfill_setup(Case("calfill"), random.Random(112), True)
+    old = calfill_setup(Case("calfill"), random.Random(112), False)
+    fill = pack_entry(0, 17500, 900)
+    calibration_fill(case, fill)
+    rng = random.Random(113)
+    case.laps = old.laps = 2
+    for k in range(2):
+        case.strobe(k, rng.getrandbits(24))
+    for link, packets in enumerate(reading_packets(image(rng), 0)):
+        case.send(link, packets)
+    old.strobes, old.links = case.strobes, case.links
+    case.other = old
+    case.either = {0}
+    case.listed = {0}
+    for _ in range(8):
+        case.read(calibration_address(rng.randrange(CORS), rng.randrange(8192)), "check")
+    case.read(CAL_FILL, "check")
+    common_checks(case)
+    return case
+
+
+CASES = (workload, slowlinks, badpackets, deadlink, strobes, badpixels, latecrc, regs, longrun, tagwrap,
+         tagbehind, padclose, calfill)
 
 
 # MODEL RUN
 def evaluate(chip, transfers):
     resolved = []
     for op, address, data in transfers:
+        if op == OP_TRAFFIC:
+            resolved.append((op, address, data))
+            continue
         result = chip.transfer(op, address, data if data is not None else 0)
         resolved.append((op, address, result if op == OP_READ else data))
     return resolved
 
 
-def run_model(case, lanes):
+def lap_crc(step):
+    """CRC change of a whole packet whose tag rises by step from 0, since the CRC is affine."""
+    delta = (step & 3) << 46
+    return link_crc([delta] * LINK_DATA_BEATS) ^ link_crc([0] * LINK_DATA_BEATS)
+
+
+def lapped(beats, laps):
+    """The beats as the testbench plays them: lap n with the tag raised by n."""
+    played = []
+    for lap in range(laps):
+        for tlast, word in beats:
+            step = lap & 3
+            word = (word & ~(3 << 46)) | ((((word >> 46) & 3) + step) & 3) << 46
+            if tlast:
+                word ^= lap_crc(step)
+            played.append((tlast, word))
+    return played
+
+
+def run_model(case, lanes, setup_list=None):
     chip = Chip(lanes)
-    setup = evaluate(chip, case.setup)
-    links = [[(tlast, word) for _, tlast, word in beats] for beats in case.links]
+    setup = evaluate(chip, case.setup if setup_list is None else setup_list)
+    links = [lapped([(tlast, word) for _, tlast, word in beats], 1 if link in case.once else case.laps)
+             for link, beats in enumerate(case.links)]
     uplink = chip.run(links, [(angle, dropped) for _, angle, dropped in case.strobes], case.closures)
     check = evaluate(chip, case.check)
+    if case.other is not None:
+        other = run_model(case.other, lanes)[1]
+        uplink = [(tlast, word, other_word) for (tlast, word), (_, other_word) in zip(uplink, other)]
     return setup, uplink, check
+
+
+def listed_entries(case, uplink):
+    """Uplink entries as the case lists them, with the marks of unlisted and either rows."""
+    entries = []
+    per_reading = ROWS * LAYERS * (UPLINK_DATA_BEATS + 2)
+    for start in range(0, len(uplink), UPLINK_DATA_BEATS + 2):
+        reading = start // per_reading
+        row = uplink[start:start + UPLINK_DATA_BEATS + 2]
+        mark = 0
+        if case.listed is not None and reading not in case.listed:
+            mark = UNLISTED
+            row = [row[0], row[-1]]
+        elif reading in case.either:
+            mark = EITHER
+        for index, beat in enumerate(row):
+            tlast, word = beat[0], beat[1]
+            other = beat[2] if len(beat) > 2 and reading in case.either else word
+            entries.append(((mark if index == 0 else 0) | tlast << 128 | word, other))
+    return entries
 
 
 # FILES
@@ -630,13 +846,23 @@ def transfer_lines(transfers):
 def write_case(folder, case, setup, uplink, check):
     folder.mkdir(parents=True)
     for link, beats in enumerate(case.links):
-        write_lines(folder / f"link{link}.hex", [f"{gap:02x}{tlast:x}{word:012x}" for gap, tlast, word in beats])
+        write_lines(folder / f"link{link}.hex",
+                    [f"{gap & 0xFF:02x}{(gap >> 8) << 1 | tlast:x}{word:012x}" for gap, tlast, word in beats])
     write_lines(folder / "strobes.hex", [f"{after:04x}{angle:06x}" for after, angle, _ in case.strobes])
-    write_lines(folder / "uplink.hex", [f"{tlast:x}{word:032x}" for tlast, word in uplink])
+    entries = listed_entries(case, uplink)
+    write_lines(folder / "uplink.hex", [f"{entry:033x}" for entry, _ in entries])
     write_lines(folder / "setup.hex", transfer_lines(setup))
     write_lines(folder / "check.hex", transfer_lines(check))
     counts = [len(beats) for beats in case.links]
-    counts += [len(case.strobes), len(uplink), len(setup), len(check), case.bound]
+    counts += [len(case.strobes), len(entries), len(setup), len(check), case.bound]
+    others = [other for _, other in entries] if case.either else []
+    options = [case.laps, len(others)] + [lap_crc(step) for step in (1, 2, 3)]
+    options += [sum(1 << link for link in case.once)] + [case.start_after.get(link, 0) for link in range(MODULES)]
+    if case.laps > 1 or others or case.start_after:
+        counts.append(len(options))
+        write_lines(folder / "options.hex", [f"{option:08x}" for option in options])
+    if others:
+        write_lines(folder / "uplink_other.hex", [f"{other:032x}" for other in others])
     write_lines(folder / "counts.hex", [f"{count:08x}" for count in counts])
 
 
@@ -647,11 +873,17 @@ def package_lanes():
 
 def validate(case):
     for gap, _, _ in (beat for beats in case.links for beat in beats):
-        assert 0 <= gap < 256
+        assert 0 <= gap < 2048
+    if case.laps > 1:
+        assert all(beat[2] >> 46 & 3 == 0 for link, beats in enumerate(case.links) for beat in beats
+                   if link not in case.once), case.name
     previous = -1
     for after, _, _ in case.strobes:
-        assert previous < after <= len(case.links[0]) and after < 1 << 16, case.name
+        assert previous < after <= case.laps * len(case.links[0]) and after < 1 << 16, case.name
         previous = after
+    for op, _, data in case.setup:
+        if op == OP_TRAFFIC:
+            assert data <= len(case.links[0]), case.name
 
 
 def main():
