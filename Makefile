@@ -106,27 +106,35 @@ include model/queue.mk
 
 # HAND-OFF
 # Each level's set for chip integration goes to $(BUILD)/handoff/LEVEL: GDS, LEF abstract and
-# netlist, Liberty and SPEF at every corner, and the constraints of every mode.
+# netlist, Liberty and SPEF at every corner, and the constraints of every mode at every corner.
 HANDOFF := $(BUILD)/handoff
 MODES := func shift
-handoff_set = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) \
-  $(foreach mode,$(MODES),_$(mode).sdc))
+handoff_sdcs = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc))
+handoff_set = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef)) \
+  $(call handoff_sdcs,$(1))
 handoff_copy = mkdir -p $(@D) && cp $< $@
+
+# A set made before the constraints had a file for each corner holds LEVEL_MODE.sdc, with the
+# slow corner's arrivals, which must not be taken for another corner, so make removes it.
+old_handoff_sdcs = $(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
 
 .PHONY: handoff $(foreach level,$(LEVELS),handoff-$(level))
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 $(foreach level,$(PARTITIONS),handoff-$(level)): handoff-%: $$(call handoff_set,$$*)
+	rm -f $(call old_handoff_sdcs,$*)
 
 # A top's set follows its partitions' layouts
 $(foreach level,$(TOPS),handoff-$(level)): handoff-%: $$(foreach block,$$(BLOCKS_$$*),layout-$$(block))
 	$(MAKE) $(call handoff_set,$*)
+	rm -f $(call old_handoff_sdcs,$*)
 
 # HAND-OFF CONSTRAINTS
 # The source constraints count port delays from the register nearest the mean clock arrival,
 # through the sign-off command's helper. The hand-off constraints carry that register's early and
-# late arrival as numbers instead, measured on the final layout at the slow corner, so that they
-# need no helper. The measurement reads a copy with every reference at 0 ps.
-HANDOFF_CORNER := slow
+# late arrival as numbers instead, so that they need no helper. The arrivals are measured on the
+# final layout at each corner, with that corner's libraries, partition views and SPEF, and each
+# corner gets a file of its own (LEVEL_MODE_CORNER.sdc). The measurement reads a copy with every
+# reference at 0 ps.
 handoff_timing_env = PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(BUILD)/$(1)/final_$(2).spef \
   BLOCK_LEFS="$(call block_views,$(1),.lef)" BLOCK_LIBS="$(call block_views,$(1),_$(2).lib)"
 
@@ -149,35 +157,52 @@ $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(HANDOFF)/$(1
 $(foreach mode,$(MODES),$(BUILD)/$(1)/handoff/$(mode)_ideal.sdc): $(BUILD)/$(1)/handoff/%_ideal.sdc: \
   constraints/$(call design_of,$(1))_%.sdc scripts/handoff_sdc.py
 	python3 scripts/handoff_sdc.py $$< --ideal --out $$@
-
-$(foreach mode,$(MODES),$(BUILD)/$(1)/handoff/$(mode)_clock.rpt): $(BUILD)/$(1)/handoff/%_clock.rpt: \
-  $(BUILD)/$(1)/handoff/%_ideal.sdc $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final_$(HANDOFF_CORNER).spef \
-  scripts/handoff_clock.tcl $(call block_views,$(1),.lef) $(call block_views,$(1),_$(HANDOFF_CORNER).lib)
-	rm -f $$@
-	$(call handoff_timing_env,$(1),$(HANDOFF_CORNER)) CORNER=$(HANDOFF_CORNER) DEF=$(BUILD)/$(1)/final.def \
-	  SDC=$$< CONSTRAINTS=constraints/$(call design_of,$(1))_$$*.sdc REPORT=$$@ \
-	  $$(NETLIST_CMD) scripts/handoff_clock.tcl > $(BUILD)/$(1)/handoff/$$*_clock.log 2>&1
-
-$(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc): $(HANDOFF)/$(1)/$(1)_%.sdc: \
-  constraints/$(call design_of,$(1))_%.sdc $(BUILD)/$(1)/handoff/%_clock.rpt scripts/handoff_sdc.py
-	python3 scripts/handoff_sdc.py $$< --arrivals $(BUILD)/$(1)/handoff/$$*_clock.rpt --out $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
-# Each hand-off SDC against its source on the final netlist and parasitics: every port's worst
-# setup and hold slack must agree within 1 ps, and the hand-off SDC must read without a message.
+# One clock report and one hand-off SDC for each level, mode and corner
+define handoff_corner_rules
+$(BUILD)/$(1)/handoff/$(2)_$(3)_clock.rpt: $(BUILD)/$(1)/handoff/$(2)_ideal.sdc $(BUILD)/$(1)/final.def \
+  $(BUILD)/$(1)/final_$(3).spef scripts/handoff_clock.tcl $(call block_views,$(1),.lef) $(call block_views,$(1),_$(3).lib)
+	rm -f $$@
+	$(call handoff_timing_env,$(1),$(3)) CORNER=$(3) DEF=$(BUILD)/$(1)/final.def \
+	  SDC=$$< CONSTRAINTS=constraints/$(call design_of,$(1))_$(2).sdc REPORT=$$@ \
+	  $$(NETLIST_CMD) scripts/handoff_clock.tcl > $(BUILD)/$(1)/handoff/$(2)_$(3)_clock.log 2>&1
+
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(call design_of,$(1))_$(2).sdc $(BUILD)/$(1)/handoff/$(2)_$(3)_clock.rpt \
+  scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py $$< --arrivals $(BUILD)/$(1)/handoff/$(2)_$(3)_clock.rpt --corner $(3) --out $$@
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+  $(eval $(call handoff_corner_rules,$(level),$(mode),$(corner))))))
+
+# Each hand-off SDC against its source on the final netlist and parasitics of its corner: every
+# port's worst setup and hold slack must agree within 1 ps, the file must name that corner, and
+# it must read without a message. Every mode and corner is checked, and the level fails if one
+# of them fails.
 .PHONY: handoff-check $(foreach level,$(LEVELS),handoff-check-$(level))
 handoff-check: $(foreach level,$(LEVELS),handoff-check-$(level))
 # The constraints are made by a make of their own once the level's layout is done, so that
 # under make -j no stage is built twice at once.
+# The six checks of a level are timed one to a job, three at a time.
+HANDOFF_CHECK_JOBS := 3
+handoff_checks = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),handoff-check-$(1)-$(mode)-$(corner)))
 $(foreach level,$(LEVELS),handoff-check-$(level)): handoff-check-%: layout-% scripts/handoff_check.py scripts/handoff_check.tcl
-	$(MAKE) $(foreach mode,$(MODES),$(HANDOFF)/$*/$*_$(mode).sdc)
-	$(foreach mode,$(MODES),python3 scripts/handoff_check.py --command '$(NETLIST_CMD)' --level $(call design_of,$*) --mode $(mode) \
-	  --original constraints/$(call design_of,$*)_$(mode).sdc --standalone $(HANDOFF)/$*/$*_$(mode).sdc \
-	  --netlist $(BUILD)/$*/final.v --spef $(BUILD)/$*/final_$(HANDOFF_CORNER).spef --platform $(PLATFORM_DIR) \
-	  $(foreach view,$(call block_views,$*,.lef),--lef $(view)) \
-	  $(foreach view,$(call block_views,$*,_$(HANDOFF_CORNER).lib),--lib $(view)) \
-	  --work $(BUILD)/$*/handoff/check &&) true
+	$(MAKE) $(call handoff_sdcs,$*)
+	$(MAKE) -k -j $(HANDOFF_CHECK_JOBS) $(call handoff_checks,$*)
+
+define handoff_check_rule
+.PHONY: handoff-check-$(1)-$(2)-$(3)
+handoff-check-$(1)-$(2)-$(3):
+	python3 scripts/handoff_check.py --command '$$(NETLIST_CMD)' --level $(call design_of,$(1)) --mode $(2) --corner $(3) \
+	  --original constraints/$(call design_of,$(1))_$(2).sdc --standalone $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
+	  --netlist $(BUILD)/$(1)/final.v --spef $(BUILD)/$(1)/final_$(3).spef --platform $(PLATFORM_DIR) \
+	  $(foreach view,$(call block_views,$(1),.lef),--lef $(view)) \
+	  $(foreach view,$(call block_views,$(1),_$(3).lib),--lib $(view)) \
+	  --work $(BUILD)/$(1)/handoff/check
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+  $(eval $(call handoff_check_rule,$(level),$(mode),$(corner))))))
 
 # PIN ACCESS
 # A small top routes a wire from the notch to each uplink pin of a top's abstract, as the chip

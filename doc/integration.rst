@@ -33,8 +33,9 @@ cells and modules inside keep the design's names (``raja_das``, ``pkr``).
      - timing views, each written with its corner alone
    * - ``raja_das_slow.spef`` and the other corners
      - the top's own parasitics. The partitions' are in their own sets.
-   * - ``raja_das_func.sdc``, ``raja_das_shift.sdc``
-     - the constraints of each mode, standalone (below)
+   * - ``raja_das_func_slow.sdc``, ``raja_das_shift_fast.sdc`` and the
+       other modes and corners
+     - the constraints of each mode at each corner, standalone (below)
 
 The timing views leave out path exceptions with ``-through`` or ``-to``,
 which makes them conservative on the scan ports.
@@ -50,83 +51,152 @@ late clock arrival into them as numbers, so that every delay counts from the
 clock port. An input delay adds the late arrival for setup and the early one
 for hold, and an output delay subtracts them. The timer takes no pessimism
 removal between such a reference register and the capturing one, so the two
-forms time alike. Each file says that it is generated, from which
-constraints, and from which layout.
+forms time alike.
 
-The numbers come from the final layout of each level at the slow corner (SS
-libraries, the slow SPEF, clocks propagated, the constraints' own 5%
-derates). The mean is taken over the rising-edge flops of the clock, without
-SRAMs, partitions and clock gates.
+The clock arrivals depend on the corner, and the tree is about 40% shorter
+at the fast corner than at the slow one, so every mode has a file for each
+corner. Each is measured on the final layout with its own corner's cell
+libraries and SPEF, and at a top with the partitions' timing views of that
+corner. A file holds at its own corner only:
 
-.. list-table:: Clock references of the hand-off SDCs, slow corner (``make handoff``)
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Corner
+     - Cell libraries
+     - Parasitics and partition views
+   * - ``raja_das_func_slow.sdc``, ``raja_das_shift_slow.sdc``
+     - slow
+     - SS
+     - ``raja_das_slow.spef``, ``cor_slow.lib``, ``pkr_slow.lib``
+   * - ``raja_das_func_typical.sdc``, ``raja_das_shift_typical.sdc``
+     - typical
+     - TT
+     - ``raja_das_typical.spef``, ``cor_typical.lib``, ``pkr_typical.lib``
+   * - ``raja_das_func_fast.sdc``, ``raja_das_shift_fast.sdc``
+     - fast
+     - FF
+     - ``raja_das_fast.spef``, ``cor_fast.lib``, ``pkr_fast.lib``
+
+The other sets follow the same pattern (``cor_func_fast.sdc``,
+``raja_das_b_shift_typical.sdc`` and so on, with ``pkr_b`` views in rev B's
+top). The first lines of each file say that it is generated and from which
+constraints, name its corner in a line of its own (``# Corner: fast``), and
+give the layout and SPEF it was measured on with their SHA-1 sums. The SRAM
+macros have typical views only, which every corner reads with the
+constraints' 10% derate. The arrivals are measured with clocks propagated
+and the constraints' own 5% derates. The mean is taken over the rising-edge
+flops of the clock, without SRAMs, partitions and clock gates. The reference
+register is chosen at each corner, so it can differ between the files of one
+mode, and each file names its own.
+
+The figures below come from ``make handoff`` on the final layouts of commit
+20ea887, whose design files are those of release 1.0. Each cell gives the
+reference register's early and late arrival.
+
+.. list-table:: Clock references of the hand-off SDCs, early and late arrival at each corner (``make handoff``, commit 20ea887)
    :header-rows: 1
 
    * - Level
      - Mode
      - Clock
      - Registers
-     - Mean (ps)
-     - Early (ps)
-     - Late (ps)
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
    * - ``cor``
      - func
      - ``clk``
      - 10,282
-     - 212.058
-     - 194.312
-     - 229.800
+     - 194.312 / 229.800
+     - 145.864 / 171.924
+     - 119.417 / 140.008
    * - ``cor``
      - shift
      - ``clk``
      - 1,436
-     - 213.499
-     - 195.949
-     - 231.130
+     - 195.949 / 231.130
+     - 147.427 / 172.748
+     - 120.671 / 140.574
    * - ``pkr``
      - func
      - ``clk``
      - 7,343
-     - 196.216
-     - 177.844
-     - 214.590
+     - 177.844 / 214.590
+     - 131.561 / 157.657
+     - 106.843 / 125.456
    * - ``pkr``
      - shift
      - ``clk``
      - 663
-     - 191.599
-     - 174.797
-     - 208.437
+     - 174.797 / 208.437
+     - 130.432 / 154.178
+     - 105.806 / 124.167
+   * - ``pkr_b``
+     - func
+     - ``clk``
+     - 7,343
+     - 178.322 / 214.998
+     - 132.874 / 157.517
+     - 105.460 / 127.608
+   * - ``pkr_b``
+     - shift
+     - ``clk``
+     - 663
+     - 181.391 / 214.267
+     - 134.442 / 156.873
+     - 107.691 / 125.249
    * - ``raja_das``
      - func
      - ``clk``
      - 9,348
-     - 440.911
-     - 405.410
-     - 476.405
+     - 392.963 / 460.439
+     - 299.200 / 347.476
+     - 246.629 / 284.583
    * - ``raja_das``
      - func and shift
      - ``cfg_clk``
      - 94
-     - 68.286
-     - 59.977
-     - 71.942
+     - 64.183 / 76.210
+     - 48.307 / 57.067
+     - 39.142 / 46.038
    * - ``raja_das``
      - shift
      - ``clk``
      - 2,511
-     - 432.040
-     - 400.661
-     - 463.462
+     - 397.034 / 458.941
+     - 302.182 / 349.869
+     - 251.253 / 286.210
+   * - ``raja_das_b``
+     - func
+     - ``clk``
+     - 9,348
+     - 409.647 / 478.101
+     - 311.812 / 362.963
+     - 257.664 / 298.399
+   * - ``raja_das_b``
+     - func and shift
+     - ``cfg_clk``
+     - 94
+     - 72.346 / 85.171
+     - 53.656 / 62.699
+     - 43.050 / 50.323
+   * - ``raja_das_b``
+     - shift
+     - ``clk``
+     - 2,511
+     - 411.279 / 472.943
+     - 314.153 / 362.693
+     - 260.842 / 299.744
 
 In shift mode the timer passes no edge through a clock gate whose test
 enable is held, so the registers behind such gates have no arrival and are
 left out of the mean, as sign-off leaves them. An integrator should note
 what the files assume:
 
-- The numbers hold at the slow corner of this layout only. At the typical
-  and fast corners, and on any new layout, they must be measured again
-  (``make handoff`` does it at the slow corner) or replaced by that corner's
-  arrivals at the reference register, which each file names.
+- The numbers hold on this layout only. On any new layout they must be
+  measured again (``make handoff`` does it at every corner).
 - Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
   5 fF. The chip replaces both with its own drivers and loads.
 - The budgets are the block's own (*Raja-DAS plan*, Timing budget). The
@@ -135,11 +205,15 @@ what the files assume:
   delay holds it.
 
 ``make handoff-check`` times each hand-off SDC against our own constraints
-on the final netlist and slow SPEF of its level. Every port's worst setup
-and hold slack must agree within 1 ps, and the hand-off SDC must read
-without a message. All six passed, with no port more than 0.001 ps apart:
+on the final netlist of its level, with the cell libraries, SPEF and
+partition views of the file's corner. Every port's worst setup and hold
+slack must agree within 1 ps, the file must name the corner it is checked
+at, and it must read without a message. On the layouts above all 30
+checks passed (five levels, two modes, three corners), and no port slack
+differed by more than 0.001 ps. The worst port slacks at the fast corner,
+where the chip times hold, were these:
 
-.. list-table:: Worst port slacks, our constraints against the hand-off SDC, SS (``make handoff-check``)
+.. list-table:: Worst port slacks at the fast corner, our constraints against the hand-off SDC (``make handoff-check``)
    :header-rows: 1
 
    * - Level and mode
@@ -148,35 +222,61 @@ without a message. All six passed, with no port more than 0.001 ps apart:
      - Output setup (ps)
      - Output hold (ps)
    * - ``cor`` func
-     - 12.330 / 12.330
-     - 26.254 / 26.254
-     - 67.798 / 67.798
-     - 101.485 / 101.485
+     - 115.556 / 115.556
+     - 14.991 / 14.992
+     - 154.042 / 154.043
+     - 17.975 / 17.975
    * - ``cor`` shift
-     - 5228.691 / 5228.690
-     - 27.891 / 27.891
-     - 5285.528 / 5285.528
-     - 100.371 / 100.372
+     - 5349.983 / 5349.983
+     - 20.924 / 20.924
+     - 3771.818 / 3771.818
+     - 16.351 / 16.351
    * - ``pkr`` func
-     - 25.997 / 25.997
-     - 39.117 / 39.117
-     - 69.387 / 69.387
-     - 95.808 / 95.808
+     - 149.164 / 149.165
+     - 14.700 / 14.700
+     - 149.924 / 149.924
+     - 39.056 / 39.055
    * - ``pkr`` shift
-     - 5159.232 / 5159.232
-     - 39.198 / 39.198
-     - 5250.741 / 5250.741
-     - 110.978 / 110.977
+     - 5301.789 / 5301.789
+     - 17.080 / 17.079
+     - 5365.034 / 5365.035
+     - 49.418 / 49.418
+   * - ``pkr_b`` func
+     - 148.865 / 148.864
+     - 7.003 / 7.004
+     - 154.424 / 154.425
+     - 53.229 / 53.229
+   * - ``pkr_b`` shift
+     - 5294.221 / 5294.221
+     - 21.475 / 21.475
+     - 5368.466 / 5368.466
+     - 55.430 / 55.430
    * - ``raja_das`` func
-     - 17.639 / 17.638
-     - 34.111 / 34.110
-     - 88.837 / 88.837
-     - 166.446 / 166.446
+     - 180.847 / 180.847
+     - 9.380 / 9.380
+     - 255.663 / 255.663
+     - 58.773 / 58.773
    * - ``raja_das`` shift
-     - 193.253 / 193.252
-     - 29.361 / 29.361
-     - 4304.379 / 4304.380
-     - 171.195 / 171.195
+     - 395.485 / 395.485
+     - 15.702 / 15.702
+     - 4835.169 / 4835.170
+     - 58.398 / 58.398
+   * - ``raja_das_b`` func
+     - 180.965 / 180.965
+     - 6.775 / 6.775
+     - 269.056 / 269.056
+     - 59.901 / 59.901
+   * - ``raja_das_b`` shift
+     - 379.312 / 379.311
+     - 14.400 / 14.400
+     - 4776.594 / 4776.594
+     - 56.723 / 56.723
+
+A file taken at the wrong corner moves every budget by the difference of
+the arrivals. Timed at the fast corner, COR's functional file for the slow
+corner moved all 730 port slacks, by 74.9 ps (hold) or 89.8 ps (setup). Its
+worst input hold slack read 89.9 ps where our constraints give 15.0 ps, and
+the check failed on it.
 
 Placement
 ---------

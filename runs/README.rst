@@ -396,3 +396,12 @@ typical-only views are estimates.
      - n/a
      - n/a
      - n/a
+   * - 065_handoff_corners
+     - all five levels
+     - hand-off constraints of each mode at each corner on the final layouts of 20ea887: 30 of 30 hand-off checks PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -9,6 +9,7 @@ import sys
 
 PORT_LINE = re.compile(r"^port (\S+) (input|output) (\S+) (\S+)$")
 MESSAGE_LINE = re.compile(r"^\[(WARNING|ERROR) \S+\]|^Error")
+CORNER_LINE = re.compile(r"^# Corner: (\S+)")
 TOLERANCE_PS = 1.0
 
 
@@ -59,6 +60,12 @@ def constraint_messages(log):
     return [line for line in inside if MESSAGE_LINE.match(line)]
 
 
+def stated_corner(sdc):
+    """The corner that a hand-off SDC names in its head."""
+    corners = [match.group(1) for line in sdc.read_text().splitlines() if (match := CORNER_LINE.match(line))]
+    return corners[0] if len(corners) == 1 else None
+
+
 def worst(ports, direction, column):
     values = [values[column] for values in ports.values() if values[0] == direction]
     return min(values) if values else math.inf
@@ -73,6 +80,7 @@ def main():
     parser.add_argument("--command", required=True, help="the timer's command line")
     parser.add_argument("--level", required=True)
     parser.add_argument("--mode", required=True)
+    parser.add_argument("--corner", required=True, choices=("slow", "typical", "fast"))
     parser.add_argument("--original", type=pathlib.Path, required=True, help="constraints that use the helper")
     parser.add_argument("--standalone", type=pathlib.Path, required=True, help="the generated hand-off SDC")
     parser.add_argument("--netlist", type=pathlib.Path, required=True)
@@ -89,13 +97,14 @@ def main():
             if not path.is_file():
                 raise CheckError(f"{path}: not there")
         args.work.mkdir(parents=True, exist_ok=True)
-        common = {"PLATFORM_DIR": args.platform, "LEVEL": args.level, "NETLIST": str(args.netlist),
-                  "SPEF": str(args.spef), "BLOCK_LEFS": " ".join(args.lef), "BLOCK_LIBS": " ".join(args.lib)}
+        common = {"PLATFORM_DIR": args.platform, "CORNER": args.corner, "LEVEL": args.level,
+                  "NETLIST": str(args.netlist), "SPEF": str(args.spef),
+                  "BLOCK_LEFS": " ".join(args.lef), "BLOCK_LIBS": " ".join(args.lib)}
         runs = {"original": (args.original, "1"), "standalone": (args.standalone, "0")}
         sessions = {}
         for name, (sdc, built) in runs.items():
-            report = args.work / f"{args.mode}_{name}.rpt"
-            log = args.work / f"{args.mode}_{name}.log"
+            report = args.work / f"{args.mode}_{args.corner}_{name}.rpt"
+            log = args.work / f"{args.mode}_{args.corner}_{name}.log"
             report.unlink(missing_ok=True)
             process = start(args.command, script, dict(common, SDC=str(sdc), TREE_BUILT=built), report, log)
             sessions[name] = (process, report, log)
@@ -106,6 +115,9 @@ def main():
             results[name] = read_report(report) + (log,)
 
         failures = []
+        corner = stated_corner(args.standalone)
+        if corner != args.corner:
+            failures.append(f"{args.standalone} is for the {corner or 'unnamed'} corner, checked at {args.corner}")
         original_ports, original_setup, _ = results["original"]
         ports, setup, log = results["standalone"]
         messages = constraint_messages(log)
@@ -117,9 +129,12 @@ def main():
         if setup != original_setup:
             failures.append(f"check_setup differs: {len(original_setup)} lines with the source, {len(setup)} standalone")
         apart = []
+        largest = 0.0
         for name in sorted(set(ports) & set(original_ports)):
             for column, kind in ((1, "setup"), (2, "hold")):
                 before, after = original_ports[name][column], ports[name][column]
+                if math.inf not in (before, after):
+                    largest = max(largest, abs(before - after))
                 if (before == math.inf) != (after == math.inf) or \
                         (before != math.inf and abs(before - after) > TOLERANCE_PS):
                     apart.append((name, kind, before, after))
@@ -129,8 +144,8 @@ def main():
             failures.append(f"and {len(apart) - 10} more port slacks apart by over {TOLERANCE_PS} ps")
 
         compared = sum(1 for values in ports.values() for value in values[1:] if value != math.inf)
-        print(f"{args.level} {args.mode}: {len(ports)} ports, {compared} slacks compared, "
-              f"{len(messages)} messages reading the hand-off SDC")
+        print(f"{args.level} {args.mode} {args.corner}: {len(ports)} ports, {compared} slacks compared, "
+              f"{len(messages)} messages reading the hand-off SDC, largest difference {largest:.3f} ps")
         print(f"{'paths':<16}{'source (ps)':>14}{'hand-off (ps)':>16}{'difference':>12}")
         for direction in ("input", "output"):
             for column, kind in ((1, "setup"), (2, "hold")):
@@ -142,10 +157,10 @@ def main():
             print(f"FAIL {failure}")
         if failures:
             return 1
-        print(f"PASS {args.level} {args.mode}: every port slack within {TOLERANCE_PS} ps of the source constraints")
+        print(f"PASS {args.level} {args.mode} {args.corner}: every port slack within {TOLERANCE_PS} ps of the source constraints")
         return 0
     except CheckError as error:
-        print(f"FAIL {args.level} {args.mode}: {error}")
+        print(f"FAIL {args.level} {args.mode} {args.corner}: {error}")
         return 1
 
 

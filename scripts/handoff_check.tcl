@@ -1,4 +1,5 @@
 set platform $::env(PLATFORM_DIR)
+set tag [dict get {slow SS typical TT fast FF} $::env(CORNER)]
 
 # LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -13,9 +14,9 @@ foreach lef $::env(BLOCK_LEFS) {
   read_lef $lef
 }
 foreach vt {LVT SLVT RVT} {
-  foreach group {AO_VT_SS_nldm_211120.lib.gz INVBUF_VT_SS_nldm_220122.lib.gz OA_VT_SS_nldm_211120.lib.gz
-                 SIMPLE_VT_SS_nldm_211120.lib.gz SEQ_VT_SS_nldm_220123.lib} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list VT $vt] $group]
+  foreach group {AO_VT_CORNER_nldm_211120.lib.gz INVBUF_VT_CORNER_nldm_220122.lib.gz OA_VT_CORNER_nldm_211120.lib.gz
+                 SIMPLE_VT_CORNER_nldm_211120.lib.gz SEQ_VT_CORNER_nldm_220123.lib} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list VT $vt CORNER $tag] $group]
   }
 }
 foreach macro $macros {
