@@ -564,10 +564,12 @@ survived. In the present draw both are proved equal to the RTL, as mutants
    * - PKR 3
      - COR 0's first-word request inverted where the bank arbiter lets the
        other write queues yield to it
-     - it needs COR delays that the top never produces. ``skew`` varies the
-       admission and the uplink stalls but not the delays, and does not
-       catch it
-     - yes, of the top's bench, which cannot change the delays
+     - it needs COR delays that the top never produces. The top's registers
+       between the CORs and PKR fix each COR's delay, so no traffic at the
+       chip's ports can change them. ``skew`` varies the admission and the
+       uplink stalls but not the delays, and does not catch it
+     - no test at the chip's ports can catch it. The PKR port bench, which
+       varies the delays, catches it, and counts in PKR's own sign-off
    * - top 90
      - link 0 takes the reading after its own as open whenever the
        sequencer's reading number is one ahead of its own, even with no
@@ -608,9 +610,10 @@ survived. In the present draw both are proved equal to the RTL, as mutants
      - no, at the chip's ports. The COR port bench checks every edge valid
        against its pass, but counts only in COR's own sign-off
 
-One survivor shows a weakness of the tests: the top's bench cannot vary the
-COR delays (PKR 3). PKR 1 and 29 only delay writes, which traffic within the
-admission rule cannot turn into a lost word. The other survivors change nothing that the specification defines, nothing at
+No survivor is left for want of a test at the ports. PKR 3 needs COR delays
+that the top's registers fix, and the PKR port bench catches it. PKR 1 and 29
+only delay writes, which traffic within the admission rule cannot turn into
+a lost word. The other survivors change nothing that the specification defines, nothing at
 L = 3, nothing the chip can reach (top 90), or only partition outputs around
 a reset or a timing with slack to spare (top 106 and 109). The design was not
 changed for any of them.
