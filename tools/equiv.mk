@@ -19,7 +19,7 @@ EQUIV_CLOCKS_cor := clk
 EQUIV_CLOCKS_pkr := clk
 EQUIV_CLOCKS_raja_das := clk cfg_clk
 
-.PHONY: equiv equiv-layout $(foreach level,$(LEVELS),equiv-$(level) equiv-layout-$(level))
+.PHONY: equiv equiv-layout $(foreach level,$(LEVELS),equiv-$(level) equiv-layout-$(level)) equiv-layout-$(ECO)
 
 equiv: equiv-$(LEVEL)
 equiv-layout: equiv-layout-$(LEVEL)
@@ -27,8 +27,11 @@ equiv-layout: equiv-layout-$(LEVEL)
 # JOB
 # Writes the reference, the copy of netlist $(2) and the job into folder $(3), with the synthesis
 # stages $(4) as hints, and runs it. Only exit 0 passes: a real fault can also end as 2, no answer.
+# A level with sources of its own (the ECO's patched copy) is held to them, any other to its
+# design's.
+equiv_rtl = $(or $(RTL_$(1)),$(RTL_$(call design_of,$(1))))
 equivalence = mkdir -p $(3) && \
-  EQUIV_TOP=$(call design_of,$(1)) EQUIV_RTL="$(RTL_$(call design_of,$(1)))" \
+  EQUIV_TOP=$(call design_of,$(1)) EQUIV_RTL="$(call equiv_rtl,$(1))" \
   EQUIV_BLACKBOXES="$(BLACKBOXES_$(call design_of,$(1)))" \
   EQUIV_LIBS="$(EQUIV_LIBS)" EQUIV_CLOCKS="$(EQUIV_CLOCKS_$(call design_of,$(1)))" EQUIV_STAGES=$(4) EQUIV_SCAN=$(5) \
   EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) EQUIV_SYNTH=$(SYNTH) \
@@ -59,6 +62,13 @@ layout_netlist = test -n "$(2)" || { echo "no layout DEF for $(1)"; exit 1; }; \
   openroad -threads $(EQUIV_THREADS) -no_init -no_splash -exit scripts/placed_netlist.tcl \
   > $(EQUIV_ROOT)/$(1)_layout/netlist.log 2>&1
 
-$(foreach level,$(LEVELS),equiv-layout-$(level)): equiv-layout-%:
+# A layout is guided by its design's synthesis stages. The ECO's netlist is held to the patched
+# RTL and guided by the stages of that RTL's own synthesis: with rev A's, which map the ID word's
+# bit 8 as rev A has it, no relation between the registers was found within the budget.
+equiv_stages = $(or $(EQUIV_STAGES_$(1)),$(BUILD)/$(call design_of,$(1))/stages)
+EQUIV_STAGES_$(ECO) := $(BUILD)/$(ECO)/stages
+equiv-layout-$(ECO): $(RTL_$(ECO)) $(BUILD)/$(ECO)/synth.v
+
+$(foreach level,$(LEVELS) $(ECO),equiv-layout-$(level)): equiv-layout-%:
 	$(if $(EQUIV_LAYOUT_NETLIST),,$(call layout_netlist,$*,$(call equiv_def,$*)))
-	$(call equivalence,$*,$(or $(EQUIV_LAYOUT_NETLIST),$(EQUIV_ROOT)/$*_layout/layout.v),$(EQUIV_ROOT)/$*_layout/job,$(BUILD)/$(call design_of,$*)/stages,scan)
+	$(call equivalence,$*,$(or $(EQUIV_LAYOUT_NETLIST),$(EQUIV_ROOT)/$*_layout/layout.v),$(EQUIV_ROOT)/$*_layout/job,$(call equiv_stages,$*),scan)

@@ -6,5 +6,9 @@ SCAN_SHIFT_SIM = $(SIM_CMD) -nospecify --threads $(SIM_CHECK_THREADS) --top scan
   -G WIDTH={width} {sources} +chains={table}
 RESET_X_SIM = $(SIM_CMD) -nospecify --threads $(SIM_CHECK_THREADS) --top {top} {sources} {plusargs}
 
+# The patched bench's register run, built for stepping $(1), on sources $(2)
+stepping_sim = $(SIM_CMD) -nospecify --threads $(SIM_CHECK_THREADS) --top raja_das_tb -D STEPPING=$(1) $(2) \
+  +test=regs +seed=3
+
 # Netlists of placed layouts come from OpenROAD, which reads the DEF with the kit's LEFs.
 NETLIST_CMD = openroad -no_init -no_splash -threads 4 -exit
