@@ -4,6 +4,12 @@ REV_B := pkr_b raja_das_b
 DESIGN_pkr_b := pkr
 DESIGN_raja_das_b := raja_das
 design_of = $(or $(DESIGN_$(1)),$(1))
+
+# Rev B's stepping in the ID word is an ECO on rev B's final database. Its level has a build
+# folder and a sign-off of its own, and takes rev A's design with the patches in eco/.
+ECO := raja_das_b_eco
+ECO_BASE := raja_das_b
+DESIGN_raja_das_b_eco := raja_das
 LEVELS := cor pkr raja_das $(REV_B)
 LEVEL ?= raja_das
 BUILD := build
@@ -77,6 +83,33 @@ $(foreach level,$(REV_B),$(BUILD)/$(level)/synth.v): $(BUILD)/%/synth.v: $(BUILD
 $(BUILD)/%/slvt_share.txt: $(BUILD)/%/synth.v scripts/slvt_share.py
 	python3 scripts/slvt_share.py --max 35 $< > $@
 
+# ECO SOURCES
+# The RTL and the bench stay as they are. The ECO's patches apply to a copy of both in its build
+# folder, which the ECO's synthesis, equivalence, bench runs and sign-off read.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(BUILD)/$(ECO)/sources
+ECO_BENCH := tb/link_driver.sv tb/raja_das_tb.sv
+RTL_$(ECO) := $(addprefix $(ECO_SOURCES)/,$(RTL_raja_das))
+BLACKBOXES_$(ECO) := $(BLACKBOXES_raja_das)
+
+$(ECO_SOURCES)/patched: $(RTL_raja_das) $(ECO_BENCH) $(ECO_PATCHES)
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp --parents $(RTL_raja_das) $(ECO_BENCH) $(ECO_SOURCES)
+	$(foreach patch,$(ECO_PATCHES),patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_SOURCES) < $(patch) &&) true
+	touch $@
+
+$(RTL_$(ECO)) $(addprefix $(ECO_SOURCES)/,$(ECO_BENCH)): $(ECO_SOURCES)/patched
+	test -f $@
+
+# The ECO's netlist is held to a synthesis of the patched RTL, which only sign-off reads
+$(BUILD)/$(ECO)/synth.inputs: $(RTL_$(ECO)) constraints/raja_das_flow.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(input_stamp)
+
+$(BUILD)/$(ECO)/synth.v: $(BUILD)/$(ECO)/synth.inputs
+	mkdir -p $(@D)
+	$(call synthesize,raja_das,$(@D),$(RTL_$(ECO)),$(BLACKBOXES_$(ECO)),constraints/raja_das_flow.sdc)
+
 # Trial sizes of COR at another L, from a scratch copy of the package (build/cor_L1 and so on).
 $(BUILD)/cor_L%/synth.v: $(RTL_cor) constraints/cor_flow.sdc $(SYNTH_SCRIPT) tools/tools.mk
 	mkdir -p $(@D)
@@ -118,13 +151,18 @@ handoff_copy = mkdir -p $(@D) && cp $< $@
 # slow corner's arrivals, which must not be taken for another corner, so make removes it.
 old_handoff_sdcs = $(foreach mode,$(MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
 
+# Rev B's set comes from the ECO's layout, which ships
+HANDOFF_FROM_raja_das_b := $(ECO)
+handoff_from = $(or $(HANDOFF_FROM_$(1)),$(1))
+
 .PHONY: handoff $(foreach level,$(LEVELS),handoff-$(level))
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 $(foreach level,$(PARTITIONS),handoff-$(level)): handoff-%: $$(call handoff_set,$$*)
 	rm -f $(call old_handoff_sdcs,$*)
 
 # A top's set follows its partitions' layouts
-$(foreach level,$(TOPS),handoff-$(level)): handoff-%: $$(foreach block,$$(BLOCKS_$$*),layout-$$(block))
+$(foreach level,$(TOPS),handoff-$(level)): handoff-%: $$(foreach block,$$(BLOCKS_$$*),layout-$$(block)) \
+  $$(if $$(HANDOFF_FROM_$$*),layout-$$(HANDOFF_FROM_$$*))
 	$(MAKE) $(call handoff_set,$*)
 	rm -f $(call old_handoff_sdcs,$*)
 
@@ -135,23 +173,23 @@ $(foreach level,$(TOPS),handoff-$(level)): handoff-%: $$(foreach block,$$(BLOCKS
 # final layout at each corner, with that corner's libraries, partition views and SPEF, and each
 # corner gets a file of its own (LEVEL_MODE_CORNER.sdc). The measurement reads a copy with every
 # reference at 0 ps.
-handoff_timing_env = PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(BUILD)/$(1)/final_$(2).spef \
+handoff_timing_env = PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(BUILD)/$(call handoff_from,$(1))/final_$(2).spef \
   BLOCK_LEFS="$(call block_views,$(1),.lef)" BLOCK_LIBS="$(call block_views,$(1),_$(2).lib)"
 
 define handoff_rules
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(call handoff_from,$(1))/final.gds
 	$$(handoff_copy)
 
-$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(call handoff_from,$(1))/views/$(call handoff_from,$(1)).lef
 	$$(handoff_copy)
 
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(call handoff_from,$(1))/final.v
 	$$(handoff_copy)
 
-$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib): $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1)_%.lib
+$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib): $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(call handoff_from,$(1))/views/$(call handoff_from,$(1))_%.lib
 	$$(handoff_copy)
 
-$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final_%.spef
+$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(call handoff_from,$(1))/final_%.spef
 	$$(handoff_copy)
 
 $(foreach mode,$(MODES),$(BUILD)/$(1)/handoff/$(mode)_ideal.sdc): $(BUILD)/$(1)/handoff/%_ideal.sdc: \
@@ -162,10 +200,11 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # One clock report and one hand-off SDC for each level, mode and corner
 define handoff_corner_rules
-$(BUILD)/$(1)/handoff/$(2)_$(3)_clock.rpt: $(BUILD)/$(1)/handoff/$(2)_ideal.sdc $(BUILD)/$(1)/final.def \
-  $(BUILD)/$(1)/final_$(3).spef scripts/handoff_clock.tcl $(call block_views,$(1),.lef) $(call block_views,$(1),_$(3).lib)
+$(BUILD)/$(1)/handoff/$(2)_$(3)_clock.rpt: $(BUILD)/$(1)/handoff/$(2)_ideal.sdc $(BUILD)/$(call handoff_from,$(1))/final.def \
+  $(BUILD)/$(call handoff_from,$(1))/final_$(3).spef scripts/handoff_clock.tcl $(call block_views,$(1),.lef) \
+  $(call block_views,$(1),_$(3).lib)
 	rm -f $$@
-	$(call handoff_timing_env,$(1),$(3)) CORNER=$(3) DEF=$(BUILD)/$(1)/final.def \
+	$(call handoff_timing_env,$(1),$(3)) CORNER=$(3) DEF=$(BUILD)/$(call handoff_from,$(1))/final.def \
 	  SDC=$$< CONSTRAINTS=constraints/$(call design_of,$(1))_$(2).sdc REPORT=$$@ \
 	  $$(NETLIST_CMD) scripts/handoff_clock.tcl > $(BUILD)/$(1)/handoff/$(2)_$(3)_clock.log 2>&1
 
@@ -187,7 +226,8 @@ handoff-check: $(foreach level,$(LEVELS),handoff-check-$(level))
 # The six checks of a level are timed one to a job, three at a time.
 HANDOFF_CHECK_JOBS := 3
 handoff_checks = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),handoff-check-$(1)-$(mode)-$(corner)))
-$(foreach level,$(LEVELS),handoff-check-$(level)): handoff-check-%: layout-% scripts/handoff_check.py scripts/handoff_check.tcl
+$(foreach level,$(LEVELS),handoff-check-$(level)): handoff-check-%: layout-% $$(if $$(HANDOFF_FROM_$$*),layout-$$(HANDOFF_FROM_$$*)) \
+  scripts/handoff_check.py scripts/handoff_check.tcl
 	$(MAKE) $(call handoff_sdcs,$*)
 	$(MAKE) -k -j $(HANDOFF_CHECK_JOBS) $(call handoff_checks,$*)
 
@@ -196,7 +236,8 @@ define handoff_check_rule
 handoff-check-$(1)-$(2)-$(3):
 	python3 scripts/handoff_check.py --command '$$(NETLIST_CMD)' --level $(call design_of,$(1)) --mode $(2) --corner $(3) \
 	  --original constraints/$(call design_of,$(1))_$(2).sdc --standalone $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
-	  --netlist $(BUILD)/$(1)/final.v --spef $(BUILD)/$(1)/final_$(3).spef --platform $(PLATFORM_DIR) \
+	  --netlist $(BUILD)/$(call handoff_from,$(1))/final.v --spef $(BUILD)/$(call handoff_from,$(1))/final_$(3).spef \
+	  --platform $(PLATFORM_DIR) \
 	  $(foreach view,$(call block_views,$(1),.lef),--lef $(view)) \
 	  $(foreach view,$(call block_views,$(1),_$(3).lib),--lib $(view)) \
 	  --work $(BUILD)/$(1)/handoff/check
@@ -206,15 +247,18 @@ $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
 
 # PIN ACCESS
 # A small top routes a wire from the notch to each uplink pin of a top's abstract, as the chip
-# will, and fails on any violation that the router leaves. Rev B's abstract counts from its own
-# west edge, so its notch lies the strip width further west.
+# will, and fails on any violation that the router leaves. Rev B's abstract is the one it hands
+# off, the ECO's, and counts from its own west edge, so its notch lies the strip width further
+# west.
 NOTCH_X_raja_das := 465.075
 NOTCH_X_raja_das_b := 436.455
 .PHONY: pin-access $(foreach level,$(TOPS),pin-access-$(level))
 pin-access: $(foreach level,$(TOPS),pin-access-$(level))
-$(foreach level,$(TOPS),pin-access-$(level)): pin-access-%: layout-% scripts/pin_access.py scripts/pin_access.tcl
-	python3 scripts/pin_access.py --command '$(PNR_CMD)' --abstract $(BUILD)/$*/views/$*.lef \
-	  --liberty $(BUILD)/$*/views/$*_slow.lib --block $(call design_of,$*) --pins 'upl_*' --notch-x $(NOTCH_X_$*) \
+$(foreach level,$(TOPS),pin-access-$(level)): pin-access-%: layout-% $$(if $$(HANDOFF_FROM_$$*),layout-$$(HANDOFF_FROM_$$*)) \
+  scripts/pin_access.py scripts/pin_access.tcl
+	python3 scripts/pin_access.py --command '$(PNR_CMD)' --abstract $(BUILD)/$(call handoff_from,$*)/views/$(call handoff_from,$*).lef \
+	  --liberty $(BUILD)/$(call handoff_from,$*)/views/$(call handoff_from,$*)_slow.lib --block $(call design_of,$*) \
+	  --pins 'upl_*' --notch-x $(NOTCH_X_$*) \
 	  --platform $(PLATFORM_DIR) --work $(BUILD)/$*/pin_access
 
 # SIGN-OFF
@@ -246,16 +290,16 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/synth.v
 # fails, and the level fails with either. The command has a line of its own, where make -n only
 # prints it. Each stepping's sign-off does its levels, partitions first, and the own checks that
 # span them: rev A the four-state reset check, the flat timing, the hand-off constraints and the
-# uplink pins' access; rev B its flat timing, the hand-off constraints, the uplink pins' access
-# and the comparison with rev A. Run it as make -k signoff, so that a failed level stops only
-# what depends on it.
+# uplink pins' access; rev B its flat timing, then the ECO's sign-off, flat timing and stepping
+# bench, the hand-off constraints, the uplink pins' access and the comparison with rev A. Run it
+# as make -k signoff, so that a failed level stops only what depends on it.
 REV_A := $(filter-out $(REV_B),$(LEVELS))
-.PHONY: signoff-rev-a signoff-rev-b
+.PHONY: signoff-rev-a signoff-rev-b signoff-$(ECO)
 signoff: signoff-rev-a signoff-rev-b
 signoff-rev-a: $(foreach level,$(REV_A),signoff-$(level)) xcheck flat-timing-raja_das \
   $(foreach level,$(REV_A),handoff-check-$(level)) pin-access-raja_das
-signoff-rev-b: $(foreach level,$(REV_B),signoff-$(level)) flat-timing-raja_das_b \
-  $(foreach level,$(REV_B),handoff-check-$(level)) pin-access-raja_das_b steppings
+signoff-rev-b: $(foreach level,$(REV_B),signoff-$(level)) flat-timing-raja_das_b signoff-$(ECO) \
+  flat-timing-$(ECO) stepping-bench $(foreach level,$(REV_B),handoff-check-$(level)) pin-access-raja_das_b steppings
 $(foreach level,$(TOPS),signoff-$(level)): signoff-%: $$(foreach block,$$(BLOCKS_$$*),signoff-$$(block))
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: layout-%
 	python3 scripts/flow_gate.py $* --goal 8_final --build $(BUILD) $(call ci_lefs,$*)
@@ -263,6 +307,14 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: layout-%
 	$(SIGNOFF) run signoff/$*.toml -j $(call signoff_jobs,$*) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$*) --out $(BUILD)/signoff_$*; echo $$? > $(BUILD)/signoff_$*.status
 	$(MAKE) targets-$*
 	exit $$(cat $(BUILD)/signoff_$*.status)
+
+# ECO SIGN-OFF
+# The ECO's own configuration, after rev B's, since a whole run of a top takes most of the
+# machine's memory. Its target checks are rev B's, on the ECO's layout and sign-off run.
+signoff-$(ECO): layout-$(ECO) $(BUILD)/$(ECO)/synth.v | signoff-$(ECO_BASE)
+	$(SIGNOFF) run signoff/$(ECO).toml -j $(call signoff_jobs,$(ECO_BASE)) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$(ECO)) --out $(BUILD)/signoff_$(ECO); echo $$? > $(BUILD)/signoff_$(ECO).status
+	$(MAKE) targets-$(ECO)
+	exit $$(cat $(BUILD)/signoff_$(ECO).status)
 
 # TARGET CHECKS
 # The targets that sign-off does not measure, on each level's final layout. A partition's clock
@@ -285,6 +337,13 @@ $(foreach level,$(TOPS),targets-$(level)): targets-%: $$(foreach block,$$(BLOCKS
 	-$(MAKE) strap-drop-$*
 	python3 scripts/check_targets.py $* --build $(BUILD)
 
+.PHONY: targets-$(ECO)
+targets-$(ECO): $(foreach block,$(BLOCKS_$(ECO)),$(BUILD)/targets/$(block)/clock_ports.rpt)
+	-$(MAKE) strap-drop-$(ECO)
+	python3 scripts/check_targets.py $(ECO_BASE) --build $(BUILD) --def $(BUILD)/$(ECO)/final.def \
+	  --clock-report $(BUILD)/$(ECO)/8_final_clock_ports.rpt --ir-report $(ECO_BASE)=$(BUILD)/signoff_$(ECO)/report.json \
+	  --strap-drop $(call strap_drop_report,$(ECO))
+
 # FLAT TIMING
 # The top with each partition instance linked as its final netlist and read with its own
 # parasitics, in both modes at the slow and fast corners, beside the block view that sign-off
@@ -294,10 +353,10 @@ $(foreach level,$(TOPS),targets-$(level)): targets-%: $$(foreach block,$$(BLOCKS
 FLAT_TIMING := $(BUILD)/flat_timing
 INSTANCES_cor := u_cor0,u_cor1,u_cor2,u_cor3
 INSTANCES_pkr := u_pkr
-.PHONY: flat-timing $(foreach level,$(TOPS),flat-timing-$(level))
+.PHONY: flat-timing $(foreach level,$(TOPS) $(ECO),flat-timing-$(level))
 flat-timing: $(foreach level,$(TOPS),flat-timing-$(level))
 
-$(foreach level,$(TOPS),flat-timing-$(level)): flat-timing-%: layout-% scripts/flat_timing.py scripts/flat_timing.tcl \
+$(foreach level,$(TOPS) $(ECO),flat-timing-$(level)): flat-timing-%: layout-% scripts/flat_timing.py scripts/flat_timing.tcl \
   $(ROUTER_PROCS)
 	ROUTER_PROCS=$(ROUTER_PROCS) FLAT_TIMER_SETUP=$(FLAT_TIMER_SETUP) python3 scripts/flat_timing.py --command '$(FLAT_TIMING_CMD)' \
 	  --platform $(PLATFORM_DIR) --top $(call design_of,$*) \
@@ -325,11 +384,11 @@ port-budgets: layout-raja_das scripts/port_budgets.py scripts/port_budgets.tcl s
 # straps, with each partition's current drawn where those straps cross its supply pins.
 # Sign-off's ir check puts a partition's whole current on one node of the top, so this stands in
 # for the top's share. It reads every level's sign-off power.
-.PHONY: strap-drop $(foreach level,$(TOPS),strap-drop-$(level))
+.PHONY: strap-drop $(foreach level,$(TOPS) $(ECO),strap-drop-$(level))
 strap-drop: $(foreach level,$(TOPS),strap-drop-$(level))
 strap_drop_report = $(BUILD)/targets/$(1)/strap_drop.json
 
-$(foreach level,$(TOPS),strap-drop-$(level)): strap-drop-%:
+$(foreach level,$(TOPS) $(ECO),strap-drop-$(level)): strap-drop-%:
 	mkdir -p $(BUILD)/targets/$*
 	rm -f $(call strap_drop_report,$*)
 	python3 scripts/strap_drop.py $(BUILD)/$*/final.def \
@@ -353,28 +412,30 @@ $(foreach level,$(TOPS),doc/images/$(level)_layout.png): doc/images/%_layout.png
 
 # REV B AGAINST REV A
 # Both tops must merge the one COR GDS and hold its cell unchanged, and only the west pins may
-# move, by the strip width. The tables go to $(BUILD)/steppings.
+# move, by the strip width. Rev B's layout is the ECO's, which ships. The tables go to
+# $(BUILD)/steppings.
 STEPPINGS := $(BUILD)/steppings
 STRIP_WIDTH := 28.62
 .PHONY: steppings cor-identity pin-compare
 steppings: cor-identity pin-compare
 
-cor-identity: layout-raja_das layout-raja_das_b scripts/cor_identity.py
+cor-identity: layout-raja_das layout-$(ECO) scripts/cor_identity.py
 	mkdir -p $(STEPPINGS)
 	$(LAYOUT_PYTHON) scripts/cor_identity.py --cor $(BUILD)/cor/final.gds --cell cor --entry cor/final.gds \
-	  $(foreach top,raja_das raja_das_b,--top $(top)=$(BUILD)/$(top)/final.gds:$(BUILD)/$(top)/8_final.inputs) \
+	  $(foreach top,raja_das $(ECO),--top $(top)=$(BUILD)/$(top)/final.gds:$(BUILD)/$(top)/8_final.inputs) \
 	  > $(STEPPINGS)/cor_identity.txt; status=$$?; cat $(STEPPINGS)/cor_identity.txt; exit $$status
 
-pin-compare: layout-raja_das layout-raja_das_b scripts/pin_compare.py
+pin-compare: layout-raja_das layout-$(ECO) scripts/pin_compare.py
 	mkdir -p $(STEPPINGS)
-	python3 scripts/pin_compare.py $(BUILD)/raja_das/final.def $(BUILD)/raja_das_b/final.def \
+	python3 scripts/pin_compare.py $(BUILD)/raja_das/final.def $(BUILD)/$(ECO)/final.def \
 	  --strip $(STRIP_WIDTH) --table $(STEPPINGS)/pins.txt
 
 # CONTINUOUS INTEGRATION
 # Every step leaves its log and a result line in build/ci, and a failed step stops none of the
 # others. The RTL checks run one at a time beside the layouts, on rev A's levels alone, since rev B
-# has the same RTL. Partitions run to 8_final, whose views the tops read, and the tops stop after
-# the ECO's detailed route.
+# has the same RTL, and the ID stepping ECO's design and bench once on its patched sources.
+# Partitions run to 8_final, whose views the tops read, and the tops stop after the ECO stage's
+# detailed route.
 CI := $(BUILD)/ci
 CI_JOBS := 3
 CI_SIGNOFF_JOBS := 6
@@ -389,7 +450,8 @@ CI_THREADS_raja_das := 8
 CI_THREADS_pkr_b := 4
 CI_THREADS_raja_das_b := 8
 
-CI_RTL_STEPS := model $(foreach group,check coverage mutants,$(foreach level,$(filter-out $(REV_B),$(LEVELS)),$(group)-$(level)))
+CI_RTL_STEPS := model $(foreach group,check coverage mutants,$(foreach level,$(filter-out $(REV_B),$(LEVELS)),$(group)-$(level))) \
+  check-$(ECO)
 CI_LAYOUT_STEPS := $(foreach level,$(LEVELS),synth-$(level) gate-$(level) equiv-$(level) early-$(level) \
   floorplan-$(level)) $(foreach level,$(PARTITIONS),views-$(level))
 CI_STEPS := $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
@@ -432,6 +494,10 @@ $(CI)/model.result:
 
 $(foreach level,$(LEVELS),$(CI)/check-$(level).result): $(CI)/check-%.result:
 	$(call ci_step,check-$*,30,$(call ci_signoff,$*,lock$(comma)design$(comma)bench,check))
+
+# The ECO's design and bench are its patched copy of the sources, which make writes first
+$(CI)/check-$(ECO).result:
+	$(call ci_step,check-$(ECO),30,$(CI_MAKE) $(ECO_SOURCES)/patched && $(call ci_signoff,$(ECO),lock$(comma)design$(comma)bench,check))
 
 $(foreach level,$(LEVELS),$(CI)/coverage-$(level).result): $(CI)/coverage-%.result:
 	$(call ci_step,coverage-$*,30,$(call ci_signoff,$*,coverage,coverage))

@@ -10,8 +10,9 @@ Hand-off set
 
 ``make handoff`` collects each level's set in ``build/handoff/LEVEL``. The
 chip takes the top's set of its stepping, ``raja_das`` for rev A and
-``raja_das_b`` for rev B, and the partitions' sets (``cor``, ``pkr``,
-``pkr_b``) serve a flat check of their own. The files of a set are named
+``raja_das_b`` for rev B, whose files come from the layout of rev B's ID
+stepping ECO, and the partitions' sets (``cor``, ``pkr``, ``pkr_b``) serve a
+flat check of their own. The files of a set are named
 after its level, so rev B's are ``raja_das_b.gds`` and so on, while the
 cells and modules inside keep the design's names (``raja_das``, ``pkr``).
 
@@ -93,7 +94,15 @@ mode, and each file names its own.
 
 The figures below come from ``make handoff`` on the final layouts of commit
 20ea887, whose design files are those of release 1.0. Each cell gives the
-reference register's early and late arrival.
+reference register's early and late arrival. Rev B's set is now written from
+the layout of its ID stepping ECO (*Rev B ID stepping ECO*). On that layout
+every cell of rev B's rows reads the same but one: func, ``clk``, typical
+reads 311.504 / 363.274 ps, since the ECO moved the mean arrival of the 9,348
+registers by 0.0006 ps and another register became the nearest to it. All
+six of rev B's hand-off SDCs pass the hand-off check at their corners on the
+ECO's netlist. The three SPEF files of a level are one extraction, since one
+set of RC rules serves every corner, so the corners differ by their cell
+libraries and partition views.
 
 .. list-table:: Clock references of the hand-off SDCs, early and late arrival at each corner (``make handoff``, commit 20ea887)
    :header-rows: 1
@@ -397,6 +406,28 @@ Second stepping
 Rev B gives the gantry's timing block a full-height strip of 28.62 um (4%
 of the bounding box's width) along the west edge. Its RTL and synthesized
 netlists are rev A's.
+
+Software tells the steppings apart by the ID register (``0x8000``), whose
+bits 15:8 hold the stepping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping
+     - ID at L = 3
+     - Stepping field (bits 15:8)
+   * - rev A (``raja_das``)
+     - ``0x52440003``
+     - ``0x00``
+   * - rev B (``raja_das_b``)
+     - ``0x52440103``
+     - ``0x01``
+
+Rev B's ID is set by an ECO on its final layout: one AND2 gate in the place
+of a fill cell, three nets routed again, no cell moved (*Raja-DAS plan*, ID
+stepping ECO). Rev B's hand-off set is written from that ECO's layout. Its
+Liberty libraries are named after the ECO level (``raja_das_b_eco_slow`` and
+so on), and the cell in every file is ``raja_das`` as before.
 
 - The die is drawn in rev A's frame, from x = 28.62 to 715.5 um, so its box
   is 686.88 x 357.75 um and the notch is rev A's. The abstract says

@@ -485,8 +485,9 @@ saturate at ``0xFFFF``.
    * - ``0x8000``
      - ID
      - RO
-     - ``0x524400LL``
-     - ``LL`` = L (``0x52440002`` at L = 2)
+     - ``0x5244SSLL``
+     - ``SS`` = stepping (``0x00`` rev A, ``0x01`` rev B), ``LL`` = L
+       (``0x52440003`` on rev A and ``0x52440103`` on rev B at L = 3)
    * - ``0x8001``
      - CTRL
      - RW

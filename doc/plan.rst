@@ -1704,3 +1704,111 @@ in the coordinates that its GDS has.
 
    Rev B's routed top from the release 1.0 sign-off run (``make pictures``): the same COR
    places as rev A, the shorter PKR, and the west edge at x = 28.62 um.
+
+ID stepping ECO
+~~~~~~~~~~~~~~~
+
+Both steppings read ``0x52440003`` from ID, so software could not tell them
+apart. The register map now gives ID as ``0x5244SSLL``, with ``SS`` the
+stepping (``0x00`` for rev A, ``0x01`` for rev B) and ``LL`` = L. Rev A's
+value is unchanged, so rev A keeps its RTL and layout. Rev B's RTL and
+netlists are frozen, so its ID changes by an ECO on its final layout. The
+ECO level ``raja_das_b_eco`` has a build folder, a script
+(``flow/raja_das_b_eco/eco.tcl``) and a sign-off of its own, and the RTL and
+bench changes are patches in ``eco/`` that ``make`` applies to a copy of the
+sources in that folder. Rev B's own layout is still built and signed off as
+before, and the ECO starts from its final database.
+
+Only bit 8 of the ID word changes. In rev B's final netlist the bit is held
+by ``u_register_file.local_value[8]``. In the decode cycle its OAI22 gate
+passes the inverse of an AND5 gate, and in every other cycle the register's
+own value. The AND5 gate takes the select terms of the words that have bit 8
+(TIMEOUT, FILL, READINGS, STROBE_DROPS and the 16 link counters) from six
+OA332 gates and one OA22 gate, through an AND3 gate for three of them. Each
+term is low where its word is selected and its bit is set. The ID word's
+decode already exists: the upper half of ID (``0x5244``) is set only by ID
+and FILL, and bits 18, 22, 25, 28 and 30 read one OR2 output that is low for
+the ID word alone. The ECO script finds it by that rule. Of the nets that
+every set bit of the upper half reads within three gates of its register and
+no clear bit reads, the decode is the one whose gate reads the others.
+
+We looked for a metal-only change first and found none:
+
+- The netlist holds no spare gates. The top's only tie cells drive
+  ``u_cor0``'s ``nbr_w_valid`` and ``outer_w`` pins, and a constant cannot
+  give a value that depends on the address.
+- The only free inputs in bit 8's tree are the repeated inputs of the OA332
+  groups (A3 and B3 repeat A2 and B2). Wiring a net to one of them ORs it
+  into a term, which can only raise the term and clear the bit, never set
+  it.
+- Every input of the AND5, AND3, OA22 and OAI22 gates is in use, so the ID
+  decode can't join the AND without a gate.
+
+The ECO therefore adds one ``AND2x2_ASAP7_75t_L`` gate, ``eco_id_stepping``,
+between the OA22 gate and input E of the AND5 gate, with the ID decode as
+its second input. The OA22 branch is the shortest in the tree, so the added
+delay falls on the path with the most slack. The gate takes the place of the
+fill cell nearest the AND5 gate that is wide enough, a ``DECAPx4`` 0.378 um
+from it (one row up), and joins the placement region of its load. Every
+other cell is locked while the placer legalizes it, and the fill closes the
+rest of the gap with a ``DECAPx1``. Three nets lose their wires and are
+routed again: the OA22 output, the ID decode and the new gate's output.
+Every other wire stays.
+
+.. list-table:: ECO figures, derived here and bound by the ECO's sign-off goals
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Reason
+   * - ``cells_added``
+     - 1
+     - the AND2 gate; the fill cell is not counted
+   * - ``cells_moved``
+     - 0
+     - every cell but the new one is locked
+   * - ``nets_rerouted``
+     - 3
+     - the gate's two inputs and its output
+
+.. list-table:: Rev B before and after the ECO (*Rev B ID stepping ECO* run; rev B's figures from the release 1.0 sign-off run)
+   :header-rows: 1
+
+   * - Figure
+     - Rev B
+     - ECO
+   * - Setup, SS / FF
+     - +19.1 / +181.2 ps
+     - +19.1 / +181.2 ps
+   * - Hold, SS / FF
+     - +13.6 / +7.9 ps
+     - +13.6 / +7.9 ps
+   * - Setup at ``local_value[8]``, worst path, SS
+     - +97.5 ps
+     - +97.5 ps
+   * - Setup at ``local_value[8]`` through the OA22 branch, SS
+     - +153.3 ps
+     - +131.1 ps (from ``address[6]``)
+   * - Hold at ``local_value[8]``, worst corner
+     - +39.9 ps
+     - +39.9 ps
+   * - Sign-off slack: setup SS, hold FF (func)
+     - +15.0 / +1.9 ps
+     - +15.0 / +1.9 ps
+   * - Router violations after the route and after fill
+     - 0
+     - 0
+   * - Flat timing, func, SS setup / FF hold
+     - +11.84 / +7.93 ps
+     - +11.84 / +7.93 ps
+
+The ECO level's sign-off configuration, ``signoff/raja_das_b_eco.toml``,
+includes the same locked limits as rev B's and holds the ECO's layout to rev
+B's final layout for ports, pin shapes, pin order, outline, placement and
+clock tree. The new gate and the fill are no change to any of these, so
+nothing is excepted. Its design is the patched copy of the RTL, and its
+synthesized netlist is that copy's own synthesis, to which the ECO's netlist
+is proved equal. Rev B's hand-off set, with the constraints of every mode
+measured and checked at every corner, the flat timing, the pin comparison
+with rev A and the COR identity check are all taken from the ECO's layout,
+which is the one that ships.

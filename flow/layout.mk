@@ -142,6 +142,24 @@ $(BUILD)/%/placed.def: $(BUILD)/%/3_place.odb
 $(BUILD)/%.def: $(BUILD)/%.odb
 	test -f $@
 
+# ECO
+# The ECO level starts from its base level's final database and writes its own final database,
+# with the DEF, GDS, netlist and each corner's SPEF, as the final stage does. Its views follow from
+# there by the rules below. It reads the partitions' views and layouts as its base level does.
+BLOCKS_$(ECO) := $(BLOCKS_$(ECO_BASE))
+ECO_START := $(BUILD)/$(ECO_BASE)/8_final.odb
+.PHONY: layout-$(ECO)
+layout-$(ECO): layout-$(ECO_BASE)
+	$(MAKE) $(BUILD)/$(ECO)/final.gds $(call level_views,$(ECO))
+
+$(BUILD)/$(ECO)/8_final.inputs: $(ECO_START) flow/$(ECO)/eco.tcl $(call final_scripts,$(ECO)) \
+  $(call stage_inputs,$(ECO)) FORCE | $(call missing,$(call final_blocks,$(ECO)))
+	$(call input_stamp,$(call final_blocks,$(ECO)))
+
+$(BUILD)/$(ECO)/8_final.odb: $(BUILD)/$(ECO)/8_final.inputs
+	mkdir -p $(@D)/logs
+	$(call layout_env,$(ECO)) ECO_START=$(ECO_START) $(PNR_CMD) flow/$(ECO)/eco.tcl > $(@D)/logs/8_final.log 2>&1
+
 # VIEWS
 # Views come from the final stage with its extracted parasitics, so that the top balances
 # against the partitions' routed insertion delay. Each corner's timing view comes from a session
@@ -171,7 +189,7 @@ $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(
 	$$(call layout_env,$(1)) LAYOUT_CORNERS=$$* VIEW_STAGE=$(VIEW_STAGE) VIEW_SDC=$(BUILD)/$(1)/views.sdc \
 	  $(PNR_CMD) flow/common/timing_view.tcl > $(BUILD)/$(1)/logs/view_$$*.log 2>&1
 endef
-$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(LEVELS) $(ECO),$(eval $(call view_rules,$(level))))
 
 # PICTURES
 # The viewer reads DEF, since it can't open the router's databases

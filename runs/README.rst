@@ -405,3 +405,12 @@ typical-only views are estimates.
      - n/a
      - n/a
      - n/a
+   * - 066_rev_b_id_eco
+     - raja_das_b_eco
+     - rev B's ID stepping ECO on rev B's final layout: one AND2 gate, three nets rerouted; SIGNOFF OPEN on the ir tool row alone
+     - +15.0 (top rev B ECO)
+     - 0
+     - +1.9 (top rev B ECO)
+     - n/a
+     - 0
+     - 245,731 (top die)

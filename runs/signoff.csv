@@ -71,3 +71,18 @@ raja_das_b,setup_slack_ns,0.012135
 raja_das_b,synth_cells,28850
 raja_das_b,timed_endpoints,40618
 raja_das_b,wire_length_um,805664
+raja_das_b_eco,bench_reading_cycles,4225
+raja_das_b_eco,bench_slowlinks_reading_cycles,4223
+raja_das_b_eco,cell_area_um2,7333.9
+raja_das_b_eco,core_area_um2,241237
+raja_das_b_eco,die_area_um2,245731
+raja_das_b_eco,excepted_endpoints,512
+raja_das_b_eco,exceptions,16
+raja_das_b_eco,hold_slack_ns,0.001876
+raja_das_b_eco,max_delays_ns,0.709
+raja_das_b_eco,period_ns,0.709
+raja_das_b_eco,power_mw,379.957
+raja_das_b_eco,setup_slack_ns,0.014988
+raja_das_b_eco,synth_cells,28774
+raja_das_b_eco,timed_endpoints,40618
+raja_das_b_eco,wire_length_um,807298

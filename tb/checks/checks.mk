@@ -5,7 +5,7 @@ CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 MACRO_MODELS := $(addprefix tb/macros/,$(addsuffix .sv,$(MACROS)))
 
-.PHONY: xcheck $(foreach level,$(LEVELS),scan-shift-$(level))
+.PHONY: xcheck stepping-bench $(foreach level,$(LEVELS),scan-shift-$(level))
 
 # The kit's models are written for every threshold at run time, outside the repository
 $(CELL_MODELS): scripts/asap7_cell_models.py
@@ -49,3 +49,26 @@ $(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%: $(CELL_MODELS) $(C
 	  $(foreach block,$(BLOCKS_$*),--block $(call scan_block,$(block))) \
 	  --sources "$(CELL_MODELS) $(MACRO_MODELS) tb/checks/scan_shift_tb.sv" \
 	  --work $(CHECKS)/$*/scan_shift --simulate '$(SCAN_SHIFT_SIM)'
+
+# STEPPING BENCH
+# The bench with the ECO's patch runs its register run on each stepping's final top netlist, with
+# the partitions as their RTL. Rev A must read 0x52440003 from the ID word and pass, rev B's ECO
+# 0x52440103 and pass, and the bench built for rev B must fail on rev A's netlist.
+STEPPING_BENCH := $(CHECKS)/stepping
+STEPPING_SOURCES = $(CELL_MODELS) $(MACRO_MODELS) $(filter-out rtl/raja_das.sv rtl/top/%,$(RTL_raja_das))
+
+# Run $(1): stepping $(2) of the bench on top netlist $(3), which must end in $(4) and read ID word $(5)
+stepping_case = $(call stepping_sim,$(2),$(STEPPING_SOURCES) $(3) $(addprefix $(ECO_SOURCES)/,$(ECO_BENCH))) \
+  > $(STEPPING_BENCH)/$(1).log 2>&1; \
+  result=$$(grep -o 'BENCH [A-Z]*' $(STEPPING_BENCH)/$(1).log | tail -n 1); \
+  word=$$(sed -n 's/^ID word read \([0-9a-f]*\),.*/\1/p' $(STEPPING_BENCH)/$(1).log | sort -u | tr '\n' ' '); \
+  echo "$(1): stepping $(2) on $(3): $${result:-no verdict}, ID word read $${word:-never}"; \
+  test "$$result" = "BENCH $(4)" && test "$$word" = "$(5) "
+
+stepping-bench: $(CELL_MODELS) $(ECO_SOURCES)/patched | layout-raja_das layout-$(ECO)
+	mkdir -p $(STEPPING_BENCH)
+	status=0; \
+	{ $(call stepping_case,rev_a,0,$(BUILD)/raja_das/final.v,PASS,52440003); } || status=1; \
+	{ $(call stepping_case,rev_b_eco,1,$(BUILD)/$(ECO)/final.v,PASS,52440103); } || status=1; \
+	{ $(call stepping_case,rev_b_bench_on_rev_a,1,$(BUILD)/raja_das/final.v,FAIL,52440003); } || status=1; \
+	echo "STEPPING BENCH $$(test $$status -eq 0 && echo PASS || echo FAIL)"; exit $$status

@@ -1,0 +1,1 @@
+source $::flow_dir/raja_das_b/balance.tcl
