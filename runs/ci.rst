@@ -278,6 +278,12 @@ environment (PATH, FLOW_HOME, PDK, PDK_ROOT and PYTHON_EXE).
      - 25 minutes (08:33 to 08:58 UTC)
      - nothing; a fresh clone on an idle machine, with the design and configuration files of
        release 1.0 (aab26d9)
+   * - 3a17904
+     - 38 passed, 0 failed, exit 0
+     - 38 minutes (14:46 to 15:24 UTC, 26 December)
+     - nothing; a fresh clone of release 1.1 beside its sign-off run and two other engineers'
+       runs, at a load of 15 to 20. The top's mutant step took 730 s with the six further
+       bench runs (284 s before, on an idle machine)
 
 The whole run takes 15 to 25 minutes on an idle machine, inside the aim of 30, with the mutant
 checks the longest steps (about 4 to 10 minutes a level). Rev B's two flows start after rev A's,
