@@ -414,3 +414,12 @@ typical-only views are estimates.
      - n/a
      - 0
      - 245,731 (top die)
+   * - 067_release_1_1
+     - all five levels
+     - clean make signoff at 3a17904 (release 1.1): COR, PKR, pkr_b SIGNOFF PASS, both tops SIGNOFF OPEN on the ir tool rows alone; 30 hand-off checks PASS
+     - +2.9 (COR), +27.5 (PKR), +4.5 (top), +24.7 (pkr_b), +15.0 (top rev B)
+     - 0
+     - +9.9, +10.5, +5.9, +6.5, +1.9
+     - n/a
+     - 0
+     - 255,970 and 245,731 (top dies)
