@@ -348,6 +348,19 @@ records named give the runs in full.
      - the share of SLVT cells in a netlist, against our limit of 25%
      - 6.7% in COR, 4.9% in PKR and 4.1% in the top at first synthesis
      - *COR sizing at L = 1, 2 and 3*, *First synthesis at L = 3*
+   * - Stepping bench
+     - the ``regs`` run reads each stepping's ID from its final netlist:
+       ``0x52440003`` on rev A's and ``0x52440103`` on the netlist of rev B's
+       ID stepping ECO, with the bench patch of ``eco/`` for rev B
+     - both pass. The bench of rev B fails on rev A's netlist, as it must
+     - *Rev B ID stepping ECO*
+   * - Write queue depth model
+     - no PKR write queue exceeds its eight entries for any COR delays within
+       three cycles of each other, any admission gaps and any uplink pattern
+     - at most 5 of 8 in all 175 delay sets. Delays of 0, 4, 8 and 12 cycles
+       overflow a queue in cycle 47 (the fault run), and four entries
+       overflow in 47 sets
+     - ``make queue-depth`` and ``make queue-depth-fault``
 
 The reset check, scan shift and equivalence ran on netlists of the RTL before
 commit fbc9d15. The top's RTL changed in fbc9d15, 11b3a96 and 5f4d3a4, and
