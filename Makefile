@@ -439,6 +439,8 @@ pin-compare: layout-raja_das layout-$(ECO) scripts/pin_compare.py
 CI := $(BUILD)/ci
 CI_JOBS := 3
 CI_SIGNOFF_JOBS := 6
+# The mutant runs are the RTL lane's longest steps, and the top's runs when the layout lane is done
+CI_MUTANT_JOBS := 10
 CI_GOAL_cor := 8_final
 CI_GOAL_pkr := 8_final
 CI_GOAL_raja_das := 7_eco
@@ -482,7 +484,7 @@ ci_flow = $(call ci_run,finished stopped,$(1),$(2),$(3))
 
 # Steps call make through a name of their own, so that make -n ci only prints them
 CI_MAKE = $(MAKE) -j1
-ci_signoff = $(SIGNOFF) run signoff/$(1).toml -j $(CI_SIGNOFF_JOBS) --only $(2) --out $(CI)/signoff/$(1)_$(3)
+ci_signoff = $(SIGNOFF) run signoff/$(1).toml -j $(or $(4),$(CI_SIGNOFF_JOBS)) --only $(2) --out $(CI)/signoff/$(1)_$(3)
 ci_lefs = $(if $(BLOCKS_$(1)),--lef $(call block_views,$(1),.lef))
 ci_views = $(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(call block_views,$(1),$(view)))
 ci_floorplan = python3 scripts/check_floorplan.py $(1) $(BUILD)/$(1)/$(2).def $(call ci_lefs,$(1)) \
@@ -503,7 +505,7 @@ $(foreach level,$(LEVELS),$(CI)/coverage-$(level).result): $(CI)/coverage-%.resu
 	$(call ci_step,coverage-$*,30,$(call ci_signoff,$*,coverage,coverage))
 
 $(foreach level,$(LEVELS),$(CI)/mutants-$(level).result): $(CI)/mutants-%.result:
-	$(call ci_step,mutants-$*,40,$(call ci_signoff,$*,mutants,mutants))
+	$(call ci_step,mutants-$*,40,$(call ci_signoff,$*,mutants,mutants,$(CI_MUTANT_JOBS)))
 
 # One check at a time, in the order of CI_RTL_STEPS
 ci_chain = $(if $(word 2,$(1)),$(eval $(call ci_result,$(word 2,$(1))): | $(call ci_result,$(word 1,$(1)))) \
