@@ -20,14 +20,15 @@ Steps
      - none
      - the model tests (pytest)
    * - ``check``
-     - cor, pkr, raja_das
-     - ``signoff run --only lock,design,bench`` exits 0
+     - cor, pkr, raja_das, raja_das_b_eco
+     - ``signoff run --only lock,design,bench`` exits 0 (the ECO's on its patched copy of the
+       sources)
    * - ``coverage``
      - cor, pkr, raja_das
      - ``signoff run --only coverage`` exits 0
    * - ``mutants``
      - cor, pkr, raja_das
-     - ``signoff run --only mutants`` exits 0
+     - ``signoff run --only mutants`` exits 0, on ten jobs
    * - ``synth``
      - cor, pkr, raja_das
      - synthesis and its SLVT share
@@ -284,8 +285,20 @@ environment (PATH, FLOW_HOME, PDK, PDK_ROOT and PYTHON_EXE).
      - nothing; a fresh clone of release 1.1 beside its sign-off run and two other engineers'
        runs, at a load of 15 to 20. The top's mutant step took 730 s with the six further
        bench runs (284 s before, on an idle machine)
+   * - ae3af9a
+     - 39 passed, 0 failed, exit 0
+     - 32 minutes (17:18 to 17:50 UTC)
+     - nothing; a fresh clone with the ID stepping ECO and its check step, beside the last ten
+       minutes of the release 1.1 run. The top's mutant step took 731 s on six jobs with the
+       machine otherwise idle, and the RTL lane set the time. The mutant steps then got ten
+       jobs (f9dbb84)
+   * - f9dbb84
+     - 39 passed, 0 failed, exit 0
+     - 25 minutes (17:51 to 18:17 UTC)
+     - nothing; a fresh clone on an idle machine, with the mutant steps on ten jobs. The top's
+       mutant step took 545 s, COR's 271 s and PKR's 199 s
 
-The whole run takes 15 to 25 minutes on an idle machine, inside the aim of 30, with the mutant
+The whole run takes 15 to 26 minutes on an idle machine, inside the aim of 30, with the mutant
 checks the longest steps (about 4 to 10 minutes a level). Rev B's two flows start after rev A's,
 since they take rev A's scan chains. The 70 minutes above were measured beside two whole
 sign-off runs.
