@@ -316,6 +316,15 @@ signoff-$(ECO): layout-$(ECO) $(BUILD)/$(ECO)/synth.v | signoff-$(ECO_BASE)
 	$(MAKE) targets-$(ECO)
 	exit $$(cat $(BUILD)/signoff_$(ECO).status)
 
+# The ECO's before-and-after table, from rev B's sign-off report and the ECO's, for the release
+# record; it reads what both runs left and runs neither
+.PHONY: eco-table
+eco-table: scripts/eco_table.py
+	python3 scripts/eco_table.py --before $(BUILD)/signoff_$(ECO_BASE)/report.json \
+	  --after $(BUILD)/signoff_$(ECO)/report.json --title "Rev B's ID stepping ECO" \
+	  --output $(BUILD)/eco_table.rst
+	cat $(BUILD)/eco_table.rst
+
 # TARGET CHECKS
 # The targets that sign-off does not measure, on each level's final layout. A partition's clock
 # report comes from its final DEF and SPEF. The top reads its own flow's report and those of its
