@@ -261,6 +261,16 @@ $(foreach level,$(TOPS),pin-access-$(level)): pin-access-%: layout-% $$(if $$(HA
 	  --pins 'upl_*' --notch-x $(NOTCH_X_$*) \
 	  --platform $(PLATFORM_DIR) --work $(BUILD)/$*/pin_access
 
+# VIEW CORNERS
+# Each partition's timing view is written in a session of its own corner. The check holds every
+# clock-to-output arc, clock tree arc and minimum period of the three views in the order fast,
+# typical, slow, so that a fast view that took the slow corner's delays, which would hide hold
+# misses at the top, fails.
+.PHONY: view-corners $(foreach level,$(PARTITIONS),view-corners-$(level))
+view-corners: $(foreach level,$(PARTITIONS),view-corners-$(level))
+$(foreach level,$(PARTITIONS),view-corners-$(level)): view-corners-%: layout-% scripts/view_corners.py
+	python3 scripts/view_corners.py $* --views $(BUILD)/$*/views
+
 # SIGN-OFF
 SIGNOFF := signoff
 SIGNOFF_JOBS := 8
@@ -291,15 +301,18 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/synth.v
 # prints it. Each stepping's sign-off does its levels, partitions first, and the own checks that
 # span them: rev A the four-state reset check, the flat timing, the hand-off constraints and the
 # uplink pins' access; rev B its flat timing, then the ECO's sign-off, flat timing and stepping
-# bench, the hand-off constraints, the uplink pins' access and the comparison with rev A. Run it
-# as make -k signoff, so that a failed level stops only what depends on it.
+# bench, the hand-off constraints, the uplink pins' access and the comparison with rev A. Each
+# also runs the view corner check on its partitions. Run it as make -k signoff, so that a failed
+# level stops only what depends on it.
 REV_A := $(filter-out $(REV_B),$(LEVELS))
 .PHONY: signoff-rev-a signoff-rev-b signoff-$(ECO)
 signoff: signoff-rev-a signoff-rev-b
 signoff-rev-a: $(foreach level,$(REV_A),signoff-$(level)) xcheck flat-timing-raja_das \
-  $(foreach level,$(REV_A),handoff-check-$(level)) pin-access-raja_das
+  $(foreach level,$(REV_A),handoff-check-$(level)) pin-access-raja_das \
+  $(foreach level,$(filter $(PARTITIONS),$(REV_A)),view-corners-$(level))
 signoff-rev-b: $(foreach level,$(REV_B),signoff-$(level)) flat-timing-raja_das_b signoff-$(ECO) \
-  flat-timing-$(ECO) stepping-bench $(foreach level,$(REV_B),handoff-check-$(level)) pin-access-raja_das_b steppings
+  flat-timing-$(ECO) stepping-bench $(foreach level,$(REV_B),handoff-check-$(level)) pin-access-raja_das_b steppings \
+  $(foreach level,$(filter $(PARTITIONS),$(REV_B)),view-corners-$(level))
 $(foreach level,$(TOPS),signoff-$(level)): signoff-%: $$(foreach block,$$(BLOCKS_$$*),signoff-$$(block))
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: layout-%
 	python3 scripts/flow_gate.py $* --goal 8_final --build $(BUILD) $(call ci_lefs,$*)
@@ -536,7 +549,8 @@ $(foreach level,$(PARTITIONS),$(CI)/flow-$(level).result): $(CI)/flow-%.result: 
 	  PNR_THREADS=$(CI_THREADS_$*))
 
 $(foreach level,$(PARTITIONS),$(CI)/views-$(level).result): $(CI)/views-%.result: $(CI)/flow-%.result
-	$(call ci_step,views-$*,20,$(CI_MAKE) layout-$* PNR_THREADS=$(CI_THREADS_$*))
+	$(call ci_step,views-$*,20,$(CI_MAKE) layout-$* PNR_THREADS=$(CI_THREADS_$*) && \
+	  python3 scripts/view_corners.py $* --views $(BUILD)/$*/views)
 
 # A top starts only on views that its partitions wrote, so that it never runs their flows again
 $(foreach level,$(TOPS),$(CI)/flow-$(level).result): $(CI)/flow-%.result: $(CI)/synth-%.result \

@@ -361,12 +361,22 @@ records named give the runs in full.
        overflow a queue in cycle 47 (the fault run), and four entries
        overflow in 47 sets
      - ``make queue-depth`` and ``make queue-depth-fault``
+   * - View corners
+     - each partition's three timing views hold every clock-to-output arc,
+       clock tree arc and minimum period in the order fast, typical, slow,
+       so that no fast view carries the slow corner's delays
+     - COR (349 arcs), PKR and pkr_b (289 each) pass on the developers'
+       views. A fast view written with the slow and fast corners loaded in
+       one session fails on its minimum period (697 ps, the slow corner's,
+       for 438); a slow view copied over the fast one fails on all 698
+       tables
+     - *View corners*
 
-The reset check, scan shift and equivalence ran on netlists of the RTL before
-commit fbc9d15. The top's RTL changed in fbc9d15, 11b3a96 and 5f4d3a4, and
-PKR's in its uplink master (61005c3), so all three are to be repeated on
-their new netlists. COR's RTL is unchanged, and its equivalence was proved
-again in its sign-off.
+The first runs of the reset check, scan shift and equivalence read netlists
+of the RTL before commit fbc9d15. Since then ``make signoff`` runs all three
+on the present netlists at every release: the reset check with rev A, the
+scan shift before each level's sign-off, and equivalence within sign-off
+(records *Release 1.0 sign-off run* and *Release 1.1 sign-off run*).
 
 
 Protocol models
