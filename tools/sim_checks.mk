@@ -12,3 +12,7 @@ stepping_sim = $(SIM_CMD) -nospecify --threads $(SIM_CHECK_THREADS) --top raja_d
 
 # Netlists of placed layouts come from OpenROAD, which reads the DEF with the kit's LEFs.
 NETLIST_CMD = openroad -no_init -no_splash -threads 4 -exit
+
+# The top's further bench runs on final netlists, for scripts/netlist_runs.py
+NETLIST_RUN_SIM = $(SIM_CMD) -nospecify --threads $(SIM_CHECK_THREADS) --top {top} {defines} {sources} {plusargs}
+NETLIST_RUN_DEFINE = -D {define}
