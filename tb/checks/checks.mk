@@ -5,7 +5,8 @@ CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 MACRO_MODELS := $(addprefix tb/macros/,$(addsuffix .sv,$(MACROS)))
 
-.PHONY: xcheck stepping-bench $(foreach level,$(LEVELS),scan-shift-$(level))
+.PHONY: xcheck stepping-bench netlist-runs netlist-runs-raja_das netlist-runs-$(ECO) \
+  $(foreach level,$(LEVELS),scan-shift-$(level))
 
 # The kit's models are written for every threshold at run time, outside the repository
 $(CELL_MODELS): scripts/asap7_cell_models.py
@@ -72,3 +73,17 @@ stepping-bench: $(CELL_MODELS) $(ECO_SOURCES)/patched | layout-raja_das layout-$
 	{ $(call stepping_case,rev_b_eco,1,$(BUILD)/$(ECO)/final.v,PASS,52440103); } || status=1; \
 	{ $(call stepping_case,rev_b_bench_on_rev_a,1,$(BUILD)/raja_das/final.v,FAIL,52440003); } || status=1; \
 	echo "STEPPING BENCH $$(test $$status -eq 0 && echo PASS || echo FAIL)"; exit $$status
+
+# NETLIST RUNS
+# The top's further bench runs, which sign-off's netlist runs leave out, on each stepping's final
+# netlists of every level: rev A's with the bench as it is, and the ECO's with its patched copy.
+NETLIST_RUN_MODELS = $(CELL_MODELS) $(MACRO_MODELS) rtl/raja_pkg.sv
+netlist_runs = python3 scripts/netlist_runs.py $(1) --config signoff/$(2).toml --simulate '$(NETLIST_RUN_SIM)' \
+  --define '$(NETLIST_RUN_DEFINE)' --sources "$(NETLIST_RUN_MODELS) $(3)" --work $(CHECKS)/netlist_runs/$(1)
+
+netlist-runs: netlist-runs-raja_das netlist-runs-$(ECO)
+netlist-runs-raja_das: $(CELL_MODELS) scripts/netlist_runs.py | layout-raja_das
+	$(call netlist_runs,raja_das,raja_das,$(foreach level,cor pkr raja_das,$(BUILD)/$(level)/final.v))
+
+netlist-runs-$(ECO): $(CELL_MODELS) scripts/netlist_runs.py $(ECO_SOURCES)/patched | layout-$(ECO)
+	$(call netlist_runs,$(ECO),$(ECO),$(foreach level,cor pkr_b $(ECO),$(BUILD)/$(level)/final.v))
