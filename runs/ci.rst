@@ -297,6 +297,12 @@ environment (PATH, FLOW_HOME, PDK, PDK_ROOT and PYTHON_EXE).
      - 25 minutes (17:51 to 18:17 UTC)
      - nothing; a fresh clone on an idle machine, with the mutant steps on ten jobs. The top's
        mutant step took 545 s, COR's 271 s and PKR's 199 s
+   * - 5e2acde
+     - 39 passed, 0 failed, exit 0
+     - 25 minutes (18:52 to 19:17 UTC)
+     - nothing; a fresh clone of release 1.2's commit beside the first 25 minutes of its
+       sign-off run (load up to 21). The top's mutant step took 523 s, COR's 290 s and PKR's
+       212 s
 
 The whole run takes 15 to 26 minutes on an idle machine, inside the aim of 30, with the mutant
 checks the longest steps (about 4 to 10 minutes a level). Rev B's two flows start after rev A's,
