@@ -371,6 +371,15 @@ records named give the runs in full.
        for 438); a slow view copied over the fast one fails on all 698
        tables
      - *View corners*
+   * - Netlist runs
+     - the six further top-bench runs (``longrun``, ``tagwrap``,
+       ``tagbehind``, ``padclose``, ``calfill``, ``skew``) pass on the final
+       netlists of each stepping's top, CORs and PKR, rev B's ECO with the
+       patched bench
+     - 6 of 6 on rev A and 6 of 6 on the ECO, on release 1.2's layouts. With
+       one XOR of the top's netlist swapped for an XNOR, all six fail (704
+       to 2,810 mismatched beats)
+     - *Release 1.2 sign-off run*
 
 The first runs of the reset check, scan shift and equivalence read netlists
 of the RTL before commit fbc9d15. Since then ``make signoff`` runs all three
@@ -727,12 +736,12 @@ Not run
   (*Raja-DAS ports and registers*, Link ingress). An earlier text had them
   dropped at once, which the RTL never did, and the text was brought to the
   RTL at freeze. No run checks the cycle in which they leave.
-- Gate-level runs of the bench come from sign-off's gatesim check alone,
-  on the synthesized and final netlists of every level. No bench run was
-  made with the routed delays. The testbench changed with the further
-  runs, and sign-off's bench check passes its twelve runs on the RTL, but
-  gatesim has not run the changed testbench, and it never runs the further
-  runs.
+- Gate-level runs of the bench come from sign-off's gatesim check, which
+  runs the design's twelve runs on the synthesized and final netlists of
+  every level, and from our netlist runs (``make netlist-runs``), which run
+  the six further top-bench runs on the final netlists of the top, the
+  CORs and PKR of each stepping. Both passed on release 1.2's layouts. No
+  bench run was made with the routed delays.
 - The top's rtl check rests 201 of its 29,667 compare points (the ingress
   units' CRC and terminal-count registers) on random cycles rather than a
   proof (*Top: rtl check on registers of their own*). The equivalence run

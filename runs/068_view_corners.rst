@@ -46,4 +46,5 @@ Bad inputs, each in a scratch folder beside copies of COR's slow and typical vie
   corner's. With the router's version on this machine the mix is thus smaller than the slow
   clock-to-output delays that a fast view can take; the flow's one corner a session avoids both.
 
-Not run: the check on the views of a clean build; it runs in the next ``make signoff``.
+The check passed on the views of release 1.2's clean build with the same counts (*Release 1.2
+sign-off run*, After the release).

@@ -423,3 +423,21 @@ typical-only views are estimates.
      - n/a
      - 0
      - 255,970 and 245,731 (top dies)
+   * - 068_view_corners
+     - cor, pkr, pkr_b
+     - view corner check on the developers' views: 3 of 3 PASS; fails on a slow view copied to fast and on a fast view written with two corners loaded
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 069_release_1_2
+     - all five levels and the ECO
+     - clean make signoff at 5e2acde (release 1.2): COR, PKR, pkr_b SIGNOFF PASS, both tops and the ECO SIGNOFF OPEN on the ir tool rows alone; stepping bench PASS; 30 hand-off checks PASS
+     - +2.9 (COR), +27.5 (PKR), +4.5 (top), +24.7 (pkr_b), +15.0 (top rev B and its ECO)
+     - 0
+     - +9.9, +10.5, +5.9, +6.5, +1.9 (and +1.9)
+     - n/a
+     - 0
+     - 255,970 and 245,731 (top dies)
