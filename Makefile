@@ -271,6 +271,17 @@ view-corners: $(foreach level,$(PARTITIONS),view-corners-$(level))
 $(foreach level,$(PARTITIONS),view-corners-$(level)): view-corners-%: layout-% scripts/view_corners.py
 	python3 scripts/view_corners.py $* --views $(BUILD)/$*/views
 
+# The check's bad input: COR's fast view written with the slow and fast corners loaded in one
+# session, beside copies of its slow and typical views. The target passes when the check fails.
+VIEW_PROBE := $(BUILD)/view_probe
+.PHONY: view-corners-probe
+view-corners-probe: layout-cor scripts/view_corners.py scripts/view_several_corners.tcl
+	mkdir -p $(VIEW_PROBE)
+	cp $(BUILD)/cor/views/cor_slow.lib $(BUILD)/cor/views/cor_typical.lib $(VIEW_PROBE)
+	$(call layout_env,cor) LAYOUT_CORNERS="slow fast" VIEW_SDC=$(BUILD)/cor/views.sdc PROBE_OUT=$(VIEW_PROBE) \
+	  $(PNR_CMD) scripts/view_several_corners.tcl > $(VIEW_PROBE)/probe.log 2>&1
+	! python3 scripts/view_corners.py cor --views $(VIEW_PROBE)
+
 # SIGN-OFF
 SIGNOFF := signoff
 SIGNOFF_JOBS := 8
