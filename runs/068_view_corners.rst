@@ -35,10 +35,11 @@ Bad inputs, each in a scratch folder beside copies of COR's slow and typical vie
   order``.
 - A fast view written the way the flow must not: ``scripts/view_several_corners.tcl`` loads the
   slow and fast corners in one session, reads each corner's SPEF, and writes the fast corner's
-  view from COR's final database. The check fails::
+  view from COR's final database (``make view-corners-probe``, which passes only when the check
+  fails; run again on release 1.2's build with the same lines). The check fails::
 
-     clk from its own clock (minimum_period) rise: fast 697.21039, typical 506.63391, slow 697.21039 ps
-     clk from its own clock (minimum_period) fall: fast 697.21039, typical 506.63391, slow 697.21039 ps
+     clk from clk (minimum_period) rise: fast 697.21039, typical 506.63391, slow 697.21039 ps
+     clk from clk (minimum_period) fall: fast 697.21039, typical 506.63391, slow 697.21039 ps
      FAIL view corners cor: 2 of 698 tables out of order
 
   In that file only the minimum period (the slow corner's 697 ps for the fast corner's 438)
