@@ -303,6 +303,11 @@ environment (PATH, FLOW_HOME, PDK, PDK_ROOT and PYTHON_EXE).
      - nothing; a fresh clone of release 1.2's commit beside the first 25 minutes of its
        sign-off run (load up to 21). The top's mutant step took 523 s, COR's 290 s and PKR's
        212 s
+   * - db26e96
+     - 39 passed, 0 failed, exit 0
+     - 23 minutes (21:43 to 22:06 UTC)
+     - nothing; a fresh clone on an idle machine, whose views steps now also run the view
+       corner check (3 of 3 pass)
 
 The whole run takes 15 to 26 minutes on an idle machine, inside the aim of 30, with the mutant
 checks the longest steps (about 4 to 10 minutes a level). Rev B's two flows start after rev A's,
