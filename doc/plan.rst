@@ -1802,6 +1802,11 @@ Every other wire stays.
      - +11.84 / +7.93 ps
      - +11.84 / +7.93 ps
 
+Release 1.2's clean run gave the same sign-off slack at SS and FF in both
+modes; its record (*Release 1.2 sign-off run*) has the table at every mode
+and corner, with the 1.8 ps that TT moved through sign-off's choice of port
+reference register.
+
 The ECO level's sign-off configuration, ``signoff/raja_das_b_eco.toml``,
 includes the same locked limits as rev B's and holds the ECO's layout to rev
 B's final layout for ports, pin shapes, pin order, outline, placement and
