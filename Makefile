@@ -437,11 +437,18 @@ $(foreach level,$(TOPS) $(ECO),strap-drop-$(level)): strap-drop-%:
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_COUNTS := fakeram_256x128=32 fakeregfile_128x64=8 fakeram_256x64=8
 .PHONY: pictures
-pictures: $(foreach level,$(TOPS),doc/images/$(level)_layout.png)
+pictures: $(foreach level,$(TOPS),doc/images/$(level)_layout.png) doc/images/$(ECO)_gate.png
 
 $(foreach level,$(TOPS),doc/images/$(level)_layout.png): doc/images/%_layout.png: $(BUILD)/%/final.gds scripts/layout_picture.py
 	$(LAYOUT_PYTHON) scripts/layout_picture.py $< $@ $(addprefix --lef ,$(MACRO_LEFS)) \
 	  $(addprefix --partition ,cor pkr) $(addprefix --expect ,$(MACRO_COUNTS)) --width 800
+
+# The ECO's gate in a 6 x 4.5 um window of the ECO's GDS, with M1
+ECO_WINDOW := 60.1,205.9,66.1,210.4
+doc/images/$(ECO)_gate.png: $(BUILD)/$(ECO)/final.gds $(BUILD)/$(ECO)/final.def scripts/layout_picture.py
+	$(LAYOUT_PYTHON) scripts/layout_picture.py $< $@ $(addprefix --lef ,$(MACRO_LEFS)) --width 800 \
+	  --window $(ECO_WINDOW) --mark eco_id_stepping --def $(BUILD)/$(ECO)/final.def \
+	  --cell-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
 # REV B AGAINST REV A
 # Both tops must merge the one COR GDS and hold its cell unchanged, and only the west pins may

@@ -52,6 +52,12 @@ equivalence check proved the ECO's final netlist equal to that synthesized netli
 9,442 registers, 1,170 macro inputs). The pin comparison finds 281 west pins moved by the strip
 width and every south and notch pin where it was.
 
+.. figure:: ../doc/images/raja_das_b_eco_gate.png
+   :width: 480
+
+   The ECO's AND2 gate (red box, at x = 62.964 um, y = 207.900 um) in a 6 x 4.5 um window of the
+   ECO's GDS from this run, M1 to M5 and M7 (``make pictures``).
+
 The tables below were written by ``make eco-table`` from this run's sign-off reports of rev B
 and of the ECO.
 

@@ -8,9 +8,10 @@ import klayout.lay as lay
 # Layers of the ASAP7 GDS that the picture shows, bottom up. M1 and the partitions' M6 supply
 # straps would cover the rest.
 METALS = [("M2", 20), ("M3", 30), ("M4", 40), ("M5", 50), ("M7", 70)]
-COLOURS = {"M2": 0x7fa7d0, "M3": 0x6fc0b0, "M4": 0xa0c070, "M5": 0xe0b040, "M7": 0xd05090}
+COLOURS = {"M1": 0xb0b0b0, "M2": 0x7fa7d0, "M3": 0x6fc0b0, "M4": 0xa0c070, "M5": 0xe0b040, "M7": 0xd05090}
 OUTLINE_LAYER = (1000, 0)
 MACRO_LAYER = (1001, 0)
+MARK_LAYER = (1002, 0)
 
 
 def macro_sizes(lefs):
@@ -54,6 +55,28 @@ def draw_outlines(layout, top, sizes, partitions):
     return found
 
 
+# Box of one placed instance, from the DEF's placement and its master's LEF size
+def instance_box(def_path, lefs, instance):
+    sizes = macro_sizes(lefs)
+    units = 1000.0
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    with open(def_path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = pattern.match(line)
+            if match and match.group(1) == instance:
+                master = match.group(2)
+                if master not in sizes:
+                    raise SystemExit(f"no size of {master} in {' '.join(lefs)}")
+                width, height = sizes[master]
+                if match.group(5) in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                x, y = int(match.group(3)) / units, int(match.group(4)) / units
+                return db.DBox(x, y, x + width, y + height), master
+    raise SystemExit(f"no placed instance {instance} in {def_path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Draw a small picture of a merged top GDS.")
     parser.add_argument("gds")
@@ -62,6 +85,10 @@ def main():
     parser.add_argument("--partition", action="append", default=[], help="cell drawn as an outline")
     parser.add_argument("--expect", action="append", default=[], help="NAME=COUNT of macros")
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--window", help="x1,y1,x2,y2 in um: draw only this part, M1 included")
+    parser.add_argument("--mark", help="instance drawn as a red box, placed as in --def")
+    parser.add_argument("--def", dest="def_path", help="DEF with the marked instance")
+    parser.add_argument("--cell-lef", action="append", default=[], help="LEF with the marked cell")
     args = parser.parse_args()
 
     view = lay.LayoutView()
@@ -82,8 +109,17 @@ def main():
     if failed:
         sys.exit(1)
 
+    metals = METALS
+    if args.window:
+        metals = [("M1", 10)] + METALS
+    marked = ""
+    if args.mark:
+        box, master = instance_box(args.def_path, args.cell_lef, args.mark)
+        top.shapes(layout.layer(*MARK_LAYER)).insert(box)
+        marked = f", {args.mark} ({master}) marked at {box.left:.3f}, {box.bottom:.3f}"
+
     view.clear_layers()
-    for name, number in METALS:
+    for name, number in metals:
         node = lay.LayerPropertiesNode()
         node.source = f"{number}/0@{index + 1}"
         node.name = name
@@ -91,7 +127,8 @@ def main():
         node.frame_color = COLOURS[name]
         node.dither_pattern = 1
         view.insert_layer(view.end_layers(), node)
-    for layer, colour, pattern in [(MACRO_LAYER, 0x202020, 5), (OUTLINE_LAYER, 0x000000, 1)]:
+    for layer, colour, pattern in [(MACRO_LAYER, 0x202020, 5), (OUTLINE_LAYER, 0x000000, 1),
+                                   (MARK_LAYER, 0xff0000, 1)]:
         node = lay.LayerPropertiesNode()
         node.source = f"{layer[0]}/{layer[1]}@{index + 1}"
         node.fill_color = colour
@@ -100,11 +137,17 @@ def main():
         node.width = 2
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
-    view.zoom_fit()
-    box = top.dbbox()
+    if args.window:
+        x1, y1, x2, y2 = (float(value) for value in args.window.split(","))
+        box = db.DBox(x1, y1, x2, y2)
+        view.zoom_box(box)
+    else:
+        view.zoom_fit()
+        box = top.dbbox()
     height = int(args.width * box.height() / box.width())
     view.save_image(args.png, args.width, height)
-    print(f"{args.png}: {args.width} x {height}, " + ", ".join(f"{count} {name}" for name, count in found.items()))
+    print(f"{args.png}: {args.width} x {height}, " + ", ".join(f"{count} {name}" for name, count in found.items())
+          + marked)
 
 
 if __name__ == "__main__":
