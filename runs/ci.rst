@@ -313,6 +313,10 @@ environment (PATH, FLOW_HOME, PDK, PDK_ROOT and PYTHON_EXE).
      - 23 minutes (22:07 to 22:31 UTC)
      - nothing; a fresh clone on an idle machine, with the view corner probe target and the
        documents of release 1.2
+   * - 06d2a22
+     - 39 passed, 0 failed, exit 0
+     - 23 minutes (22:33 to 22:56 UTC)
+     - nothing; a fresh clone on an idle machine, with the ECO's gate picture
 
 The whole run takes 15 to 26 minutes on an idle machine, inside the aim of 30, with the mutant
 checks the longest steps (about 4 to 10 minutes a level). Rev B's two flows start after rev A's,
