@@ -936,6 +936,122 @@ assembly and queue entries, the edge-sample registers and the coefficient
 registers. The shift simulation flushes every chain.
 
 
+Power
+-----
+
+Power is sign-off's figure on the bench's workload run, at TT and at the
+709 ps period, over the whole run (43.8 us, about 24 us of register traffic
+and then three readings back to back). Each macro adds its configured power
+(2.5 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram_256x64`` and 1.0 mW per
+``fakeregfile_128x64``, the IR assumption of the specification) whatever its
+activity, and at the top each partition adds the power of its own run.
+
+Release 1.2 tied every macro clock to ``clk``. The macros' views charge
+1.345 pJ on each edge of a clock pin whatever the enables say, 3.8 mW a pin
+at 1.41 GHz, so the clock pins drew most of the power of every level:
+
+.. list-table:: Release 1.2, workload run (sign-off's power check, release 1.2 run)
+   :header-rows: 1
+
+   * - Level
+     - Total (mW)
+     - Clock
+     - Macro
+     - of which clock pins
+     - of which configured
+     - Sequential
+     - Combinational
+     - Leakage
+   * - ``cor``
+     - 79.6
+     - 3.3
+     - 68.8
+     - 45.5
+     - 22.0
+     - 5.5
+     - 2.0
+     - 1.4
+   * - ``pkr``
+     - 49.0
+     - 2.0
+     - 43.4
+     - 30.3
+     - 12.1
+     - 2.2
+     - 1.4
+     - 1.1
+   * - ``pkr_b``
+     - 49.0
+     - 2.0
+     - 43.4
+     - 30.3
+     - 12.1
+     - 2.2
+     - 1.4
+     - 1.1
+   * - ``raja_das``
+     - 380.0
+     - 5.3
+     - 367.3
+     - partitions
+     - partitions
+     - 5.5
+     - 1.8
+     - 0.1
+   * - ``raja_das_b``
+     - 380.0
+     - 5.5
+     - 367.3
+     - partitions
+     - partitions
+     - 5.3
+     - 1.8
+     - 0.1
+
+A macro's leakage (0.13 mW each) is the rest of its macro power, and the
+configured column holds the macro power that is neither clock pins nor
+leakage (the configured 22.0 and 12.0 mW and the macros' own switching).
+At the top the macro column is the four COR runs and the PKR run.
+
+Each macro is now clocked only in the cycles in which it samples its
+enable high (Scan and clock gating). The enables are registers, so the share
+of time an enable is high is the share of edges that the gate passes. In the
+workload run each calibration bank's ``ce_in`` is high 2.9% of the time,
+each line buffer's ``ren_in`` 14.1% and each row bank's ``ce_in`` 10.0%.
+Scaling each macro's clock pin power by its share gives the figure each
+level should reach (``scripts/power_budget.py`` on release 1.2's sign-off
+runs):
+
+.. list-table:: Expected workload power with gated macro clocks
+   :header-rows: 1
+
+   * - Level
+     - Release 1.2 (mW)
+     - Macro clock pins, gated
+     - Expected (mW)
+     - Target (mW)
+   * - ``cor``
+     - 79.6
+     - 3.0 of 45.5
+     - 37.1
+     - 45
+   * - ``pkr``, ``pkr_b``
+     - 49.0
+     - 3.0 of 30.3
+     - 21.7
+     - 32
+   * - ``raja_das``, ``raja_das_b``
+     - 380.0
+     - 4 x COR and PKR
+     - 182.9
+     - 230
+
+The expected figures leave out the gates' own power and any change of the
+clock tree. The configured share (22.0 mW in COR, 12.0 mW in PKR) stays in
+every window, idle included, so an idle target bounds only each level's
+macro activity power, which is its macro power less the configured share and
+the macros' leakage.
+
 Power grid and IR drop
 ----------------------
 
