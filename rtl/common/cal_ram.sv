@@ -1,6 +1,7 @@
-// Calibration bank, 256 words of 128 bits.
+// Calibration bank, 256 words of 128 bits, clocked only in the cycles it is enabled.
 module cal_ram (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -8,8 +9,19 @@ module cal_ram (
   output logic [127:0] read_data
 );
 
+  // The macro samples enable on the edge that the gate passes, and keeps its output and contents
+  // on the edges that the gate stops.
+  logic ram_clk;
+
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (ram_clk)
+  );
+
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

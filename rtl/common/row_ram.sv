@@ -1,6 +1,7 @@
-// Packer row bank, 256 words of 64 bits.
+// Packer row bank, 256 words of 64 bits, clocked only in the cycles it is enabled.
 module row_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -8,8 +9,17 @@ module row_ram (
   output logic [63:0] read_data
 );
 
+  logic ram_clk;
+
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (ram_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

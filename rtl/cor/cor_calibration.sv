@@ -150,6 +150,7 @@ module cor_calibration
   for (genvar b = 0; b < CAL_BANKS; b++) begin : bank
     cal_ram u_ram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (ram_enable[b]),
       .write      (ram_write[b]),
       .address    (ram_address[b]),

@@ -349,6 +349,7 @@ module cor_window
   for (genvar k = 0; k < 2; k++) begin : buffer
     line_ram u_ram (
       .clk           (clk),
+      .scan_en       (scan_en),
       .read_enable   (line_read),
       .read_address  (line_address),
       .read_data     (line_data[k]),

@@ -68,6 +68,7 @@ module pkr_row_store
 
     row_ram u_ram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (ram_enable),
       .write      (ram_write),
       .address    (ram_address),
