@@ -29,6 +29,10 @@ set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# The top's measured budgets give two groups more than 60%, and sign-off times them so
+set_input_delay {*}$outside -max [expr {0.625 * 709}] [get_ports nbr_w_*]
+set_input_delay {*}$outside -max [expr {0.63 * 709}] [get_ports reg_*]
+
 # SCAN CONTROLS
 # scan_en and scan_mode stay free here, so that the clock gates pass edges and shift paths get hold
 # repair. They switch only around shift, whose 10 ns cycle leaves 5.5 ns after the port budget;

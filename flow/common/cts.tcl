@@ -6,8 +6,14 @@ load_stage 3_place
 # The slew limit is met at the slow corner, which leaves room at the others
 source $flow_dir/$level/clock.tcl
 estimate_parasitics -placement
+if {[info exists macro_clock_gate]} {
+  size_macro_clock_gates $macro_clock_gate
+}
 build_clock_tree $clock_max_slew -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -apply_ndr half
+if {[info exists macro_clock_gate]} {
+  join_macro_clock_pins fakeregfile_128x64 $clock_root_buffer
+}
 if {[llength [info procs after_clock_tree]] > 0} {
   after_clock_tree
 }

@@ -311,3 +311,79 @@ proc buffer_bare_inputs {} {
   puts "PORTS $buffered inputs buffered again"
   return $buffered
 }
+
+# Clock pins of the macros (clk, rclk, wclk), with the gate that drives each
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[lsearch -exact {clk rclk wclk} [[$iterm getMTerm] getName]] >= 0 && [$iterm getNet] ne "NULL"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A gate in front of one macro drives a net that the tree builder leaves alone, so the gate
+# itself must drive the pin within the slew aim. Each macro's gate takes the cell given.
+proc size_macro_clock_gates {cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set gates {}
+  foreach iterm [macro_clock_pins] {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]] && [lsearch -exact $gates $driver] < 0} {
+      lappend gates $driver
+    }
+  }
+  foreach gate $gates {
+    $gate swapMaster $master
+  }
+  puts "MACRO CLOCK GATES [llength $gates] sized to $cell"
+  return [llength $gates]
+}
+
+# The tree builder may give the two clock pins of a line buffer a leaf each. Both pins then
+# move to the first leaf's net, so that one wire from one driver clocks the read and the write
+# port together, and the other leaf goes. The leaf left drives both pins and takes the cell
+# given, since the one sized for a single pin gave them 67 ps of slew at SS.
+proc join_macro_clock_pins {master_name leaf_cell} {
+  set joined 0
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend buffers $inst
+    }
+  }
+  foreach inst $buffers {
+    set read [$inst findITerm rclk]
+    set write [$inst findITerm wclk]
+    set read_net [$read getNet]
+    set write_net [$write getNet]
+    if {$read_net eq $write_net} {
+      continue
+    }
+    $read disconnect
+    $read connect $write_net
+    remove_dangling $read_net
+    set leaf [net_driver $write_net]
+    if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]]} {
+      $leaf swapMaster [[ord::get_db] findMaster $leaf_cell]
+    }
+    incr joined
+  }
+  puts "MACRO CLOCK PINS joined on $joined $master_name"
+  return $joined
+}
