@@ -927,13 +927,57 @@ it has eight. The top's ``scan_in`` and ``scan_out`` are 84 bits wide, the
 partitions' chains included (4 x 16 for COR, 8 for PKR and the top's own 12,
 of which the last, bit 83, is the ``cfg_clk`` chain). ``scan_en`` is
 buffered as a tree at every level. Macro enables are held low while
-``scan_en`` is 1, so shifting never writes a macro.
+``scan_en`` is 1, so shifting never writes a macro. Every clock gate,
+the macros' gates included, is open while ``scan_en`` is 1, so in shift every
+macro is clocked in every cycle, as it was before the macros had gates, and
+the held-low enables keep its contents and its output.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``clock_gate``, with the
 test enable on ``scan_en``. We use them on wide register groups that have an
 enable: pipeline data registers behind a valid bit, FIFO entries, the PKR
 assembly and queue entries, the edge-sample registers and the coefficient
 registers. The shift simulation flushes every chain.
+
+Each macro has a gate of its own inside its wrapper, enabled by the
+registered enable that the macro samples on the same edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Gate enable
+     - Pins clocked
+   * - ``cal_ram``
+     - ``fakeram_256x128``, 8 per COR
+     - ``ram_enable`` of its bank
+     - ``clk``
+   * - ``line_ram``
+     - ``fakeregfile_128x64``, 2 per COR
+     - ``line_read``
+     - ``rclk`` and ``wclk``
+   * - ``row_ram``
+     - ``fakeram_256x64``, 8 in PKR
+     - ``ram_enable`` of its bank
+     - ``clk``
+
+A macro whose enable is low on an edge keeps its output and its contents,
+in the kit's views and in our models, so the gates change no function and
+no cycle count. A line buffer returns the old word on a read of the word
+being written only while its read and write clocks rise together. Every
+write comes with a read (``line_write`` is set only with ``line_read``), so
+one gate on the read enable drives both pins, and the flow keeps both on one
+net from one driver. Two gates would let the write clock lead by tens of
+picoseconds, which no zero-delay simulation shows.
+
+The gate's enable is the macro's own registered enable, so it has the whole
+cycle less the gate's early clock. The RTL instantiates the same cell as
+every other gate. The flow sizes each macro gate to
+``ICGx8DC_ASAP7_75t_L`` before the tree is built, because the tree builder
+leaves a net with one sink alone and an x1 gate would drive the 25 fF pin
+by itself (about 330 ps of slew and 170 ps of delay at SS). The tree builder
+then counts the gate's delay into the branch and connects its clock pin
+about 30 ps ahead of the registers, so the macro pin arrives with them.
 
 
 Power

@@ -6,6 +6,12 @@ synth = "build/cor/synth.v"
 def = "build/cor/final.def"
 gds = "build/cor/final.gds"
 
+# POWER GOAL
+# Workload power with gated macro clocks (*Raja-DAS plan*, Power)
+[[goal]]
+figure = "power_mw"
+max = 45
+
 # MODES
 [[mode]]
 name = "func"

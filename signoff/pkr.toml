@@ -6,6 +6,12 @@ synth = "build/pkr/synth.v"
 def = "build/pkr/final.def"
 gds = "build/pkr/final.gds"
 
+# POWER GOAL
+# Workload power with gated macro clocks (*Raja-DAS plan*, Power)
+[[goal]]
+figure = "power_mw"
+max = 32
+
 # MODES
 [[mode]]
 name = "func"

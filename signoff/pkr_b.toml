@@ -18,6 +18,12 @@ reason = "the RTL and the synthesized netlist are frozen for rev B, so against r
 figure = "die_area_um2"
 max = 15467
 
+# POWER GOAL
+# Workload power with gated macro clocks (*Raja-DAS plan*, Power)
+[[goal]]
+figure = "power_mw"
+max = 32
+
 # MODES
 [[mode]]
 name = "func"

@@ -6,6 +6,12 @@ synth = "build/raja_das/synth.v"
 def = "build/raja_das/final.def"
 gds = "build/raja_das/final.gds"
 
+# POWER GOAL
+# Workload power with gated macro clocks (*Raja-DAS plan*, Power)
+[[goal]]
+figure = "power_mw"
+max = 230
+
 # MODES
 [[mode]]
 name = "func"

@@ -19,6 +19,12 @@ reason = "the RTL and the synthesized netlists are frozen for rev B, so against 
 figure = "die_area_um2"
 max = 245732
 
+# POWER GOAL
+# Workload power with gated macro clocks (*Raja-DAS plan*, Power)
+[[goal]]
+figure = "power_mw"
+max = 230
+
 # MODES
 [[mode]]
 name = "func"

@@ -35,6 +35,12 @@ max = 3
 figure = "die_area_um2"
 max = 245732
 
+# POWER GOAL
+# Workload power with gated macro clocks (*Raja-DAS plan*, Power)
+[[goal]]
+figure = "power_mw"
+max = 230
+
 # MODES
 [[mode]]
 name = "func"
