@@ -371,3 +371,82 @@ and COR 1 in four cycles with two registers, the minimum reset lengths
 against the synchronizers and the tree for each reset alone (both together
 failed, see R3), the uplink backlog of 2 cycles per row at L = 2 against 16
 row slots, and the rev B fit of both bands with 10 um channels.
+
+Macro clock gating
+------------------
+
+The gates that release 2.0 puts in front of every macro clock changed the
+plan, so the plan of that change was reviewed in the same way, from the
+requirements, that plan and the design of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR11
+     - An idle bar set as a share of the workload figure can't be met.
+       Sign-off adds each macro's configured power (2.5, 1.5 and 1.0 mW)
+       whatever its activity, and at the top each partition's own run. COR's
+       68.8 mW of macro power was 45.5 mW of clock pins, 22.0 mW configured
+       and 1.3 mW of leakage, so COR can't idle below 23.3 mW
+     - serious
+     - the idle bar holds each level's macro activity power (macro power less
+       the configured share and the macros' leakage) to 0.5 mW. The
+       configured share is shown apart, and the top's idle run gives each
+       partition its own idle figure
+     - idle-window power run at every level, with the breakdown
+       (``make power-windows``)
+   * - DR12
+     - A gate in front of one macro clock pin drives a net with one sink,
+       which the tree builder leaves alone, so an x1 gate drives the 25 fF pin
+       by itself: about 330 ps of slew and 170 ps of delay at SS, against the
+       60 ps slew limit and COR's +2.9 ps of setup
+     - serious
+     - the flow sizes each macro gate for its pin before the tree
+       (``ICGx8DC_ASAP7_75t_L``), the tree builder counts its delay into the
+       branch, and each macro clock pin's slew and arrival are held at every
+       corner
+     - slew and insertion delay at every macro clock pin at SS, TT and FF,
+       before and after (``make macro-clocks``); sign-off's slack, clocks and
+       electrical checks
+   * - DR13
+     - A clean release run fails its record check, since the record holds
+       release 1.2's power and the new figures fall by far more than 2%
+       (``cor,power_mw,79.579`` against about 37 mW)
+     - serious
+     - the record is taken again on the settled layouts (``--record``) and
+       committed before the clean release run
+     - the release run's record check
+   * - DR14
+     - The workload run is mostly register traffic (295 transfers, about
+       24 us, before three readings of about 9 us), so its power over the
+       whole run is neither a reading's power nor its energy, and an average
+       at 20,000 readings/s built on it understates a reading
+     - serious
+     - a reading's energy comes from a power window over one reading
+     - reading-window power run at every level (``make power-windows``)
+   * - DR15
+     - Separate gates on a line buffer's read and write clocks break its
+       read of the old word. Every write also reads that address, and a
+       write clock that leads by tens of picoseconds makes the read return
+       the word just written, which no zero-delay run can show
+     - serious
+     - one gate per line buffer, on the read enable that every write
+       implies, drives both clocks, and the flow keeps both pins on one net
+       from one driver
+     - rclk-to-wclk skew of every line buffer at every corner
+       (``make macro-clocks``)
+
+Cases worked that held: each gate's enable is the registered enable that its
+macro samples on the same edge, and the macros' views and our models keep
+output and contents with the enable low, so function and cycle counts stay;
+the enables reset synchronously; the gates are open in shift; the gate
+enables have a whole cycle; with every macro clock pin stopped the workload
+floors are 34.1 mW for COR and 18.7 mW for PKR, which puts the targets in
+reach; the locked COR unit bench writes through the calibration bank's inner
+``u_ram``, whose name stays.
