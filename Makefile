@@ -349,6 +349,50 @@ eco-table: scripts/eco_table.py
 	  --output $(BUILD)/eco_table.rst
 	cat $(BUILD)/eco_table.rst
 
+# MACRO CLOCKS
+# Every macro clock pin of a partition's final layout, with its arrival, slew and gate at each
+# corner, and the rclk-to-wclk skew of every line buffer. A corner's session reads the layout,
+# that corner's parasitics and the view constraints by their sums, through a stamp of its own
+# (CONTENT STAMPS), so that a report follows a new layout and never builds one.
+# MACRO_CLOCKS_BUILD takes the layouts of another build folder, and MACRO_CLOCKS_BEFORE names a
+# folder whose reports give the before-and-after table.
+MACRO_CLOCKS_BUILD ?= $(BUILD)
+MACRO_CLOCKS_BEFORE ?=
+MACRO_CLOCKS := $(MACRO_CLOCKS_BUILD)/macro_clocks
+.PHONY: macro-clocks macro-clocks-probe $(foreach level,$(PARTITIONS),macro-clocks-$(level))
+macro-clocks: $(foreach level,$(PARTITIONS),macro-clocks-$(level))
+
+define macro_clock_rules
+$(MACRO_CLOCKS)/$(1)/$(2).inputs: scripts/macro_clocks.tcl FORCE
+	$$(call input_stamp,$(addprefix $(MACRO_CLOCKS_BUILD)/$(1)/,final.def final_$(2).spef views.sdc))
+
+$(MACRO_CLOCKS)/$(1)/$(2).rpt: $(MACRO_CLOCKS)/$(1)/$(2).inputs
+	rm -f $$@
+	PLATFORM_DIR=$$(CHECK_PLATFORM) CORNER=$(2) DEF=$(MACRO_CLOCKS_BUILD)/$(1)/final.def \
+	  SPEF=$(MACRO_CLOCKS_BUILD)/$(1)/final_$(2).spef SDC=$(MACRO_CLOCKS_BUILD)/$(1)/views.sdc REPORT=$$@ \
+	  $$(NETLIST_CMD) scripts/macro_clocks.tcl > $(MACRO_CLOCKS)/$(1)/$(2).log 2>&1
+endef
+$(foreach level,$(PARTITIONS),$(foreach corner,$(CORNERS),$(eval $(call macro_clock_rules,$(level),$(corner)))))
+
+$(foreach level,$(PARTITIONS),macro-clocks-$(level)): macro-clocks-%: \
+  $(foreach corner,$(CORNERS),$(MACRO_CLOCKS)/%/$(corner).rpt) scripts/macro_clocks.py
+	python3 scripts/macro_clocks.py $* --build $(MACRO_CLOCKS_BUILD) $(if $(MACRO_CLOCKS_BEFORE),--before $(MACRO_CLOCKS_BEFORE))
+
+# The check's bad input: COR's layout with line buffer 0's wclk moved onto the clock root net,
+# beside the layout's own parasitics and constraints. The target passes when the check fails on
+# that buffer's skew.
+MACRO_CLOCK_PROBE := $(BUILD)/macro_clocks/probe
+macro-clocks-probe: scripts/def_move_pin.py scripts/macro_clocks.py scripts/macro_clocks.tcl
+	python3 scripts/def_move_pin.py $(BUILD)/cor/final.def $(MACRO_CLOCK_PROBE)/cor/final.def \
+	  --pin 'u_window.buffer[0].u_ram.u_ram wclk' --onto clk
+	$(foreach file,$(foreach corner,$(CORNERS),final_$(corner).spef) views.sdc,\
+	  ln -sf $(abspath $(BUILD)/cor/$(file)) $(MACRO_CLOCK_PROBE)/cor/$(file) &&) true
+	$(MAKE) $(foreach corner,$(CORNERS),$(MACRO_CLOCK_PROBE)/macro_clocks/cor/$(corner).rpt) \
+	  MACRO_CLOCKS_BUILD=$(MACRO_CLOCK_PROBE)
+	python3 scripts/macro_clocks.py cor --build $(MACRO_CLOCK_PROBE) > $(MACRO_CLOCK_PROBE)/check.txt; \
+	  status=$$?; cat $(MACRO_CLOCK_PROBE)/check.txt; test $$status -eq 1
+	grep -q '^FAIL .*skew of u_window\.buffer\[0\]\.u_ram\.u_ram, SS' $(MACRO_CLOCK_PROBE)/check.txt
+
 # TARGET CHECKS
 # The targets that sign-off does not measure, on each level's final layout. A partition's clock
 # report comes from its final DEF and SPEF. The top reads its own flow's report and those of its

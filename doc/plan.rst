@@ -807,6 +807,29 @@ registers, 136 ps from the mean (*PKR: routed to the final layout*).
 ``cfg_clk`` enters on the west edge and drives a small tree in the control
 region.
 
+**Macro clock pins.** Every macro clock pin (``clk`` of each calibration and
+row bank, ``rclk`` and ``wclk`` of each line buffer) must have a slew of at
+most 60 ps at every corner. This is the specification's clock slew limit,
+which sign-off holds at the registers' clock pins at TT. A line buffer
+returns the old word on a read of the address being written only while its
+two clocks rise together, and its view has no arc between them, so the bound
+on their skew comes from the tree. The two pins lie 0.144 um apart on the
+buffer's edge, so on one net they differ by a small fraction of a
+picosecond. We allow 5 ps, under the 8 ps hold uncertainty, which is the
+smallest margin the specification keeps between two ends of one clock
+edge. The ``wclk`` arrival of every line buffer
+must lie within 5 ps of its ``rclk`` arrival, late and early, on both edges.
+
+``make macro-clocks-LEVEL`` measures both on a partition's final layout at
+SS, TT and FF, with each pin's arrival, the gate that drives it and the mean
+arrival at the registers. The calibration read launches at the bank's pin,
+so a change of the tree in front of the macros is judged by each pin's shift
+at SS and FF against release 1.2 (*Macro clock pins of release 1.2*). There,
+every macro clock pin is the only load of a leaf buffer, with a slew of at
+most 37.2 ps at SS. COR's calibration banks see the edge at 224.4 to 239.9 ps
+at SS and its line buffers at 224.2 to 236.8 ps, against a register mean of
+221.9 ps. PKR's banks see it at 176.9 to 198.3 ps, against 189.9 ps.
+
 Resets
 ~~~~~~
 

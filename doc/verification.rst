@@ -380,6 +380,14 @@ records named give the runs in full.
        one XOR of the top's netlist swapped for an XNOR, all six fail (704
        to 2,810 mismatched beats)
      - *Release 1.2 sign-off run*
+   * - Macro clocks
+     - every macro clock pin of a partition has a net, arrivals and a slew
+       of at most 60 ps at SS, TT and FF, its net is annotated, and each line
+       buffer's ``wclk`` arrives within 5 ps of its ``rclk``
+     - COR, PKR and pkr_b pass on release 1.2's layouts (slew at most
+       37.2 ps, skew at most 0.33 ps). COR's layout with a ``wclk`` moved
+       onto the clock root fails on that buffer's skew at every corner
+     - *Macro clock pins of release 1.2*
 
 The first runs of the reset check, scan shift and equivalence read netlists
 of the RTL before commit fbc9d15. Since then ``make signoff`` runs all three
