@@ -441,3 +441,12 @@ typical-only views are estimates.
      - n/a
      - 0
      - 255,970 and 245,731 (top dies)
+   * - 070_macro_clocks_release_1_2
+     - cor, pkr, pkr_b
+     - macro clock pins of release 1.2's final layouts at SS, TT and FF: 28 pins PASS, slew at most 37.2 ps (SS), line buffer skew at most 0.33 ps; fails on a layout with a wclk moved onto the clock root
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
