@@ -313,17 +313,18 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/synth.v
 # span them: rev A the four-state reset check, the flat timing, the hand-off constraints and the
 # uplink pins' access; rev B its flat timing, then the ECO's sign-off, flat timing and stepping
 # bench, the hand-off constraints, the uplink pins' access and the comparison with rev A. Each
-# also runs the view corner check on its partitions and the top's further bench runs on its final
-# netlists. Run it as make -k signoff, so that a failed level stops only what depends on it.
+# also runs the view corner and macro clock checks on its partitions and the top's further bench
+# runs on its final netlists. Run it as make -k signoff, so that a failed level stops only what
+# depends on it.
 REV_A := $(filter-out $(REV_B),$(LEVELS))
 .PHONY: signoff-rev-a signoff-rev-b signoff-$(ECO)
 signoff: signoff-rev-a signoff-rev-b
 signoff-rev-a: $(foreach level,$(REV_A),signoff-$(level)) xcheck flat-timing-raja_das \
   $(foreach level,$(REV_A),handoff-check-$(level)) pin-access-raja_das \
-  $(foreach level,$(filter $(PARTITIONS),$(REV_A)),view-corners-$(level)) netlist-runs-raja_das
+  $(foreach level,$(filter $(PARTITIONS),$(REV_A)),view-corners-$(level) macro-clocks-$(level)) netlist-runs-raja_das
 signoff-rev-b: $(foreach level,$(REV_B),signoff-$(level)) flat-timing-raja_das_b signoff-$(ECO) \
   flat-timing-$(ECO) stepping-bench $(foreach level,$(REV_B),handoff-check-$(level)) pin-access-raja_das_b steppings \
-  $(foreach level,$(filter $(PARTITIONS),$(REV_B)),view-corners-$(level)) netlist-runs-$(ECO)
+  $(foreach level,$(filter $(PARTITIONS),$(REV_B)),view-corners-$(level) macro-clocks-$(level)) netlist-runs-$(ECO)
 $(foreach level,$(TOPS),signoff-$(level)): signoff-%: $$(foreach block,$$(BLOCKS_$$*),signoff-$$(block))
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: layout-%
 	python3 scripts/flow_gate.py $* --goal 8_final --build $(BUILD) $(call ci_lefs,$*)
