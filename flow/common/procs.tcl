@@ -328,7 +328,7 @@ proc macro_clock_pins {} {
   return $pins
 }
 
-proc net_driver {net} {
+proc clock_net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getInst]
@@ -343,7 +343,7 @@ proc size_macro_clock_gates {cell} {
   set master [[ord::get_db] findMaster $cell]
   set gates {}
   foreach iterm [macro_clock_pins] {
-    set driver [net_driver [$iterm getNet]]
+    set driver [clock_net_driver [$iterm getNet]]
     if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]] && [lsearch -exact $gates $driver] < 0} {
       lappend gates $driver
     }
@@ -378,7 +378,7 @@ proc join_macro_clock_pins {master_name leaf_cell} {
     $read disconnect
     $read connect $write_net
     remove_dangling $read_net
-    set leaf [net_driver $write_net]
+    set leaf [clock_net_driver $write_net]
     if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]]} {
       $leaf swapMaster [[ord::get_db] findMaster $leaf_cell]
     }

@@ -444,3 +444,92 @@ proc report_clock_ports {name} {
   }
   close $report
 }
+
+# SURPLUS HOLD BUFFERS
+# Hold repair on the global route pads paths against a balance that the
+# extracted wires then move, and some uplink outputs kept eight hold buffers
+# (190 ps at SS) with 105 ps of hold slack at FF while they missed setup by
+# 26 ps. On every path within the setup margin, hold buffers that drive one
+# load come out from the end of the path back, as long as the hold slack,
+# less what they give, keeps the margin. Hold repair puts back what falls
+# short.
+proc remove_surplus_hold_buffers {setup_margin hold_keep report} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_property $path_end endpoint]
+    set hold_end [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1 \
+                            -endpoint_path_count 1] 0]
+    if {$hold_end eq ""} {
+      continue
+    }
+    set spare [expr {[get_property $hold_end slack] - $hold_keep}]
+    set points [get_property $hold_end points]
+    set chain {}
+    for {set index [expr {[llength $points] - 2}]} {$index >= 1} {incr index -1} {
+      set pin [get_property [lindex $points $index] pin]
+      set inst [$pin instance]
+      if {$inst eq "NULL" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name $inst]
+      set db_inst [$block findInst $name]
+      if {![string match hold* $name] || ![string match BUF* [[$db_inst getMaster] getName]] ||
+          [llength [[[$db_inst findITerm Y] getNet] getITerms]] != 2} {
+        break
+      }
+      set delay [expr {[get_property [lindex $points [expr {$index + 1}]] arrival] -
+                       [get_property [lindex $points [expr {$index - 1}]] arrival]}]
+      if {$delay > $spare} {
+        break
+      }
+      set spare [expr {$spare - $delay}]
+      if {[lsearch -exact $names $name] < 0} {
+        lappend chain $name
+      }
+    }
+    if {[llength $chain] > 0} {
+      puts $report [format "%s: %d hold buffers out, setup %.1f ps, hold %.1f ps" [get_full_name $endpoint] \
+        [llength $chain] [get_property $path_end slack] [get_property $hold_end slack]]
+      lappend names {*}$chain
+    }
+  }
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  puts $report "[llength $names] surplus hold buffers removed"
+  return [llength $names]
+}
+
+# SLOW GATE CLOCKS
+# A clock gate high in the tree can sit at the end of a long trunk wire,
+# where its clock pin sees more than the tree's slew aim and its setup time
+# grows with it (88 ps at a 78 ps slew). A gate whose enable is within the
+# setup margin and whose clock pin is over the aim gets a clock buffer
+# beside it.
+proc buffer_slow_gate_clocks {setup_margin max_slew cell report} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_property $path_end endpoint]
+    set inst [$endpoint instance]
+    if {$inst eq "NULL" || ![string match ICG* [get_property $inst ref_name]]} {
+      continue
+    }
+    set name [get_full_name $inst]
+    set clock_pin [get_pins $name/CLK]
+    set slew [get_property $clock_pin slew_max]
+    if {$slew <= $max_slew || [lsearch -exact $gates $name] >= 0} {
+      continue
+    }
+    lassign [[[$block findInst $name] findITerm CLK] getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -load_pins $clock_pin -location [list [microns $x] [microns $y]] \
+      -buffer_name gate_clock -net_name gate_clock
+    puts $report [format "%s: clock pin slew %.1f ps, setup %.1f ps, buffered" $name $slew [get_property $path_end slack]]
+    lappend gates $name
+  }
+  puts $report "[llength $gates] gate clocks buffered"
+  return [llength $gates]
+}

@@ -87,6 +87,12 @@ set eco_hold_margin 8
 # own repair
 set shift_hold_repair 1
 
+# The ECO keeps 15 ps of hold slack where it takes out surplus hold buffers,
+# and gives a gate its own clock buffer above the tree's 50 ps slew aim
+set hold_trim_keep 15
+set gate_clock_slew 50
+set gate_clock_buffer BUFx12f_ASAP7_75t_L
+
 # The balance is struck again on extracted wires, and its few pads are
 # routed and extracted before the repair sees them. A second round mends
 # what the first one foresaw wrongly.
@@ -112,6 +118,30 @@ proc before_eco_repair {} {
     detailed_route_limited $::route_time_limit -top_routing_layer $::top_routing_layer -verbose 1
     if {[route_finish] > 0} {
       error "the routed clock pads leave violations"
+    }
+    time_with_wires extract_timing_parasitics
+  }
+
+  # Surplus hold buffers and slow gate clocks, on the balanced tree. A gate's
+  # new clock buffer moves the port registers behind it, and with them the
+  # reference of the port paths, so a second round takes what the first one
+  # moved into the setup margin.
+  for {set round 1} {$round <= 2} {incr round} {
+    puts $report "trim round $round"
+    global_route -start_incremental
+    set changed [remove_surplus_hold_buffers $::eco_setup_margin $::hold_trim_keep $report]
+    incr changed [buffer_slow_gate_clocks $::eco_setup_margin $::gate_clock_slew $::gate_clock_buffer $report]
+    if {$changed > 0} {
+      detailed_placement
+      check_placement -verbose
+    }
+    global_route -end_incremental
+    if {$changed == 0} {
+      break
+    }
+    detailed_route_limited $::route_time_limit -top_routing_layer $::top_routing_layer -verbose 1
+    if {[route_finish] > 0} {
+      error "the trimmed paths leave violations"
     }
     time_with_wires extract_timing_parasitics
   }
