@@ -16,3 +16,6 @@ NETLIST_CMD = openroad -no_init -no_splash -threads 4 -exit
 # The top's further bench runs on final netlists, for scripts/netlist_runs.py
 NETLIST_RUN_SIM = $(SIM_CMD) -nospecify --threads $(SIM_CHECK_THREADS) --top {top} {defines} {sources} {plusargs}
 NETLIST_RUN_DEFINE = -D {define}
+
+# The power window bench's run $(2) on sources $(1)
+power_window_sim = $(SIM_CMD) -nospecify --threads $(SIM_CHECK_THREADS) --top power_window_tb $(1) +test=$(2) +period_ns=0.709
