@@ -349,6 +349,36 @@ eco-table: scripts/eco_table.py
 	  --output $(BUILD)/eco_table.rst
 	cat $(BUILD)/eco_table.rst
 
+# POWER WINDOWS
+# Sign-off's power check over one reading and over an idle stretch between readings, at every
+# level, on the layouts already in the build folder. The target builds nothing, so that it can
+# run on a finished build, and fails where a layout, a view or the ECO's patched sources are
+# missing. Each window's configuration is the level's own with the window bench and the window's
+# [power] keys; it goes to $(POWER_WINDOWS) with the run and the table. Partitions run first,
+# since a top counts each partition at its figure in the same window. POWER_WINDOW_FLAGS =
+# --no-idle-bar leaves out the bar on idle macro activity, which layouts that clock every macro
+# in every cycle can't meet.
+POWER_WINDOWS := $(BUILD)/power_windows
+POWER_WINDOW_RUNS := 4
+POWER_WINDOW_JOBS := 4
+POWER_WINDOW_FLAGS :=
+.PHONY: power-windows power-window-bench
+power-windows: scripts/power_windows.py
+	python3 scripts/power_windows.py --out $(POWER_WINDOWS) --runs $(POWER_WINDOW_RUNS) --jobs $(POWER_WINDOW_JOBS) \
+	  $(POWER_WINDOW_FLAGS)
+
+# The window bench on the RTL: its window run must pass, and the run with a register read inside
+# the idle window must fail.
+POWER_WINDOW_BENCH := $(BUILD)/power_window_bench
+POWER_WINDOW_SOURCES = $(RTL_raja_das) $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv tb/link_driver.sv tb/power_window_tb.sv
+power-window-bench:
+	mkdir -p $(POWER_WINDOW_BENCH)
+	$(call power_window_sim,$(POWER_WINDOW_SOURCES),window) > $(POWER_WINDOW_BENCH)/window.log 2>&1; \
+	  grep -x 'BENCH PASS' $(POWER_WINDOW_BENCH)/window.log && ! grep -q 'BENCH FAIL' $(POWER_WINDOW_BENCH)/window.log
+	$(call power_window_sim,$(POWER_WINDOW_SOURCES),idle_read) > $(POWER_WINDOW_BENCH)/idle_read.log 2>&1; \
+	  grep -m 1 'register request in the idle window' $(POWER_WINDOW_BENCH)/idle_read.log && \
+	  grep -x 'BENCH FAIL' $(POWER_WINDOW_BENCH)/idle_read.log
+
 # TARGET CHECKS
 # The targets that sign-off does not measure, on each level's final layout. A partition's clock
 # report comes from its final DEF and SPEF. The top reads its own flow's report and those of its
