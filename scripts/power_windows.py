@@ -152,7 +152,8 @@ def read_run(folder):
             try:
                 if len(fields) != len(TSV_HEADER):
                     raise ValueError
-                instances.append((fields[0], fields[1], float(fields[4])))
+                powers = [float(field) for field in fields[2:]]
+                instances.append((fields[0], fields[1], powers[2]))
             except ValueError:
                 raise Failure(f"{table}: unparsed line: {line.strip()}")
     return {"figures": figures, "bounds": bounds, "instances": instances, "notes": check.get("notes", [])}
@@ -206,7 +207,7 @@ def number(value, digits=1):
     return f"{value:,.{digits}f}"
 
 
-def write_table(rows, averages, path, idle_bar):
+def write_table(rows, averages, path, idle_bar, over):
     lines = [".. list-table:: Power windows (sign-off's power check, one run a row)", "   :header-rows: 1", ""]
     header = ["Level", "Window", "Run", "Length (ns)", "Power (mW)", "Energy (nJ)", "Sign-off's energy (nJ)",
               "Clock", "Macro", "Sequential", "Combinational", "Leakage", "Macro activity"]
@@ -229,8 +230,12 @@ def write_table(rows, averages, path, idle_bar):
         lines += [f"   * - ``{level}``", f"     - {number(average['energy'])}", f"     - {number(average['length'])}",
                   f"     - {number(average['idle'], 2)}", f"     - {number(average['total'])}",
                   f"     - {number(average['mean'], 2)}"]
-    bar = (f"The idle macro activity power is held to at most {IDLE_BAR_MW} mW at every level."
-           if idle_bar else f"The idle bar of {IDLE_BAR_MW} mW of macro activity power was not applied to these runs.")
+    if not idle_bar:
+        bar = f"The bar of {IDLE_BAR_MW} mW on idle macro activity power was not applied to these runs."
+    elif over:
+        bar = f"Idle macro activity power is over the bar of {IDLE_BAR_MW} mW at {', '.join(over)}."
+    else:
+        bar = f"Idle macro activity power is within the bar of {IDLE_BAR_MW} mW at every level."
     lines += ["", bar]
     path.write_text("\n".join(lines) + "\n")
 
@@ -306,12 +311,11 @@ def main():
                                "idle": idle["figures"]["power_mw"], "total": total,
                                "mean": total / READING_PERIOD_US}
 
-        table = args.out / "power_windows.rst"
-        write_table(rows, averages, table, not args.no_idle_bar)
-        print(table.read_text())
-
         over = [f"{row['level']} ({row['activity']:.2f} mW)" for row in rows
                 if row["window"] == "idle" and row["activity"] > IDLE_BAR_MW]
+        table = args.out / "power_windows.rst"
+        write_table(rows, averages, table, not args.no_idle_bar, over)
+        print(table.read_text())
         if over and not args.no_idle_bar:
             raise Failure(f"idle macro activity power over {IDLE_BAR_MW} mW: {', '.join(over)}")
     except Failure as failure:
