@@ -380,6 +380,23 @@ records named give the runs in full.
        one XOR of the top's netlist swapped for an XNOR, all six fail (704
        to 2,810 mismatched beats)
      - *Release 1.2 sign-off run*
+   * - Power window bench
+     - one reading of the ``workload`` case from power-up, its 4,224 uplink
+       beats compared, then 7,000 idle cycles without a link beat, strobe,
+       register request or uplink beat, with both windows printed for
+       sign-off's power check
+     - the window run passes on the RTL in both simulators and on every
+       level's final netlist. The run with a STATUS read inside the idle
+       window fails in both simulators
+     - *Power windows on release 1.2's layouts*
+   * - Power windows
+     - sign-off's power check in both windows at every level, each top with
+       its partitions' same-window figures, each level's macro activity power
+       at most 0.5 mW between readings
+     - on release 1.2's layouts 12 of 12 power checks pass and the bar is
+       missed at every level (45.5 mW in COR). The script fails on a missing
+       report and on an unparsed line of an instance table
+     - *Power windows on release 1.2's layouts*
 
 The first runs of the reset check, scan shift and equivalence read netlists
 of the RTL before commit fbc9d15. Since then ``make signoff`` runs all three

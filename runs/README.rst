@@ -441,3 +441,12 @@ typical-only views are estimates.
      - n/a
      - 0
      - 255,970 and 245,731 (top dies)
+   * - 070_power_windows
+     - all five levels and the ECO
+     - power over one reading and between readings on release 1.2's layouts: 12 of 12 power checks PASS; idle macro activity 45.5 mW (COR), 30.4 (PKR), 212.5 (tops), over the 0.5 mW bar, which was off for these runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
