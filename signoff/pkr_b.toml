@@ -10,9 +10,9 @@ gds = "build/pkr_b/final.gds"
 # Rev B draws PKR again from the frozen netlist of rev A. Its outline, 143.208 x 108.0 um (the
 # same width, and a core of 384 rows for 66% at the start), is its own target.
 [frozen]
-start = "build/pkr/final.def"
+start = "build/pkr/2_scan.def"
 keep = ["ports", "logic"]
-reason = "the RTL and the synthesized netlist are frozen for rev B, so against rev A's final layout only what the flow adds may differ (sizes, buffers, the clock tree), and the scan chains are stitched in rev A's order"
+reason = "the RTL and the synthesized netlist are frozen for rev B, so against rev A's layout after scan insertion, ahead of the timing repair that restructures some of rev A's logic, only what the flow adds may differ (sizes, buffers, the clock tree), and the scan chains are stitched in rev A's order"
 
 [[goal]]
 figure = "die_area_um2"
