@@ -475,8 +475,11 @@ proc remove_surplus_hold_buffers {setup_margin hold_keep report} {
       }
       set name [get_full_name $inst]
       set db_inst [$block findInst $name]
-      if {![string match hold* $name] || ![string match BUF* [[$db_inst getMaster] getName]] ||
-          [llength [[[$db_inst findITerm Y] getNet] getITerms]] != 2} {
+      if {![string match hold* $name] || $db_inst eq "NULL" || ![string match BUF* [[$db_inst getMaster] getName]]} {
+        break
+      }
+      set output_net [[$db_inst findITerm Y] getNet]
+      if {[llength [$output_net getITerms]] + [llength [$output_net getBTerms]] != 2} {
         break
       }
       set delay [expr {[get_property [lindex $points [expr {$index + 1}]] arrival] -

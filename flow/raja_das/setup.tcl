@@ -87,8 +87,10 @@ set eco_hold_margin 8
 # own repair
 set shift_hold_repair 1
 
-# The ECO keeps 15 ps of hold slack where it takes out surplus hold buffers,
-# and gives a gate its own clock buffer above the tree's 50 ps slew aim
+# The ECO takes out surplus hold buffers on paths within 50 ps of setup and
+# keeps 15 ps of hold slack there. A gate gets its own clock buffer above the
+# tree's 50 ps slew aim.
+set hold_trim_setup 50
 set hold_trim_keep 15
 set gate_clock_slew 50
 set gate_clock_buffer BUFx12f_ASAP7_75t_L
@@ -129,9 +131,13 @@ proc before_eco_repair {} {
   for {set round 1} {$round <= 2} {incr round} {
     puts $report "trim round $round"
     global_route -start_incremental
-    set changed [remove_surplus_hold_buffers $::eco_setup_margin $::hold_trim_keep $report]
+    set changed [remove_surplus_hold_buffers $::hold_trim_setup $::hold_trim_keep $report]
     incr changed [buffer_slow_gate_clocks $::eco_setup_margin $::gate_clock_slew $::gate_clock_buffer $report]
     if {$changed > 0} {
+      # The ECO's own repair only sizes, and on rev B it could not mend a
+      # gate enable whose port buffer hold repair had made small for the
+      # other loads it shares. A full setup repair here may also buffer.
+      repair_timing -setup -setup_margin $::eco_setup_margin
       detailed_placement
       check_placement -verbose
     }
