@@ -315,10 +315,10 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/synth.v
 # bench, the hand-off constraints, the uplink pins' access and the comparison with rev A. Each
 # also runs the view corner and macro clock checks on its partitions and the top's further bench
 # runs on its final netlists. Run it as make -k signoff, so that a failed level stops only what
-# depends on it.
+# depends on it. The power windows follow both steppings, since they read every level's layout.
 REV_A := $(filter-out $(REV_B),$(LEVELS))
 .PHONY: signoff-rev-a signoff-rev-b signoff-$(ECO)
-signoff: signoff-rev-a signoff-rev-b
+signoff: signoff-rev-a signoff-rev-b power-windows
 signoff-rev-a: $(foreach level,$(REV_A),signoff-$(level)) xcheck flat-timing-raja_das \
   $(foreach level,$(REV_A),handoff-check-$(level)) pin-access-raja_das \
   $(foreach level,$(filter $(PARTITIONS),$(REV_A)),view-corners-$(level) macro-clocks-$(level)) netlist-runs-raja_das
