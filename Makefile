@@ -352,7 +352,8 @@ eco-table: scripts/eco_table.py
 
 # MACRO CLOCKS
 # Every macro clock pin of a partition's final layout, with its arrival, slew and gate at each
-# corner, and the rclk-to-wclk skew of every line buffer. A corner's session reads the layout,
+# corner, the rclk-to-wclk skew of every line buffer, and each macro's worst setup and hold slack
+# of the paths that it launches and captures. A corner's session reads the layout,
 # that corner's parasitics and the view constraints by their sums, through a stamp of its own
 # (CONTENT STAMPS), so that a report follows a new layout and never builds one.
 # MACRO_CLOCKS_BUILD takes the layouts of another build folder, and MACRO_CLOCKS_BEFORE names a

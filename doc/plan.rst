@@ -822,13 +822,15 @@ must lie within 5 ps of its ``rclk`` arrival, late and early, on both edges.
 
 ``make macro-clocks-LEVEL`` measures both on a partition's final layout at
 SS, TT and FF, with each pin's arrival, the gate that drives it and the mean
-arrival at the registers. The calibration read launches at the bank's pin,
-so a change of the tree in front of the macros is judged by each pin's shift
-at SS and FF against release 1.2 (*Macro clock pins of release 1.2*). There,
-every macro clock pin is the only load of a leaf buffer, with a slew of at
-most 37.2 ps at SS. COR's calibration banks see the edge at 224.4 to 239.9 ps
-at SS and its line buffers at 224.2 to 236.8 ps, against a register mean of
-221.9 ps. PKR's banks see it at 176.9 to 198.3 ps, against 189.9 ps.
+arrival at the registers. For every macro it also gives the worst setup and
+hold slack of the paths that launch at its read data outputs and of those it
+captures, which sign-off judges. The calibration read launches at the bank's
+pin, so a change of the tree in front of the macros is judged by each pin's
+shift at SS and FF against release 1.2 (*Macro clock pins of release 1.2*).
+There, every macro clock pin is the only load of a leaf buffer, with a slew
+of at most 37.2 ps at SS. COR's calibration banks see the edge at 224.4 to
+239.9 ps at SS and its line buffers at 224.2 to 236.8 ps, against a register
+mean of 221.9 ps. PKR's banks see it at 176.9 to 198.3 ps, against 189.9 ps.
 
 Resets
 ~~~~~~

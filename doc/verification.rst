@@ -383,11 +383,15 @@ records named give the runs in full.
    * - Macro clocks
      - every macro clock pin of a partition has a net, arrivals and a slew
        of at most 60 ps at SS, TT and FF, its net is annotated, and each line
-       buffer's ``wclk`` arrives within 5 ps of its ``rclk``
+       buffer's ``wclk`` arrives within 5 ps of its ``rclk``; every macro has
+       a worst setup and hold slack for the paths it launches and captures
      - COR, PKR and pkr_b pass on release 1.2's layouts (slew at most
-       37.2 ps, skew at most 0.33 ps). COR's layout with a ``wclk`` moved
-       onto the clock root fails on that buffer's skew at every corner
-     - *Macro clock pins of release 1.2*
+       37.2 ps, skew at most 0.33 ps) and on release 2.0's (43.1 ps,
+       0.65 ps). COR's layout with a ``wclk`` moved onto the clock root fails
+       on that buffer's skew at every corner, and a report with a slack
+       figure missing fails
+     - *Macro clock pins of release 1.2*, *Macro clocks of release 2.0's
+       layouts*
    * - Power window bench
      - one reading of the ``workload`` case from power-up, its 4,224 uplink
        beats compared, then 7,000 idle cycles without a link beat, strobe,

@@ -30,6 +30,10 @@ REGISTERS = re.compile(r"^registers (\d+) unreached (\d+) falling (\d+)"
 PIN = re.compile(r"^pin (\S+)/(\w+) master (\S+) net (\S+)(?: annotated (yes|no) driver (\S+) "
                  r"gate (?:none|(\S+) gate_cell (\S+) gate_clk " + NUMBER + r") "
                  r"rise " + NUMBER + " " + NUMBER + " fall " + NUMBER + " " + NUMBER + " slew " + NUMBER + r")?$")
+SIDES = ("launch", "capture")
+ANALYSES = ("setup", "hold")
+SIDE = r"(\d+) timed (\d+) setup " + NUMBER + r" (\S+) hold " + NUMBER + r" (\S+)"
+PATHS = re.compile(r"^paths (\S+) master (\S+) launch " + SIDE + " capture " + SIDE + "$")
 
 
 class InputError(Exception):
@@ -59,10 +63,10 @@ def number(text):
 
 
 def read_report(path, level, corner):
-    """One corner's report of the timing session: header, registers and every macro clock pin."""
+    """One corner's report of the timing session: header, registers, every macro clock pin and each macro's paths."""
     if not os.path.isfile(path):
         raise InputError(f"{path} is missing")
-    header, registers, pins, ended = {}, None, {}, False
+    header, registers, pins, paths, ended = {}, None, {}, {}, False
     with open(path) as stream:
         for count, line in enumerate(stream, 1):
             text = line.strip()
@@ -85,6 +89,15 @@ def read_report(path, level, corner):
                     "rise": (number(match.group(10)), number(match.group(11))),
                     "fall": (number(match.group(12)), number(match.group(13))),
                     "slew": number(match.group(14))}
+            elif match := PATHS.match(text):
+                paths[match.group(1)] = {"master": match.group(2)}
+                for index, side in enumerate(SIDES):
+                    pins_on_side, timed, setup, setup_pin, hold, hold_pin = match.group(*range(3 + 6 * index,
+                                                                                                9 + 6 * index))
+                    paths[match.group(1)][side] = {
+                        "pins": int(pins_on_side), "timed": int(timed),
+                        "setup": number(setup), "setup_pin": None if setup_pin == "none" else setup_pin,
+                        "hold": number(hold), "hold_pin": None if hold_pin == "none" else hold_pin}
             else:
                 raise InputError(f"{path}:{count}: cannot read '{text}'")
     if not ended:
@@ -98,7 +111,7 @@ def read_report(path, level, corner):
         raise InputError(f"{path} is of design {header['design']}, not {DESIGNS[level]}")
     if registers is None:
         raise InputError(f"{path} has no register line")
-    return {"header": header, "registers": registers, "pins": pins}
+    return {"header": header, "registers": registers, "pins": pins, "paths": paths}
 
 
 def read_build(build, level):
@@ -115,6 +128,8 @@ def expected_pins(level, reports):
     for report in reports.values():
         for (instance, _), pin in report["pins"].items():
             instances[instance] = pin["master"]
+        for instance, found in report["paths"].items():
+            instances.setdefault(instance, found["master"])
     expected = {(instance, name) for instance, master in instances.items() for name in CLOCK_PINS.get(master, ())}
     counts = {master: sum(1 for found in instances.values() if found == master) for master in MACROS[level]}
     return expected, instances, counts
@@ -131,6 +146,18 @@ def skews(report, instance):
                 return None
             values[(edge, analysis)] = write[edge][index] - read[edge][index]
     return values
+
+
+def slack(report, instance, side, analysis):
+    found = report["paths"].get(instance)
+    return found[side][analysis] if found else None
+
+
+def worst_slacks(report, side, analysis):
+    """The least slack of one kind over the macros, with the macro and pin where it lies."""
+    found = [(paths[side][analysis], f"{instance}/{paths[side][analysis + '_pin']}")
+             for instance, paths in report["paths"].items() if paths[side][analysis] is not None]
+    return min(found) if found else (None, None)
 
 
 def check(level, reports, table, slew_limit, skew_limit):
@@ -183,6 +210,22 @@ def check(level, reports, table, slew_limit, skew_limit):
                       "; ".join(f"{edge} {values[(edge, 'late')]:+.2f} late, {values[(edge, 'early')]:+.2f} early"
                                 for edge in ("rise", "fall")) + ("; one net" if same_net else "; two nets"),
                       worst <= skew_limit)
+
+        # Slack is reported here and judged by sign-off, so only a missing figure fails
+        unread = sorted(f"{instance} {side} {analysis}" for instance in instances for side in SIDES
+                        for analysis in ANALYSES if slack(report, instance, side, analysis) is None)
+        table.add(f"macro path slack read, {tag}", f"setup and hold, launch and capture, {len(instances)} macros",
+                  "all" if not unread else f"missing {', '.join(unread)}", not unread and bool(instances))
+        for side in SIDES:
+            total = sum(paths[side]["pins"] for paths in report["paths"].values())
+            timed = sum(paths[side]["timed"] for paths in report["paths"].values())
+            figures = []
+            for analysis in ANALYSES:
+                worst, where = worst_slacks(report, side, analysis)
+                figures.append(f"{analysis} {figure(worst, sign=True)} ps" + (f" at {where}" if where else ""))
+            table.add(f"worst {side} slack, {tag}", "reference",
+                      f"{'; '.join(figures)}; {timed} of {total} {'outputs' if side == 'launch' else 'inputs'} "
+                      f"on a timed path", None)
 
     pin_sets = {corner: set(report["pins"]) for corner, report in reports.items()}
     if len({frozenset(pins) for pins in pin_sets.values()}) != 1:
@@ -242,6 +285,19 @@ def pin_table(level, reports):
                      ["Pin", "Driven by", "Gate", "Arrival", "Slew", "Gate CLK arrival"], rows)
 
 
+def path_table(level, reports):
+    instances = sorted({instance for report in reports.values() for instance in report["paths"]})
+    rows = []
+    for instance in instances:
+        rows.append([f"``{instance}``"] + [
+            by_corner(reports, lambda report: slack(report, instance, side, analysis), sign=True)
+            for side in SIDES for analysis in ANALYSES])
+    rows.append(["worst"] + [by_corner(reports, lambda report: worst_slacks(report, side, analysis)[0], sign=True)
+                             for side in SIDES for analysis in ANALYSES])
+    return rst_table(f"Paths at the macros of ``{level}``: worst slack (ps), SS / TT / FF",
+                     ["Macro", "Launch, setup", "Launch, hold", "Capture, setup", "Capture, hold"], rows)
+
+
 def skew_table(level, reports, instances):
     rows = []
     for instance in instances:
@@ -280,6 +336,23 @@ def before_after_table(level, before, after):
                       "Slew SS, before / after", "Slew FF, before / after"], rows)
 
 
+def before_after_path_table(level, before, after):
+    def pair(old, new):
+        return f"{figure(old, sign=True)} / {figure(new, sign=True)}"
+
+    rows = []
+    for instance in sorted(after["slow"]["paths"]):
+        rows.append([f"``{instance}``"] + [
+            pair(slack(before[corner], instance, side, analysis), slack(after[corner], instance, side, analysis))
+            for corner in ("slow", "fast") for side in SIDES for analysis in ANALYSES])
+    rows.append(["worst"] + [
+        pair(worst_slacks(before[corner], side, analysis)[0], worst_slacks(after[corner], side, analysis)[0])
+        for corner in ("slow", "fast") for side in SIDES for analysis in ANALYSES])
+    return rst_table(f"Paths at the macros of ``{level}`` before and after: worst slack (ps), before / after",
+                     ["Macro"] + [f"{CORNER_TAGS[corner]} {side}, {analysis}" for corner in ("slow", "fast")
+                                  for side in SIDES for analysis in ANALYSES], rows)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Judges the macro clock pins of a partition's final layout from "
                                      "the timing session's report at each corner.")
@@ -306,10 +379,17 @@ def main():
 
     check(args.level, reports, table, args.slew_limit, args.skew_limit)
     if before:
-        lost = sorted(f"{instance}/{name}" for key in ("slow", "fast")
-                      for instance, name in set(before[key]["pins"]) ^ set(reports[key]["pins"]))
-        table.add("the same pins before and after", "", "all" if not lost else f"only on one side: {', '.join(lost)}",
-                  not lost)
+        lost = sorted({f"{instance}/{name}" for key in ("slow", "fast")
+                       for instance, name in set(before[key]["pins"]) ^ set(reports[key]["pins"])}
+                      | {instance for key in ("slow", "fast")
+                         for instance in set(before[key]["paths"]) ^ set(reports[key]["paths"])})
+        table.add("the same macros and pins before and after", "",
+                  "all" if not lost else f"only on one side: {', '.join(lost)}", not lost)
+        unread = sorted(f"{instance} {side} {analysis}, {CORNER_TAGS[corner]}" for corner in ("slow", "fast")
+                        for instance in before[corner]["paths"] for side in SIDES for analysis in ANALYSES
+                        if slack(before[corner], instance, side, analysis) is None)
+        table.add("macro path slack read before, SS and FF", "setup and hold, launch and capture",
+                  "all" if not unread else f"missing {', '.join(unread)}", not unread)
 
     print(f"Macro clock pins of {args.level}, from {args.build}/macro_clocks/{args.level}")
     table.print()
@@ -319,14 +399,19 @@ def main():
     lines = [f"Macro clocks of ``{args.level}``", "=" * (len(args.level) + 20), "",
              f"Written by ``scripts/macro_clocks.py`` from the timing session's reports of ``{layout}`` and its "
              f"parasitics at each corner, with ``{reports['slow']['header']['constraints']}``. Arrivals are late "
-             f"unless marked, from the level's clock port, with the constraints' derates.", ""]
+             f"unless marked, from the level's clock port, with the constraints' derates. A macro's launch "
+             f"slack is that of the worst path through its read data outputs, and its capture slack that of the "
+             f"worst path into its other inputs, in the same constraints.", ""]
     lines += pin_table(args.level, reports)
+    lines += path_table(args.level, reports)
     buffers = sorted({instance for (instance, _), pin in reports["slow"]["pins"].items() if pin["master"] == LINE_BUFFER})
     if buffers and all(skews(reports[corner], instance) for corner in CORNERS for instance in buffers):
         lines += skew_table(args.level, reports, buffers)
-    if before and not any(row[0] == "the same pins before and after" and row[3] == "FAIL" for row in table.rows):
+    if before and not any(row[0] == "the same macros and pins before and after" and row[3] == "FAIL"
+                          for row in table.rows):
         lines += [f"Before: ``{before['slow']['header']['layout']}``. After: ``{layout}``.", ""]
         lines += before_after_table(args.level, before, reports)
+        lines += before_after_path_table(args.level, before, reports)
     os.makedirs(os.path.dirname(output) or ".", exist_ok=True)
     with open(output, "w") as stream:
         stream.write("\n".join(lines))

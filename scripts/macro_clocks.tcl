@@ -30,7 +30,7 @@ set_propagated_clock [all_clocks]
 set clock [get_clocks clk]
 
 # Pin properties read a timing graph that only a report builds, and crash the timer without one
-with_output_to_variable worst {report_worst_slack -max}
+with_output_to_variable worst {report_worst_slack -max; report_worst_slack -min}
 
 # Arrivals carry the constraints' 5% derate, late and early, as sign-off times them
 proc figure {pin kind} {
@@ -148,6 +148,49 @@ foreach master [lsort [dict keys $clock_pins]] {
         fall [figure $pin arrival_min_fall] [figure $pin arrival_max_fall] \
         slew [figure $pin slew_max]]]
     }
+  }
+}
+
+# PATHS AT THE MACROS
+# A path launches at a macro through its read data outputs, and the macro captures it at every
+# input but its clocks. A pin's slack is that of the worst path through it, with the derates and
+# the clock reconvergence credit of a path report.
+proc worst_slack {pins kind} {
+  set worst none
+  set where none
+  foreach pin $pins {
+    set value [figure $pin $kind]
+    if {$value ne "none" && ($worst eq "none" || $value < $worst)} {
+      set worst $value
+      set where [get_property $pin lib_pin_name]
+    }
+  }
+  return [list $worst $where]
+}
+
+foreach master [lsort [dict keys $clock_pins]] {
+  foreach instance [get_cells -quiet -filter "ref_name == $master" *] {
+    set outputs {}
+    set inputs {}
+    foreach pin [get_pins -quiet -of_objects $instance] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend outputs $pin
+      } elseif {[get_property $pin lib_pin_name] ni [dict get $clock_pins $master]} {
+        lappend inputs $pin
+      }
+    }
+    set line [list paths [get_full_name $instance] master $master]
+    foreach side {launch capture} pins [list $outputs $inputs] {
+      set timed 0
+      foreach pin $pins {
+        if {[figure $pin slack_max] ne "none" && [figure $pin slack_min] ne "none"} {
+          incr timed
+        }
+      }
+      lappend line $side [llength $pins] timed $timed \
+        setup {*}[worst_slack $pins slack_max] hold {*}[worst_slack $pins slack_min]
+    }
+    lappend lines [join $line]
   }
 }
 
