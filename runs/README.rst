@@ -459,3 +459,12 @@ typical-only views are estimates.
      - n/a
      - n/a
      - n/a
+   * - 072_macro_clocks_release_2_0
+     - cor, pkr, pkr_b
+     - macro clock pins and the slack of the paths at each macro, release 2.0's layouts against release 1.2's: 3 of 3 PASS; pins moved -0.6 to +55.2 ps at SS, slew at most 43.1 ps, line buffer skew at most 0.65 ps; least macro path slack +14.9 ps (COR capture hold, FF, est.); fails on a missing slack figure and on a layout with a wclk moved onto the clock root
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
