@@ -8,11 +8,13 @@ set keep_logic 1
 # The trim gave four ingress gates of link 1 a clock buffer each, and sign-off
 # then found 45 port registers behind them 37 ps after the port mean at FF,
 # over the 35.45 ps, though within 24 ps at SS, where the balance judges. On
-# the trimmed tree a group more than 28 ps late at SS or FF loses its pad. A 165 um data net, driven by a BUFx2, read 260 ps of slew on the
+# the trimmed tree a group more than 24 ps late at SS or FF loses its pad; at
+# 28 ps two registers stayed 35.6 ps late at sign-off, whose mean lies some
+# 7 ps from the flow's. A 165 um data net, driven by a BUFx2, read 260 ps of slew on the
 # flow's extraction and 323 ps at sign-off, over the library's 320 ps, so
 # slew is repaired with a 20% margin.
 set eco_slew_margin 20
-set port_group_limit 28.0
+set port_group_limit 24.0
 
 # A port group whose mean stands more than the limit after the port mean at
 # SS or at FF loses the pad that drives it
