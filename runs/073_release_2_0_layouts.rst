@@ -83,13 +83,65 @@ The first version missed the uplink outputs, because a buffer that drives a port
 instance pin, and the check of its load now counts the port. Rev A then ended at +20.3 ps of
 setup and +10.0 ps of hold, rev B at +17.1 ps and +8.9 ps.
 
-Sign-off's electrical check of that rev B layout found one pin over the library's 320 ps slew
-at SS (``_32863_/A2``, 323.2 ps), at the end of a 165 um net driven by a ``BUFx2`` that the
-flow's extraction read at 260 ps. Rev B's ECO now repairs slew with a 20% margin after the trim
-(``flow/raja_das_b/setup.tcl``).
+Sign-off's checks of that rev B layout found two more misses:
+
+::
+
+    fail slew/func/SS: 1 pins over; worst _32863_/A2 0.3232 ns (at most 0.32)
+    fail port_skew/func/FF/clk: 0.037107 ns (at most 0.03545), g_link[1].u_ingress.g_held[2].stored_beat[2]$_DFF_P_/CLK at 0.3454, mean 0.3083; 45 of 1641 port registers over
+
+The slew miss is at the end of a 165 um net driven by a ``BUFx2`` that the flow's extraction read
+at 260 ps. The port registers are those behind the four ingress gates of link 1 that the trim
+had buffered; they were within 24 ps of the port mean at SS, where the balance judges, and late
+at FF. Rev B's ECO (``flow/raja_das_b/setup.tcl``) now takes off the pad of every port group
+more than 24 ps late at SS or FF after the trim, and repairs slew with a 20% margin. A limit of
+28 ps took off six pads and left two registers 35.6 ps late; 24 ps took off ten. Sign-off's
+slack, clocks and electrical checks of the final rev B layout then passed, with +12.4 ps of
+setup and +2.2 ps of hold. Rev B's ID stepping ECO was applied again on that database.
+
+Sign-off figures
+----------------
+
+.. list-table:: Settled layouts, sign-off (setup and hold at SS and FF, power on the workload)
+   :header-rows: 1
+
+   * - Level
+     - Setup (ps)
+     - Hold (ps)
+     - Power (mW)
+     - Run
+   * - ``cor``
+     - +13.8
+     - +9.8
+     - 36.95
+     - whole sign-off with ``--record``, PASS
+   * - ``pkr``
+     - +42.9
+     - +9.5
+     - 21.70
+     - whole sign-off with ``--record``, PASS
+   * - ``pkr_b``
+     - +29.6
+     - +9.6
+     - 21.96
+     - whole sign-off with ``--record``; frozen failed against rev A's final layout, passed
+       against its layout after scan insertion
+   * - ``raja_das``
+     - +10.7
+     - +3.6
+     - 182.36
+     - figure checks and timing with ``--record``
+   * - ``raja_das_b``
+     - +12.4
+     - +2.2
+     - 182.20
+     - timing on the final layout; figures with ``--record`` on the layout before the last
+       pad change (+2.3 ps setup there)
 
 Not run here
 ------------
 
-Whole sign-off runs of the tops were left to the release run; the record runs of the tops ran
-the figure checks and timing only (*Release 2.0 sign-off run*).
+Whole sign-off runs of the tops were left to the release run (*Release 2.0 sign-off run*). The
+record rows of rev B and its ECO come from the layout before the last change of port pads,
+whose figures differ from the final layout's within the record's bands (setup by 10.1 ps of the
+14.2 ps band).
