@@ -400,7 +400,8 @@ requirements, that plan and the design of release 1.2.
        configured share is shown apart, and the top's idle run gives each
        partition its own idle figure
      - idle-window power run at every level, with the breakdown
-       (``make power-windows``)
+       (``make power-windows``, *Power windows on release 1.2's layouts*,
+       *Release 2.0 sign-off run*)
    * - DR12
      - A gate in front of one macro clock pin drives a net with one sink,
        which the tree builder leaves alone, so an x1 gate drives the 25 fF pin
@@ -412,8 +413,9 @@ requirements, that plan and the design of release 1.2.
        branch, and each macro clock pin's slew and arrival are held at every
        corner
      - slew and insertion delay at every macro clock pin at SS, TT and FF,
-       before and after (``make macro-clocks``); sign-off's slack, clocks and
-       electrical checks
+       before and after (``make macro-clocks``, *Macro clock pins of release
+       1.2*, *Macro clocks of release 2.0's layouts*); sign-off's slack,
+       clocks and electrical checks
    * - DR13
      - A clean release run fails its record check, since the record holds
        release 1.2's power and the new figures fall by far more than 2%
@@ -421,7 +423,7 @@ requirements, that plan and the design of release 1.2.
      - serious
      - the record is taken again on the settled layouts (``--record``) and
        committed before the clean release run
-     - the release run's record check
+     - the release run's record check (*Release 2.0 sign-off run*)
    * - DR14
      - The workload run is mostly register traffic (295 transfers, about
        24 us, before three readings of about 9 us), so its power over the
@@ -429,7 +431,8 @@ requirements, that plan and the design of release 1.2.
        at 20,000 readings/s built on it understates a reading
      - serious
      - a reading's energy comes from a power window over one reading
-     - reading-window power run at every level (``make power-windows``)
+     - reading-window power run at every level (``make power-windows``,
+       *Power windows on release 1.2's layouts*, *Release 2.0 sign-off run*)
    * - DR15
      - Separate gates on a line buffer's read and write clocks break its
        read of the old word. Every write also reads that address, and a
@@ -440,7 +443,8 @@ requirements, that plan and the design of release 1.2.
        implies, drives both clocks, and the flow keeps both pins on one net
        from one driver
      - rclk-to-wclk skew of every line buffer at every corner
-       (``make macro-clocks``)
+       (``make macro-clocks``, *Macro clock pins of release 1.2*, *Macro
+       clocks of release 2.0's layouts*)
 
 Cases worked that held: each gate's enable is the registered enable that its
 macro samples on the same edge, and the macros' views and our models keep

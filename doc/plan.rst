@@ -827,10 +827,69 @@ hold slack of the paths that launch at its read data outputs and of those it
 captures, which sign-off judges. The calibration read launches at the bank's
 pin, so a change of the tree in front of the macros is judged by each pin's
 shift at SS and FF against release 1.2 (*Macro clock pins of release 1.2*).
-There, every macro clock pin is the only load of a leaf buffer, with a slew
-of at most 37.2 ps at SS. COR's calibration banks see the edge at 224.4 to
-239.9 ps at SS and its line buffers at 224.2 to 236.8 ps, against a register
-mean of 221.9 ps. PKR's banks see it at 176.9 to 198.3 ps, against 189.9 ps.
+
+In release 1.2 every macro clock pin was the only load of a leaf buffer. In
+release 2.0 each calibration and row bank is driven straight from its gate
+(``ICGx8DC`` or ``ICGx6p67DC``), and each line buffer's ``rclk`` and
+``wclk`` share one ``BUFx16f`` net behind an ``ICGx2`` or ``ICGx3`` gate.
+The pins moved by -0.6 to +18.7 ps at SS in COR, +1.6 to +11.4 ps in rev
+B's PKR and +26.8 to +55.2 ps in PKR, where the whole tree got later and the
+registers moved with the banks. The paths at the macros kept at least
++92.7 ps of setup and hold slack at SS and +14.9 ps of hold at FF (*Macro
+clocks of release 2.0's layouts*).
+
+.. list-table:: Macro clock pins, release 1.2 / release 2.0: late arrival of the rising edge and worst slew (ps), from *Macro clock pins of release 1.2* and *Macro clocks of release 2.0's layouts*
+   :header-rows: 1
+
+   * - Level and pins
+     - Arrival, SS
+     - Arrival, FF
+     - Register mean, SS / FF
+     - Slew, SS
+     - Slew, FF
+   * - ``cor``, 8 calibration banks
+     - 224.4 to 239.9 / 230.5 to 244.0
+     - 139.0 to 156.4 / 149.9 to 155.8
+     - 221.9 / 236.7, 136.0 / 149.7
+     - 36.1 / 33.0
+     - 18.9 / 17.1
+   * - ``cor``, 2 line buffers
+     - 224.2 to 236.8 / 242.3 to 243.8
+     - 137.2 to 140.7 / 151.3 to 155.9
+     - as above
+     - 36.9 / 43.1
+     - 19.8 / 27.6
+   * - ``pkr``, 8 row banks
+     - 176.9 to 198.3 / 212.9 to 232.4
+     - 112.6 to 128.1 / 130.2 to 144.9
+     - 189.9 / 221.5, 117.2 / 135.8
+     - 37.2 / 31.3
+     - 19.8 / 17.6
+   * - ``pkr_b``, 8 row banks
+     - 188.6 to 200.7 / 197.4 to 206.6
+     - 115.9 to 126.4 / 123.1 to 128.9
+     - 189.4 / 194.8, 117.3 / 120.8
+     - 36.8 / 34.7
+     - 19.5 / 18.5
+
+Both clock pins of each line buffer stay on one net, and ``wclk`` arrives
+within 0.65 ps of ``rclk`` at every corner, against the 5 ps allowed:
+
+.. list-table:: Line buffers of ``cor``: ``wclk`` less ``rclk``, worst of either edge, late or early (ps), release 1.2 / release 2.0
+   :header-rows: 1
+
+   * - Line buffer
+     - SS
+     - TT
+     - FF
+   * - ``u_window.buffer[0]``
+     - -0.33 / -0.60
+     - -0.31 / -0.56
+     - -0.27 / -0.57
+   * - ``u_window.buffer[1]``
+     - -0.03 / +0.65
+     - -0.03 / +0.62
+     - -0.02 / +0.58
 
 Resets
 ~~~~~~

@@ -39,7 +39,7 @@ measured budgets give ``nbr_w_*`` 62.5% and ``reg_*`` inputs 63%, and sign-off t
 
 The tree is about 16 ps later than release 1.2's (latency 233.7 to 256.4 ps, against 216.9 to
 245.5), since the macro branches now hold a gate. The macro clock pins moved by -0.6 to +18.7 ps
-at SS (*Macro clock pins of release 2.0*).
+at SS (*Macro clocks of release 2.0's layouts*).
 
 PKR and rev B's PKR
 -------------------
