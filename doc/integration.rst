@@ -400,6 +400,81 @@ clock buffers) came from runs that could not reach the partitions' own
 sign-off runs, and so gave the partitions no current. They count the top's
 own 12.6 mW alone (*Top: the two ir readings*).
 
+Power
+-----
+
+For the chip's power budget, take the top's figures of the stepping. A top
+counts each of its partitions at the partition's own figure, so the
+partition rows below are already in it and must not be added again. Every
+figure is sign-off's at TT and 709 ps on release 2.0's layouts, in the three
+runs that *Raja-DAS plan* (Power) defines: the bench's workload run, one
+reading, and an idle stretch between readings. The average at 20,000
+readings/s is one reading's energy plus the idle power for the rest of the
+50 us.
+
+.. list-table:: Power of each level, release 2.0 (workload: the partitions' sign-off runs, *Release 2.0 layouts with gated macro clocks*, and the tops' record runs, *Release 2.0 sign-off run*; windows: ``make power-windows``, *Release 2.0 sign-off run*)
+   :header-rows: 1
+
+   * - Level
+     - Stepping
+     - Workload (mW)
+     - One reading (mW)
+     - One reading (nJ)
+     - Idle (mW)
+     - Average at 20,000 readings/s (mW)
+   * - ``cor``, each of four
+     - both
+     - 36.95
+     - 68.00
+     - 212.7
+     - 28.23
+     - 30.71
+   * - ``pkr``
+     - rev A
+     - 21.70
+     - 42.64
+     - 133.4
+     - 16.00
+     - 17.66
+   * - ``pkr_b``
+     - rev B
+     - 21.96
+     - 43.37
+     - 135.6
+     - 16.13
+     - 17.83
+   * - ``raja_das``
+     - rev A
+     - 182.36
+     - 338.21
+     - 1,057.7
+     - 138.68
+     - 151.16
+   * - ``raja_das_b_eco``
+     - rev B, as shipped
+     - 182.20
+     - 337.82
+     - 1,056.5
+     - 138.58
+     - 151.04
+
+Rev B's own layout, before the ID stepping ECO, gives the ECO's figures to
+0.02 mW. Points to note:
+
+- Each macro counts a configured power whatever its activity, 2.5 mW per
+  ``fakeram_256x128``, 1.5 mW per ``fakeram_256x64`` and 1.0 mW per
+  ``fakeregfile_128x64`` (the IR assumption of *Raja-DAS plan*, Power grid
+  and IR drop). That is 22.0 mW in each COR and 12.0 mW in PKR, 100.0 mW of
+  the top's 138.7 mW between readings. The rest of the macro power rests on
+  the macros' typical-only views, so every figure is an estimate.
+- Every macro clock is gated, so a macro is clocked only in the cycles in
+  which it is enabled, and not at all between readings.
+- The idle figure was taken with the register port still and steady inputs.
+  Software that polls registers between readings, or links that toggle while
+  idle, add to it.
+- The window runs count activity without cell delays, so glitch power is
+  not in any figure.
+
 Second stepping
 ---------------
 

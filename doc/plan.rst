@@ -1180,6 +1180,207 @@ every window, idle included, so an idle target bounds only each level's
 macro activity power, which is its macro power less the configured share and
 the macros' leakage.
 
+Power windows
+~~~~~~~~~~~~~
+
+The workload run holds neither a reading alone nor a stretch between
+readings, so power is also taken over two windows of the power window bench
+(``tb/power_window_tb.sv``). From power-up the bench runs the ``workload``
+case's register setup, gives one strobe and plays one reading with every
+link at a beat a cycle, then holds the links, the strobe and the register
+port still with ``upl_tready`` high.
+
+.. list-table:: Power windows
+   :header-rows: 1
+
+   * - Window
+     - Starts at
+     - Ends at
+     - Length
+   * - reading
+     - the edge that samples the strobe
+     - the edge that takes the reading's last uplink beat
+     - 4,411 cycles (3,127.4 ns)
+   * - idle
+     - 1,000 cycles after that beat
+     - 7,000 cycles later
+     - 7,000 cycles (4,963.0 ns)
+
+No link beat, strobe, register access or uplink beat may come in the idle
+window, and the bench fails in the cycle that one does. Sign-off's power
+check runs over each window at every level, at TT and 709 ps, and a top
+counts each partition at that partition's figure in the same window
+(``make power-windows``).
+
+- The idle bar holds each level's macro activity power in the idle window
+  to at most 0.5 mW. At a top it is the sum of its partitions' macro
+  activity power, four CORs and one PKR.
+- The chip's average at 20,000 readings/s is one reading's energy plus the
+  idle power for the rest of the 50 us between strobes, divided by 50 us.
+
+Results
+~~~~~~~
+
+The targets are at most 45 mW for COR, 32 mW for each PKR and 230 mW for
+each top, on the workload run, and each level's sign-off configuration holds
+its own as a goal. Release 2.0 meets all of them. Every level lands within
+1.2% of its expected figure, so the gates' own power and the changes of the
+tree are small. COR's ten macro gates draw 0.02 mW and PKR's eight 0.04 mW
+on the workload run, and the clock column moved by less than 0.2 mW at every
+level.
+
+.. list-table:: Workload power, release 1.2 and release 2.0 (sign-off's power check over the whole run; partitions from their sign-off runs, *Release 2.0 layouts with gated macro clocks*; tops from their record runs, *Release 2.0 sign-off run*)
+   :header-rows: 1
+
+   * - Level
+     - Release 1.2 (mW)
+     - Release 2.0 (mW)
+     - Against expected
+     - Target (mW)
+   * - ``cor``
+     - 79.6
+     - 37.0
+     - -0.4%
+     - 45
+   * - ``pkr``
+     - 49.0
+     - 21.7
+     - 0.0%
+     - 32
+   * - ``pkr_b``
+     - 49.0
+     - 22.0
+     - +1.2%
+     - 32
+   * - ``raja_das``
+     - 380.0
+     - 182.4
+     - -0.3%
+     - 230
+   * - ``raja_das_b``
+     - 380.0
+     - 182.2
+     - -0.4%
+     - 230
+   * - ``raja_das_b_eco``
+     - 380.0
+     - 182.2
+     - -0.4%
+     - 230
+
+.. list-table:: Release 2.0, workload run, by kind (mW)
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Macro
+     - of which clock pins
+     - of which configured
+     - Sequential
+     - Combinational
+     - Leakage
+   * - ``cor``
+     - 3.2
+     - 26.3
+     - 3.0
+     - 22.0
+     - 5.5
+     - 2.0
+     - 1.4
+   * - ``pkr``
+     - 2.0
+     - 16.1
+     - 3.0
+     - 12.1
+     - 2.2
+     - 1.4
+     - 1.1
+   * - ``pkr_b``
+     - 2.1
+     - 16.1
+     - 3.0
+     - 12.1
+     - 2.2
+     - 1.5
+     - 1.1
+   * - ``raja_das``
+     - 5.4
+     - 169.5
+     - partitions
+     - partitions
+     - 5.5
+     - 1.9
+     - 0.1
+   * - ``raja_das_b``, ``raja_das_b_eco``
+     - 5.4
+     - 169.8
+     - partitions
+     - partitions
+     - 5.3
+     - 1.8
+     - 0.1
+
+The macros' clock pins now draw 3.0 mW in each partition against 45.5 mW
+(COR) and 30.3 mW (PKR) in release 1.2, which is the share of edges that the
+gates pass. Between readings they draw nothing. Every level's idle macro
+activity power is 0.00 mW, within the bar, and what a level draws idle is
+its configured share, the macros' leakage and its own clock tree and
+registers. The top's 138.7 mW between readings holds 100.0 mW of its
+partitions' configured share.
+
+.. list-table:: Power windows and the average at 20,000 readings/s, release 1.2 / release 2.0 (sign-off's power check; *Power windows on release 1.2's layouts*, and ``make power-windows`` on release 2.0's layouts, *Release 2.0 sign-off run*)
+   :header-rows: 1
+
+   * - Level
+     - Reading power (mW)
+     - Reading energy (nJ)
+     - Idle power (mW)
+     - Idle macro activity (mW)
+     - Average (mW)
+   * - ``cor``
+     - 100.07 / 68.00
+     - 313.0 / 212.7
+     - 73.99 / 28.23
+     - 45.53 / 0.00
+     - 75.62 / 30.71
+   * - ``pkr``
+     - 58.79 / 42.64
+     - 183.8 / 133.4
+     - 46.41 / 16.00
+     - 30.35 / 0.00
+     - 47.18 / 17.66
+   * - ``pkr_b``
+     - 58.96 / 43.37
+     - 184.4 / 135.6
+     - 46.35 / 16.13
+     - 30.35 / 0.00
+     - 47.14 / 17.83
+   * - ``raja_das``
+     - 482.13 / 338.21
+     - 1,507.8 / 1,057.7
+     - 351.97 / 138.68
+     - 212.47 / 0.00
+     - 360.11 / 151.16
+   * - ``raja_das_b``
+     - 482.04 / 337.84
+     - 1,507.5 / 1,056.5
+     - 351.99 / 138.58
+     - 212.47 / 0.00
+     - 360.12 / 151.05
+   * - ``raja_das_b_eco``
+     - 482.04 / 337.82
+     - 1,507.5 / 1,056.5
+     - 351.99 / 138.58
+     - 212.47 / 0.00
+     - 360.12 / 151.04
+
+All twelve power checks of release 2.0 passed with every pin annotated and
+the clock at 709 ps. A reading still enables the macros that it reads and
+writes, so COR draws 13.6 mW and PKR 14.4 mW of macro activity power over a
+reading. At 20,000 readings/s the chip averages 151.2 mW (rev A) and
+151.0 mW (rev B), against 360.1 mW in release 1.2. Every figure rests on the
+macros' typical-only views and configured power, so all are estimates.
+
 Power grid and IR drop
 ----------------------
 
