@@ -406,9 +406,10 @@ records named give the runs in full.
        its partitions' same-window figures, each level's macro activity power
        at most 0.5 mW between readings
      - on release 1.2's layouts 12 of 12 power checks pass and the bar is
-       missed at every level (45.5 mW in COR). The script fails on a missing
+       missed at every level (45.5 mW in COR). On release 2.0's, 12 of 12
+       pass and every level is at 0.00 mW. The script fails on a missing
        report and on an unparsed line of an instance table
-     - *Power windows on release 1.2's layouts*
+     - *Power windows on release 1.2's layouts*, *Release 2.0 sign-off run*
 
 The first runs of the reset check, scan shift and equivalence read netlists
 of the RTL before commit fbc9d15. Since then ``make signoff`` runs all three
