@@ -459,7 +459,9 @@ readings/s is one reading's energy plus the idle power for the rest of the
      - 151.04
 
 Rev B's own layout, before the ID stepping ECO, gives the ECO's figures to
-0.02 mW. Points to note:
+0.02 mW. Rev B's workload figures were recorded on the layout before the
+last change of its port pads, and its windows on the final layout. Points to
+note:
 
 - Each macro counts a configured power whatever its activity, 2.5 mW per
   ``fakeram_256x128``, 1.5 mW per ``fakeram_256x64`` and 1.0 mW per

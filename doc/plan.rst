@@ -1268,6 +1268,11 @@ level.
      - -0.4%
      - 230
 
+Rev B's top and the ECO were recorded on the layout before the last change
+of rev B's port pads, which the final layout follows within the record's
+bands (*Release 2.0 layouts with gated macro clocks*). The power windows
+below were taken on the final layout.
+
 .. list-table:: Release 2.0, workload run, by kind (mW)
    :header-rows: 1
 

@@ -470,10 +470,10 @@ typical-only views are estimates.
      - n/a
    * - 073_release_2_0_layouts
      - all five levels and the ECO
-     - final layouts with gated macro clocks: COR and PKR SIGNOFF PASS, pkr_b FAIL on its frozen check alone (held to rev A's layout after scan insertion since, frozen PASS); tops through the flow
-     - +13.8 (COR), +42.9 (PKR), +29.6 (pkr_b), sign-off; +20.3 (top), +17.1 (top rev B), flow
+     - settled layouts with gated macro clocks: COR and PKR SIGNOFF PASS, pkr_b FAIL on its frozen check alone (held to rev A's layout after scan insertion since, frozen PASS); tops' figure checks and timing with --record; rev B's final layout slack, clocks and electrical PASS after its slew and port skew misses
+     - +13.8 (COR), +42.9 (PKR), +29.6 (pkr_b), +10.7 (top), +12.4 (top rev B), sign-off
      - 0
-     - +9.8, +9.5, +9.6 (sign-off); +10.0, +8.9 (flow)
+     - +9.8, +9.5, +9.6, +3.6, +2.2 (sign-off)
      - n/a
      - 0 (partitions)
      - 255,970 and 245,731 (top dies)
