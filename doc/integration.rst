@@ -412,7 +412,7 @@ reading, and an idle stretch between readings. The average at 20,000
 readings/s is one reading's energy plus the idle power for the rest of the
 50 us.
 
-.. list-table:: Power of each level, release 2.0 (workload: the partitions' sign-off runs, *Release 2.0 layouts with gated macro clocks*, and the tops' record runs, *Release 2.0 sign-off run*; windows: ``make power-windows``, *Release 2.0 sign-off run*)
+.. list-table:: Power of each level, release 2.0 (workload: the partitions' sign-off runs and the tops' record runs, *Release 2.0 layouts with gated macro clocks*; windows: ``make power-windows``, *Release 2.0 sign-off run*)
    :header-rows: 1
 
    * - Level

@@ -1229,7 +1229,7 @@ tree are small. COR's ten macro gates draw 0.02 mW and PKR's eight 0.04 mW
 on the workload run, and the clock column moved by less than 0.2 mW at every
 level.
 
-.. list-table:: Workload power, release 1.2 and release 2.0 (sign-off's power check over the whole run; partitions from their sign-off runs, *Release 2.0 layouts with gated macro clocks*; tops from their record runs, *Release 2.0 sign-off run*)
+.. list-table:: Workload power, release 1.2 and release 2.0 (sign-off's power check over the whole run; partitions from their sign-off runs and tops from their record runs, *Release 2.0 layouts with gated macro clocks*)
    :header-rows: 1
 
    * - Level
