@@ -350,6 +350,23 @@ eco-table: scripts/eco_table.py
 	  --output $(BUILD)/eco_table.rst
 	cat $(BUILD)/eco_table.rst
 
+# RELEASE TABLE
+# Every level's figures before and after a release, one table a level, for the release record.
+# It reads what the runs of two build folders left (sign-off reports, power windows, macro clock
+# reports, SLVT shares) and builds and runs nothing, so it depends on no layout. BEFORE names the
+# earlier release's build and has no default. Release 1.2's build kept no instance tables, so its
+# macro clock pin power is given from the plan (Power), with RELEASE_TABLE_FLAGS set to
+# --before-macro-clock cor=45.5 --before-macro-clock pkr=30.3 --before-macro-clock pkr_b=30.3
+BEFORE :=
+AFTER := $(BUILD)
+RELEASE_TABLE := $(BUILD)/release_table.rst
+RELEASE_TABLE_FLAGS :=
+.PHONY: release-table
+release-table: scripts/release_table.py scripts/power_windows.py scripts/macro_clocks.py scripts/slvt_share.py
+	test -n "$(BEFORE)" || { echo "release-table needs BEFORE, the earlier release's build folder"; exit 1; }
+	python3 scripts/release_table.py --before $(BEFORE) --after $(AFTER) $(RELEASE_TABLE_FLAGS) --output $(RELEASE_TABLE)
+	cat $(RELEASE_TABLE)
+
 # MACRO CLOCKS
 # Every macro clock pin of a partition's final layout, with its arrival, slew and gate at each
 # corner, the rclk-to-wclk skew of every line buffer, and each macro's worst setup and hold slack
