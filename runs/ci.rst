@@ -317,6 +317,11 @@ environment (PATH, FLOW_HOME, PDK, PDK_ROOT and PYTHON_EXE).
      - 39 passed, 0 failed, exit 0
      - 23 minutes (22:33 to 22:56 UTC)
      - nothing; a fresh clone on an idle machine, with the ECO's gate picture
+   * - c7c1d36 (release 2.0)
+     - 39 passed, 0 failed, exit 0
+     - 29 minutes (03:16 to 03:45 UTC, 27 December)
+     - nothing; a fresh clone of the release commit, run beside the first half hour of the release
+       sign-off run, with the gated macro clocks
 
 The whole run takes 15 to 26 minutes on an idle machine, inside the aim of 30, with the mutant
 checks the longest steps (about 4 to 10 minutes a level). Rev B's two flows start after rev A's,
