@@ -477,3 +477,12 @@ typical-only views are estimates.
      - n/a
      - 0 (partitions)
      - 255,970 and 245,731 (top dies)
+   * - 074_release_2_0
+     - rev A and pkr_b (rev B's top and the ECO not reached)
+     - clean make -k signoff at c7c1d36 (release 2.0), stopped at rev B's top layout by the session's end: COR, PKR, pkr_b SIGNOFF PASS, top SIGNOFF OPEN on the ir tool row alone; every own check of rev A PASS
+     - +13.8 (COR), +42.9 (PKR), +10.7 (top), +29.6 (pkr_b)
+     - 0
+     - +9.8, +9.5, +3.6, +9.6
+     - n/a
+     - 0
+     - 255,970 (top die)
