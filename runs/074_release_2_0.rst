@@ -49,6 +49,10 @@ exactly.
 Not run in this release run
 ---------------------------
 
+- Rev B's top: at 05:45 UTC the run's sign-off of it had passed 27 checks (slack, clocks,
+  electrical, frozen, equivalence, rtl, gatesim, coverage, mutants, LVS and power among them),
+  with ir open on its 'tool:' row and DRC still running; its verdict, target check and flat
+  timing are not in this record.
 - Rev B's top and the ECO: their sign-off, target checks, flat timing, the stepping bench, the
   hand-off checks, the uplink pin access, the COR identity and the pin comparison. On the same
   commit's layouts in the developers' build, rev B's top passed sign-off's slack, clocks and
