@@ -256,8 +256,10 @@ module link_ingress
 
   // HEADER CHECKS
   // Beats after a reading's first packet are checked against the tag that
-  // packet carried, so that a late CRC beat is judged the same after the
-  // sequencer has ended the reading.
+  // packet carried, so that the beats that end its last packet are judged
+  // the same after the sequencer has ended the reading. The tlast beat that
+  // ends a packet of data beats is the CRC beat, and its header is not
+  // checked.
   logic       header_expected;
   logic       header_first;
   logic       crc_good;
@@ -337,20 +339,20 @@ module link_ingress
           rest = 1'b1;
           mode_next = PAD;
         end else if (head_valid) begin
-          if (!header_expected) begin
+          if (head_last && (beat != 5'd0 || header_expected)) begin
+            take = 1'b1;
+            status_now = 1'b1;
+            status_error_now = 1'b1;
+            error_now = 1'b1;
+            reported_next = 1'b1;
+            mode_next = PAD;
+          end else if (!header_expected) begin
             take = 1'b1;
             status_now = 1'b1;
             status_error_now = 1'b1;
             error_now = 1'b1;
             reported_next = 1'b1;
             rest = 1'b1;
-            mode_next = PAD;
-          end else if (head_last) begin
-            take = 1'b1;
-            status_now = 1'b1;
-            status_error_now = 1'b1;
-            error_now = 1'b1;
-            reported_next = 1'b1;
             mode_next = PAD;
           end else if (fifo_space) begin
             take = 1'b1;
@@ -371,16 +373,16 @@ module link_ingress
           advance = 1'b1;
         end else if (head_valid && !term_valid) begin
           take = 1'b1;
-          if (!header_expected) begin
+          if (head_last) begin
+            status_now = 1'b1;
+            status_error_now = !crc_good || long_packet;
+            error_now = !crc_good || long_packet;
+            advance = 1'b1;
+          end else if (!header_expected) begin
             status_now = 1'b1;
             status_error_now = 1'b1;
             error_now = 1'b1;
             rest = 1'b1;
-            advance = 1'b1;
-          end else if (head_last) begin
-            status_now = 1'b1;
-            status_error_now = !crc_good || long_packet;
-            error_now = !crc_good || long_packet;
             advance = 1'b1;
           end else begin
             long_next = 1'b1;
