@@ -306,12 +306,14 @@ flagged bad, and the sequencer does not wait for them.
        beat taken as the CRC beat, pass errored, next packet expected
        normally
      - +1
-   * - More than 32 data beats before ``tlast`` (long packet)
+   * - More than 32 data beats, all with the first beat's header, before
+       ``tlast`` (long packet)
      - beats 33 onward discarded up to ``tlast``, the ``tlast`` beat checked
        as the CRC beat of the first 32, pass errored
      - +1
-   * - A beat inside a packet whose row, layer or tag differs from the
-       packet's first beat (missing ``tlast``)
+   * - A beat after the first and before the ``tlast`` beat, at any
+       position, whose row, layer or tag differs from the packet's first
+       beat (missing ``tlast``)
      - beats so far kept, the rest of this pass and of every later pass of
        the reading padded and errored, link waits for the next reading
      - +1
@@ -361,7 +363,8 @@ admitted, except a flush slot admitted while the second case holds, and
 whenever it closes links. If the timer is at or above TIMEOUT in a cycle in
 which it does not restart, the next cycle in which one of the cases holds
 closes every link that the case waits for. A TIMEOUT of 0 therefore closes a
-link in the second cycle it is waited for at the latest.
+link in the second cycle it is waited for at the latest. The closure reaches
+each link three cycles later, and until then the link takes beats as usual.
 
 A link is closed for the rest of the reading it collects. Its remaining
 samples of that reading are padded, each remaining pass (including one that
@@ -457,14 +460,15 @@ edges.
 #. The block drops ``cfg_ack``. The next request may be raised in any cycle
    after that.
 
-Addresses are word addresses. An access to a top register takes about five
-``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``, a calibration access up
-to twenty core cycles more, and an access that must wait for a calibration
-fill up to about 350 core cycles more. ``cfg_ack`` falls on the second
-``cfg_clk`` edge after ``cfg_req`` falls. Unmapped addresses read 0, and
-writes to them or to read-only registers are acknowledged and ignored. Bits
-above a register's width read 0 and are ignored on a write. Counters
-saturate at ``0xFFFF``.
+Addresses are word addresses. With both domains out of reset and the port
+idle, an access to a top register raises ``cfg_ack`` on the fifth or sixth
+``cfg_clk`` edge, counting the edge that first samples ``cfg_req`` high. A
+calibration access takes up to twenty core cycles more, and an access that
+must wait for a calibration fill waits as long as the fill lasts (see
+CAL_FILL). ``cfg_ack`` falls on the second ``cfg_clk`` edge after ``cfg_req``
+falls. Unmapped addresses read 0, and writes to them or to read-only registers
+are acknowledged and ignored. Bits above a register's width read 0 and are
+ignored on a write. Counters saturate at ``0xFFFF``.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -477,7 +481,7 @@ saturate at ``0xFFFF``.
    * - ``0x0000`` to ``0x7FFF``
      - CAL
      - RW
-     - not reset (kept over every reset)
+     - not reset (kept over every reset, not over a scan shift)
      - calibration entry, ``addr[14:13]`` = COR, ``addr[12:0]`` = COR-local
        pixel ``p = (layer*32 + row)*128 + col``. Bit 31 bad, bits 30:16 gain
        (value gain/2^14), bits 15:0 offset. COR ``k``'s local column ``col``
@@ -552,9 +556,11 @@ saturate at ``0xFFFF``.
        ``m >> 1``. Address ``0x8030 + 4m + 3`` is unmapped
 
 A fill takes about 300 core cycles when no reading is open (256 writes per
-bank and the pipeline) and up to about 350 during a reading, because a bank
-is written only in cycles in which the datapath does not read it. STATUS bit
-3 is 1 from the fill's acknowledge until every COR has finished.
+bank and the pipeline). During a reading it writes one address of all eight
+banks at a time, each bank in a cycle in which the datapath does not read it,
+so a fill takes up to about 2,100 core cycles at L = 1 and 1,050 at L = 2
+and 3. STATUS bit 3 is 1 from the fill's acknowledge until every COR has
+finished.
 
 
 Partition ports
@@ -864,9 +870,10 @@ an output can be unknown after power-up.
        between the fall and the 6th edge are discarded
      - unaffected
    * - ``upl_tvalid``
-     - 0 from the 7th ``clk`` edge after ``rst_n`` falls. A packet in
-       progress is cut without ``upl_tlast`` and never finished. The next
-       packet after the reset starts with a header beat
+     - 0 from the 7th ``clk`` edge after ``rst_n`` falls. Until then the
+       uplink runs as without the reset. A packet in progress is cut
+       without ``upl_tlast`` and never finished. The next packet after the
+       reset starts with a header beat
      - unaffected
    * - ``cfg_ack``
      - can still rise up to the 3rd ``cfg_clk`` edge after ``rst_n`` falls,
@@ -876,7 +883,10 @@ an output can be unknown after power-up.
        request after the reset is acknowledged
    * - ``cfg_rdata``
      - keeps its last value. It is valid only while ``cfg_ack`` is 1
-     - as for a core reset
+     - keeps its last value, except that an access the core completes as
+       the reset takes effect can load its data (0 for a write) at the 5th
+       ``cfg_clk`` edge after ``cfg_rst_n`` falls. It is valid only while
+       ``cfg_ack`` is 1
    * - Registers and counters
      - reset values (Register map). Calibration entries are kept
      - unchanged
@@ -885,25 +895,27 @@ an output can be unknown after power-up.
      - unchanged
 
 **Core reset alone.** The register port's front end keeps its state. A
-transfer whose acknowledge the front end has not received keeps its request
-to the core raised, and the core performs it after it leaves reset. If the
-core had performed it just before the reset, it is performed twice, which is
+transfer whose acknowledge the front end has not received keeps its request to
+the core raised, and the core performs it after it leaves reset. If the core
+had performed it just before the reset, it is performed twice, which is
 harmless because every access repeats to the same result. A transfer whose
 ``cfg_ack`` had risen is not performed again, so a write to a register that
 the reset clears is lost, and the register reads its reset value. A fill cut
 by the reset leaves each calibration word with either its old or its new
-value, and STATUS bit 3 reads 0 after the reset. After the reset RUN is 0,
-and each link discards beats until the row 0, layer 0 packet of the first
-reading opened after the reset (see Link ingress).
+value, and STATUS bit 3 reads 0 after the reset, unless the fill's write had
+not been acknowledged and so runs again. After the reset RUN is 0, and each
+link discards beats until the row 0, layer 0 packet of the first reading
+opened after the reset (see Link ingress).
 
 **Config reset alone.** Core state, counters, coefficients, calibration and
 readings in progress are untouched. A transfer in progress is abandoned. An
 access the core has already taken is completed, so the transfer is performed
 once or not at all, never in part, to another address or with other data, and
-the requester must send it again. After the reset the front end passes on no
-request until the core has finished such an access. A request raised in the
-first ``cfg_clk`` cycle after the reset ends is therefore served, at the
-latest, once that access is done.
+the requester must send it again. ``cfg_req`` may stay high through the reset,
+and a request that is high when the reset ends is a new request. After the
+reset the front end passes on no request until the core has finished such an
+access. A request raised in the first ``cfg_clk`` cycle after the reset ends
+is therefore served, at the latest, once that access is done.
 
 **Both resets.** Both sets of outcomes apply. A request raised after
 ``cfg_rst_n`` rises and before the core has left reset is performed and
