@@ -169,6 +169,10 @@ slots of PKR absorb the difference while it lasts.
      - 2.9 to 3.0 us
      - 3.0 us
 
+Readings back to back at one beat per two cycles take about 4,300 cycles each
+at L = 3, because the links stall during the flush passes of the reading
+before.
+
 At L = 3, the value we use, the sequencer could take a reading in 2,816
 cycles (64 passes of 44 slots), but rows then leave PKR slower than they are
 made and admission waits for the uplink. The uplink's 64 rows of 66 beats,
@@ -1010,11 +1014,11 @@ PKR has 7,208 flops at its first synthesis, more than four chains allow, so
 it has eight. The top's ``scan_in`` and ``scan_out`` are 84 bits wide, the
 partitions' chains included (4 x 16 for COR, 8 for PKR and the top's own 12,
 of which the last, bit 83, is the ``cfg_clk`` chain). ``scan_en`` is
-buffered as a tree at every level. Macro enables are held low while
-``scan_en`` is 1, so shifting never writes a macro. Every clock gate,
-the macros' gates included, is open while ``scan_en`` is 1, so in shift every
-macro is clocked in every cycle, as it was before the macros had gates, and
-the held-low enables keep its contents and its output.
+buffered as a tree at every level. Every clock gate, the macros' gates
+included, is open while ``scan_en`` is 1, so in shift every macro is clocked
+in every cycle. The macro enables are scan flops, so in shift every macro is
+written with scan data, and calibration must be loaded again after a scan
+test.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``clock_gate``, with the
 test enable on ``scan_en``. We use them on wide register groups that have an
