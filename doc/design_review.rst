@@ -449,8 +449,10 @@ requirements, that plan and the design of release 1.2.
 Cases worked that held: each gate's enable is the registered enable that its
 macro samples on the same edge, and the macros' views and our models keep
 output and contents with the enable low, so function and cycle counts stay;
-the enables reset synchronously; the gates are open in shift; the gate
-enables have a whole cycle; with every macro clock pin stopped the workload
-floors are 34.1 mW for COR and 18.7 mW for PKR, which puts the targets in
-reach; the locked COR unit bench writes through the calibration bank's inner
-``u_ram``, whose name stays.
+the enables reset synchronously; the gates are open in shift, where the macro
+enables are scan flops, so every macro is written with scan data and
+calibration must be loaded again after a scan test; the gate enables have a
+whole cycle; with every macro clock pin stopped the workload floors are
+34.1 mW for COR and 18.7 mW for PKR, which puts the targets in reach; the
+locked COR unit bench writes through the calibration bank's inner ``u_ram``,
+whose name stays.

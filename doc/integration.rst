@@ -539,3 +539,5 @@ Clocks, resets and scan
   ``scan_en`` selects the scan path and opens every clock gate.
   ``scan_mode`` belongs to the scan interface of every level but no logic
   reads it, since no flop has an asynchronous reset to bypass.
+- The macro enables are scan flops, so in shift every macro is written with
+  scan data. Calibration must be loaded again after a scan test.
