@@ -63,9 +63,10 @@ proc id_register {bit} {
 
 # ID WORD DECODE
 # The upper half of the ID word (0x5244) is set only by the ID word and the
-# fill word, so the ID word's decode is the net that every set bit of it
-# reads and no clear bit does. Of the nets that pass, the decode is the one
-# whose gate reads the others.
+# fill word, so the ID word's decode is among the nets that every set bit of
+# it reads and no clear bit does. Of those, the decode is the net that the
+# address register alone drives, low at 0x8000 and high at each address one
+# bit away, which the cells' functions give.
 set shared {}
 set cleared {}
 set first 1
@@ -92,21 +93,73 @@ foreach name $shared {
     lappend candidates $name
   }
 }
-set id_decode {}
-foreach name $candidates {
-  set read [lmap net [input_nets [driver_of [$block findNet $name]]] {$net getName}]
-  set others 0
-  foreach other $candidates {
-    if {$other ne $name && [lsearch -exact $read $other] >= 0} {
-      incr others
+
+proc address_net {bit} {
+  set register [[ord::get_db_block] findInst "u_register_file.address\[$bit\]\$_DFFE_PP_"]
+  if {$register eq "NULL"} {
+    error "no register for bit $bit of the address"
+  }
+  return [[$register findITerm QN] getNet]
+}
+
+proc net_value {net} {
+  global net_values
+  set name [$net getName]
+  if {[info exists net_values($name)]} {
+    return $net_values($name)
+  }
+  set gate [driver_of $net]
+  if {$gate eq "" || [regexp {^(SDF|DFF|ICG)} [[$gate getMaster] getName]]} {
+    error "$name reads more than the address register"
+  }
+  set output ""
+  set inputs {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm getNet] eq $net} {
+      set output [[$iterm getMTerm] getName]
+    } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [list [[$iterm getMTerm] getName] [net_value [$iterm getNet]]]
     }
   }
-  if {$others == [llength $candidates] - 1} {
+  set function [get_property [lindex [get_lib_pins */[[$gate getMaster] getName]/$output] 0] function]
+
+  # longer pin names first, so that A1 is not read as A
+  set map {}
+  foreach input [lsort -decreasing -command {apply {{a b} {expr {[string length [lindex $a 0]] - [string length [lindex $b 0]]}}}} $inputs] {
+    lappend map {*}$input
+  }
+  set net_values($name) [expr [string map [concat $map {* && + ||}] $function]]
+  return $net_values($name)
+}
+
+# The flops give QN, so each address net carries the bit's complement
+proc value_at {net address} {
+  global net_values
+  array unset net_values
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set net_values([[address_net $bit] getName]) [expr {!(($address >> $bit) & 1)}]
+  }
+  return [net_value $net]
+}
+
+set id_decode {}
+foreach name $candidates {
+  set net [$block findNet $name]
+  if {[catch {value_at $net 0x8000} selected] || $selected} {
+    continue
+  }
+  set others 1
+  for {set bit 0} {$bit < 16} {incr bit} {
+    if {![value_at $net [expr {0x8000 ^ (1 << $bit)}]]} {
+      set others 0
+    }
+  }
+  if {$others} {
     lappend id_decode $name
   }
 }
 if {[llength $id_decode] != 1} {
-  error "the ID word's decode is not one net: $candidates"
+  error "the ID word's decode is not one net: [llength $id_decode] of $candidates"
 }
 set id_decode [$block findNet [lindex $id_decode 0]]
 puts "ECO ID word decode [$id_decode getName], low for the ID word, driven by [[driver_of $id_decode] getName]"
