@@ -275,6 +275,43 @@ def test_ingress_missing_tlast_mid_reading_discards_to_next_tlast():
     assert not any(second.marked)
 
 
+# The CRC beat of a packet of data beats keeps bits 39:0 and has its header cleared, as from a
+# module that leaves those bits unset.
+def crc_header_cleared(packet):
+    tlast, word = packet[-1]
+    return packet[:-1] + [(tlast, word & ((1 << 40) - 1))]
+
+
+def test_ingress_ignores_the_crc_beat_header():
+    def changed(index, packet):
+        if index == 10:
+            return crc_header_cleared(packet)
+        if index == 20:
+            return crc_header_cleared(packet[:10] + packet[-1:])
+        if index == 30:
+            return crc_header_cleared(packet[:-1] + packet[29:32] + packet[-1:])
+        return packet
+
+    ingress = LinkIngress(1, [0, 1], {})
+    first, second = ingress.run(packets(0, changed) + packets(1))
+    assert ingress.errors == 2
+    assert [i for i, marked in enumerate(first.marked) if marked] == [20, 30]
+    assert first.samples[10][63] == 10 * 64 + 63 and not any(first.bad[10])
+    assert not first.bad[20][19] and all(first.bad[20][20:])
+    assert not any(first.bad[30]) and not any(first.bad[31]) and not any(second.marked)
+
+
+def test_ingress_checks_a_lone_tlast_beat_header():
+    def lone(index, packet):
+        return crc_header_cleared(packet[-1:]) if index == 40 else packet
+
+    ingress = LinkIngress(1, [0, 1], {})
+    first, second = ingress.run(packets(0, lone) + packets(1))
+    assert ingress.errors == 1
+    assert [i for i, marked in enumerate(first.marked) if marked] == list(range(40, PASSES))
+    assert not any(second.marked)
+
+
 def test_ingress_closure_while_resynchronising_keeps_the_packet_open():
     fragment = [(0, word) for _, word in packets(0)[33:43]]
     stream = fragment + packets(1) + packets(2)

@@ -35,10 +35,15 @@ def split_packets(beats):
     return packets
 
 
-def header_change(words):
-    """Index of the first beat whose header differs from the first beat's, or None."""
+def header_change(words, ending):
+    """Index of the first beat whose header differs from the first beat's, or None.
+
+    The tlast beat that ends a packet of one or more data beats is its CRC beat, whose header is
+    not checked.
+    """
     first = beat_header(words[0])
-    for index, word in enumerate(words):
+    checked = words[:-1] if ending == "tlast" else words
+    for index, word in enumerate(checked):
         if beat_header(word) != first:
             return index
     return None
@@ -107,7 +112,7 @@ class LinkIngress:
 
         # A closure while the CRC beat is due ends the packet. The beats after it start a new
         # packet, so a changed header is no missing tlast, and a late CRC beat is discarded.
-        changed = header_change(words)
+        changed = header_change(words, ending)
         if self.closures.get(self.reading) == (self.expected, LINK_DATA_BEATS):
             short = len(words) < LINK_DATA_BEATS or (ending == "tlast" and len(words) == LINK_DATA_BEATS)
             if short or (changed is not None and changed < LINK_DATA_BEATS):
