@@ -19,3 +19,6 @@ NETLIST_RUN_DEFINE = -D {define}
 
 # The power window bench's run $(2) on sources $(1)
 power_window_sim = $(SIM_CMD) -nospecify --threads $(SIM_CHECK_THREADS) --top power_window_tb $(1) +test=$(2) +period_ns=0.709
+
+# Unit bench $(2) from file list $(1)
+unit_sim = $(SIM_CMD) --threads $(SIM_CHECK_THREADS) --seed 1 -f $(1) --top $(2)
