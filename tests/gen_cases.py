@@ -766,8 +766,40 @@ def calfill(lanes):
     return case
 
 
+
+def crc_header(packet, row, layer, tag):
+    """The packet with the header bits of its tlast beat replaced, its CRC bits kept."""
+    packet[-1][1] = (packet[-1][1] & ((1 << 40) - 1)) | header_bits(row, layer, tag)
+    return packet
+
+
+def crcheader(lanes):
+    rng = random.Random(112)
+    case = Case("crcheader")
+    calibration_fill(case, UNITY)
+    start(case)
+    case.strobe(0, rng.getrandbits(24))
+
+    # Full packets with a good CRC and another header on the CRC beat, taken without error: link 1
+    # clears it in pass 10, link 7 gives its first packet tag 3, and link 2 gives its last packet
+    # the header of the next reading's first.
+    packets = reading_packets(image(rng), 0)
+    crc_header(packets[1][10], 0, 0, 0)
+    crc_header(packets[7][0], 0, 0, 3)
+    crc_header(packets[2][PASSES - 1], 0, 0, 1)
+
+    # A short and a long packet ended by a tlast beat with another header, each errored alone.
+    # Link 5's short packet carries the next pass's header there.
+    packets[4][20] = crc_header(shortened(packets[4][20], 10), 0, 0, 0)
+    packets[6][30] = crc_header(lengthened(packets[6][30], 3, rng), 0, 0, 0)
+    packets[5][45] = crc_header(shortened(packets[5][45], 1), *pass_row_layer(46), 0)
+    for link, own in enumerate(packets):
+        case.send(link, own)
+    common_checks(case)
+    return case
+
 CASES = (workload, slowlinks, badpackets, deadlink, strobes, badpixels, latecrc, regs, longrun, tagwrap,
-         tagbehind, padclose, calfill)
+         tagbehind, padclose, calfill, crcheader)
 
 
 # MODEL RUN
