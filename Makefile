@@ -442,6 +442,24 @@ power-window-bench:
 	  grep -m 1 'register request in the idle window' $(POWER_WINDOW_BENCH)/idle_read.log && \
 	  grep -x 'BENCH FAIL' $(POWER_WINDOW_BENCH)/idle_read.log
 
+# UNIT BENCHES
+# A unit bench fails by an error message, which ends the simulator with a nonzero status.
+UNIT_BENCHES := cor_tb pkr_tb top_ingress_tb top_register_tb ingress_crc_header_tb
+UNIT_LIST_cor_tb := tb/unit/cor.f
+UNIT_LIST_pkr_tb := tb/unit/pkr.f
+UNIT_LIST_top_ingress_tb := tb/unit/top.f
+UNIT_LIST_top_register_tb := tb/unit/top.f
+UNIT_LIST_ingress_crc_header_tb := tb/unit/ingress.f
+UNIT_DIR := $(BUILD)/unit
+.PHONY: unit-benches
+unit-benches: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench).log)
+
+$(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench).log): $(UNIT_DIR)/%.log: FORCE
+	mkdir -p $(@D)
+	$(call unit_sim,$(UNIT_LIST_$*),$*) > $@.running 2>&1 || { tail -n 20 $@.running; exit 1; }
+	mv $@.running $@
+	tail -n 1 $@
+
 # TARGET CHECKS
 # The targets that sign-off does not measure, on each level's final layout. A partition's clock
 # report comes from its final DEF and SPEF. The top reads its own flow's report and those of its
@@ -585,7 +603,7 @@ CI_THREADS_raja_das := 8
 CI_THREADS_pkr_b := 4
 CI_THREADS_raja_das_b := 8
 
-CI_RTL_STEPS := model $(foreach group,check coverage mutants,$(foreach level,$(filter-out $(REV_B),$(LEVELS)),$(group)-$(level))) \
+CI_RTL_STEPS := model unit-benches $(foreach group,check coverage mutants,$(foreach level,$(filter-out $(REV_B),$(LEVELS)),$(group)-$(level))) \
   check-$(ECO)
 CI_LAYOUT_STEPS := $(foreach level,$(LEVELS),synth-$(level) gate-$(level) equiv-$(level) early-$(level) \
   floorplan-$(level)) $(foreach level,$(PARTITIONS),views-$(level))
@@ -626,6 +644,9 @@ ci_floorplan = python3 scripts/check_floorplan.py $(1) $(BUILD)/$(1)/$(2).def $(
 # RTL LANE
 $(CI)/model.result:
 	$(call ci_step,model,10,python3 -m pytest -q -p no:cacheprovider tests)
+
+$(CI)/unit-benches.result:
+	$(call ci_step,unit-benches,5,$(CI_MAKE) unit-benches)
 
 $(foreach level,$(LEVELS),$(CI)/check-$(level).result): $(CI)/check-%.result:
 	$(call ci_step,check-$*,30,$(call ci_signoff,$*,lock$(comma)design$(comma)bench,check))
