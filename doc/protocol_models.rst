@@ -139,7 +139,10 @@ Modules send the packets of every strobe in pass order, also those of a
 dropped strobe. Within the run's fault budget, a packet can be short
 (``tlast`` after one data beat), long (one extra data beat), lack its
 ``tlast``, be skipped (order error), or the module can go silent for one
-reading or for good. A ghost field carries the strobe number of every beat
+reading or for good. Once in a run, outside the fault budget, the ``tlast``
+beat of a packet with data beats can carry the header of the module's next
+packet. That is no fault, since the header of a CRC beat is not checked
+(*Raja-DAS ports and registers*, Link packets). A ghost field carries the strobe number of every beat
 and FIFO entry. The strobe queue holds two strobes besides the open reading
 and drops a third. The timeout may expire in any cycle in which its timer
 runs (*Raja-DAS ports and registers*, Silent-link timeout), which covers
@@ -154,6 +157,9 @@ The checks are these:
   strobe shifts no later reading and that passes arrive in order.
 - No pass of a reading becomes final after a row header that covers it
   (rows r-1, r and r+1 of its layer) has left.
+- A link leaves a reading on a failed check (an order or tag error, or a
+  missing ``tlast``) only in a run with a module fault or a timeout
+  closure.
 - The run ends with every strobe handled, no reading open and every row
   emitted. Every rule other than the final one advances a bounded count, so
   the state graph has no cycle apart from that state, and rumur's check for a
@@ -169,26 +175,32 @@ The checks are these:
      - Result
    * - ``link_ingress``
      - 4 (one dropped at most), 1
-     - 21,895,995
-     - 44 to 71 s
+     - 93,548,523
+     - 186 s
      - no error
    * - ``link_ingress_two`` (two silent links)
      - 3, 2
-     - 27,268,491
-     - 58 to 70 s
+     - 116,933,114
+     - 232 s
      - no error
    * - ``link_ingress_fault1``, no timeout while a link owes only the CRC
        beat of its last pass
      - 4, 1
-     - 8.7 to 14.6 million
-     - 15 to 19 s
+     - 39,201,636
+     - 72 s
      - deadlock
    * - ``link_ingress_fault2``, packer emits a row without the final status
        of the next row
      - 4, 1
-     - 25,000 to 125,000
+     - 203,139
      - under 1 s
      - row released before the final status of a pass it covers
+   * - ``link_ingress_fault3``, the header of a CRC beat checked like a data
+       beat's
+     - 4, 1
+     - 8,645
+     - under 1 s
+     - a reading is left on a check only after a module fault or a closure
 
 Findings
 ~~~~~~~~
@@ -218,6 +230,15 @@ Findings
   *Raja-DAS ports and registers* (Silent-link timeout) describes.
 - With that rule and the release rule as specified, no check failed in
   either configuration, with one or two silent links.
+- A CRC beat that arrives after the timeout closed its link is the first
+  beat of a packet, so its header is checked then. When it carries the
+  header of the next reading's first packet, the link takes it as that
+  packet with no data beats, errors the pass, and then loses the rest of
+  the reading to an order error on the real packet. A module that leaves
+  the CRC beat's header zero causes this whenever the next reading's tag is
+  0. The specification gives this outcome and the RTL follows it, so the
+  ingress check allows a lost reading after a closure. No bench run holds
+  this case yet.
 
 Decisions
 ~~~~~~~~~
@@ -229,6 +250,8 @@ Decisions
   the link's four-beat input buffer, which the model leaves out.
 - A CRC mismatch changes only the error flag of its pass, so the model
   leaves it out. Error flags and counters are not modelled.
+- The CRC beat with another header is limited to one a run to keep the runs
+  under five minutes. It raised the state counts about fourfold.
 - The sequencer opens a queued reading before the next strobe arrives, and
   RUN is always 1.
 - Left out to stay under five minutes: two layers (more than 74 million
@@ -278,3 +301,12 @@ that do not exist yet are proposals for the case generator.
        only, and it takes part in the next reading
    * - FAULT 2 of the link model, row released before a late CRC beat
      - ``latecrc``
+   * - FAULT 3 of the link model, a full packet whose CRC beat carries
+       another header taken as a missing ``tlast``
+     - ``crcheader``, and the unit bench ``ingress_crc_header_tb``
+   * - late CRC beat after a closure, carrying the header of the next
+       reading's first packet
+     - proposal: ``deadlink`` with TIMEOUT 100, a link whose last CRC beat
+       comes after its closure with the header of row 0, layer 0 and the
+       next reading's tag. The next reading is then padded and flagged on
+       that link with two errors

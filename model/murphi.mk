@@ -11,7 +11,8 @@ DEADLOCK_register_port := stuttering
 DEADLOCK_link_ingress := stuck
 DEADLOCK_link_ingress_two := stuck
 MODELS := register_port link_ingress link_ingress_two
-MODEL_FAULTS := register_port_fault1 register_port_fault2 link_ingress_fault1 link_ingress_fault2
+MODEL_FAULTS := register_port_fault1 register_port_fault2 link_ingress_fault1 link_ingress_fault2 \
+  link_ingress_fault3
 
 .PHONY: model model-faults
 
@@ -32,6 +33,11 @@ $(MODEL_DIR)/%_fault2.m: model/murphi/%.m model/murphi.mk
 	mkdir -p $(@D)
 	sed 's/^  FAULT : 0;/  FAULT : 2;/' $< > $@
 	grep -q '^  FAULT : 2;' $@
+
+$(MODEL_DIR)/%_fault3.m: model/murphi/%.m model/murphi.mk
+	mkdir -p $(@D)
+	sed 's/^  FAULT : 0;/  FAULT : 3;/' $< > $@
+	grep -q '^  FAULT : 3;' $@
 
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 	rumur --threads $(MODEL_THREADS) --deadlock-detection $(or $(DEADLOCK_$*),$(DEADLOCK_$(firstword $(subst _fault, ,$*)))) --output $@ $<

@@ -1,6 +1,7 @@
 -- FAULT selects one deliberately broken rule, 0 for the design as specified:
 -- 1 no timeout while a link owes only the CRC beat of its last pass
 -- 2 the packer emits a row without the final status of the next row
+-- 3 the header of a packet's CRC beat is checked like a data beat's
 const
   FAULT : 0;
   LINKS : 2;                         -- link 0 on half 0, link 1 on half 1
@@ -10,6 +11,7 @@ const
   DEPTH : 2;                         -- link FIFO entries
   STROBES : 4;                       -- strobes in one run
   FAULTS : 1;                        -- module faults in one run
+  CRC_HEADERS : 1;                   -- CRC beats with another header in one run
   WRAP : false;                      -- let the strobe count come round to a tag still in use
   PASSES : ROWS * LAYERS;
   SLOTS : LINKS * BEATS;             -- slots of an input pass
@@ -86,6 +88,9 @@ var
   tracked : Serial;                  -- reading whose rows the packer emits
   emitted : 0..PASSES;
   faults : 0..FAULTS;
+  crc_headers : 0..CRC_HEADERS;
+  lost : boolean;                    -- a link left a reading on a failed check
+  closed : boolean;                  -- the timeout closed a link
 
 -- FUNCTIONS
 function row_of(pass : Pass) : 0..ROWS-1;
@@ -207,6 +212,7 @@ end;
 -- Closure by the timeout pads the rest of the reading the link collects.
 procedure close(m : Link);
 begin
+  closed := true;
   switch links[m].mode
   case SYNC: pad_rest(m, 0);
   case DATA: pad_rest(m, links[m].beat);
@@ -290,9 +296,16 @@ ruleset m : Link; behaviour : Behaviour do
   end;
 endruleset;
 
-ruleset m : Link do
+-- A packet's tlast beat may carry the header of the module's next packet, at
+-- most CRC_HEADERS times in a run. It is no fault, since that header is not
+-- checked.
+ruleset m : Link; other : boolean do
   rule "module sends beat"
     !wire[m].valid & !isundefined(modules[m].behaviour)
+    & (!other | (crc_headers < CRC_HEADERS & modules[m].beat > 0
+                 & (modules[m].behaviour = NORMAL & modules[m].beat = BEATS
+                    | modules[m].behaviour = SHORT & modules[m].beat = BEATS - 1
+                    | modules[m].behaviour = LONG & modules[m].beat = BEATS + 1)))
   ==>
     var data_beats : 0..BEATS+1;
   begin
@@ -306,6 +319,14 @@ ruleset m : Link do
     wire[m].header := header_of(modules[m].serial, modules[m].pass);
     wire[m].beat := (modules[m].beat < BEATS ? modules[m].beat : BEATS - 1);
     wire[m].last := modules[m].beat = data_beats;
+    if other then
+      crc_headers := crc_headers + 1;
+      if modules[m].pass = PASSES - 1 then
+        wire[m].header := header_of(modules[m].serial + 1, 0);
+      else
+        wire[m].header := header_of(modules[m].serial, modules[m].pass + 1);
+      endif;
+    endif;
     if modules[m].beat < data_beats - 1 | (modules[m].beat = data_beats - 1 & modules[m].behaviour != NO_TLAST) then
       modules[m].beat := modules[m].beat + 1;
     else
@@ -393,24 +414,27 @@ ruleset m : Link do
     case DATA:
       if links[m].beat = 0 then
         if !expected then
+          lost := true;
           pad_rest(m, 0);
         elsif beat.last then
           pad_pass(m, 0);
         else
           take_sample(m, beat);
         endif;
-      elsif beat.header != links[m].first then
-        pad_rest(m, links[m].beat);
-      elsif beat.last then
+      elsif beat.last & (FAULT != 3 | beat.header = links[m].first) then
         pad_pass(m, links[m].beat);
+      elsif beat.header != links[m].first then
+        lost := true;
+        pad_rest(m, links[m].beat);
       else
         take_sample(m, beat);
       endif;
     case CRC:
-      if beat.header != links[m].first then
-        pad_rest(m, BEATS);
-      elsif beat.last then
+      if beat.last & (FAULT != 3 | beat.header = links[m].first) then
         pad_pass(m, BEATS);
+      elsif beat.header != links[m].first then
+        lost := true;
+        pad_rest(m, BEATS);
       endif;
     endswitch;
   end;
@@ -530,11 +554,20 @@ startstate
   undefine tracked;
   undefine emitted;
   faults := 0;
+  crc_headers := 0;
+  lost := false;
+  closed := false;
 end;
 
 -- PROPERTIES
 invariant "no module sends beyond its strobes"
   forall m : Link do modules[m].serial <= strobes endforall;
+
+-- A late CRC beat after a closure is the first beat of a packet, so its
+-- header is checked then. With the header of the next reading's first packet
+-- it is taken as that packet, and the link loses the reading.
+invariant "a reading is left on a check only after a module fault or a closure"
+  lost -> faults > 0 | closed;
 
 -- Every other rule advances a bounded count, so the only cycle is this one and
 -- a state without a successor is a deadlock.
