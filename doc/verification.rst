@@ -20,14 +20,14 @@ The model works on samples, not cycles. Where cycle timing decides an
 outcome, such as a dropped strobe or a timeout closure, the case states it
 and the model checks that the traffic agrees. The outputs do not depend on
 ``L``, which appears only in the ID register, so one set of cases serves
-L = 1, 2 and 3. Thirteen cases are generated from the model and never edited
+L = 1, 2 and 3. Fourteen cases are generated from the model and never edited
 by hand.
 
 The model tests compare the CRC with zlib's, cover the arithmetic corners,
 the window at COR boundaries and outer edges, the ingress rules (padding,
 resynchronisation, closures, including one while the last CRC beat is due)
 and the error flags of rows r-1 to r+1, and check that every committed case
-matches the generator. All 50 pass in about 17 s.
+matches the generator. All 53 pass in about 27 s.
 
 The model frames a link's packets by ``tlast`` alone, as *Raja-DAS ports and
 registers* (Link ingress) does. A packet starts with the beat after a
@@ -41,6 +41,15 @@ layer 0 packet. By the specification, and in the RTL, the link then loses
 that packet and is closed by the timeout in the next reading. ``deadlink``
 now holds this case on link 6. The three model tests of the rule fail on
 the model's earlier framing and pass on the present one.
+
+The ``tlast`` beat that ends a packet of one or more data beats is its CRC
+beat, and the model does not check its header. The first beat of a packet,
+a lone ``tlast`` beat included, is checked for pass and tag. A model test
+with a full, a short and a long packet whose CRC beat has its header cleared
+expects one error each for the short and the long packet and none for the
+full one. It fails on the model's earlier rule, which compared the header of
+every beat and counted one error and a padded reading. Of the cases only
+``crcheader`` has CRC beats with another header.
 
 
 Testbench
@@ -171,8 +180,10 @@ Sign-off's own check of the bench (``signoff run signoff/raja_das.toml
 ``slowlinks``.
 
 Sign-off's bench check takes at most twelve runs, all of them from the
-design's own list, so six more runs of the same testbench stand in the
-sign-off configurations of the top and of COR as a further bench. Coverage
+design's own list, so further runs of the same testbench stand in the
+sign-off configurations of the top (seven) and of COR (the first six) as a
+further bench. A thirteenth run in the design's list fails sign-off's design
+check. Coverage
 and mutants count them, but the bench check and a release do not.
 
 .. list-table:: Further runs
@@ -213,6 +224,12 @@ and mutants count them, but the bench check and a release do not.
        and gaps of 1 to 3 cycles before a quarter of its beats, links 1 and 6
        held for 100 cycles inside each reading's last pass, and the uplink
        stalled in 30% of cycles
+   * - ``badpackets`` with ``+case=crcheader``
+     - ``crcheader``
+     - full packets with a good CRC whose CRC beat carries another header,
+       taken with no error and no flag, and a short, a long and a one-beat
+       packet ended by a ``tlast`` beat of another header, each erroring its
+       own pass alone. The uplink is stalled in 25% of cycles
 
 The six pass on the present RTL at L = 3 in sign-off's coverage and mutant
 runs. At L = 1 and 2 we ran them in Verilator outside sign-off, from copies
@@ -236,6 +253,13 @@ changed:
 - ``calfill`` with one sample changed in both outcomes, and again with the
   CRC beat of a row of the second reading changed,
 - ``skew`` with one bit of a ``workload`` uplink beat changed.
+
+``crcheader`` (seed 12) passes on the present RTL in the simulator (about
+2 s) and in Verilator, where we ran it as a thirteenth run of sign-off's
+bench check alongside the twelve, all passing. On release 2.0's link
+ingress it fails with 1,822 of 4,224 uplink beats mismatched and one
+error counted on each of links 1, 2 and 7. It has not yet been through the
+coverage, mutant or netlist runs.
 
 
 Partition port benches
@@ -297,9 +321,13 @@ simulator and outside sign-off (``tb/unit/``). ``cor_tb`` drives two CORs side b
 compares 2 x 16,384 samples with the arithmetic; ``pkr_tb`` writes rows from four fake CORs
 and checks the uplink beats and CRC; ``top_ingress_tb`` covers the ingress framing, CRC,
 padding and resynchronisation over 4,160 samples; ``top_register_tb`` covers the register
-crossing. All four pass at L = 3 with seed 1 (``top_ingress_tb`` also with seeds 2 and 3);
-``cor_tb`` preloads the calibration banks by hierarchical reference, which is why it stays out
-of sign-off.
+crossing. ``ingress_crc_header_tb`` drives one link ingress with full, short and long packets
+whose ``tlast`` beat carries another header and then a data beat with another header, and
+checks every status, error and sample (4,160 samples, three errors). ``make unit-benches`` runs
+all five at seed 1, in about two seconds, and CI runs it as a step. All five pass at L = 3 on
+the present RTL. ``ingress_crc_header_tb`` fails on release 2.0's link ingress, at the status
+of the full packet. ``cor_tb`` preloads the calibration banks by hierarchical reference, which
+is why it stays out of sign-off.
 
 Own checks
 ----------
@@ -423,10 +451,13 @@ Protocol models
 
 The register port and link ingress models are described in *Protocol models*.
 They follow the specification, not the RTL. ``register_port`` holds 1,066,512
-states with no error, and ``link_ingress`` 21.9 million with one silent link
-and 27.3 million with two, also with no error. Each build with a rule broken
+states with no error, and ``link_ingress`` 93.5 million with one silent link
+and 116.9 million with two, also with no error, with a CRC beat of another
+header allowed once a run. Each build with a rule broken
 on purpose in ``make model-faults`` reports an error. The ingress model found
-the tag wrap (design review R5) and the lost last CRC beat (N9).
+the tag wrap (design review R5) and the lost last CRC beat (N9), and shows
+that a late CRC beat after a closure, carrying the next reading's first
+header, costs the link that reading.
 
 
 Coverage
