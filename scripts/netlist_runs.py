@@ -48,7 +48,8 @@ def main():
     failed = 0
     runs = bench_runs(arguments.config)
     for top, files, defines, plusargs in runs:
-        label = plusargs.split()[0].removeprefix("+test=")
+        named = dict(argument.removeprefix("+").split("=", 1) for argument in plusargs.split() if "=" in argument)
+        label = named.get("case", named.get("test"))
         sources = arguments.sources.split() + files
         missing = [path for path in sources if not pathlib.Path(path).exists()]
         if missing:

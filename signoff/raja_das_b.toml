@@ -186,7 +186,7 @@ model = ["tb/macros/fakeram_256x64.sv"]
 top = "raja_das_tb"
 files = ["tb/link_driver.sv", "tb/raja_das_tb.sv"]
 plusargs = ["+test=longrun", "+test=tagwrap +seed=8", "+test=tagbehind +seed=10", "+test=padclose", "+test=calfill +seed=9",
-            "+test=skew +seed=7"]
+            "+test=skew +seed=7", "+test=badpackets +case=crcheader +seed=12"]
 
 # SCAN
 [[inserted]]

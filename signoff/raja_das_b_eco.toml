@@ -204,7 +204,7 @@ top = "raja_das_tb"
 files = ["build/raja_das_b_eco/sources/tb/link_driver.sv", "build/raja_das_b_eco/sources/tb/raja_das_tb.sv"]
 defines = ["STEPPING=1"]
 plusargs = ["+test=longrun", "+test=tagwrap +seed=8", "+test=tagbehind +seed=10", "+test=padclose", "+test=calfill +seed=9",
-            "+test=skew +seed=7"]
+            "+test=skew +seed=7", "+test=badpackets +case=crcheader +seed=12"]
 
 # SCAN
 [[inserted]]
