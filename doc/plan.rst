@@ -1145,7 +1145,7 @@ configured column holds the macro power that is neither clock pins nor
 leakage (the configured 22.0 and 12.0 mW and the macros' own switching).
 At the top the macro column is the four COR runs and the PKR run.
 
-Each macro is now clocked only in the cycles in which it samples its
+Each macro is clocked only in the cycles in which it samples its
 enable high (Scan and clock gating). The enables are registers, so the share
 of time an enable is high is the share of edges that the gate passes. In the
 workload run each calibration bank's ``ce_in`` is high 2.9% of the time,
@@ -2182,9 +2182,12 @@ OA332 gates and one OA22 gate, through an AND3 gate for three of them. Each
 term is low where its word is selected and its bit is set. The ID word's
 decode already exists: the upper half of ID (``0x5244``) is set only by ID
 and FILL, and bits 18, 22, 25, 28 and 30 read one OR2 output that is low for
-the ID word alone. The ECO script finds it by that rule. Of the nets that
-every set bit of the upper half reads within three gates of its register and
-no clear bit reads, the decode is the one whose gate reads the others.
+the ID word alone. Four nets are read within three gates by every set bit
+of the upper half and by no clear bit: the decode, its two halves (the
+compares of address bits 15 to 7 and 6 to 0) and the FILL word's decode,
+which also reads every address bit. The ECO script evaluates each of them
+from the address register with the cells' Liberty functions, and takes the
+net that is low at 0x8000 and high at each address one bit away.
 
 We looked for a metal-only change first and found none:
 
@@ -2202,10 +2205,10 @@ The ECO therefore adds one ``AND2x2_ASAP7_75t_L`` gate, ``eco_id_stepping``,
 between the OA22 gate and input E of the AND5 gate, with the ID decode as
 its second input. The OA22 branch is the shortest in the tree, so the added
 delay falls on the path with the most slack. The gate takes the place of the
-fill cell nearest the AND5 gate that is wide enough, a ``DECAPx4`` 0.378 um
-from it (one row up), and joins the placement region of its load. Every
+fill cell nearest the AND5 gate that is wide enough, a ``DECAPx10`` 0.81 um
+from it (one row down), and joins the placement region of its load. Every
 other cell is locked while the placer legalizes it, and the fill closes the
-rest of the gap with a ``DECAPx1``. Three nets lose their wires and are
+rest of the gap with a ``DECAPx6`` and a ``FILLER``. Three nets lose their wires and are
 routed again: the OA22 output, the ID decode and the new gate's output.
 Every other wire stays.
 
