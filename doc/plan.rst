@@ -783,6 +783,11 @@ the whole tree is balanced (*Top clock tree*):
 - After the global route the balance is struck again on the routed wires,
   at the partition pins and at the groups of port registers, with pads under
   early groups and the gate or leaf of late ones moved up the tree.
+- The link regions are closed in by the core's edge, their neighbours and
+  the COR input regions, so a leaf that clocks one of them can stand in the
+  2 um gap beside it, up to 70 um from its far registers. Each leaf whose
+  registers see more than the 60 ps clock slew limit at SS takes a larger
+  buffer in the ECO stage (BUFx12f, BUFx16f or BUFx24).
 
 **Port budgets and clock latency (second review, case 4).** The port budgets
 of *Raja-DAS ports and registers* count from the mean clock arrival at the
