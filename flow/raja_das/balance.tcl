@@ -536,3 +536,42 @@ proc buffer_slow_gate_clocks {setup_margin max_slew cell report} {
   puts $report "[llength $gates] gate clocks buffered"
   return [llength $gates]
 }
+
+# SLOW CLOCK LEAVES
+# A leaf buffer that the tree builder put in the gap beside a closed region
+# can stand up to 70 um from its far registers, whose clock pins then read
+# more than the clock slew limit. Such a leaf takes the first of the larger
+# cells that brings every register it clocks within the limit at SS.
+proc resize_slow_clock_leaves {max_slew cells report} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [$pin instance]
+    if {![regexp {^(SDF|DFF)} [get_property $inst ref_name]] || [get_property $pin slew_max] <= $max_slew} {
+      continue
+    }
+    set clock_iterm [[[ord::get_db_block] findInst [get_full_name $inst]] findITerm CLK]
+    set driver [net_driver [$clock_iterm getNet]]
+    if {$driver ne "" && [string match clkbuf_* [$driver getName]] && [lsearch -exact $drivers $driver] < 0} {
+      lappend drivers $driver
+    }
+  }
+  foreach driver $drivers {
+    set name [$driver getName]
+    set before [[$driver getMaster] getName]
+    set loads [get_pins -of_objects [get_nets [[[$driver findITerm Y] getNet] getName]] -filter "direction == input"]
+    set slew 0.0
+    foreach cell $cells {
+      replace_cell $name $cell
+      set slew 0.0
+      foreach load $loads {
+        set slew [expr {max($slew, [get_property $load slew_max])}]
+      }
+      if {$slew <= $max_slew} {
+        break
+      }
+    }
+    puts $report [format "%s: %s to %s, register clock slew %.1f ps" $name $before [[$driver getMaster] getName] $slew]
+  }
+  puts $report "[llength $drivers] clock leaves resized"
+  return [llength $drivers]
+}

@@ -95,6 +95,11 @@ set hold_trim_keep 15
 set gate_clock_slew 50
 set gate_clock_buffer BUFx12f_ASAP7_75t_L
 
+# A clock leaf whose registers read more than the 60 ps clock slew limit at
+# SS takes a larger cell
+set leaf_clock_slew 60
+set leaf_clock_cells {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
 # The balance is struck again on extracted wires, and its few pads are
 # routed and extracted before the repair sees them. A second round mends
 # what the first one foresaw wrongly.
@@ -124,7 +129,7 @@ proc before_eco_repair {} {
     time_with_wires extract_timing_parasitics
   }
 
-  # Surplus hold buffers and slow gate clocks, on the balanced tree. A gate's
+  # Surplus hold buffers, slow gate clocks and slow leaves, on the balanced tree. A gate's
   # new clock buffer moves the port registers behind it, and with them the
   # reference of the port paths, so a second round takes what the first one
   # moved into the setup margin.
@@ -133,6 +138,7 @@ proc before_eco_repair {} {
     global_route -start_incremental
     set changed [remove_surplus_hold_buffers $::hold_trim_setup $::hold_trim_keep $report]
     incr changed [buffer_slow_gate_clocks $::eco_setup_margin $::gate_clock_slew $::gate_clock_buffer $report]
+    incr changed [resize_slow_clock_leaves $::leaf_clock_slew $::leaf_clock_cells $report]
     if {$changed > 0} {
       # The ECO's own repair only sizes, and on rev B it could not mend a
       # gate enable whose port buffer hold repair had made small for the
