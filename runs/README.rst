@@ -486,3 +486,12 @@ typical-only views are estimates.
      - n/a
      - 0
      - 255,970 (top die)
+   * - 075_crc_beat_header
+     - raja_das, raja_das_b and the ECO
+     - tops built again with the mended link ingress: rev A's first layout failed sign-off's clock slew at TT (62.1 ps at four registers), mended by resizing seven leaves in the ECO stage (48.7 ps); rev B's ECO search mended for the new netlist; --record runs of the tops' figures, with slack and clocks PASS
+     - +3.9 (top), +6.4 (top rev B), +8.7 (ECO), sign-off
+     - 0
+     - +1.8, +4.4, +4.4 (sign-off)
+     - n/a
+     - 0 (router)
+     - 255,970 and 245,731 (top dies)

@@ -43,46 +43,46 @@ pkr_b,timed_endpoints,31074
 pkr_b,wire_length_um,306536
 raja_das,bench_reading_cycles,4225
 raja_das,bench_slowlinks_reading_cycles,4223
-raja_das,cell_area_um2,7377.95
+raja_das,cell_area_um2,7095.84
 raja_das,core_area_um2,251352
 raja_das,die_area_um2,255970
 raja_das,excepted_endpoints,512
 raja_das,exceptions,16
-raja_das,hold_slack_ns,0.003633
+raja_das,hold_slack_ns,0.001784
 raja_das,max_delays_ns,0.709
 raja_das,period_ns,0.709
-raja_das,power_mw,182.359
-raja_das,setup_slack_ns,0.010682
-raja_das,synth_cells,28850
+raja_das,power_mw,181.807
+raja_das,setup_slack_ns,0.003857
+raja_das,synth_cells,28802
 raja_das,timed_endpoints,40618
-raja_das,wire_length_um,822094
+raja_das,wire_length_um,780969
 raja_das_b,bench_reading_cycles,4225
 raja_das_b,bench_slowlinks_reading_cycles,4223
-raja_das_b,cell_area_um2,7276.09
+raja_das_b,cell_area_um2,7208.25
 raja_das_b,core_area_um2,241237
 raja_das_b,die_area_um2,245731
 raja_das_b,excepted_endpoints,512
 raja_das_b,exceptions,16
-raja_das_b,hold_slack_ns,0.002208
+raja_das_b,hold_slack_ns,0.004428
 raja_das_b,max_delays_ns,0.709
 raja_das_b,period_ns,0.709
-raja_das_b,power_mw,182.197
-raja_das_b,setup_slack_ns,0.002316
-raja_das_b,synth_cells,28850
+raja_das_b,power_mw,182.555
+raja_das_b,setup_slack_ns,0.006365
+raja_das_b,synth_cells,28802
 raja_das_b,timed_endpoints,40618
-raja_das_b,wire_length_um,794613
+raja_das_b,wire_length_um,799522
 raja_das_b_eco,bench_reading_cycles,4225
 raja_das_b_eco,bench_slowlinks_reading_cycles,4223
-raja_das_b_eco,cell_area_um2,7276.18
+raja_das_b_eco,cell_area_um2,7208.34
 raja_das_b_eco,core_area_um2,241237
 raja_das_b_eco,die_area_um2,245731
 raja_das_b_eco,excepted_endpoints,512
 raja_das_b_eco,exceptions,16
-raja_das_b_eco,hold_slack_ns,0.002208
+raja_das_b_eco,hold_slack_ns,0.004428
 raja_das_b_eco,max_delays_ns,0.709
 raja_das_b_eco,period_ns,0.709
-raja_das_b_eco,power_mw,182.197
-raja_das_b_eco,setup_slack_ns,0.002316
-raja_das_b_eco,synth_cells,28774
+raja_das_b_eco,power_mw,182.555
+raja_das_b_eco,setup_slack_ns,0.008672
+raja_das_b_eco,synth_cells,28704
 raja_das_b_eco,timed_endpoints,40618
-raja_das_b_eco,wire_length_um,794627
+raja_das_b_eco,wire_length_um,799534
