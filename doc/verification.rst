@@ -322,12 +322,16 @@ compares 2 x 16,384 samples with the arithmetic; ``pkr_tb`` writes rows from fou
 and checks the uplink beats and CRC; ``top_ingress_tb`` covers the ingress framing, CRC,
 padding and resynchronisation over 4,160 samples; ``top_register_tb`` covers the register
 crossing. ``ingress_crc_header_tb`` drives one link ingress with full, short and long packets
-whose ``tlast`` beat carries another header and then a data beat with another header, and
-checks every status, error and sample (4,160 samples, three errors). ``make unit-benches`` runs
-all five at seed 1, in about two seconds, and CI runs it as a step. All five pass at L = 3 on
-the present RTL. ``ingress_crc_header_tb`` fails on release 2.0's link ingress, at the status
-of the full packet. ``cor_tb`` preloads the calibration banks by hierarchical reference, which
-is why it stays out of sign-off.
+whose ``tlast`` beat carries another header. It then sends a data beat with another header as
+the 13th beat of a packet and, in the next reading, as the 34th beat after a 33rd beat with the
+packet's own header. It checks every status, error and sample over the two readings (8,192
+samples, four errors). ``make unit-benches`` runs all five at seed 1, in about two seconds, and
+CI runs it as a step. All five pass at L = 3 on the present RTL. ``ingress_crc_header_tb`` fails
+on release 2.0's link ingress, at the status of the full packet. It also fails on a link ingress
+whose CRC step takes the 34th beat into a long packet, because that ingress then waits for a
+``tlast`` beat and the bench stops at its time limit with the reading's later statuses missing.
+``cor_tb`` preloads the calibration banks by hierarchical reference, which is why it stays out
+of sign-off.
 
 Own checks
 ----------

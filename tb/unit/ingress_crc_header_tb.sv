@@ -215,6 +215,13 @@ module ingress_crc_header_tb;
     // the next reading is taken from its row 0, layer 0 packet
     next_valid = 1'b1;
     send_packet(0, 0, 1, 32, header(5, 1, 0), 99, 1'b0);
+
+    // a beat with another header after a 33rd data beat is a missing tlast too
+    send_packet(0, 1, 1, 34, header(6, 0, 1), 33, 1'b1);
+    for (int p = 2; p < 64; p++) begin
+      expected_status.push_back(1'b1);
+      expect_padding(64);
+    end
     wait (expected_samples.size() == 0 && expected_status.size() == 0);
     repeat (10) @(posedge clk);
 
@@ -223,12 +230,12 @@ module ingress_crc_header_tb;
       $error("%0d timeout events, expected none", timeout_events);
       errors++;
     end
-    if (error_events != 3) begin
-      $error("%0d error events, expected 3", error_events);
+    if (error_events != 4) begin
+      $error("%0d error events, expected 4", error_events);
       errors++;
     end
-    if (statuses != 65 || checked != 65 * 64) begin
-      $error("%0d statuses and %0d samples checked, expected 65 and %0d", statuses, checked, 65 * 64);
+    if (statuses != 128 || checked != 128 * 64) begin
+      $error("%0d statuses and %0d samples checked, expected 128 and %0d", statuses, checked, 128 * 64);
       errors++;
     end
     $display("ingress_crc_header_tb: %0d statuses, %0d samples checked, %0d error events, %0d errors",
