@@ -382,7 +382,7 @@ MACRO_CLOCKS := $(MACRO_CLOCKS_BUILD)/macro_clocks
 macro-clocks: $(foreach level,$(PARTITIONS),macro-clocks-$(level))
 
 define macro_clock_rules
-$(MACRO_CLOCKS)/$(1)/$(2).inputs: scripts/macro_clocks.tcl FORCE
+$(MACRO_CLOCKS)/$(1)/$(2).inputs: scripts/macro_clocks.tcl FORCE | layout-$(1)
 	$$(call input_stamp,$(addprefix $(MACRO_CLOCKS_BUILD)/$(1)/,final.def final_$(2).spef views.sdc))
 
 $(MACRO_CLOCKS)/$(1)/$(2).rpt: $(MACRO_CLOCKS)/$(1)/$(2).inputs
@@ -426,7 +426,8 @@ POWER_WINDOW_RUNS := 4
 POWER_WINDOW_JOBS := 4
 POWER_WINDOW_FLAGS :=
 .PHONY: power-windows power-window-bench
-power-windows: scripts/power_windows.py
+power-windows: scripts/power_windows.py | $(foreach level,$(LEVELS),layout-$(level)) layout-$(ECO) \
+  $(ECO_SOURCES)/patched
 	python3 scripts/power_windows.py --out $(POWER_WINDOWS) --runs $(POWER_WINDOW_RUNS) --jobs $(POWER_WINDOW_JOBS) \
 	  $(POWER_WINDOW_FLAGS)
 
