@@ -19,6 +19,9 @@ Steps
    * - ``model``
      - none
      - the model tests (pytest)
+   * - ``unit-benches``
+     - none
+     - ``make unit-benches``: the five unit benches in the simulator, each ending without an error
    * - ``check``
      - cor, pkr, raja_das, raja_das_b_eco
      - ``signoff run --only lock,design,bench`` exits 0 (the ECO's on its patched copy of the
@@ -322,9 +325,16 @@ environment (PATH, FLOW_HOME, PDK, PDK_ROOT and PYTHON_EXE).
      - 29 minutes (03:16 to 03:45 UTC, 27 December)
      - nothing; a fresh clone of the release commit, run beside the first half hour of the release
        sign-off run, with the gated macro clocks
+   * - 7a1e04f (release 2.1)
+     - 40 passed, 0 failed, exit 0
+     - 35 minutes (16:21 to 16:57 UTC, 27 December)
+     - nothing; a fresh clone of the release commit on a new machine, with an empty HOME, run
+       beside the first 35 minutes of the release sign-off run (``make -j2``); the new step
+       ``unit-benches`` runs the five unit benches
 
 The whole run takes 15 to 26 minutes on an idle machine, inside the aim of 30, with the mutant
-checks the longest steps (about 4 to 10 minutes a level). Rev B's two flows start after rev A's,
+checks the longest steps (about 4 to 10 minutes a level). Beside a sign-off run it took 29 to 35
+minutes. Rev B's two flows start after rev A's,
 since they take rev A's scan chains. The 70 minutes above were measured beside two whole
 sign-off runs.
 
