@@ -495,3 +495,12 @@ typical-only views are estimates.
      - n/a
      - 0 (router)
      - 255,970 and 245,731 (top dies)
+   * - 076_release_2_1
+     - all five levels and the ECO
+     - clean make -k -j2 signoff at 7a1e04f (release 2.1): COR, PKR, pkr_b SIGNOFF PASS, both tops and the ECO SIGNOFF OPEN on the ir tool rows alone; every own check PASS, the power windows and macro clock checks after a rerun in the same clone (started before the layouts under -j2); 30 hand-off checks PASS
+     - +13.8 (COR), +42.9 (PKR), +29.6 (pkr_b), +3.9 (top), +6.4 (top rev B), +8.7 (ECO)
+     - 0
+     - +9.8, +9.5, +9.6, +1.8, +4.4, +4.4
+     - n/a
+     - 0
+     - 255,970 and 245,731 (top dies)
