@@ -331,6 +331,11 @@ environment (PATH, FLOW_HOME, PDK, PDK_ROOT and PYTHON_EXE).
      - nothing; a fresh clone of the release commit on a new machine, with an empty HOME, run
        beside the first 35 minutes of the release sign-off run (``make -j2``); the new step
        ``unit-benches`` runs the five unit benches
+   * - b65ba51
+     - 40 passed, 0 failed, exit 0
+     - 25 minutes (19:08 to 19:34 UTC, 27 December)
+     - nothing; a fresh clone with an empty HOME on an idle machine, with the unit bench's CRC-step
+       case and the Makefile's ordering of the power windows and macro clock checks
 
 The whole run takes 15 to 26 minutes on an idle machine, inside the aim of 30, with the mutant
 checks the longest steps (about 4 to 10 minutes a level). Beside a sign-off run it took 29 to 35
